@@ -1,0 +1,176 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst  Olearia-WARP ports, registers and ordering rules
+.. ---------------------------------------------------------------------------
+
+==============================
+Olearia-WARP interface
+==============================
+
+1 Ports
+=======
+
+Every port name starts with its interface's prefix. Inputs are sampled and
+outputs launched on the rising edge of the clock in the table.
+
+.. table:: Ports
+
+   ==================  ===  =====  ==============  ============================
+   Port                Dir  Width  Clock           Function
+   ==================  ===  =====  ==============  ============================
+   ``clk_core``        in   1      -               core clock, 105 MHz
+   ``rst_core_n``      in   1      ``clk_core``    core reset (AXI ARESETn)
+   ``clk_fabric``      in   1      -               fabric clock, 50 MHz
+   ``rst_fabric_n``    in   1      ``clk_fabric``  fabric reset (AHB HRESETn)
+   ``axi_arvalid``     out  1      ``clk_core``    read address valid
+   ``axi_arready``     in   1      ``clk_core``    read address ready
+   ``axi_araddr``      out  32     ``clk_core``    byte address, 16-byte aligned
+   ``axi_arlen``       out  8      ``clk_core``    beats minus one (0 to 2)
+   ``axi_arsize``      out  3      ``clk_core``    always 4 (16 bytes)
+   ``axi_arburst``     out  2      ``clk_core``    always 1 (INCR)
+   ``axi_rvalid``      in   1      ``clk_core``    read data valid
+   ``axi_rready``      out  1      ``clk_core``    high outside reset
+   ``axi_rdata``       in   128    ``clk_core``    four pixels, lowest address
+                                                   in bits 31:0
+   ``axi_rresp``       in   2      ``clk_core``    response
+   ``axi_rlast``       in   1      ``clk_core``    last beat of a burst
+   ``ahb_hsel``        in   1      ``clk_fabric``  slave select
+   ``ahb_haddr``       in   12     ``clk_fabric``  byte address
+   ``ahb_htrans``      in   2      ``clk_fabric``  transfer type
+   ``ahb_hwrite``      in   1      ``clk_fabric``  write
+   ``ahb_hsize``       in   3      ``clk_fabric``  size, 2 (word) only
+   ``ahb_hwdata``      in   32     ``clk_fabric``  write data
+   ``ahb_hready``      in   1      ``clk_fabric``  bus ready
+   ``ahb_hrdata``      out  32     ``clk_fabric``  read data
+   ``ahb_hreadyout``   out  1      ``clk_fabric``  slave ready
+   ``ahb_hresp``       out  1      ``clk_fabric``  0 OKAY, 1 ERROR
+   ``pix_valid``       out  1      ``clk_core``    group valid
+   ``pix_ready``       in   1      ``clk_core``    group accepted
+   ``pix_data``        out  120    ``clk_core``    lane 0 in bits 29:0
+   ``pix_sof``         out  1      ``clk_core``    first group of a frame
+   ``pix_eol``         out  1      ``clk_core``    last group of a line
+   ``sync_frame``      in   1      ``clk_core``    panel frame sync, one cycle
+   ``sync_line``       in   1      ``clk_core``    panel line sync, one cycle
+   ``scan_en``         in   1      shift clock     scan shift enable
+   ``scan_mode``       in   1      shift clock     test mode
+   ``scan_in``         in   8      shift clock     chain inputs
+   ``scan_out``        out  8      shift clock     chain outputs
+   ==================  ===  =====  ==============  ============================
+
+The AXI signals that a read-only master drives constant are not ports. The
+integration ties them as follows: ARID 0, ARLOCK 0, ARCACHE 4'b0011,
+ARPROT 3'b000, ARQOS 0. Each pixel is red, green and blue in 10 bits each,
+red in the high bits. Each 32-bit memory word holds one pixel in bits 29:0.
+
+2 Register map
+==============
+
+Registers are 32 bits wide at word addresses on the AHB-Lite port. Only word
+transfers are accepted; a transfer with another ``ahb_hsize`` or an
+unaligned address is answered with ERROR and changes nothing. An address
+that the table does not list reads 0 and ignores writes. Every register is
+held in the core domain, so each access waits for the crossing (section 3).
+
+.. table:: Register map
+
+   =======  ==================  ======  ========  ================================
+   Address  Name                Access  Reset     Fields
+   =======  ==================  ======  ========  ================================
+   0x000    ``CTRL``            rw      0         0 ENABLE, 1 COMMIT
+   0x004    ``STATUS``          r/w1c   0         0 BUSY, 1 FRAME_PENDING,
+                                                  8 AXI_ERROR, 9 UNDERFLOW,
+                                                  10 OVERRUN
+   0x008    ``PREFETCH``        rw      8         3:0 LINES
+   0x010    ``SRC_BASE``        rw      0         31:4 base, 3:0 read 0
+   0x014    ``SRC_STRIDE``      rw      0         15:4 stride, 3:0 read 0
+   0x018    ``SRC_SIZE``        rw      0         11:0 width, 27:16 height
+   0x01C    ``PANEL_SIZE``      rw      0         11:0 width, 27:16 height
+   0x020    ``BORDER``          rw      0         29:0 colour
+   0x024    ``COEF_A``          rw      0         Q8.24
+   0x028    ``COEF_B``          rw      0         Q8.24
+   0x02C    ``COEF_C``          rw      0         Q16.16
+   0x030    ``COEF_D``          rw      0         Q8.24
+   0x034    ``COEF_E``          rw      0         Q8.24
+   0x038    ``COEF_F``          rw      0         Q16.16
+   0x03C    ``COEF_G``          rw      0         Q8.24
+   0x040    ``COEF_H``          rw      0         Q8.24
+   0x044    ``COEF_I``          rw      0         Q16.16
+   0x110    active set          r       0         copies of 0x010 to 0x044,
+   to 0x144                                       at address + 0x100
+   0x200    ``FRAME_COUNT``     r       0         frames completed
+   0x204    ``UNDERFLOW_COUNT`` r       0         underflows since reset
+   0x208    ``MISS_COUNT``      r       0         demand requests, this frame
+   0x20C    ``SPLIT_COUNT``     r       0         extra issue cycles, this frame
+   0x210    ``HIT_LATENCY_MAX`` r       0         7:0 cycles, this frame
+   0x214    ``FRAME_CYCLES``    r       0         cycles of the last frame
+   =======  ==================  ======  ========  ================================
+
+The registers 0x010 to 0x044 form the pending set. Source and panel widths
+are multiples of 4 from 4 to 2048 and heights from 1 to 2048. Writing 1 to
+``CTRL.COMMIT`` marks the pending set complete; writing 0 to it has no
+effect. A write to any register of the pending set clears ``COMMIT``, so
+only a set that was written whole and then committed is copied. The counters
+marked "this frame" are cleared at each frame start and hold their values
+after the frame ends. ``FRAME_CYCLES`` counts from the frame start to the
+cycle in which its last group leaves.
+
+3 Register access across the clocks
+===================================
+
+The AHB slave takes an access in its address phase and holds the address,
+the write data and the direction in registers that have no reset. It then
+raises a request that the core domain synchronizes with two flops. The core
+performs the access in one cycle and raises an acknowledge, which the fabric
+synchronizes with two flops, and the data phase ends. The AHB slave drives
+``ahb_hreadyout`` low for the wait states, about seven fabric cycles an
+access. Request and acknowledge return to low, a four-phase handshake,
+before the next access starts.
+
+While the core domain is in reset, as seen through a synchronizer, an access
+ends with the two-cycle ERROR response. An access that was waiting when the
+core reset arrived ends in the same way.
+
+4 Ordering rules
+================
+
+4.1 Register write and frame start
+----------------------------------
+
+A register write and a frame start in the same core cycle are ordered as
+frame start first: the copy takes the pending set and ``COMMIT`` as they
+were before the write, and the write then lands in the pending set and
+clears ``COMMIT``. A write to ``CTRL`` that sets ``COMMIT`` in that cycle
+therefore takes effect at the next frame start.
+
+4.2 Demand miss and prefetch for one slot
+-----------------------------------------
+
+When a demand request and a prefetch want the same slot in one cycle, the
+demand request is served and the prefetch waits and is looked up again in
+the next cycle. A prefetch never re-assigns a slot whose old tile the lanes
+may still read (specification, section 5.5).
+
+4.3 Fill write and read of one bank
+-----------------------------------
+
+A bank's read-write port takes fill writes and its read-only port takes
+lane reads, so both can act in one cycle. They never meet on one word of a
+valid row, because a row is read only after it is valid, and a valid row is
+written again only after its slot has been re-assigned (specification,
+section 5.5).
+
+4.4 sync_frame during a frame
+-----------------------------
+
+A ``sync_frame`` that arrives while a frame runs is held pending and starts
+the next frame after the running frame's last group has left. A second one
+while the first is pending sets ``STATUS.OVERRUN`` and is merged.
+
+4.5 Reset during a transfer
+---------------------------
+
+A core reset ends any AXI burst in progress: no new address is issued,
+``axi_rready`` is low during the reset, and the beats still owed by the
+memory must be discarded by the interconnect, which the AXI reset rules
+require. A core reset during a stream transfer drops ``pix_valid`` at once.
+A reset of either clock domain during a register access completes it whole
+or drops it whole (specification, section 2.3).

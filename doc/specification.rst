@@ -1,0 +1,453 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Olearia-WARP block specification
+.. ---------------------------------------------------------------------------
+
+==========================================
+Olearia-WARP perspective-warp engine
+==========================================
+
+1 Design
+========
+
+Olearia-WARP is the perspective-warp engine of a projector image processor.
+For every panel pixel it computes a source coordinate through a central
+projection, reads the 2x2 source neighbours from a tile cache and
+interpolates them bilinearly. Four lanes work on four adjacent panel pixels of
+one line, so a group of four pixels (120 bits) leaves per cycle on a
+valid/ready stream. The source frame lies in external memory and is read
+through a 128-bit AXI4 read master. Coefficients and control arrive over a
+32-bit AHB-Lite slave on the fabric clock.
+
+The block is one flat level, ``olearia_warp``, in sky130hd with twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The lane count is the Verilog
+parameter ``LANES``. The plan accepts 2 to 4 lanes; the block is built and
+verified at 4, which is the only value that this specification times and
+sizes.
+
+The ports, the register map and the ordering rules are given in the
+interface specification (Olearia-WARP interface, sections 1 to 4).
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   =============  ===========  =============  ==========  ==========
+   Clock          Func period  Shift period   Setup unc.  Hold unc.
+   =============  ===========  =============  ==========  ==========
+   ``clk_core``   9.52 ns      40 ns          0.286 ns    0.05 ns
+   ``clk_fabric`` 20 ns        40 ns          0.6 ns      0.05 ns
+   =============  ===========  =============  ==========  ==========
+
+Timing is signed off at ss_100C_1v60 with maximum RC for setup and at
+ff_n40C_1v95 with minimum RC for hold, with 5% on-chip variation on cells and
+nets. The SRAM views are typical only, so every macro path carries a 10%
+derate and its figures are estimates.
+
+2.2 Modes
+---------
+
+The table lists the two sign-off modes.
+
+.. table:: Modes
+
+   ========  =============  ===========  =====================================
+   Mode      ``scan_mode``  ``scan_en``  Clocking
+   ========  =============  ===========  =====================================
+   func      0              0            both clocks at their own rates
+   shift     1              1            both clock ports from one 25 MHz
+                                         tester clock, timed as synchronous
+   ========  =============  ===========  =====================================
+
+Full scan uses eight chains, ``scan_in[n]`` to ``scan_out[n]``, balanced
+within 10%. A chain stays in one clock domain where possible, and a lockup
+latch stands where a chain changes domain. No chain ends on the first stage
+of a synchronizer. In ``scan_mode`` the synchronized resets are replaced by
+the reset ports, so that every flop is controllable.
+
+2.3 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously to its clock. ``rst_core_n`` is the AXI ARESETn and
+``rst_fabric_n`` the AHB-Lite HRESETn. The flops that face a port (the AHB
+address phase, the ``sync_frame`` and ``sync_line`` inputs, the AXI and stream
+handshakes) take the reset port directly, so that a transfer in the first
+cycle after a reset ends is seen. The rest of each domain is released two
+cycles later through ``warp_reset_sync``. Until that release the interface
+holds the transfer: the AHB slave inserts wait states, and a ``sync_frame``
+is kept pending.
+
+While ``rst_core_n`` is asserted, ``pix_valid``, ``axi_arvalid`` and
+``axi_rready`` are low, every core register and counter returns to its reset
+value, and an AHB access to the block is answered with an ERROR response. An
+AHB transfer that is waiting on the core when ``rst_core_n`` is asserted ends
+with ERROR. The block keeps no state across a core reset: the tags are
+invalid and the frame is abandoned.
+
+While ``rst_fabric_n`` is asserted, the core domain keeps its registers and
+finishes the running frame. A register access that the core had already
+taken is completed in the core whole; one that it had not taken is dropped
+whole. The address and data that the fabric side holds for the core have no
+reset, so they stay stable until the core has sampled them.
+
+Each reset must be held for at least 4 cycles of ``clk_fabric`` (80 ns, 9
+cycles of ``clk_core``), with both clocks running. The longest leg that a
+reset clears is a two-flop synchronizer in the other domain followed by one
+cycle of the receiving handshake state, which takes 3 cycles of the slower
+clock, and one cycle is added for the unknown phase between the clocks.
+
+3 Arithmetic
+============
+
+3.1 Central projection
+----------------------
+
+For panel pixel (x, y) the source coordinate is
+
+   u = (A x + B y + C) / (G x + H y + I)
+
+   v = (D x + E y + F) / (G x + H y + I)
+
+The numerators are U and V and the denominator is W. Pixel centres lie on
+integer coordinates in both frames.
+
+3.2 Number formats
+------------------
+
+The table gives the format of each quantity. Q\ *m*.\ *n* is a two's
+complement number with *m* integer bits, sign included, and *n* fractional
+bits.
+
+.. table:: Formats
+
+   =================================  ==========  ======  =========================
+   Quantity                           Format      Bits    Note
+   =================================  ==========  ======  =========================
+   A, B, D, E, G, H                   Q8.24       32      steps along x and y
+   C, F, I                            Q16.16      32      values at pixel (0, 0)
+   U, V, W accumulators               Q16.24      40      wrap modulo 2^40
+   normalized W (M)                   1.19        20      integer in [2^19, 2^20)
+   aligned U, V (Us, Vs)              integer     33      signed
+   reciprocal R                       integer     23      about 2^41 / M
+   source coordinate u64, v64         Q.6         signed  1/64 pixel units
+   pixel                              3 x 10      30      red 29:20, green 19:10,
+                                                          blue 9:0
+   interpolation weight fx, fy        0.6         6
+   =================================  ==========  ======  =========================
+
+C, F and I are shifted left by 8 bits into Q16.24. Software must choose the
+coefficients so that U, V and W stay within +/-2^15 over the panel, since
+the accumulators wrap.
+
+3.3 Stepping
+------------
+
+Lane L (0 to 3) computes pixel x = 4g + L of group g. Each lane keeps a
+line accumulator and a pixel accumulator for each of U, V and W. At the start
+of a frame the line accumulator of U is loaded with C + L A, and the others
+alike. The first group of a line takes the line accumulator's value, after
+which the line accumulator adds B and the pixel accumulator holds the value
+plus 4A. Each later group of the line takes the pixel accumulator's value,
+which then adds 4A. All additions are exact, so U, V and W carry no rounding
+error at any pixel.
+
+3.4 Reciprocal and projection
+-----------------------------
+
+The reciprocal of W serves both coordinates. Its steps are given in integer
+arithmetic on the raw 40-bit values, with >> an arithmetic shift that rounds
+towards minus infinity.
+
+1. A lane whose W is not positive gives the border colour. Otherwise k is the
+   position of the leading one of W (0 to 38).
+2. Normalization: for k >= 19, M = W >> (k - 19), Us = U >> (k - 19) and
+   Vs = V >> (k - 19); for k < 19 the same values are shifted left by
+   19 - k. A lane whose Us or Vs lies outside [-2^32, 2^32) is outside the
+   source.
+3. Seed: i = M[18:14] and f = M[13:6]. The table entries are
+   T0(i) = floor(2^20 / (32 + i)) and T1(i) = T0(i) - floor(2^20 / (33 + i)).
+   The seed is Y0 = T0(i) - ((T1(i) f) >> 8), about 2^34 / M.
+4. Refinement, one Newton step: P = M Y0, E = 2^35 - P, and
+   R = (Y0 (E >> 12)) >> 15, about 2^41 / M.
+5. Projection: u64 = (Us R + 2^34) >> 35 and v64 = (Vs R + 2^34) >> 35,
+   the source coordinate in units of 1/64 pixel.
+
+The error bound sets the widths. The target is one unit of the last place,
+1/64 pixel, for panels and sources up to 2048 x 2048. Truncating W to 20
+bits changes the quotient by less than 2^-19 of its value and the reciprocal
+is within 2^-20.4 of 2^41 / M, so at u = 2048 the value before rounding is
+within 0.006 pixel, and the rounding adds at most 1/128. Over 200,000 random
+cases with u and v in [-10, 2100) and W from 2^20 to 2^39 the reference model
+finds the largest error against the exact quotient to be 0.71 of 1/64 pixel.
+
+3.5 Window and clamping
+-----------------------
+
+A lane is inside the source when W is positive, neither Us nor Vs
+overflowed, 0 <= u64 < 64 SW and 0 <= v64 < 64 SH, where SW and SH are the
+source width and height. Any other lane gives the border colour and reads
+nothing. Inside the source, x0 = u64 >> 6, fx = u64 mod 64, y0 = v64 >> 6 and
+fy = v64 mod 64. The second column is x1 = min(x0 + 1, SW - 1) and the second
+row y1 = min(y0 + 1, SH - 1), so no read leaves the source.
+
+3.6 Bilinear interpolation
+--------------------------
+
+With p00 = (x0, y0), p10 = (x1, y0), p01 = (x0, y1) and p11 = (x1, y1), each
+10-bit colour c is interpolated first along x and then along y.
+
+   top = p00 (64 - fx) + p10 fx
+
+   bottom = p01 (64 - fx) + p11 fx
+
+   out = (top (64 - fy) + bottom fy + 2048) >> 12
+
+The horizontal sums keep all 16 bits, and the result never exceeds 1023.
+
+4 Pipeline
+==========
+
+4.1 Cycle table
+---------------
+
+In the table, cycle n is the clock period in which a stage's logic works,
+and its result is registered at the end of that cycle. A group of four
+pixels moves through one stage a cycle unless the front end is stalled.
+
+.. table:: Hit pipeline
+
+   ======  ==================================================================
+   Cycle   Stage
+   ======  ==================================================================
+   0       stepping: the accumulators take the group's U, V and W
+   1       leading one of W, normalization of W, U and V
+   2       seed lookup and linear correction
+   3       Newton product P
+   4       reciprocal R
+   5       products Us R and Vs R
+   6       rounding, range test, clamping, tile and column indices
+   7       tag lookup and bank-conflict check, bank addresses registered
+   8       address wire to the macros, which sample it at the end of the cycle
+   9       macro read, data after the falling edge, captured beside the macro
+   10      crossbar and horizontal interpolation
+   11      vertical interpolation into the output buffer
+   12      the group is on ``pix_data`` with ``pix_valid``
+   ======  ==================================================================
+
+The nominal hit latency is therefore 12 cycles from stepping to leaving. The
+tag stage's register drives each macro's ``addr1`` and ``csb1`` directly, so
+the address wire has all of cycle 8. The crossbar shares cycle 10 with the
+horizontal step, which brings the nominal path one cycle below the plan's 13
+and leaves two cycles for splits (section 4.3).
+
+4.2 Stalls
+----------
+
+Every stage after the tag check moves on every cycle, so the macros, the
+crossbar and the interpolators never stall. The front end (cycles 0 to 6)
+stalls as one when the tag stage cannot take a new group. The stall is a
+flop output, registered before it fans out, and the group that enters during
+the cycle in which the stall is registered waits in a skid register at the
+tag stage. The tag stage stalls for a miss, for the second and later parts
+of a split group, and when the output buffer has no free entry.
+
+4.3 Hit latency
+---------------
+
+A group whose tiles were resident at its tag check and which waited on no
+miss leaves 12 cycles after its stepping, plus one cycle for each further
+part of its own split, plus one cycle for each split cycle of an earlier
+group that happened while it was in the front end, plus the cycles it waits
+for ``pix_ready``. The requirement's bound of 14 cycles therefore holds for
+such a group when its own splits and those of the six groups ahead of it add
+up to at most two cycles, with ``pix_ready`` high. With source steps up to
+1.25 pixel a group never splits on banks (section 5.3), so the bound holds
+over every frame whose source step stays below that. Denser splits, which
+occur at source steps above 1.33, can exceed it; this is a limit of the
+design.
+
+The block measures its own hit latency. Each group carries the low 8 bits
+of a free-running cycle count from its stepping and a flag that is cleared
+when the group was in the front end during a miss stall or missed at its own
+tag check. When a flagged group is first offered on ``pix_data``, its age is
+compared with the register ``HIT_LATENCY_MAX``, which keeps the largest
+value since the frame started.
+
+5 Tile cache
+============
+
+5.1 Tiles and banks
+-------------------
+
+A source tile is 12 x 8 pixels; tile column tx = x div 12 and tile row
+ty = y div 8. The twelve banks are numbered b = (x mod 6) + 6 (y mod 2), so
+the four pixels of any 2x2 window lie in four different banks, even rows in
+banks 0 to 5 and odd rows in banks 6 to 11. The bank word address is
+{slot[5:0], r[2:1], c div 6}, where r = y mod 8 and c = x mod 12, and the word
+holds the pixel in bits 29:0 with bits 31:30 zero. A tile has eight words in
+each bank.
+
+The 64 slots are direct-mapped by slot = {ty[0], tx[4:0]}. A source up to
+384 pixels wide therefore keeps two tile rows resident, and the four tiles
+of a window map to four different slots.
+
+5.2 Tags
+--------
+
+Each slot has a tag in flops: the tile position (tx 8 bits, ty 8 bits) and,
+for each of the tile's eight pixel rows, a valid bit and a pending bit. A row
+is valid once its last beat has been written, and pending from its fill
+request until then. The tag unit is the only writer of tags. A frame start
+clears every valid and pending bit, and it waits until the fill unit is
+idle, so that no fill of the old frame completes into the new one.
+
+5.3 Lookup and split
+--------------------
+
+The tag stage reads four tags a cycle: the 2 x 2 tiles whose corner is the
+smallest tile column and row over the remaining lanes of the group that lie
+inside the source. A group is issued in parts, in lane order. A part is the
+longest run of remaining lanes in which each lane is a border lane, or has
+all four pixels in tiles of that 2 x 2 set, each tile's tag matching and each
+needed row valid, and needs no bank word that differs from a word of an
+earlier lane of the part in the same bank. Lanes that need the same word
+share it. The first lane always fits, so every group makes progress. A group
+splits on banks only when its lanes span more than six source columns, which
+needs a source step above 1.25 pixel, or when two of its lanes fall in tile
+rows that the 2 x 2 set does not hold.
+
+5.4 Misses
+----------
+
+When the first lane that does not fit is stopped by a tile that is not
+resident or a row that is not valid, the tag stage requests the missing rows
+of that lane, one tile a cycle, and stalls until they are valid. A request
+for a slot that holds another tile re-assigns the slot: the new position is
+written and every valid and pending bit is cleared. The rows that are
+neither valid nor pending become pending and go to the fill unit as one
+request (slot, tile, row mask). Demand requests take priority over
+prefetches.
+
+5.5 Eviction and order
+----------------------
+
+A demand request always re-assigns its slot. A prefetch re-assigns a slot
+only when the old tile is finished: the last line that hit it is older than
+the line before the lanes' current line, or it is older than the current
+line and the lanes have passed the old tile's column on the current line.
+Otherwise the prefetcher waits.
+
+A fill carries the tile position, and a row completion for a slot that now
+holds another tile is dropped: it sets no valid bit. Its data may still be
+written into the slot's words, which is harmless, because the new tile's
+rows are not valid and each of them is written again by its own fill before
+it becomes valid. A read is issued only for rows that are valid, and it
+reaches the macro within 2 cycles of its tag check. A fill write reaches a
+macro at least 3 cycles after the request that re-assigned the slot, because
+the AXI read address and the first data beat each take at least one cycle,
+so a read that was checked against the old tile is never overwritten before
+it samples.
+
+6 Fill
+======
+
+The fill unit reads each requested pixel row of a tile from memory and
+writes it through the macros' read-write ports. The source pixel (x, y) lies
+at byte address BASE + y STRIDE + 4x, with BASE and STRIDE multiples of 16
+bytes and the source width a multiple of 4. A tile row is one burst of three
+16-byte beats (``axi_arlen`` = 2, ``axi_arsize`` = 4, ``axi_arburst`` = INCR)
+at BASE + y STRIDE + 48 tx. A row whose beats would cross a 4 KB boundary is
+read as two bursts, one beat then two or two beats then one, as AXI4
+requires. The last tile column reads only the beats inside the source width,
+and a row at or beyond the source height is not read: its request completes
+at once and writes nothing.
+
+Each beat holds four pixels of one row, which go to four different banks of
+one row parity in the same cycle. Beat j of row r of a tile covers columns
+4j to 4j + 3. ``axi_rready`` is high outside reset. The unit keeps up to 18
+bursts outstanding, enough to stream one beat a cycle at a memory latency of
+48 cycles with bursts of three beats. Data returns in order, since every
+burst uses one ID. An error response (SLVERR or DECERR) sets
+``STATUS.AXI_ERROR``, and the beat is written as returned.
+
+7 Prefetch
+==========
+
+The prefetcher requests the tiles of a panel line a set number of lines
+ahead of the lanes (``PREFETCH.LINES``, 8 after reset). At each frame start
+it begins at line 0, so that the first lines stream in before the lanes need
+them. A central projection carries a panel line to a straight source
+segment. The prefetcher steps U, V and W at both ends of its line, divides
+them with an iterative divider to find the segment's end points in whole
+pixels, and walks the segment in steps of at most four pixels in x and y. At
+each step it requests the rows of the 2 x 2 window and the rows between this
+step and the last, tile by tile, skipping requests equal to the previous
+one. A line whose end point has a W that is not positive is skipped. The tag
+unit drops a prefetch whose rows are already valid or pending. The lanes
+never wait on the prefetcher, and its requests change no output pixel.
+
+8 Output
+========
+
+The output buffer holds eight groups. The tag stage reserves an entry at a
+group's first part, and each part writes its lanes into that entry. An entry
+is occupied from the tag check (cycle 7) until the cycle after its group
+leaves, about seven cycles at full rate, so eight entries sustain one group a
+cycle and ``pix_ready`` never stalls the macros or the crossbar.
+``pix_data`` carries lane 0 in bits 29:0. ``pix_sof`` marks the first group
+of a frame and ``pix_eol`` the last group of each line. The stream follows
+the AXI4-Stream rules: once ``pix_valid`` is high, it and the data stay until
+``pix_ready`` is sampled high.
+
+9 Frames and lines
+==================
+
+A frame starts when ``CTRL.ENABLE`` is set, a ``sync_frame`` is pending, the
+previous frame's last group has left and the fill unit is idle. At the start
+the pending set is copied to the active set if ``CTRL.COMMIT`` is set, which
+also clears the bit, every tag is invalidated, the per-frame counters are
+cleared, and the prefetcher and the lanes start at line 0. With the block
+idle, a ``sync_frame`` that is high in cycle n starts the frame in cycle
+n + 1 and steps the first group in cycle n + 3, so a border-only frame shows
+its first group on ``pix_data`` in cycle n + 15.
+
+The lanes then step the panel lines one after another without gaps, each
+line PW / 4 groups wide. A ``sync_frame`` that arrives during a frame is
+kept pending until that frame's last group has left, and it then starts the
+next frame; further early ``sync_frame`` pulses while one is pending set
+``STATUS.OVERRUN`` and are merged into it. ``sync_line`` paces nothing: the
+k-th ``sync_line`` of a frame checks that line k - 1 has left completely,
+and if not it sets ``STATUS.UNDERFLOW`` and counts in ``UNDERFLOW_COUNT``.
+
+10 Throughput
+=============
+
+Over a 320 x 200 test frame four lanes must deliver 64,000 pixels in at most
+21,333 cycles, three quarters of the peak of 16,000, measured from the
+``sync_frame`` to the last group with ``pix_ready`` held high. A 320 x 200
+source is 27 x 25 tiles, or 16,200 beats when each row is read once, so the
+AXI port must be busy for about 76% of the frame.
+
+The test frames are keystone corrections of a 320 x 200 source onto a 320 x
+200 panel: a vertical keystone whose top edge is 80% of the bottom, a
+horizontal one whose left edge is 80% of the right, and a vertical keystone
+of 90% whose picture is scaled to leave 10 border lines at the top and at
+the bottom. Their source steps stay below 1.25, so no group splits on banks.
+The cycle budget of each frame counts 16,000 cycles of issue, the first
+lines' fill before the prefetcher is ahead (about 8 lines, whose tiles
+arrive at one beat a cycle), the slot aliasing between tile rows k and k + 2,
+and the border lines, which read nothing. The measured figures stand in the
+run records.
+
+A source wider than 384 pixels does not keep two tile rows in 64 slots, so
+its tiles are read again on every panel line. Reading only the rows that a
+line uses gives 960 beats a line for a 1920-wide source, or at most 2 pixels
+a cycle (about 210 Mpixel/s, 91 Hz at 1920 x 1200). That covers the 60 Hz
+panel rate but not 120 Hz, and is a limit of the design; the testbench
+measures it.
