@@ -72,37 +72,38 @@ held in the core domain, so each access waits for the crossing (section 3).
 
 .. table:: Register map
 
-   =======  ==================  ======  ========  ================================
-   Address  Name                Access  Reset     Fields
-   =======  ==================  ======  ========  ================================
-   0x000    ``CTRL``            rw      0         0 ENABLE, 1 COMMIT
-   0x004    ``STATUS``          r/w1c   0         0 BUSY, 1 FRAME_PENDING,
+   =======  =====================  ======  =====  ==============================
+   Address  Name                   Access  Reset  Fields
+   =======  =====================  ======  =====  ==============================
+   0x000    ``CTRL``               rw      0      0 ENABLE, 1 COMMIT
+   0x004    ``STATUS``             r/w1c   0      0 BUSY, 1 FRAME_PENDING,
                                                   8 AXI_ERROR, 9 UNDERFLOW,
                                                   10 OVERRUN
-   0x008    ``PREFETCH``        rw      8         3:0 LINES
-   0x010    ``SRC_BASE``        rw      0         31:4 base, 3:0 read 0
-   0x014    ``SRC_STRIDE``      rw      0         15:4 stride, 3:0 read 0
-   0x018    ``SRC_SIZE``        rw      0         11:0 width, 27:16 height
-   0x01C    ``PANEL_SIZE``      rw      0         11:0 width, 27:16 height
-   0x020    ``BORDER``          rw      0         29:0 colour
-   0x024    ``COEF_A``          rw      0         Q8.24
-   0x028    ``COEF_B``          rw      0         Q8.24
-   0x02C    ``COEF_C``          rw      0         Q16.16
-   0x030    ``COEF_D``          rw      0         Q8.24
-   0x034    ``COEF_E``          rw      0         Q8.24
-   0x038    ``COEF_F``          rw      0         Q16.16
-   0x03C    ``COEF_G``          rw      0         Q8.24
-   0x040    ``COEF_H``          rw      0         Q8.24
-   0x044    ``COEF_I``          rw      0         Q16.16
-   0x110    active set          r       0         copies of 0x010 to 0x044,
-   to 0x144                                       at address + 0x100
-   0x200    ``FRAME_COUNT``     r       0         frames completed
-   0x204    ``UNDERFLOW_COUNT`` r       0         underflows since reset
-   0x208    ``MISS_COUNT``      r       0         demand requests, this frame
-   0x20C    ``SPLIT_COUNT``     r       0         extra issue cycles, this frame
-   0x210    ``HIT_LATENCY_MAX`` r       0         7:0 cycles, this frame
-   0x214    ``FRAME_CYCLES``    r       0         cycles of the last frame
-   =======  ==================  ======  ========  ================================
+   0x008    ``PREFETCH``           rw      8      3:0 LINES
+   0x010    ``SRC_BASE``           rw      0      31:4 base, 3:0 read 0
+   0x014    ``SRC_STRIDE``         rw      0      15:4 stride, 3:0 read 0
+   0x018    ``SRC_SIZE``           rw      0      11:0 width, 27:16 height
+   0x01C    ``PANEL_SIZE``         rw      0      11:0 width, 27:16 height
+   0x020    ``BORDER``             rw      0      29:0 colour
+   0x024    ``COEF_A``             rw      0      Q8.24
+   0x028    ``COEF_B``             rw      0      Q8.24
+   0x02C    ``COEF_C``             rw      0      Q16.16
+   0x030    ``COEF_D``             rw      0      Q8.24
+   0x034    ``COEF_E``             rw      0      Q8.24
+   0x038    ``COEF_F``             rw      0      Q16.16
+   0x03C    ``COEF_G``             rw      0      Q8.24
+   0x040    ``COEF_H``             rw      0      Q8.24
+   0x044    ``COEF_I``             rw      0      Q16.16
+   0x110    active set             r       0      copies of 0x010 to 0x044
+                                                  at address + 0x100, up to
+                                                  0x144
+   0x200    ``FRAME_COUNT``        r       0      frames completed
+   0x204    ``UNDERFLOW_COUNT``    r       0      underflows since reset
+   0x208    ``MISS_COUNT``         r       0      demand requests, this frame
+   0x20C    ``SPLIT_COUNT``        r       0      extra issue cycles, this frame
+   0x210    ``HIT_LATENCY_MAX``    r       0      7:0 cycles, this frame
+   0x214    ``FRAME_CYCLES``       r       0      cycles of the last frame
+   =======  =====================  ======  =====  ==============================
 
 The registers 0x010 to 0x044 form the pending set. Source and panel widths
 are multiples of 4 from 4 to 2048 and heights from 1 to 2048. Writing 1 to

@@ -37,12 +37,12 @@ The two clocks are asynchronous to each other.
 
 .. table:: Clocks
 
-   =============  ===========  =============  ==========  ==========
-   Clock          Func period  Shift period   Setup unc.  Hold unc.
-   =============  ===========  =============  ==========  ==========
-   ``clk_core``   9.52 ns      40 ns          0.286 ns    0.05 ns
-   ``clk_fabric`` 20 ns        40 ns          0.6 ns      0.05 ns
-   =============  ===========  =============  ==========  ==========
+   ==============  ===========  ============  ==========  ==========
+   Clock           Func period  Shift period  Setup unc.  Hold unc.
+   ==============  ===========  ============  ==========  ==========
+   ``clk_core``    9.52 ns      40 ns         0.286 ns    0.05 ns
+   ``clk_fabric``  20 ns        40 ns         0.6 ns      0.05 ns
+   ==============  ===========  ============  ==========  ==========
 
 Timing is signed off at ss_100C_1v60 with maximum RC for setup and at
 ff_n40C_1v95 with minimum RC for hold, with 5% on-chip variation on cells and
@@ -184,7 +184,9 @@ bits changes the quotient by less than 2^-19 of its value and the reciprocal
 is within 2^-20.4 of 2^41 / M, so at u = 2048 the value before rounding is
 within 0.006 pixel, and the rounding adds at most 1/128. Over 200,000 random
 cases with u and v in [-10, 2100) and W from 2^20 to 2^39 the reference model
-finds the largest error against the exact quotient to be 0.71 of 1/64 pixel.
+finds the largest error against the exact quotient to be 0.69 of 1/64 pixel
+(0.67 where U and V also stay inside the 40-bit accumulators). Y0 needs 16
+bits, P and E 35 bits and R 23 bits.
 
 3.5 Window and clamping
 -----------------------
@@ -194,7 +196,9 @@ overflowed, 0 <= u64 < 64 SW and 0 <= v64 < 64 SH, where SW and SH are the
 source width and height. Any other lane gives the border colour and reads
 nothing. Inside the source, x0 = u64 >> 6, fx = u64 mod 64, y0 = v64 >> 6 and
 fy = v64 mod 64. The second column is x1 = min(x0 + 1, SW - 1) and the second
-row y1 = min(y0 + 1, SH - 1), so no read leaves the source.
+row y1 = min(y0 + 1, SH - 1), so no read leaves the source. Note that the
+window starts at the pixel centre, so a coordinate in [-0.5, 0) gives the
+border colour and one in [SW - 0.5, SW) repeats the last column.
 
 3.6 Bilinear interpolation
 --------------------------
@@ -266,11 +270,12 @@ part of its own split, plus one cycle for each split cycle of an earlier
 group that happened while it was in the front end, plus the cycles it waits
 for ``pix_ready``. The requirement's bound of 14 cycles therefore holds for
 such a group when its own splits and those of the six groups ahead of it add
-up to at most two cycles, with ``pix_ready`` high. With source steps up to
-1.25 pixel a group never splits on banks (section 5.3), so the bound holds
-over every frame whose source step stays below that. Denser splits, which
-occur at source steps above 1.33, can exceed it; this is a limit of the
-design.
+up to at most two cycles, with ``pix_ready`` high. On a sloping line a split
+comes at most once for each source row that the line crosses (section 5.3),
+so the bound holds wherever the line falls by less than about one row in
+seven groups, which covers the keystone test frames. Denser splits, at
+source steps above 1.25 or on steeper lines, can exceed it, and this is a
+limit of the design.
 
 The block measures its own hit latency. Each group carries the low 8 bits
 of a free-running cycle count from its stepping and a flag that is cleared
@@ -312,15 +317,20 @@ idle, so that no fill of the old frame completes into the new one.
 
 The tag stage reads four tags a cycle: the 2 x 2 tiles whose corner is the
 smallest tile column and row over the remaining lanes of the group that lie
-inside the source. A group is issued in parts, in lane order. A part is the
+inside the source. Where the first remaining lane does not fit that set,
+which happens when the coordinates fall along the group, the corner is that
+lane's own (tx0, ty0) instead. A group is issued in parts, in lane order. A part is the
 longest run of remaining lanes in which each lane is a border lane, or has
 all four pixels in tiles of that 2 x 2 set, each tile's tag matching and each
 needed row valid, and needs no bank word that differs from a word of an
 earlier lane of the part in the same bank. Lanes that need the same word
 share it. The first lane always fits, so every group makes progress. A group
-splits on banks only when its lanes span more than six source columns, which
-needs a source step above 1.25 pixel, or when two of its lanes fall in tile
-rows that the 2 x 2 set does not hold.
+splits when its lanes span more than six source columns, which needs a source
+step above 1.25 pixel, when two of its lanes fall in tiles that the 2 x 2 set
+does not hold, and on a sloping line where neighbouring lanes straddle a
+source row. At source steps below 2 neighbouring lanes share a column, and
+across a row straddle they need two rows of one parity in that column, which
+are two words of one bank.
 
 5.4 Misses
 ----------
@@ -431,15 +441,20 @@ and if not it sets ``STATUS.UNDERFLOW`` and counts in ``UNDERFLOW_COUNT``.
 Over a 320 x 200 test frame four lanes must deliver 64,000 pixels in at most
 21,333 cycles, three quarters of the peak of 16,000, measured from the
 ``sync_frame`` to the last group with ``pix_ready`` held high. A 320 x 200
-source is 27 x 25 tiles, or 16,200 beats when each row is read once, so the
-AXI port must be busy for about 76% of the frame.
+source is 27 x 25 tiles, or 16,000 beats when each row is read once (the
+last tile column reads two beats), so the AXI port must be busy for 75% of
+the frame.
 
 The test frames are keystone corrections of a 320 x 200 source onto a 320 x
 200 panel: a vertical keystone whose top edge is 80% of the bottom, a
 horizontal one whose left edge is 80% of the right, and a vertical keystone
 of 90% whose picture is scaled to leave 10 border lines at the top and at
-the bottom. Their source steps stay below 1.25, so no group splits on banks.
-The cycle budget of each frame counts 16,000 cycles of issue, the first
+the bottom. Their source steps stay below 1.25 (1.249, 1.248 and 1.234). The
+vertical keystones have no sloping lines and no split group; the horizontal
+one has 1,369 split groups, each costing one cycle, with at most two extra
+cycles among any seven groups. The corners of each map, taken at pixel edges
+(-0.5 and 319.5), are given in the test case descriptions. The cycle budget
+of each frame counts 16,000 cycles of issue plus the splits, the first
 lines' fill before the prefetcher is ahead (about 8 lines, whose tiles
 arrive at one beat a cycle), the slot aliasing between tile rows k and k + 2,
 and the border lines, which read nothing. The measured figures stand in the

@@ -1,0 +1,89 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings of the plan and their cover
+.. ---------------------------------------------------------------------------
+
+=====================================
+Olearia-WARP design review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own
+hazards. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. The testbench
+runs are named as in the testbench notes.
+
+.. table:: Findings of the first review
+
+   ====  ==============================================  ========  =================================================  ==========================
+   Row   Failing case                                    Severity  Fix                                                Cover
+   ====  ==============================================  ========  =================================================  ==========================
+   R1    Base 0, stride 1,280: row 3 of tile column 5    serious   A row that would cross 4 KB is read as two         run ``r1_stride``, memory
+         starts at 4,080 and its 48-byte burst crosses             bursts (specification, section 6)                  model fails any crossing
+         4,096; 50 of 5,400 row bursts of a frame cross
+   R2    Source step 1.43: lanes at x = 12.8 to 17.09    serious   Nominal hit path of 12 cycles, so a two-way        run ``r2_split``
+         need two words of bank 0; the group left at               split leaves within 14 (section 4.3)
+         cycle 15 of a 14-cycle budget
+   R3    An AHB NONSEQ write at the first edge after     serious   Port-facing flops take the reset port; the rest    run ``r3_resets``
+         HRESETn rises is answered OKAY by a slave                 of the domain is released two cycles later while
+         still held by its reset synchronizer, and lost            the slave inserts wait states (section 2.3)
+   R4    A 1920-wide identity warp re-reads every tile   serious   Per-row valid and pending bits; a miss reads       run ``r4_wide``, figure
+         on every line: 0.44 pixel a cycle                         only the rows that the window needs; the 91 Hz     ``wide_mpix_per_s``
+                                                                   limit is stated (section 10)
+   R5    Coordinate (319.5, 100) of a 320-wide source    serious   The second column and row are clamped; the last    run ``r5_edges``, memory
+         needs column 320; y in (199, 200) needs tile              tile column reads only beats inside the width;     model fails reads outside
+         row 25, outside the frame                                 no row at or past the height is read               the source rows
+   R6    Nine coefficients written one by one, with      serious   Pending and active sets with a commit bit          run ``r6_commit``
+         ``sync_frame`` after the fifth: a mixed map               (interface, section 2)
+   R7    16 bursts at 48 cycles of latency give 48       moderate  18 bursts outstanding; prefetch from line 0 at     run ``workload``, figure
+         beats in 51 cycles; first lines and tile-row              frame start; a slot is re-used as soon as the      ``sustained_pct``
+         aliasing bring a keystone frame to 21,100 of              lanes have passed its old tile (section 5.5)
+         21,333 cycles
+   R8    A macro flush with the north or west core edge  serious   Every macro 60 um from every core edge and every   floorplan check in CI;
+         has pins that no wire reaches; a 3 x 2 block              other macro, two columns by three rows a leg,      global routing without
+         of macros needs 2,169 um in a 1,630 um leg                ``dout1`` edges towards the corner                 overflow at macro pins
+   R9    A second address register beside each macro     moderate  The tag stage's register drives ``addr1`` and      placed timing of the tag
+         costs a cycle; without it the tag stage must              ``csb1``; the wire has all of cycle 8              and address paths
+         also drive 2.4 mm of wire (10.1 ns of 9.52)
+   R10   ``dout1`` may drive 27.56 fF; 150 um of met3    moderate  Capture registers within about 60 um of wire of    electrical check at the
+         is about 37 fF at the slow corner, and the ECO            each ``dout1`` pin, with rows and no blockage      ``dout1`` pins, frozen and
+         adds 15%                                                  along every ``dout1`` edge                         after the ECO
+   ====  ==============================================  ========  =================================================  ==========================
+
+2 Second review
+===============
+
+A second reading of the plan found five more cases. The table gives the
+outcome of each on the design as built.
+
+.. table:: Findings of the second review
+
+   ====  ==============================================  ========  =================================================  ==========================
+   Row   Failing case                                    Severity  Fix                                                Cover
+   ====  ==============================================  ========  =================================================  ==========================
+   S1    Tiles stay valid across frames: a tile touched  serious   Every valid and pending bit is cleared at frame    run ``frames``, case
+         only by the last rows of frame 1 still hits               start, after the fill unit is idle (section 5.2)   ``frames2``
+         in frame 2 and shows the old image
+   S2    A ``sync_frame`` that arrives while a frame     serious   It stays pending until the last group has left;    run ``frames``
+         runs has no defined result                                a further one sets OVERRUN (section 9)
+   S3    Base, stride and sizes have no pending copy,    serious   Base, stride, sizes and border colour are part of  run ``r6_commit``
+         so switching source buffers tears the frame               the pending set (interface, section 2)
+   S4    A second set written after a commit but before  serious   A write to any pending register clears COMMIT      run ``r6_commit``
+         ``sync_frame`` mixes two sets                             (interface, section 2)
+   S5    Splits of earlier groups delay later resident   moderate  Row straddles on sloping lines split; the          runs ``r2_split`` and
+         pixels past 14 cycles                                     nominal path is now 12 cycles, so two split        ``workload``; dense
+                                                                   cycles fit the bound; denser splits remain a       splits are a stated
+                                                                   limit (section 4.3)                                limit
+   ====  ==============================================  ========  =================================================  ==========================
+
+3 Changes after the review
+==========================
+
+The crossbar now shares cycle 10 with the horizontal interpolation, which
+shortens the nominal hit path from the plan's 13 cycles to 12. The case that
+checks it is the placed timing of the path from the capture registers
+through the crossbar to the horizontal interpolation registers at the slow
+corner, with the crossbar wires from both macro legs to the corner.
