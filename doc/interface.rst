@@ -122,13 +122,19 @@ the write data and the direction in registers that have no reset. It then
 raises a request that the core domain synchronizes with two flops. The core
 performs the access in one cycle and raises an acknowledge, which the fabric
 synchronizes with two flops, and the data phase ends. The AHB slave drives
-``ahb_hreadyout`` low for the wait states, about seven fabric cycles an
-access. Request and acknowledge return to low, a four-phase handshake,
-before the next access starts.
+``ahb_hreadyout`` low for the wait states: five for an isolated access, and
+about eight fabric cycles an access back to back. Request and acknowledge
+return to low, a four-phase handshake, before the next access starts. The
+first access after a fabric reset has eight wait states.
 
 While the core domain is in reset, as seen through a synchronizer, an access
 ends with the two-cycle ERROR response. An access that was waiting when the
-core reset arrived ends in the same way.
+core reset arrived ends in the same way, unless its acknowledge was already
+on its way: the core had then performed it, and it ends OKAY (a read returns
+the value from before the reset, which the reset then clears). After the
+core reset ends, accesses are answered with ERROR until the fabric sees the
+core running, two or three fabric cycles later. A status bit that is set by
+an event in the cycle of a write that clears it stays set.
 
 4 Ordering rules
 ================
@@ -148,7 +154,8 @@ therefore takes effect at the next frame start.
 When a demand request and a prefetch want the same slot in one cycle, the
 demand request is served and the prefetch waits and is looked up again in
 the next cycle. A prefetch never re-assigns a slot whose old tile the lanes
-may still read (specification, section 5.5).
+may still read; it is dropped instead. No request re-assigns a slot while
+one of its rows is pending (specification, section 5.5).
 
 4.3 Fill write and read of one bank
 -----------------------------------

@@ -315,19 +315,21 @@ idle, so that no fill of the old frame completes into the new one.
 5.3 Lookup and split
 --------------------
 
-The tag stage reads four tags a cycle: the 2 x 2 tiles whose corner is the
-smallest tile column and row over the remaining lanes of the group that lie
-inside the source. Where the first remaining lane does not fit that set,
-which happens when the coordinates fall along the group, the corner is that
-lane's own (tx0, ty0) instead. A group is issued in parts, in lane order. A part is the
-longest run of remaining lanes in which each lane is a border lane, or has
-all four pixels in tiles of that 2 x 2 set, each tile's tag matching and each
-needed row valid, and needs no bank word that differs from a word of an
-earlier lane of the part in the same bank. Lanes that need the same word
-share it. The first lane always fits, so every group makes progress. A group
-splits when its lanes span more than six source columns, which needs a source
-step above 1.25 pixel, when two of its lanes fall in tiles that the 2 x 2 set
-does not hold, and on a sloping line where neighbouring lanes straddle a
+The tag stage reads the tags of two adjacent tile columns in both slot-row
+parities, four slots a cycle. The first column is that of the first
+remaining lane of the group that lies inside the source (the anchor), and
+the second is the next column, or the previous one when the last group ran
+from right to left, as a registered direction flag records. Reading both
+parities lets a part use any two tile rows. A group is issued in parts, in
+lane order. A part is the longest run of remaining lanes in which each lane
+is a border lane, or has all four pixels in tiles of those two columns, each
+tile's tag matching and each needed row valid, and needs no bank word that
+differs from a word of an earlier lane of the part in the same bank. Lanes
+that need the same word share it. The anchor always fits once its tiles are
+resident, so every group makes progress, whatever the direction and step of
+the map. A group splits when its lanes span more than six source columns,
+which needs a source step above 1.25 pixel, when its lanes reach beyond two
+tile columns, and on a sloping line where neighbouring lanes straddle a
 source row. At source steps below 2 neighbouring lanes share a column, and
 across a row straddle they need two rows of one parity in that column, which
 are two words of one bank.
@@ -335,11 +337,12 @@ are two words of one bank.
 5.4 Misses
 ----------
 
-When the first lane that does not fit is stopped by a tile that is not
-resident or a row that is not valid, the tag stage requests the missing rows
-of that lane, one tile a cycle, and stalls until they are valid. A request
-for a slot that holds another tile re-assigns the slot: the new position is
-written and every valid and pending bit is cleared. The rows that are
+The lanes of a part ahead of a lane that misses still issue in the same
+cycle. When the first lane that does not fit is stopped by a tile that is not
+resident or a row that is not valid or only pending, the tag stage requests
+the missing rows of that lane, one tile a cycle, and stalls until they are
+valid. A request for a slot that holds another tile re-assigns the slot: the
+new position is written and every valid bit is cleared. The rows that are
 neither valid nor pending become pending and go to the fill unit as one
 request (slot, tile, row mask). Demand requests take priority over
 prefetches.
@@ -347,36 +350,49 @@ prefetches.
 5.5 Eviction and order
 ----------------------
 
-A demand request always re-assigns its slot. A prefetch re-assigns a slot
-only when the old tile is finished: the last line that hit it is older than
-the line before the lanes' current line, or it is older than the current
-line and the lanes have passed the old tile's column on the current line.
-Otherwise the prefetcher waits.
+A slot is never re-assigned while any of its rows is pending: a demand
+request for such a slot waits until those fills complete. Every row
+completion therefore belongs to the slot's current tile and a pending row.
+Dropping completions for a re-assigned slot instead would fail when a slot
+goes from tile A to B and back to A within one fill latency, since the stale
+completion of A would mark a row valid that a later write of B overwrites.
 
-A fill carries the tile position, and a row completion for a slot that now
-holds another tile is dropped: it sets no valid bit. Its data may still be
-written into the slot's words, which is harmless, because the new tile's
-rows are not valid and each of them is written again by its own fill before
-it becomes valid. A read is issued only for rows that are valid, and it
-reaches the macro within 2 cycles of its tag check. A fill write reaches a
-macro at least 3 cycles after the request that re-assigned the slot, because
-the AXI read address and the first data beat each take at least one cycle,
-so a read that was checked against the old tile is never overwritten before
-it samples.
+Each slot keeps a 2-bit age: read on the lanes' current line, on the
+previous line, or older. It ages when a group with a new line number enters
+the tag stage, and a read, a demand request or a re-assignment sets it to
+the current line. A demand request re-assigns its slot whenever no row is
+pending. A prefetch re-assigns a slot only when the old tile is finished:
+its age is older than the previous line, or it is older than the current
+line and the lanes have passed the old tile's column on the current line in
+their direction. For sources wider than 384 pixels, where the tiles of one
+tile row alias, a prefetch may also replace a tile of its own tile row that
+the lanes have passed or that lies beyond the new tile in the lanes'
+direction. A prefetch that finds the old tile still in use is dropped rather
+than held, so that one busy slot does not block the prefetches behind it.
+
+A read is issued only for rows that are valid, and it reaches the macro
+within 2 cycles of its tag check. A fill write reaches a macro at least 3
+cycles after the request that re-assigned the slot, because the AXI read
+address and the first data beat each take at least one cycle, so a read that
+was checked against the old tile is never overwritten before it samples.
 
 6 Fill
 ======
 
 The fill unit reads each requested pixel row of a tile from memory and
-writes it through the macros' read-write ports. The source pixel (x, y) lies
+writes it through the macros' read-write ports. It queues two requests; the
+list of 18 outstanding bursts is the real buffer, and a deeper queue would
+only put more prefetches ahead of a demand request. The source pixel (x, y) lies
 at byte address BASE + y STRIDE + 4x, with BASE and STRIDE multiples of 16
 bytes and the source width a multiple of 4. A tile row is one burst of three
 16-byte beats (``axi_arlen`` = 2, ``axi_arsize`` = 4, ``axi_arburst`` = INCR)
 at BASE + y STRIDE + 48 tx. A row whose beats would cross a 4 KB boundary is
 read as two bursts, one beat then two or two beats then one, as AXI4
 requires. The last tile column reads only the beats inside the source width,
-and a row at or beyond the source height is not read: its request completes
-at once and writes nothing.
+and a row at or beyond the source height, or a tile column past the width,
+is not read: its request completes at once and writes nothing. Bits 31:30 of
+each bank word are written as zero. A row's completion is registered at the
+same edge as its last beat's write registers.
 
 Each beat holds four pixels of one row, which go to four different banks of
 one row parity in the same cycle. Beat j of row r of a tile covers columns
@@ -395,10 +411,15 @@ it begins at line 0, so that the first lines stream in before the lanes need
 them. A central projection carries a panel line to a straight source
 segment. The prefetcher steps U, V and W at both ends of its line, divides
 them with an iterative divider to find the segment's end points in whole
-pixels, and walks the segment in steps of at most four pixels in x and y. At
-each step it requests the rows of the 2 x 2 window and the rows between this
-step and the last, tile by tile, skipping requests equal to the previous
-one. A line whose end point has a W that is not positive is skipped. The tag
+pixels. One 41-bit adder serves the scaling by PW - 1 at frame start, the
+line steps and four restoring divisions, about 65 cycles a line, which is
+below the 80 cycles that the lanes take for a 320-pixel line. The walk uses
+a power-of-two number of points with steps of at most 11 columns and 7 rows,
+so that it keeps ahead of the lanes, and at each point requests the rows of
+up to 2 x 2 tiles, skipping a request equal to either of the last two. A
+line whose end point has a W that is not positive is skipped, and so is a
+line that the lanes have already passed. The engine starts one cycle after
+the frame start, once the active set has been copied. The tag
 unit drops a prefetch whose rows are already valid or pending. The lanes
 never wait on the prefetcher, and its requests change no output pixel.
 
@@ -418,8 +439,11 @@ the AXI4-Stream rules: once ``pix_valid`` is high, it and the data stay until
 9 Frames and lines
 ==================
 
-A frame starts when ``CTRL.ENABLE`` is set, a ``sync_frame`` is pending, the
-previous frame's last group has left and the fill unit is idle. At the start
+Every sampled ``sync_frame`` makes a frame pending, also while
+``CTRL.ENABLE`` is clear, so that one that comes in the first cycle after a
+core reset is kept until software enables the block. A frame starts when
+``CTRL.ENABLE`` is set, a frame is pending, the previous frame's last group
+has left and the fill unit is idle. At the start
 the pending set is copied to the active set if ``CTRL.COMMIT`` is set, which
 also clears the bit, every tag is invalidated, the per-frame counters are
 cleared, and the prefetcher and the lanes start at line 0. With the block
@@ -431,9 +455,14 @@ The lanes then step the panel lines one after another without gaps, each
 line PW / 4 groups wide. A ``sync_frame`` that arrives during a frame is
 kept pending until that frame's last group has left, and it then starts the
 next frame; further early ``sync_frame`` pulses while one is pending set
-``STATUS.OVERRUN`` and are merged into it. ``sync_line`` paces nothing: the
-k-th ``sync_line`` of a frame checks that line k - 1 has left completely,
-and if not it sets ``STATUS.UNDERFLOW`` and counts in ``UNDERFLOW_COUNT``.
+``STATUS.OVERRUN`` (only while ``CTRL.ENABLE`` is set) and are merged into
+it. ``sync_line`` paces nothing: the k-th ``sync_line`` after a frame's
+``sync_frame`` checks that line k - 1 has left completely, counting a line
+that left in the same cycle, and if not it sets ``STATUS.UNDERFLOW`` and
+counts in ``UNDERFLOW_COUNT``. A ``sync_line`` in the cycle of a
+``sync_frame`` belongs to the old frame. Lines past the panel height are not
+checked, nothing is checked while ``CTRL.ENABLE`` is clear, and a frame that
+is still waiting to start underflows at its first ``sync_line``.
 
 10 Throughput
 =============
