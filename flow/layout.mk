@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# layout.mk  Floorplan and placement stages of olearia_warp
+# ---------------------------------------------------------------------------
+
+.PHONY: floorplan place placed-picture check-floorplan check-floorplan-test FORCE
+
+BUILD          ?= build
+PNR_DIR        ?= $(BUILD)/pnr
+PNR_NETLIST    ?= $(BUILD)/syn/olearia_warp.synth.v
+PNR_SDC        ?= constraints/olearia_warp_func.sdc
+PNR_THREADS    ?= 4
+PNR_SETTINGS   := flow/settings.tcl
+PNR_KIT        ?= $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                  $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+PLACED_DEF     := $(PNR_DIR)/12_place_detail.def
+PLACED_PICTURE := runs/placed.png
+
+# The layout tool's command line comes from tools.mk
+LAYPNR ?= $(LAYOUT_EXE)
+ifeq ($(strip $(LAYPNR)),)
+$(error The layout tool is not set: include tools/tools.mk first)
+endif
+
+export PNR_NETLIST PNR_SDC
+export PNR_RESULTS := $(PNR_DIR)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# Settings up to the end of one section of settings.tcl, so that a stage
+# runs again only when its own settings or an earlier stage's change
+define settings_through
+awk -v last='$(1)' '/^# -+$$/ { ruler = NR } NR == ruler + 1 && /^# [A-Z]/ { if (seen) exit; if ($$0 == "# " last) seen = 1 } { print }' $(PNR_SETTINGS)
+endef
+
+# stage, stage before, script, step, settings section, other inputs
+define layout_stage
+$(PNR_DIR)/$(1).md5: FORCE $(6)
+	@mkdir -p $$(@D)
+	@{ echo '$$(LAYOUT_VERSION)'; md5sum $(3) $(6); \
+	   $$(call settings_through,$(5)) | md5sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5 $(if $(2),$(PNR_DIR)/$(2).odb)
+	LAYOUT_STEP=$(4) $$(LAYPNR) -threads $$(PNR_THREADS) -exit $(3) > $(PNR_DIR)/$(1).log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
+	@grep -h 'FLW-\|worst slack\|tns' $(PNR_DIR)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,01_floorplan,,flow/floorplan.tcl,,Floorplan,$(PNR_NETLIST) $(PNR_KIT)))
+$(eval $(call layout_stage,02_macros,01_floorplan,flow/macros.tcl,,Macros))
+$(eval $(call layout_stage,03_pins,02_macros,flow/pins.tcl,,Pins))
+$(eval $(call layout_stage,04_taps,03_pins,flow/taps.tcl,,Taps))
+$(eval $(call layout_stage,05_pdn,04_taps,flow/pdn.tcl,,Power grid))
+$(eval $(call layout_stage,06_scan_cells,05_pdn,flow/scan.tcl,cells,Scan))
+$(eval $(call layout_stage,07_place_global,06_scan_cells,flow/place.tcl,global,Placement,$(PNR_SDC)))
+$(eval $(call layout_stage,08_scan_chains,07_place_global,flow/scan.tcl,chains,Scan))
+$(eval $(call layout_stage,09_place_incremental,08_scan_chains,flow/place.tcl,incremental,Placement,$(PNR_SDC)))
+$(eval $(call layout_stage,10_repair_design,09_place_incremental,flow/place.tcl,repair,Placement,$(PNR_SDC)))
+$(eval $(call layout_stage,11_repair_timing,10_repair_design,flow/place.tcl,timing,Placement,$(PNR_SDC)))
+$(eval $(call layout_stage,12_place_detail,11_repair_timing,flow/place.tcl,detail,Placement,$(PNR_SDC)))
+
+floorplan: $(PNR_DIR)/05_pdn.odb
+place: $(PNR_DIR)/12_place_detail.odb placed-picture
+
+# ---------------------------------------------------------------------------
+# Picture and checks
+# ---------------------------------------------------------------------------
+
+placed-picture: $(PLACED_PICTURE)
+
+$(PLACED_PICTURE): $(PNR_DIR)/12_place_detail.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+check-floorplan: $(PNR_DIR)/12_place_detail.odb
+	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/01_floorplan.def CHECK_PLACED_DEF=$(PLACED_DEF) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on damaged copies of the placed DEF
+check-floorplan-test: $(PNR_DIR)/12_place_detail.odb
+	python3 tests/cases/bad_floorplans.py $(PNR_DIR)/01_floorplan.def $(PLACED_DEF) \
+	    $(PNR_DIR)/tests
+
+clean::
+	rm -rf $(PNR_DIR)

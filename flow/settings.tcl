@@ -1,0 +1,141 @@
+# ---------------------------------------------------------------------------
+# settings.tcl  Layout sizes and margins by stage
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Common
+# ---------------------------------------------------------------------------
+
+set design                     olearia_warp
+set threads                    4
+set platform_dir               $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef                   $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef                   $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_script                  $platform_dir/setRC.tcl
+set slow_lib                   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master                sky130_sram_2kbyte_1rw1r_32x512_8
+set cell_prefix                sky130_fd_sc_hd__
+
+set netlist                    build/syn/olearia_warp.synth.v
+set sdc                        constraints/olearia_warp_func.sdc
+set results                    build/pnr
+foreach {name variable} {PNR_NETLIST netlist  PNR_SDC sdc  PNR_RESULTS results} {
+    if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+
+# Run-time copies of the SRAM views, with antenna areas in the LEF and
+# without the 0.04 ns input slew limit in the Liberty
+set kit_dir                    build/kit
+set sram_lef                   $kit_dir/$sram_master.lef
+set sram_lib                   $kit_dir/${sram_master}_TT_1p8V_25C.lib
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Utilization counts standard cells and macros over the core of the L
+set fp_utilization             0.55
+set fp_util_tolerance          0.015
+set fp_site                    unithd
+set fp_row_height              2.72
+set fp_site_width              0.46
+set fp_core_margin_x           10.12
+set fp_core_margin_y           10.88
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Banks 0 to 5 stand in the northwest leg, 6 to 11 in the southeast leg.
+# MX puts dout1 on the south edge in both legs: toward the corner in the
+# west leg, and into channels that run west to the corner in the south leg.
+set macro_columns              2
+set macro_rows                 3
+set macro_space_min            60.0
+set macro_orient_even          MX
+set macro_orient_odd           MX
+set macro_halo                 8.0
+set macro_row_min_width        14.0
+set macro_grid_x               0.92
+
+# Edges with pins sit 1.5 um off a global-routing tile boundary (15 met2
+# pitches), where a tile cut mostly by the macro left its pins unroutable.
+set macro_gcell                6.9
+set macro_gcell_offset         1.5
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Pins on the west and the notch's west-facing edge take met3, pins on the
+# south and the notch's south-facing edge take met2
+set pin_layer_vertical_edges   met3
+set pin_layer_horizontal_edges met2
+set pin_depth                  1.0
+
+# Stretches are shares of the southwest quadrant's side, counted from the
+# southwest corner of the die. The syncs count from the notch's corner.
+#   group     edge         from   to     ports
+set pin_groups {
+    scan      west         0.06   0.14   {scan_en scan_mode scan_in* scan_out*}
+    axi       west         0.16   0.56   {axi_*}
+    core      west         0.58   0.61   {clk_core rst_core_n}
+    fabric    west         0.64   0.67   {clk_fabric rst_fabric_n}
+    ahb       west         0.68   0.96   {ahb_*}
+    pixel     south        0.12   0.88   {pix_*}
+    frame     notch_west   0.03   0.03   {sync_frame}
+    line      notch_south  0.03   0.03   {sync_line}
+}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+set tap_master                 sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance               14
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set pdn_power                  vccd1
+set pdn_ground                 vssd1
+set pdn_rail_width             0.48
+set pdn_m4_width               1.60
+set pdn_m4_pitch               54.28
+set pdn_m4_offset              13.57
+set pdn_m5_width               1.60
+set pdn_m5_pitch               27.20
+set pdn_m5_offset              13.60
+set pdn_ring_width             1.60
+set pdn_ring_spacing           1.70
+set pdn_ring_offset            2.00
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains                8
+set scan_balance               0.10
+set scan_lockup                sky130_fd_sc_hd__dlxtn_1
+set scan_buffer                sky130_fd_sc_hd__buf_8
+set scan_fanout                24
+
+# Chains follow the die in stripes of this height, alternating direction
+set scan_stripe                40.0
+
+# First stages of warp_sync and warp_reset_sync, which no chain may end on
+set scan_sync_first            {*_sync?stage1* *_reset?stage1*}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density              0.60
+set place_seed                 1
+set place_max_fanout           24
+set place_capture_reach        60.0
+set place_setup_margin         0.0
+
+# Cells that the kit update bans stay out of the frozen layout as well
+set place_dont_use             {*probe* *lpflow* *dlygate* *dlymetal* *_12 *_16}
