@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# Makefile  Build and check targets of olearia_warp
+# ---------------------------------------------------------------------------
+
+TOP   := olearia_warp
+BUILD := build
+
+include tools/tools.mk
+
+.PHONY: all synth early eq clean FORCE
+all: synth
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC  := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+# ---------------------------------------------------------------------------
+# Run-time SRAM views
+# ---------------------------------------------------------------------------
+
+KIT_DIR   := $(BUILD)/kit
+MACRO     := sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LEF := $(KIT_DIR)/$(MACRO).lef
+MACRO_LIB := $(KIT_DIR)/$(MACRO)_TT_1p8V_25C.lib
+
+$(MACRO_LEF) $(MACRO_LIB) &: scripts/macro_views.tcl
+	tclsh scripts/macro_views.tcl $(KIT_DIR)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYN_DIR      ?= $(BUILD)/syn
+SYN_NETLIST  := $(SYN_DIR)/$(TOP).synth.v
+SYN_INPUTS   := design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(MACRO_LIB)
+
+synth: $(SYN_NETLIST)
+
+# The stamp changes only when an input's content or the tool's version does,
+# so a fresh checkout with new file dates does not synthesize again
+$(SYN_DIR)/inputs.md5: $(MACRO_LIB) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTH_VERSION)'; md5sum $(SYN_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYN_NETLIST): $(SYN_DIR)/inputs.md5
+	rm -f $@
+	$(SYNTH_RUN) $(SYN_DIR) $(MACRO_LIB) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYN_DIR)/synth.log; exit 1; }
+	tclsh scripts/unit_cells.tcl $@ > $(SYN_DIR)/$(TOP).units.txt
+	@cat $(SYN_DIR)/$(TOP).results.txt
+
+# ---------------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------------
+
+# Model checks of the fill protocol: make model
+-include model/murphi/model.mk
+
+# ---------------------------------------------------------------------------
+# Bench
+# ---------------------------------------------------------------------------
+
+# Testbench runs on the RTL and the netlists
+-include tb/bench.mk
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Floorplan and placement, then clock tree and routing
+PNR_DIR ?= $(BUILD)/pnr
+-include flow/layout.mk
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+
+# The placed DEF once the layout has one, else the synthesized netlist
+PLACED_DEF    ?= $(PNR_DIR)/12_place_detail.def
+EARLY_INPUT   ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYN_NETLIST))
+EARLY_DIR     ?= $(BUILD)/signoff_early
+
+early: $(EARLY_INPUT) $(MACRO_LEF)
+	signoff run signoff/$(TOP).toml -j 4 --early $(EARLY_INPUT) --out $(EARLY_DIR)
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The last netlist: the layout's once it has one, else synthesis's. A layout
+# netlist carries scan, so scan_en is held low and scan_out, which scan
+# rewires, is taken off both sides.
+LAYOUT_NETLIST ?= $(PNR_DIR)/$(TOP).final.v
+EQ_NETLIST     ?= $(if $(wildcard $(LAYOUT_NETLIST)),$(LAYOUT_NETLIST),$(SYN_NETLIST))
+EQ_DIR         := $(abspath $(realpath $(BUILD)))/eq
+EQ_STAGES      := $(SYN_DIR)/stages
+EQ_MACRO_LIBERTY := $(MACRO_LIB)
+
+ifeq ($(EQ_NETLIST),$(SYN_NETLIST))
+EQ_REFERENCE     := $(SYN_DIR)/$(TOP).ref.v
+EQ_NETLIST_COPY  := cat
+EQ_CONSTANTS     :=
+else
+EQ_REMOVED_PORTS := scan_out
+EQ_REFERENCE     := $(SYN_DIR)/$(TOP).scanless_ref.v
+EQ_NETLIST_COPY  := sed -E -e '/^module $(TOP)\>/,/\);/{s/,\s*scan_out\>//;s/\<scan_out\s*,//}' \
+                        -e 's/^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)/\1wire\2/'
+EQ_CONSTANTS     := scan_en: 0
+endif
+
+EQ_FINDINGS := $(EQ_REFERENCE:.v=.findings)
+
+$(SYN_DIR)/$(TOP).ref.v: $(SYN_NETLIST) ;
+
+$(SYN_DIR)/$(TOP).scanless_ref.v: $(SYN_NETLIST)
+	$(SYNTH_REFERENCE) $@ --findings $(@:.v=.findings) $(RTL_FILES)
+
+eq: $(EQ_NETLIST) $(EQ_REFERENCE)
+	$(eq_run)
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+
+clean::
+	rm -rf $(SYN_DIR) $(KIT_DIR) $(EQ_DIR) $(EARLY_DIR)

@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# olearia_warp.toml  Sign-off configuration of olearia_warp
+# ---------------------------------------------------------------------------
+
+include = "signoff/olearia_warp.limits.toml"
+design  = "design.json"
+
+[vars]
+layout = "build/pnr"
+
+[files]
+synth = "build/syn/olearia_warp.synth.v"
+def   = "$layout/olearia_warp.final.def"
+gds   = "$layout/olearia_warp.final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/olearia_warp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/olearia_warp_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# SRAM
+# ---------------------------------------------------------------------------
+
+# Run-time copy of the kit's LEF with an antenna gate area on every input
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets; its tables are flat in slew, and the constraints hold the pins to 0.75 ns"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arsize", "axi_arburst"]
+reason = "every read is an INCR burst of 16-byte beats, so these fields of the AXI4 read address are fixed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are taken alike, and bit 1 alone tells them from IDLE and BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rdata[30]", "axi_rdata[31]", "axi_rdata[62]", "axi_rdata[63]",
+          "axi_rdata[94]", "axi_rdata[95]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "each 32-bit word of a beat holds one 30-bit pixel in bits 29:0, and its top two bits are unused"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops and the chains from scan_in to scan_out are put in after synthesis, and scan_en low gives the functional design"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Register bridge: request into the core, acknowledge and core state back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.core_alive"]
+modes  = ["func"]
+reason = "the bridge's request, acknowledge and core-alive levels, each through a warp_sync two-flop synchronizer"
+
+# Held access, taken in the core after the synchronized request
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_write", "u_cdc.held_addr", "u_cdc.held_wdata"]
+modes  = ["func"]
+reason = "held from the start of an access until it ends, and sampled by the core only after the synchronized request"
+
+# Read data, taken in the fabric after the synchronized acknowledge
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.read_data"]
+modes  = ["func"]
+reason = "loaded before the acknowledge rises, held until the next access, and sampled by the AHB slave only after the synchronized acknowledge"
