@@ -54,7 +54,7 @@ netlist as written, with those nets unbuffered and wires by fanout, and
 shows -19.39 ns, which is not a figure of the design. The two latest paths
 of the estimate are these:
 
-.. code-block:: none
+.. code-block:: text
 
    Path from u_lane[1].u_recip/recip[15]$_DFFE_PP_/Q to
      u_lane[1].u_project/coord_v[18]$_DFFE_PP_/D: starts at 0.000,
