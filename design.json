@@ -23,29 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core",   "period_ns": 9.52, "target_ns": 9.52},
-    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 9.52,
+      "target_ns": 9.52
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_olearia_warp",
-    "files": ["tb/tb_olearia_warp.sv"],
+    "files": [
+      "tb/warp_axi_memory.sv",
+      "tb/warp_ahb_master.sv",
+      "tb/warp_stream_sink.sv",
+      "tb/tb_olearia_warp.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=r1_stride",
+      "+test=r2_split",
+      "+test=r3_resets",
+      "+test=r4_wide",
+      "+test=r5_edges",
+      "+test=r6_commit",
+      "+test=resets_len +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=frames",
+      "+test=ahb_regs",
+      "+test=latency"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/warp_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/layout.mk",
-    "sdc": ["constraints/olearia_warp_func.sdc"]
+    "sdc": [
+      "constraints/olearia_warp_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
