@@ -96,6 +96,11 @@ module warp_regs (
     assign write_prefetch    = write_strobe & (reg_addr == ADDR_PREFETCH);
     assign write_pending_set = |pending_write;
 
+    // The gated clocks run during reset. A flop whose clock stands still
+    // takes an asynchronous reset only on its edge in simulation, and from
+    // a random start the reset may have no edge.
+    wire in_reset = ~rst_n;
+
     // ========================================================================
     // Control
     // ========================================================================
@@ -186,7 +191,7 @@ module warp_regs (
 
             warp_clock_gate u_gate (
                 .clk     (clk),
-                .enable  (pending_write[word]),
+                .enable  (pending_write[word] | in_reset),
                 .scan_en (scan_en),
                 .gclk    (pending_clock[word])
             );
@@ -319,7 +324,7 @@ module warp_regs (
 
     warp_clock_gate u_active_gate (
         .clk     (clk),
-        .enable  (copy_active),
+        .enable  (copy_active | in_reset),
         .scan_en (scan_en),
         .gclk    (active_clock)
     );
