@@ -112,7 +112,9 @@ effect. A write to any register of the pending set clears ``COMMIT``, so
 only a set that was written whole and then committed is copied. The counters
 marked "this frame" are cleared at each frame start and hold their values
 after the frame ends. ``FRAME_CYCLES`` counts from the frame start to the
-cycle in which its last group leaves.
+cycle in which its last group leaves. ``SPLIT_COUNT`` counts the cycles in
+which a group that has already issued a part issues again or waits, so it
+includes waits for rows that are still being filled.
 
 3 Register access across the clocks
 ===================================

@@ -268,14 +268,20 @@ A group whose tiles were resident at its tag check and which waited on no
 miss leaves 12 cycles after its stepping, plus one cycle for each further
 part of its own split, plus one cycle for each split cycle of an earlier
 group that happened while it was in the front end, plus the cycles it waits
-for ``pix_ready``. The requirement's bound of 14 cycles therefore holds for
-such a group when its own splits and those of the six groups ahead of it add
-up to at most two cycles, with ``pix_ready`` high. On a sloping line a split
-comes at most once for each source row that the line crosses (section 5.3),
-so the bound holds wherever the line falls by less than about one row in
-seven groups, which covers the keystone test frames. Denser splits, at
-source steps above 1.25 or on steeper lines, can exceed it, and this is a
-limit of the design.
+for ``pix_ready``. While a group passes the seven front-end stages, the tag
+stage works on the seven groups ahead of it. The requirement's bound of 14
+cycles therefore holds for such a group when its own splits and those of
+the seven groups ahead of it add up to at most two cycles, with
+``pix_ready`` high. On a sloping line a split comes about once for each
+source row that the line crosses (section 5.3), so the bound holds where the
+line falls by less than about one row in twelve groups. The vertical
+keystone test frames have no split. On the horizontal keystone frame, whose
+lines fall by up to 0.07 row a pixel, the reference model counts up to three
+split cycles in a window of eight groups even with every tile resident, so
+a few groups there leave after 15 cycles. Such denser splits, on sloping
+lines or at source steps above 1.25, are a limit of the design: removing
+them needs a second read of a bank in one cycle, which the macro's
+read-write port could give between fill writes.
 
 The block measures its own hit latency. Each group carries the low 8 bits
 of a free-running cycle count from its stepping and a flag that is cleared
@@ -480,8 +486,8 @@ horizontal one whose left edge is 80% of the right, and a vertical keystone
 of 90% whose picture is scaled to leave 10 border lines at the top and at
 the bottom. Their source steps stay below 1.25 (1.249, 1.248 and 1.234). The
 vertical keystones have no sloping lines and no split group; the horizontal
-one has 1,369 split groups, each costing one cycle, with at most two extra
-cycles among any seven groups. The corners of each map, taken at pixel edges
+one has 1,369 split groups, each costing one cycle, with up to three extra
+cycles among eight groups. The corners of each map, taken at pixel edges
 (-0.5 and 319.5), are given in the test case descriptions. The cycle budget
 of each frame counts 16,000 cycles of issue plus the splits, the first
 lines' fill before the prefetcher is ahead (about 8 lines, whose tiles

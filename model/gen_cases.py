@@ -373,7 +373,7 @@ def report_lines(regs, traces, report):
         ("groups over 6 columns or 2x2 tiles", report["groups_wide"]),
         ("groups split by bank words", report["groups_split"]),
         ("extra issue cycles", report["extra_parts"]),
-        ("most extra cycles in 7 groups", report["split_window"]),
+        ("most extra cycles in 8 groups", report["split_window"]),
     ]
     if report["forced_parts"]:
         rows.append(("first lanes outside the 2x2 set", report["forced_parts"]))

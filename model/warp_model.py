@@ -444,8 +444,8 @@ def frame_report(regs, traces):
     report["extra_parts"] = extra
     report["forced_parts"] = forced
 
-    # splits a group meets in the front end, its own and six ahead
-    report["split_window"] = max((sum(extras[n:n + 7]) for n in range(len(extras))), default=0)
+    # splits a group meets in the front end, its own and seven ahead
+    report["split_window"] = max((sum(extras[n:n + 8]) for n in range(len(extras))), default=0)
     return report
 
 
