@@ -37,6 +37,13 @@ SIM_VERSION  := $(shell $(SIM) --version)
 SIM_RUN      := $(SIM) sim
 SIM_VERILATE := $(SIM) verilate
 
+# Own checks on RTL and netlists, four-state, with the kit's functional cell
+# models. Every flop and latch switches 1 ns after its clock, so that data
+# can't overtake a clock that reaches the next flop through zero-delay
+# buffers. Arguments: top module, then files and plusargs.
+SIM_CHECK = $(SIM_RUN) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+    --threads 4 --top
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
