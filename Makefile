@@ -124,8 +124,50 @@ eq: $(EQ_NETLIST) $(EQ_REFERENCE)
 	$(eq_run)
 
 # ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# Scan shift, four-state reset, hold-buffer share and port-register skew
+include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
 # Clean
 # ---------------------------------------------------------------------------
 
 clean::
 	rm -rf $(SYN_DIR) $(KIT_DIR) $(EQ_DIR) $(EARLY_DIR)
+
+# ---------------------------------------------------------------------------
+# Model check
+# ---------------------------------------------------------------------------
+
+# The check must pass on the model and fail on a wrong reciprocal
+check-model:
+	@mkdir -p $(BUILD)
+	python3 model/check_model.py
+	@if python3 model/check_model.py --mutant > $(BUILD)/check_model_mutant.log 2>&1; then \
+	    echo "FAIL check-model: the wrong reciprocal was not caught"; exit 1; \
+	else echo "PASS check-model: the wrong reciprocal was caught"; fi
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+FUNCTION_DIR := $(BUILD)/signoff_function
+
+# The bench checks and the flow run side by side
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function: $(MACRO_LEF) check-model
+	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants --out $(FUNCTION_DIR)
+
+ci-flow: $(MACRO_LEF)
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-test
+	$(MAKE) early
+	$(MAKE) eq
+
+.PHONY: check-model ci ci-function ci-flow
