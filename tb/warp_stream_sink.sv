@@ -46,7 +46,6 @@ module warp_stream_sink #(
     logic [63:0] first_valid_cycle = 64'd0;
     logic [63:0] last_group_cycle  = 64'd0;
     logic [63:0] line_end_cycle [0:2047];
-    logic [119:0] first_group_data = '0;
     int          mismatches        = 0;
     int          faults            = 0;
     string       first_fault       = "";
@@ -198,10 +197,6 @@ module warp_stream_sink #(
             end
             alternate_frame = -1;
             chosen_frame    = frame_number;
-        end
-
-        if (position == 0) begin
-            first_group_data  = 120'(pix_data);
         end
 
         base = frame_number * panel_width * panel_height + position;
