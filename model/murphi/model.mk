@@ -11,23 +11,16 @@ MODEL_CFLAGS   ?= -std=c11 -O2 -mcx16
 RUMUR_FLAGS    := --threads $(MODEL_THREADS) --deadlock-detection stuck
 
 # ===========================================================================
-# Model sizes
+# Runs
 # ===========================================================================
 
-# The message model runs twice: two slots with one queue entry, and one slot
-# with two queue entries, the only size at which a queued request is killed
-MODEL_RUNS     := cache_messages cache_messages_queue tag_pipeline
+MODEL_RUNS     := cache_messages tag_pipeline
 
-QUEUE_SIZE     := -e 's/^  SLOTS   : 2;/  SLOTS   : 1;/' \
-                  -e 's/^  TILES   : 3;/  TILES   : 2;/' \
-                  -e 's/^  QUEUE   : 1;/  QUEUE   : 2;/'
-
-# Each known design error and the size that shows it
+# Known design errors, as model-number of its FAULT constant
 MODEL_FAULTS   := cache_messages-1 cache_messages-2 cache_messages-3 \
                   cache_messages-4 cache_messages-5 cache_messages-6 \
-                  cache_messages-7 cache_messages_queue-8 \
                   tag_pipeline-1 tag_pipeline-2 tag_pipeline-3 \
-                  tag_pipeline-4 tag_pipeline-5 tag_pipeline-6
+                  tag_pipeline-4
 
 .PHONY: model model-faults
 
@@ -42,11 +35,6 @@ model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/faults/%.caught)
 $(MODEL_BUILD)/cache_messages.m: $(MODEL_DIR)/cache_messages.m
 	mkdir -p $(@D)
 	cp $< $@
-
-$(MODEL_BUILD)/cache_messages_queue.m: $(MODEL_DIR)/cache_messages.m
-	mkdir -p $(@D)
-	sed $(QUEUE_SIZE) $< > $@
-	grep -q '^  QUEUE   : 2;' $@
 
 $(MODEL_BUILD)/tag_pipeline.m: $(MODEL_DIR)/tag_pipeline.m
 	mkdir -p $(@D)

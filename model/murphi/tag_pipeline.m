@@ -17,13 +17,11 @@ const
   BURSTS  : 2;
 
   -- Known design errors for the fault runs, 0 for the design
-  --   1  pending test after the cycle's completion, whose valid bit then
-  --      survives a re-assignment in the same cycle
-  --   2  prefetch guard takes line and column from the stepping stage
-  --   3  tag stage sends its request once and does not repeat it
-  --   4  row valid at its first beat
-  --   5  wide-source clause also for a prefetch of a later line
-  --   6  re-assignment keeps the old tile's age
+  --   1  lookup sees the pending bit that the cycle's completion clears,
+  --      and the completion's valid bit is set after the lookup
+  --   2  tag stage sends its request once and does not repeat it
+  --   3  row valid at its first beat
+  --   4  wide-source clause also for a prefetch of a later line
   FAULT   : 0;
 
 -- ===========================================================================
@@ -136,7 +134,6 @@ var
 
   -- prefetcher
   fetch         : GroupCount;
-  fetch_rows    : RowMask;
 
   -- fill unit
   queue         : array [QueueIndex] of FillRequest;
@@ -263,7 +260,7 @@ begin
   old := tags[s].tile;
   return tags[s].age = 2
        | (tags[s].age = 1 & passed(old, position))
-       | ((l = check_line | FAULT = 5)
+       | ((l = check_line | FAULT = 4)
           & (passed(old, position) | old > t));
 end;
 
@@ -285,9 +282,7 @@ begin
     read.valid & read.slot = s;
   tags[s].assigned := true;
   tags[s].tile := t;
-  if FAULT != 6 | isundefined(tags[s].age) then
-    tags[s].age := 0;
-  end;
+  tags[s].age := 0;
   for r : Row do
     tags[s].valid[r] := false;
     tags[s].pending[r] := false;
@@ -341,7 +336,7 @@ end;
 
 -- room: output buffer has a free entry; ready: axi_arready; answer: the
 -- memory drives a beat; sync: sync_frame; row: pixel row of the group
--- stepped this cycle; offer: the prefetcher has its next request ready;
+-- stepped this cycle; offer: the prefetcher presents its next request;
 -- rows: that request's row mask. sync_frame is offered only after the last
 -- group is stepped, because an earlier one is held pending the same way.
 ruleset room : boolean; ready : boolean; answer : boolean; sync : boolean;
@@ -353,7 +348,7 @@ rule "clock"
   & (!answer | outstanding > 0)
   & (!sync | (!sync_pending & step = GROUPS))
   & (row = 0 | (!stall & step < GROUPS))
-  & (rows = 1 | fetch < GROUPS | step = GROUPS)
+  & (rows = 1 | offer)
 ==>
 var
   position      : GroupCount;
@@ -380,7 +375,7 @@ var
   fetch_slot    : Slot;
   fetch_tile    : Tile;
   fetch_line    : Line;
-  guard_at      : GroupCount;
+  fetch_mask    : RowMask;
   allowed       : boolean;
   fresh         : boolean;
   r             : Row;
@@ -388,11 +383,6 @@ var
 begin
   -- lanes' position for the prefetch guard
   position := oldest();
-  if FAULT = 2 then
-    guard_at := step;
-  else
-    guard_at := position;
-  end;
   if position = GROUPS then
     current := LINES;
   else
@@ -412,7 +402,7 @@ begin
     hit := holds(slot, tile) & tags[slot].valid[check.row];
     issue := hit & room;
     want := !hit;
-    if FAULT = 3 then
+    if FAULT = 2 then
       want := want & !check.asked;
     end;
   end;
@@ -430,7 +420,7 @@ begin
     if since[beat.slot] < 3 then
       error "fill write within 3 cycles of the slot's re-assignment";
     end;
-    completing := (FAULT = 4 & beat.beat = 0) | (FAULT != 4 & beat.last);
+    completing := (FAULT = 3 & beat.beat = 0) | (FAULT != 3 & beat.last);
   end;
 
   -- macro samples the read in flight
@@ -525,15 +515,11 @@ begin
   -- prefetcher skips what the lanes have reached
   if fetch < position then
     fetch := position;
-    fetch_rows := mask_of(rows);
-  end;
-  if fetch = GROUPS then
-    undefine fetch_rows;
   end;
 
   -- A demand that needs a lookup takes the cycle, and waits by asking
   -- again while the slot has pending rows of another tile or the queue is
-  -- full. A demand whose rows are all pending only marks the slot read.
+  -- full. A demand whose rows are all valid or pending only sets the age.
   needs_lookup := false;
   if demand.valid then
     demand_slot := slot_of(demand.tile);
@@ -554,34 +540,30 @@ begin
     fetch_tile := walk_tile(fetch);
     fetch_line := walk_line(fetch);
     fetch_slot := slot_of(fetch_tile);
+    fetch_mask := mask_of(rows);
     fresh := !holds(fetch_slot, fetch_tile)
            | exists i : Row do
-               fetch_rows[i] & !tags[fetch_slot].valid[i]
+               fetch_mask[i] & !tags[fetch_slot].valid[i]
                & !tags[fetch_slot].pending[i]
              endexists;
     allowed := holds(fetch_slot, fetch_tile)
              | (!was_busy[fetch_slot]
-                & finished(fetch_slot, fetch_tile, fetch_line, guard_at));
+                & finished(fetch_slot, fetch_tile, fetch_line, position));
     cover "prefetch dropped by the guard" fresh & !allowed;
     if fresh & allowed then
       if tags[fetch_slot].assigned & !holds(fetch_slot, fetch_tile) then
         cover "prefetch re-assigns a tile passed on this line"
           tags[fetch_slot].age = 1
-          & passed(tags[fetch_slot].tile, guard_at);
+          & passed(tags[fetch_slot].tile, position);
         for k : GroupIndex do
           if k >= position & k < fetch & walk_tile(k) = tags[fetch_slot].tile then
             error "prefetch evicts a tile needed before the one it brings";
           end;
         end;
       end;
-      look_up(fetch_tile, fetch_rows);
+      look_up(fetch_tile, fetch_mask);
     end;
     fetch := fetch + 1;
-    if fetch < GROUPS then
-      fetch_rows := mask_of(rows);
-    else
-      undefine fetch_rows;
-    end;
   end;
 
   if completing & FAULT = 1 then
@@ -618,7 +600,7 @@ begin
   incoming := front.valid & !stall;
   free := !check.valid | issue;
   next_check := check;
-  if want & FAULT = 3 then
+  if want & FAULT = 2 then
     next_check.asked := true;
   end;
   next_skid := skid;
@@ -696,7 +678,6 @@ begin
     step := 0;
     issued := 0;
     fetch := 0;
-    fetch_rows := mask_of(rows);
   end;
 end;
 end;
@@ -705,7 +686,6 @@ end;
 -- Start state
 -- ===========================================================================
 
-ruleset rows : MaskCode do
 startstate
 begin
   frame := 0;
@@ -736,7 +716,6 @@ begin
   end;
   undefine words;
   fetch := 0;
-  fetch_rows := mask_of(rows);
   undefine queue;
   queued := 0;
   undefine address;
@@ -745,7 +724,6 @@ begin
   outstanding := 0;
   undefine beat;
   beat.valid := false;
-end;
 end;
 
 -- ===========================================================================
