@@ -192,6 +192,17 @@ def case_list():
         "edges": True,
     })
 
+    # mirror, lanes from right to left
+    coef = quantize(affine(315.5, -1, 0, 20.25, 0, 1))
+    cases.append({
+        "name": "mirror",
+        "description": "Mirrored map, the first lane of a group straddles each tile column edge",
+        "kind": 0,
+        "frames": [(registers(0x00B00000, 1280, (320, 200), (72, 16), 0x0000FFFF, coef), 1)],
+        "notes": ["map u = 315.5 - x, v = 20.25 + y, 18 groups a line",
+                  "no group needs more than two tile columns, so none splits"],
+    })
+
     # horizon
     coef = {
         "A": 3 << 24, "B": 6 << 24, "C": -20 << 16,

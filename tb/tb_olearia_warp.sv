@@ -885,9 +885,10 @@ module tb_olearia_warp;
     // =======================================================================
 
     task automatic test_r5_edges();
-        int  cycles;
-        int  hit;
-        real percent;
+        int          cycles;
+        int          hit;
+        real         percent;
+        logic [31:0] split;
         load_case("edges");
         program_case();
         run_frame(0, cycles);
@@ -897,6 +898,20 @@ module tb_olearia_warp;
         program_case();
         run_frame(0, cycles);
         frame_report("wneg", cycles, percent, hit);
+
+        // Right to left, every group within two tile columns
+        load_case("mirror");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("mirror", cycles, percent, hit);
+        reg_read(REG_SPLIT_COUNT, split);
+        check(split == 0, $sformatf("mirror: SPLIT_COUNT %0d, lanes from right to left split", split));
+        check(hit == 12, $sformatf("mirror: HIT_LATENCY_MAX %0d with no split, not 12", hit));
+
+        // Stalled stream, so that line ends leave from every entry
+        u_sink.ready_pct = 55;
+        run_frame(0, cycles);
+        u_sink.ready_pct = 100;
     endtask
 
     // =======================================================================
