@@ -1,19 +1,25 @@
 # ---------------------------------------------------------------------------
-# layout.mk  Floorplan and placement stages of olearia_warp
+# layout.mk  Layout stages of olearia_warp, floorplan to GDS
 # ---------------------------------------------------------------------------
 
-.PHONY: floorplan place placed-picture check-floorplan check-floorplan-test FORCE
+.PHONY: floorplan place cts route final placed-picture routed-picture check-floorplan \
+        check-floorplan-test FORCE
 
 BUILD          ?= build
 PNR_DIR        ?= $(BUILD)/pnr
 PNR_NETLIST    ?= $(BUILD)/syn/olearia_warp.synth.v
 PNR_SDC        ?= constraints/olearia_warp_func.sdc
+PNR_SHIFT_SDC  := constraints/olearia_warp_shift.sdc
 PNR_THREADS    ?= 4
 PNR_SETTINGS   := flow/settings.tcl
 PNR_KIT        ?= $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                   $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PLACED_DEF     := $(PNR_DIR)/12_place_detail.def
 PLACED_PICTURE := runs/placed.png
+FINAL_DEF      := $(PNR_DIR)/olearia_warp.final.def
+FINAL_NETLIST  := $(PNR_DIR)/olearia_warp.final.v
+FINAL_GDS      := $(PNR_DIR)/olearia_warp.final.gds
+ROUTED_PICTURE := runs/routed.png
 
 # The layout tool's command line comes from tools.mk
 LAYPNR ?= $(LAYOUT_EXE)
@@ -29,9 +35,11 @@ export PNR_RESULTS := $(PNR_DIR)
 # ---------------------------------------------------------------------------
 
 # Settings up to the end of one section of settings.tcl, so that a stage
-# runs again only when its own settings or an earlier stage's change
+# runs again only when its own settings or an earlier stage's change. The
+# blank lines and the ruler ahead of the next section are left out, so that
+# a section added at the end leaves the stamps of the others as they are.
 define settings_through
-awk -v last='$(1)' '/^# -+$$/ { ruler = NR } NR == ruler + 1 && /^# [A-Z]/ { if (seen) exit; if ($$0 == "# " last) seen = 1 } { print }' $(PNR_SETTINGS)
+awk -v last='$(1)' '/^# -+$$/ { ruler = NR } NR == ruler + 1 && /^# [A-Z]/ { if (seen) exit; if ($$0 == "# " last) seen = 1 } { line[NR] = $$0; count = NR } END { while (count > 0 && line[count] ~ /^(# -+)?$$/) count--; for (n = 1; n <= count; n++) print line[n] }' $(PNR_SETTINGS)
 endef
 
 # stage, stage before, script, step, settings section, other inputs
@@ -61,20 +69,59 @@ $(eval $(call layout_stage,10_repair_design,09_place_incremental,flow/place.tcl,
 $(eval $(call layout_stage,11_repair_timing,10_repair_design,flow/place.tcl,timing,Placement,$(PNR_SDC)))
 $(eval $(call layout_stage,12_place_detail,11_repair_timing,flow/place.tcl,detail,Placement,$(PNR_SDC)))
 
+# Behind the tree each stage times both modes at both corners
+TIMED := $(PNR_SDC) $(PNR_SHIFT_SDC) flow/timing.tcl
+$(eval $(call layout_stage,13_cts_tree,12_place_detail,flow/cts.tcl,tree,Clock tree,$(TIMED)))
+$(eval $(call layout_stage,14_cts_repair,13_cts_tree,flow/cts.tcl,repair,Clock tree,$(TIMED)))
+$(eval $(call layout_stage,15_route_global,14_cts_repair,flow/route.tcl,global,Routing,$(TIMED)))
+$(eval $(call layout_stage,16_route_detail,15_route_global,flow/route.tcl,detail,Routing,$(TIMED)))
+$(eval $(call layout_stage,17_fill,16_route_detail,flow/finish.tcl,,Finishing,$(TIMED)))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/17_fill.odb ;
+
 floorplan: $(PNR_DIR)/05_pdn.odb
 place: $(PNR_DIR)/12_place_detail.odb placed-picture
+cts: $(PNR_DIR)/14_cts_repair.odb
+route: $(PNR_DIR)/16_route_detail.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) routed-picture
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The SRAM's GDS joins the cells' from the kit, not the flow's copy
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH   := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_LEFS   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+              $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+              $(firstword $(PNR_KIT))
+GDS_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+              $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $(FINAL_DEF) --tech $(GDS_TECH) \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --output $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@cat $(PNR_DIR)/gds.log
 
 # ---------------------------------------------------------------------------
 # Picture and checks
 # ---------------------------------------------------------------------------
 
 placed-picture: $(PLACED_PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 $(PLACED_PICTURE): $(PNR_DIR)/12_place_detail.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	    openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/routed_picture.log; exit 1; }
 
 check-floorplan: $(PNR_DIR)/12_place_detail.odb
 	CHECK_FLOORPLAN_DEF=$(PNR_DIR)/01_floorplan.def CHECK_PLACED_DEF=$(PLACED_DEF) \

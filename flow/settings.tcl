@@ -139,3 +139,85 @@ set place_setup_margin         0.0
 
 # Cells that the kit update bans stay out of the frozen layout as well
 set place_dont_use             {*probe* *lpflow* *dlygate* *dlymetal* *_12 *_16}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Behind the tree every stage times both modes at both corners. The SRAM's
+# typical view serves at both, with the derate that the constraints give it.
+set fast_lib                   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set shift_sdc                  constraints/olearia_warp_shift.sdc
+#   scene       mode   cell library
+set scenes [list \
+    func_slow   func   $slow_lib \
+    func_fast   func   $fast_lib \
+    shift_slow  shift  $slow_lib \
+    shift_fast  shift  $fast_lib]
+
+set cts_max_skew               0.15
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free either side
+set tie_master                 sky130_fd_sc_hd__conb_1
+set tie_padding                1
+
+# Each SRAM clock pin gets a cell of its own beside the nearest leaf of the
+# register tree, sized from these drives to arrive with the leaf's registers
+set cts_macro_sizes            {1 2 4 6 8}
+
+# In shift mode one tester clock feeds both trees, so the short clk_fabric
+# tree is delayed at its root to the mean arrival of clk_core
+set cts_delay_buffer           sky130_fd_sc_hd__buf_2
+set cts_setup_margin           0.0
+
+# The scan_en tree is repaired once, on placed wires, so it keeps a quarter
+# of the slew limit for what routing adds
+set cts_scan_slew_margin       25
+set cts_hold_margin            0.05
+set cts_hold_dont_use          {*clkdlybuf*}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_signal_layers        met1-met4
+set route_clock_layers         met3-met4
+
+# Capacity held back from global routing, set only once the cells are
+# placed, because the placer reads it as crowding and spreads the cells.
+# The vertical layers keep more than usual for a flat block, since met2 and
+# met4 overflowed at the mouths of the channels between the macros.
+#   layer  share
+set route_adjustments {
+    met1   0.45
+    met2   0.20
+    met3   0.10
+    met4   0.05
+}
+
+set route_diode                sky130_fd_sc_hd__diode_2
+set route_antenna_iterations   5
+set route_antenna_margin       30
+set route_effort               high
+set route_setup_margin         0.10
+set route_hold_margin          0.10
+
+# Routed timing takes the kit's extraction rules, the largest with the slow
+# corner and the smallest with the fast one. Estimates on global routes and
+# repair on routed wires go by the largest.
+set rc_rules_dir               $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules_max               $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules_min               $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+#   scene       rules
+set scene_rc_rules [list \
+    func_slow   $rc_rules_max \
+    func_fast   $rc_rules_min \
+    shift_slow  $rc_rules_max \
+    shift_fast  $rc_rules_min]
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+set fill_masters               {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set netlist_removed            [concat $fill_masters $tap_master]

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# finish.tcl  Fill, final DEF and netlist, extracted timing
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+lassign {16_route_detail 17_fill} input output
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $results/reports/$output.drc.rpt
+utl::info FLW 70 "Router violations after fill: [detailed_route_num_drvs]."
+utl::info FLW 71 "Antenna violations after fill: [check_antennas]."
+
+# ---------------------------------------------------------------------------
+# Final views
+# ---------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the views are written first
+write_db      $results/$output.odb
+write_def     $results/$output.def
+write_def     $results/$design.final.def
+write_verilog -remove_cells $netlist_removed $results/$design.final.v
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+
+set extracted [dict create]
+foreach {scene rules} $scene_rc_rules {
+    if {![dict exists $extracted $rules]} {
+        set spef $results/$output.[file rootname [file tail $rules]].spef
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+        dict set extracted $rules $spef
+    }
+    read_spef -corner $scene [dict get $extracted $rules]
+}
+report_stage $output
+report_wire_length -summary -detailed_route
