@@ -242,16 +242,9 @@ if {$step eq "tree"} {
 
 if {$step eq "repair"} {
 
-    # Every port that switches meets a buffer of its own, kept by later repair
-    set_opt_config -keep_port_buffers 1
-    buffer_ports -inputs -outputs
-
-    # scan_en is held constant in both modes, so the timer sees no edge on
-    # its tree and leaves the long nets from placement slow. The case is
-    # lifted while the tree's nets are buffered, then set again as the
-    # constraints give it, and the grown tree is held.
-    proc scan_enable_tree {} {
-        set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    # Buffers of a net that fans out from a port, through buffers only
+    proc port_buffer_tree {port} {
+        set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
         set cells {}
         for {set index 0} {$index < [llength $nets]} {incr index} {
             foreach iterm [[lindex $nets $index] getITerms] {
@@ -268,7 +261,27 @@ if {$step eq "repair"} {
         }
         return [list $nets $cells]
     }
-    lassign [scan_enable_tree] tree_nets tree_cells
+
+    # Placement left the reset ports with chains of small buffers, one
+    # every 100 um, that took 4.3 ns to cross 2 mm to the stream registers.
+    # They are taken out here and the nets buffered again below.
+    foreach port $cts_rebuffered_ports {
+        set names [lmap cell [lindex [port_buffer_tree $port] 1] {$cell getName}]
+        utl::info FLW 57 "$port: [llength $names] buffers taken out."
+        if {[llength $names] > 0} {
+            remove_buffers {*}$names
+        }
+    }
+
+    # Every port that switches meets a buffer of its own, kept by later repair
+    set_opt_config -keep_port_buffers 1
+    buffer_ports -inputs -outputs
+
+    # scan_en is held constant in both modes, so the timer sees no edge on
+    # its tree and leaves the long nets from placement slow. The case is
+    # lifted while the tree's nets are buffered, then set again as the
+    # constraints give it, and the grown tree is held.
+    lassign [port_buffer_tree scan_en] tree_nets tree_cells
     foreach net $tree_nets {
         $net setDoNotTouch 0
     }
@@ -284,7 +297,7 @@ if {$step eq "repair"} {
         set_case_analysis $value [get_ports scan_en]
     }
     set_scene [lindex $scenes 0]
-    lassign [scan_enable_tree] tree_nets tree_cells
+    lassign [port_buffer_tree scan_en] tree_nets tree_cells
     foreach object [concat $tree_nets $tree_cells] {
         $object setDoNotTouch 1
     }

@@ -78,6 +78,15 @@ if {$step eq "detail"} {
         -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
         -route_args [list -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
                           -top_routing_layer [lindex [split $route_signal_layers -] 1]]
+
+    # That repair reads every scene on the largest rules. Hold at ff is
+    # read on the smallest, where the AHB inputs in shift mode lost 0.17 ns,
+    # so a second pass mends hold alone on them. Its setup aim lies below
+    # any slack, so no setup repair runs on the optimistic wires.
+    repair_routed_timing -extract_args [list -ext_model_file $rc_rules_min] \
+        -setup_margin $route_hold_pass_setup -hold_margin $route_hold_margin -skip_design \
+        -route_args [list -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+                          -top_routing_layer [lindex [split $route_signal_layers -] 1]]
     utl::info FLW 63 "Router violations left: [detailed_route_num_drvs]."
     utl::info FLW 64 "Antenna violations left: [check_antennas -report_file $results/reports/$output.antenna.rpt]."
     utl::info FLW 65 "Wiring faults: [check_wiring]."

@@ -176,6 +176,9 @@ set cts_scan_slew_margin       25
 set cts_hold_margin            0.05
 set cts_hold_dont_use          {*clkdlybuf*}
 
+# Reset ports whose placement buffers are replaced behind the tree
+set cts_rebuffered_ports       {rst_core_n rst_fabric_n}
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -201,6 +204,7 @@ set route_antenna_margin       30
 set route_effort               high
 set route_setup_margin         0.10
 set route_hold_margin          0.10
+set route_hold_pass_setup      -1.0
 
 # Routed timing takes the kit's extraction rules, the largest with the slow
 # corner and the smallest with the fast one. Estimates on global routes and
