@@ -149,9 +149,9 @@ if {$step eq "tree"} {
 
         # A cell of the leaf's own kind beside the leaf's driver, so that the
         # wire to the pin loads the new cell and not the tree above it
-        set name macro_clock_[llength $hung]
-        set cell [odb::dbInst_create $block [$db findMaster ${family}_[lindex $cts_macro_sizes 0]] $name]
-        set net [odb::dbNet_create $block $name]
+        set cell [odb::dbInst_create $block [$db findMaster ${family}_[lindex $cts_macro_sizes 0]] \
+                      macro_clock_buffer_[llength $hung]]
+        set net [odb::dbNet_create $block macro_clock_net_[llength $hung]]
         [input_of $cell] connect [[input_of $leaf_cell] getNet]
         foreach pin [$cell getITerms] {
             if {[$pin isOutputSignal]} {
@@ -206,7 +206,7 @@ if {$step eq "tree"} {
         set gap [expr {$core_mean - $fabric_mean}]
         set buffer [insert_buffer -buffer_cell $cts_delay_buffer -net [[$port getNet] getName] \
                         -location [list [dbu $chain_x] [dbu $chain_y]] \
-                        -buffer_name fabric_delay -net_name fabric_delay]
+                        -buffer_name fabric_delay_buffer -net_name fabric_delay_net]
         estimate_parasitics -placement
         set fabric_mean [mean_clock_arrival clk_fabric func_slow]
         if {abs($core_mean - $fabric_mean) >= abs($gap)} {

@@ -10,7 +10,7 @@ PNR_DIR        ?= $(BUILD)/pnr
 PNR_NETLIST    ?= $(BUILD)/syn/olearia_warp.synth.v
 PNR_SDC        ?= constraints/olearia_warp_func.sdc
 PNR_SHIFT_SDC  := constraints/olearia_warp_shift.sdc
-PNR_THREADS    ?= 4
+PNR_THREADS    ?= 8
 PNR_SETTINGS   := flow/settings.tcl
 PNR_KIT        ?= $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                   $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
