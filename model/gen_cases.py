@@ -203,6 +203,60 @@ def case_list():
                   "no group needs more than two tile columns, so none splits"],
     })
 
+    # mirror at step 1.1, last lanes across tile-column edges
+    coef = quantize(affine(315.5, Fraction(-11, 10), 0, 20.25, 0, Fraction(1, 64)))
+    cases.append({
+        "name": "mirror_split",
+        "description": "Mirrored map at source step 1.1, last lanes straddle tile columns on resident tiles",
+        "kind": 0,
+        "frames": [(registers(0x00C00000, 1280, (320, 200), (72, 16), 0x0000FFFF, coef), 1)],
+        "notes": ["map u = 315.5 - 1.1 x, v = 20.25 + y / 64, 18 groups a line",
+                  "every line reads source rows 20 and 21, so the tiles are resident after line 0",
+                  "no group splits with its tiles resident",
+                  "a group of line 0 can split behind a tile that is still being filled"],
+        "mirror_split": True,
+    })
+
+    # mirror entering from the right edge
+    coef = quantize(affine(316.25, -1, 0, 20.25, 0, Fraction(1, 64)))
+    cases.append({
+        "name": "mirror_right",
+        "description": "Mirrored map entering at the right source edge, lane 0 of each line in the border",
+        "kind": 0,
+        "frames": [(registers(0x00D00000, 1280, (316, 200), (72, 16), 0x0000FFFF, coef), 1)],
+        "notes": ["map u = 316.25 - x, v = 20.25 + y / 64, 18 groups a line",
+                  "group 0 of each line has lane 0 in the border and lanes 1 to 3 inside,",
+                  "and group 1 reads tile columns 26 and 25, so it needs the direction",
+                  "that group 0 set",
+                  "every line reads source rows 20 and 21, so the tiles are resident after",
+                  "line 0, and no group splits with its tiles resident"],
+        "mirror_right": True,
+    })
+
+    # frame start straight after a frame that ends in a prefetch walk's set-up
+    lead = registers(0x00F00000, 1280, (320, 200), (8, 17), 0x3C0F00FF, quantize({
+        "A": Fraction(127), "B": Fraction(0), "C": Fraction(161, 4),
+        "D": Fraction(127), "E": Fraction(9), "F": Fraction(129, 2),
+        "G": Fraction(-1, 100), "H": Fraction(0), "I": Fraction(1)}))
+    follow = registers(0x01000000, 1280, (320, 400), (8, 17), 0x000FFC00, quantize({
+        "A": Fraction(1), "B": Fraction(0), "C": Fraction(401, 4),
+        "D": Fraction(-1, 14), "E": Fraction(1), "F": Fraction(61, 2),
+        "G": Fraction(-99, 700), "H": Fraction(0), "I": Fraction(1)}))
+    cases.append({
+        "name": "restart",
+        "description": "Frame whose last line is border only, then a frame of another set and source",
+        "kind": 0,
+        "frames": [(lead, 1), (follow, 1)],
+        "notes": ["words 0 to 13 hold the lead set, and words 18 to 31 the following set",
+                  "lead map U = 40.25 + 127 x, V = 64.5 + 127 x + 9 y, W = 1 - x / 100",
+                  "lane 0 reads new rows on every line but the last, which lies below the",
+                  "source, so the lanes cross it in two cycles while the prefetcher sets up",
+                  "its walk of 257 points over about 970 rows",
+                  "following map with W = 1 at x = 0 and 0.01 at x = 7, on a source of 400 rows,",
+                  "so the line ends lie beyond column and row 2048, some beyond 4096"],
+        "restart": True,
+    })
+
     # horizon
     coef = {
         "A": 3 << 24, "B": 6 << 24, "C": -20 << 16,
@@ -351,6 +405,63 @@ def split_group_rows(regs, traces):
     return rows
 
 
+def straddling_last_lanes(traces):
+    """Groups whose last lane reads across a tile-column edge."""
+    groups = []
+    for start in range(0, len(traces), model.LANES):
+        last = traces[start + model.LANES - 1]
+        if not last.border and last.x0 // model.TILE_WIDTH != last.x1 // model.TILE_WIDTH:
+            groups.append(start // model.LANES)
+    return groups
+
+
+def lane_tiles(trace):
+    return {(px // model.TILE_WIDTH, py // model.TILE_HEIGHT) for px, py in trace.pixels()}
+
+
+def fill_split_groups(traces, width):
+    """Groups of line 0 whose later lanes need a tile that the first inside lane does not."""
+    groups = []
+    for start in range(0, width, model.LANES):
+        inside = [trace for trace in traces[start:start + model.LANES] if not trace.border]
+        if inside and set().union(*map(lane_tiles, inside)) - lane_tiles(inside[0]):
+            groups.append(start // model.LANES)
+    return groups
+
+
+def line_end(regs, line):
+    """Source point of a line's last pixel, from the register values."""
+    value = {name: Fraction(raw, 1 << (16 if name in "CFI" else 24)) for name, raw in regs.coef.items()}
+    x = regs.panel_width - 1
+    w = value["G"] * x + value["H"] * line + value["I"]
+    return ((value["A"] * x + value["B"] * line + value["C"]) / w,
+            (value["D"] * x + value["E"] * line + value["F"]) / w)
+
+
+def mirror_right_faults(regs, traces, report):
+    """Each line enters at the right edge and turns left at its second group."""
+    faults = []
+    for line in range(regs.panel_height):
+        start = line * regs.panel_width
+        first = traces[start:start + model.LANES]
+        second = traces[start + model.LANES:start + 2 * model.LANES]
+        if not first[0].border or any(lane.border for lane in first[1:]):
+            faults.append(f"line {line}: group 0 is not lane 0 in the border and lanes 1 to 3 inside")
+            break
+        columns = [lane.x0 // model.TILE_WIDTH for lane in second]
+        if columns[0] != columns[-1] + 1:
+            faults.append(f"line {line}: group 1 does not step one tile column to the left")
+            break
+    first = line_tile_rows(traces, regs.panel_width, 0)
+    for line in range(1, regs.panel_height):
+        if not line_tile_rows(traces, regs.panel_width, line) <= first:
+            faults.append(f"line {line} reads a tile row that line 0 does not")
+            break
+    if report["groups_split"] != 0:
+        faults.append(f"{report['groups_split']} groups split")
+    return faults
+
+
 def check_case(case, frames):
     """Hold each case to its purpose; returns a list of faults."""
     faults = []
@@ -400,6 +511,42 @@ def check_case(case, frames):
             faults.append("no lane with W = 0")
         if not any(t.u64 is not None and abs(t.u64) > 64 * 4 * regs.src_width for t in traces):
             faults.append("no lane far outside")
+
+    if case.get("mirror_split"):
+        regs = case["frames"][0][0]
+        line_groups = regs.panel_width // model.LANES
+        if not any(group >= line_groups for group in straddling_last_lanes(traces)):
+            faults.append("no group after line 0 whose last lane straddles a tile-column edge")
+        first = line_tile_rows(traces, regs.panel_width, 0)
+        for line in range(1, regs.panel_height):
+            if not line_tile_rows(traces, regs.panel_width, line) <= first:
+                faults.append(f"line {line} reads a tile row that line 0 does not")
+                break
+        if report["groups_split"] != 0:
+            faults.append(f"{report['groups_split']} groups split with the tiles resident")
+
+    if case.get("restart"):
+        lead, follow = case["frames"][0][0], case["frames"][1][0]
+        lines = [traces[line * lead.panel_width:(line + 1) * lead.panel_width]
+                 for line in range(lead.panel_height)]
+        if not all(any(not trace.border for trace in line) for line in lines[:-1]):
+            faults.append("a line of the lead frame before the last has no lane inside the source")
+        if any(not trace.border for trace in lines[-1]):
+            faults.append("the last line of the lead frame has a lane inside the source")
+        if line_end(lead, lead.panel_height - 1)[1] - Fraction(lines[-1][0].v64, 64) <= 7 << 7:
+            faults.append("the last line of the lead frame spans too few rows for a walk of 257 points")
+        if not lines[-1][0].v64 < 64 * follow.src_height:
+            faults.append("the last line of the lead frame lies outside the following source")
+        if reports[1]["inside"] == 0:
+            faults.append("no lane of the following frame inside the source")
+        ends = [line_end(follow, line) for line in range(follow.panel_height)]
+        if not all(u >= 4096 for u, v in ends):
+            faults.append("a line of the following frame ends before column 4096")
+        if not any(2048 <= v < 4096 for u, v in ends) or not any(v >= 4096 for u, v in ends):
+            faults.append("the following frame's line ends do not fall both below and beyond row 4096")
+
+    if case.get("mirror_right"):
+        faults += mirror_right_faults(case["frames"][0][0], traces, report)
 
     if case.get("border_only") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
@@ -501,6 +648,14 @@ def write_case(folder, case, frames):
                   "split groups of line 0 (group, u of lane 0, columns of the group):"]
         lines += [f"  {group:3d}  {u:8.4f}  {x0:3d} to {x1:3d}"
                   for group, u, x0, x1 in split_group_rows(first, traces)]
+    if case.get("mirror_split"):
+        traces = frames[0][0]
+        line_groups = first.panel_width // model.LANES
+        later = [group for group in straddling_last_lanes(traces) if group >= line_groups]
+        lines += ["", "figures of the right-to-left frame:",
+                  f"  {'later groups with a straddling last lane':<44} {len(later)}",
+                  f"  {'line-0 groups that can split behind a fill':<44} "
+                  f"{len(fill_split_groups(traces, first.panel_width))}"]
     with open(os.path.join(folder, f"{name}.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
 

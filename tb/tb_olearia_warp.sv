@@ -291,6 +291,31 @@ module tb_olearia_warp;
         rst_core_last   = rst_core_n;
     end
 
+    // Read addresses and group cycles, for comparing one frame's runs
+    logic        trace_on = 1'b0;
+    logic [63:0] trace_read_cycle [$];
+    logic [31:0] trace_read_address [$];
+    logic [63:0] trace_group_cycle [$];
+
+    always @(posedge clk_core) begin
+        if (trace_on && rst_core_n) begin
+            if (axi_arvalid && axi_arready) begin
+                trace_read_cycle.push_back(cycle);
+                trace_read_address.push_back(axi_araddr);
+            end
+            if (pix_valid && pix_ready) begin
+                trace_group_cycle.push_back(cycle);
+            end
+        end
+    end
+
+    task automatic trace_start();
+        trace_read_cycle.delete();
+        trace_read_address.delete();
+        trace_group_cycle.delete();
+        trace_on = 1'b1;
+    endtask
+
     // =======================================================================
     // Clock slots
     // =======================================================================
@@ -848,6 +873,46 @@ module tb_olearia_warp;
             reg_expect(REG_ACTIVE + REG_SRC_BASE + 12'(4 * index), 32'hFFFF_FFFF, case_words[index],
                        "active set after a fabric reset");
         end
+
+        sweep_core_release();
+    endtask
+
+    // The core domain runs three core cycles after rst_core_n rises, and a
+    // read then needs four more and five fabric cycles through the two
+    // synchronizers, so none may end OKAY sooner, less the 1 ns drive delay.
+    // Each step moves the release by one core cycle against the fabric clock.
+    task automatic sweep_core_release();
+        logic [31:0] data;
+        int          status;
+        int          attempts;
+        real         rise;
+        real         soonest;
+        real         bound;
+
+        bound   = 7.0 * period_ns + 5.0 * fabric_ns - core_drive_ns;
+        soonest = 1.0e9;
+        for (int step = 0; step < 21; step++) begin
+            fabric_slot();
+            core_cycles(step);
+            assert_core_reset();
+            release_core_reset();
+            rise     = $realtime;
+            status   = ERROR;
+            attempts = 0;
+            while (status != OKAY && attempts < 4) begin
+                u_ahb.read(REG_PREFETCH, data, status);
+                attempts = attempts + 1;
+            end
+            check(status == OKAY && data == 32'h8,
+                  $sformatf("release step %0d: no read OKAY in %0d attempts after rst_core_n rose", step, attempts));
+            check(u_ahb.end_time - rise > bound,
+                  $sformatf("release step %0d: read OKAY %0.2f ns after rst_core_n rose, sooner than %0.2f ns",
+                            step, u_ahb.end_time - rise, bound));
+            if (u_ahb.end_time - rise < soonest) begin
+                soonest = u_ahb.end_time - rise;
+            end
+        end
+        $display("FIGURE core_release_okay_ns %0.2f", soonest);
     endtask
 
     task automatic check_core_reset_values_but_status();
@@ -912,6 +977,36 @@ module tb_olearia_warp;
         u_sink.ready_pct = 55;
         run_frame(0, cycles);
         u_sink.ready_pct = 100;
+
+        // Lane 0 of each line in the border, the next group one tile column
+        // left. The tiles are resident after line 0, so every later line
+        // leaves at one group a cycle unless a group splits.
+        load_case("mirror_right");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("mirror_right", cycles, percent, hit);
+        for (int line = 1; line < case_panel_height; line++) begin
+            check(int'(u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1]) == case_panel_width / LANES,
+                  $sformatf("mirror_right: line %0d took %0d cycles for %0d groups", line,
+                            u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1],
+                            case_panel_width / LANES));
+        end
+
+        // Step 1.1 from right to left, last lanes across tile-column edges.
+        // Only groups of line 0 may split, behind tiles still being filled.
+        load_case("mirror_split");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("mirror_split", cycles, percent, hit);
+        reg_read(REG_SPLIT_COUNT, split);
+        check(int'(split) <= case_figure("line-0 groups that can split behind a fill"),
+              $sformatf("mirror_split: SPLIT_COUNT %0d, more than line 0 can give", split));
+        for (int line = 1; line < case_panel_height; line++) begin
+            check(int'(u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1]) == case_panel_width / LANES,
+                  $sformatf("mirror_split: line %0d took %0d cycles for %0d groups", line,
+                            u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1],
+                            case_panel_width / LANES));
+        end
     endtask
 
     // =======================================================================
@@ -1340,6 +1435,104 @@ module tb_olearia_warp;
         reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after writing 1 to its flags");
         reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, 32'h2, "FRAME_COUNT after two frames");
         reg_expect(REG_UNDERFLOW_COUNT, 32'hFFFF_FFFF, 32'h1, "UNDERFLOW_COUNT at the end");
+
+        check_restart();
+    endtask
+
+    // A frame that starts straight after another must run exactly as one
+    // started from idle, because its start clears the tags and restarts the
+    // prefetcher. Reads and groups are counted from its first group.
+    task automatic check_restart();
+        logic [63:0] reference_read_cycle [$];
+        logic [31:0] reference_read_address [$];
+        logic [63:0] reference_group_cycle [$];
+        logic [63:0] first_group;
+        logic [63:0] boundary;
+        int          cycles;
+        int          target;
+        int          reads;
+        int          different;
+
+        load_case("restart");
+        u_memory.set_region(0, case_words[0], case_words[1], case_words[2][11:0], case_words[2][27:16],
+                            case_kind, case_seed(0));
+        u_memory.set_region(1, case_words[18], case_words[19], case_words[20][11:0], case_words[20][27:16],
+                            case_kind, case_seed(1));
+        // PREFETCH 0 and a slow memory make the lead frame end while the
+        // prefetcher still sets up the walk of its last line
+        reg_write(REG_PREFETCH, 32'h0);
+        u_memory.latency = 100;
+
+        // Following set from idle
+        write_set_words(1, 0, 13);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        trace_start();
+        start_and_wait(1, cycles);
+        core_cycles(20);
+        trace_on    = 1'b0;
+        first_group = trace_group_cycle[0];
+        foreach (trace_read_cycle[index]) begin
+            reference_read_cycle.push_back(trace_read_cycle[index] - first_group);
+            reference_read_address.push_back(trace_read_address[index]);
+        end
+        foreach (trace_group_cycle[index]) begin
+            reference_group_cycle.push_back(trace_group_cycle[index] - first_group);
+        end
+
+        // Lead frame, then the following set with its sync_frame held pending
+        write_set_words(0, 0, 13);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        u_sink.expect_frame(0);
+        u_sink.expect_frame(1);
+        target = u_sink.frames_done + 2;
+        trace_start();
+        sync_pulse();
+        write_set_words(1, 0, 13);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        sync_pulse();
+        check(u_sink.frames_done < target - 1, "restart: the lead frame ended before the next sync_frame");
+        wait_frames(target - 1, case_timeout());
+        boundary = u_sink.last_group_cycle;
+        wait_frames(target, case_timeout());
+        core_cycles(20);
+        trace_on = 1'b0;
+
+        while (trace_group_cycle.size() > 0 && trace_group_cycle[0] <= boundary) begin
+            void'(trace_group_cycle.pop_front());
+        end
+        while (trace_read_cycle.size() > 0 && trace_read_cycle[0] <= boundary) begin
+            void'(trace_read_cycle.pop_front());
+            void'(trace_read_address.pop_front());
+        end
+        first_group = trace_group_cycle[0];
+        reads       = trace_read_cycle.size();
+        different   = 0;
+        for (int index = 0; index < reads && index < reference_read_cycle.size(); index++) begin
+            if (trace_read_address[index] != reference_read_address[index] ||
+                trace_read_cycle[index] - first_group != reference_read_cycle[index]) begin
+                if (different == 0) begin
+                    fail($sformatf("restart: read %0d at 0x%08x in cycle %0d, from idle 0x%08x in cycle %0d",
+                                   index, trace_read_address[index],
+                                   $signed(trace_read_cycle[index] - first_group),
+                                   reference_read_address[index], $signed(reference_read_cycle[index])));
+                end
+                different = different + 1;
+            end
+        end
+        check(reads == reference_read_cycle.size(),
+              $sformatf("restart: %0d reads, from idle %0d", reads, reference_read_cycle.size()));
+        check(trace_group_cycle.size() == reference_group_cycle.size(),
+              $sformatf("restart: %0d groups, from idle %0d", trace_group_cycle.size(), reference_group_cycle.size()));
+        for (int index = 0; index < trace_group_cycle.size() && index < reference_group_cycle.size(); index++) begin
+            if (trace_group_cycle[index] - first_group != reference_group_cycle[index]) begin
+                fail($sformatf("restart: group %0d in cycle %0d, from idle in cycle %0d", index,
+                               trace_group_cycle[index] - first_group, reference_group_cycle[index]));
+                break;
+            end
+        end
+        $display("restart: %0d reads, %0d differ from the frame started from idle", reads, different);
+        reg_write(REG_PREFETCH, 32'h8);
+        u_memory.latency = 48;
     endtask
 
     // =======================================================================
