@@ -113,8 +113,9 @@ only a set that was written whole and then committed is copied. The counters
 marked "this frame" are cleared at each frame start and hold their values
 after the frame ends. ``FRAME_CYCLES`` counts from the frame start to the
 cycle in which its last group leaves. ``SPLIT_COUNT`` counts the cycles in
-which a group that has already issued a part issues again or waits, so it
-includes waits for rows that are still being filled.
+which a group that has already issued a part issues another part, including
+parts that follow a wait for a row that is still being filled. The cycles of
+that wait are not counted.
 
 3 Register access across the clocks
 ===================================

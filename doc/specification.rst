@@ -340,6 +340,12 @@ source row. At source steps below 2 neighbouring lanes share a column, and
 across a row straddle they need two rows of one parity in that column, which
 are two words of one bank.
 
+These causes hold with every tile resident. A group also issues in parts
+when its first lanes fit and a later lane waits for a row that is still
+being filled (section 5.4). This happens where the lanes catch up with the
+fill of the next tile column, for example on the first lines of a frame, and
+``SPLIT_COUNT`` counts these parts as well.
+
 5.4 Misses
 ----------
 
