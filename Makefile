@@ -108,8 +108,9 @@ EQ_CONSTANTS     :=
 else
 EQ_REMOVED_PORTS := scan_out
 EQ_REFERENCE     := $(SYN_DIR)/$(TOP).scanless_ref.v
-EQ_NETLIST_COPY  := sed -E -e '/^module $(TOP)\>/,/\);/{s/,\s*scan_out\>//;s/\<scan_out\s*,//}' \
-                        -e 's/^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)/\1wire\2/'
+EQ_NETLIST_COPY  := perl -0777 -p -e 's/(^module $(TOP)\b[^;]*?),\s*scan_out\s*\)/$$1)/m;' \
+                        -e 's/(^module $(TOP)\b[^;]*?)\bscan_out\s*,\s*/$$1/m;' \
+                        -e 's/^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)/$$1wire$$2/m'
 EQ_CONSTANTS     := scan_en: 0
 endif
 
@@ -154,13 +155,21 @@ check-model:
 # ---------------------------------------------------------------------------
 
 FUNCTION_DIR := $(BUILD)/signoff_function
+LAYOUT_DIR   := $(BUILD)/signoff_layout
+SIGNOFF_DIR  := $(BUILD)/signoff/$(TOP)
+
+# Sign-off's checks of the routed layout that the flow must pass: nothing
+# unconstrained, no constraint that matches nothing, legal macros, connected
+# supplies, every net routed without a rule violation, no antenna and no
+# negative slack. A miss fails unless signoff/pending lists it.
+LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,routing,antenna,slack
 
 # The bench checks and the flow run side by side
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function: $(MACRO_LEF) check-model
-	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants --out $(FUNCTION_DIR)
+	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants,coverage --out $(FUNCTION_DIR)
 
 ci-flow: $(MACRO_LEF)
 	$(MAKE) synth
@@ -168,6 +177,26 @@ ci-flow: $(MACRO_LEF)
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
 	$(MAKE) early
+	$(MAKE) final
+	$(MAKE) check-layout
 	$(MAKE) eq
 
-.PHONY: check-model ci ci-function ci-flow
+check-layout: $(MACRO_LEF)
+	signoff run signoff/$(TOP).toml -j 8 --only $(LAYOUT_CHECKS) --out $(LAYOUT_DIR)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole block from its sources to GDS, the whole sign-off, then the own
+# checks, each run to its end. The run's figures go to runs/signoff.csv.
+signoff: $(MACRO_LEF)
+	$(MAKE) synth
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 8 --record --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-test || status=1; \
+	exit $$status
+
+.PHONY: check-model ci ci-function ci-flow check-layout signoff
