@@ -18,7 +18,7 @@ proc dbu {value} { return [ord::dbu_to_microns $value] }
 
 set_dont_use $place_dont_use
 set_max_fanout $place_max_fanout [current_design]
-set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_masters -left $tie_padding -right $tie_padding
 
 # Rising-edge arrival of a clock at a pin, midway between early and late
 proc clock_arrival {pin clock scene} {

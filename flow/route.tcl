@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set_dont_use $cts_hold_dont_use
 set_max_fanout $place_max_fanout [current_design]
-set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_masters -left $tie_padding -right $tie_padding
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 # ===========================================================================
@@ -73,6 +73,11 @@ if {$step eq "detail"} {
 
     # Extracted wires read slower than the global routes, so the routed
     # design is repaired again on them
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $route_max_transition [current_design]
+    }
+    set_scene [lindex $scenes 0]
     set_effort $route_effort
     repair_routed_timing -extract_args [list -ext_model_file $rc_rules_max] \
         -setup_margin $route_setup_margin -hold_margin $route_hold_margin \

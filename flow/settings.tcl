@@ -157,8 +157,10 @@ set scenes [list \
 
 set cts_max_skew               0.15
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free either side
+# conb_1 beside some cells breaks npc.2, and so does and2_0 to the right of
+# an o21ai, so these keep a site free either side
 set tie_master                 sky130_fd_sc_hd__conb_1
+set padded_masters             [list $tie_master sky130_fd_sc_hd__and2_0]
 set tie_padding                1
 
 # Each SRAM clock pin gets a cell of its own beside the nearest leaf of the
@@ -170,9 +172,9 @@ set cts_macro_sizes            {1 2 4 6 8}
 set cts_delay_buffer           sky130_fd_sc_hd__buf_2
 set cts_setup_margin           0.0
 
-# The scan_en tree is repaired once, on placed wires, so it keeps a quarter
-# of the slew limit for what routing adds
-set cts_scan_slew_margin       25
+# The scan_en tree is repaired once, on placed wires, so it keeps 40% of
+# the slew limit for what routing adds (a quarter left 0.7502 ns)
+set cts_scan_slew_margin       40
 set cts_hold_margin            0.05
 set cts_hold_dont_use          {*clkdlybuf*}
 
@@ -205,6 +207,10 @@ set route_effort               high
 set route_setup_margin         0.10
 set route_hold_margin          0.10
 set route_hold_pass_setup      -1.0
+
+# Routed repair holds slews below the constraints' 0.75 ns, since sign-off's
+# extraction read three pins up to 0.81 ns that the flow's read below it
+set route_max_transition       0.68
 
 # Routed timing takes the kit's extraction rules, the largest with the slow
 # corner and the smallest with the fast one. Estimates on global routes and
