@@ -507,3 +507,98 @@ line uses gives 960 beats a line for a 1920-wide source, or at most 2 pixels
 a cycle (about 210 Mpixel/s, 91 Hz at 1920 x 1200). That covers the 60 Hz
 panel rate but not 120 Hz, and is a limit of the design; the testbench
 measures it.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The block is an L: the bounding box without its northeast quarter, which
+holds the panel timing controller. The outline is sized from the
+synthesized cell and macro area at a starting utilization of 55% over the
+core of the L, with a core margin of 10.12 um on the sides and 10.88 um at
+top and bottom. The figures below are those of the frozen RTL.
+
+.. table:: Outline
+
+   ==========================  ===========================
+   Figure                      Value
+   ==========================  ===========================
+   Width (bounding box)        3,259.56 um
+   Height (bounding box)       3,258.56 um
+   Notch (northeast quarter)   1,629.78 um x 1,629.28 um
+   Area of the L               7.966 mm2
+   Rows and sites              unithd, 2.72 um x 0.46 um
+   ==========================  ===========================
+
+The die is the bounding box, and the notch is kept free by a placement
+blockage and a routing obstruction on met1 to met5. A die drawn as a
+polygon was tried, but the router could not reach pins on the notch's
+inner edges.
+
+11.2 Macros
+-----------
+
+Each leg holds six banks in two columns of three, with at least 60 um
+between macros and between a macro and the core edge. Banks 0 to 5 stand
+in the northwest leg and banks 6 to 11 in the southeast leg. Every macro is
+mirrored about its x axis, so that the ``dout1`` pins face south: towards
+the corner of the L in the west leg, and into the channels that run west to
+the corner in the south leg. The crossbar, the interpolators and the tag
+unit are placed around that corner. Edges with pins sit 1.5 um off a
+6.9 um global-routing tile boundary, because a tile cut mostly by a macro
+left its pins unroutable.
+
+11.3 Pins
+---------
+
+The table gives the edge of each pin group, as a share of the southwest
+quadrant's side counted from the southwest corner of the die (from the
+notch's corner for the syncs). Vertical edges use met3 and horizontal
+edges met2.
+
+.. table:: Pin groups
+
+   ==============================================  ====================  =============
+   Ports                                           Edge                  Stretch
+   ==============================================  ====================  =============
+   ``scan_en``, ``scan_mode``, ``scan_in``,        west                  0.06 to 0.14
+   ``scan_out``
+   ``axi_*``                                       west                  0.16 to 0.56
+   ``clk_core``, ``rst_core_n``                    west                  0.58 to 0.61
+   ``clk_fabric``, ``rst_fabric_n``                west                  0.64 to 0.67
+   ``ahb_*``                                       west                  0.68 to 0.96
+   ``pix_*``                                       south                 0.12 to 0.88
+   ``sync_frame``                                  notch, west-facing    0.03
+   ``sync_line``                                   notch, south-facing   0.03
+   ==============================================  ====================  =============
+
+11.4 Power grid
+---------------
+
+``vccd1`` and ``vssd1`` run in met1 rails along the rows, in vertical met4
+straps of 1.6 um at a pitch of 54.28 um and in horizontal met5 straps of
+1.6 um at a pitch of 27.2 um, which are the block's supply pins. Each SRAM
+has a ring of 1.6 um met3 and met4, 2 um off its edge, joined to its own
+supply pins and to the straps above. Taps stand every 14 um in every row.
+
+11.5 Clock trees
+----------------
+
+Both clock ports enter on the west edge. The tree of ``clk_core`` is built
+with a skew bound of 0.15 ns over both legs, which gives a latency of about
+5 ns at ss. The SRAM clock pins are kept off that tree while it is built,
+and each then gets a buffer of its own beside the driver of the nearest
+register leaf, sized so that the macro is clocked with the registers that
+capture its read data. The short ``clk_fabric`` tree is delayed at its root
+to the mean arrival of ``clk_core``, because in shift mode one tester clock
+drives both ports. Port budgets count from the mean arrival of each tree.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at the revision that carries this section, with the
+outline of section 11.1. From here on, a change to the RTL must be called
+for by a report, a review finding or a failing test, which its commit
+names. The outline, the pins and the macro places stay as they are.
