@@ -167,13 +167,39 @@ and the DEF and database of 15_route_global.
 The skew test looks for the damaged register by name, because the
 undamaged database already fails the check.
 
-4 Open
+4 Routed layout
+===============
+
+The checks ran again on run R5 (``runs/runs.rst``): the routed netlist
+``olearia_warp.final.v``, its DEF and the database of ``17_fill``, with
+``make checks`` and ``make checks-test``. The results follow.
+
+.. table:: Results on the routed layout
+
+   ===========  =======  ================================================================
+   Check        Verdict  Output
+   ===========  =======  ================================================================
+   check-scan   pass     8 chains of 10864 flops, 128-bit pattern at every scan_out after
+                         exactly its chain's length
+   check-reset  pass     no control output unknown in 416 core and 198 fabric samples,
+                         on the RTL and on the routed netlist
+   check-hold   pass     0.35 % (912 hold buffers, 4189 um2 of 1199433 um2 of cells)
+   check-skew   fail     scan/clk_core func slow 0.586 ns, against 0.300 ns
+   ===========  =======  ================================================================
+
+Every damaged input of Section 3 failed again on the routed layout. The
+skew miss is on ``u_bank[6].u_port.pixel[0]``, the first register of scan
+chain 0, which ``scan_in[0]`` feeds from 3 mm away. The check takes the
+fanout of ``scan_in`` through enabled arcs, so it counts that register in
+func mode, where ``scan_en`` holds the path off. Sign-off's clocks check,
+which judges port registers on timed port paths, passed on the same layout.
+The miss stands in ``signoff/pending``. Every other interface keeps within
+its bound in both modes at both corners.
+
+5 Open
 ======
 
-The checks have not yet run on the routed netlist, DEF and database. The
-skew figures rest on estimated wires, not on extracted parasitics, and on
-typical-only SRAM views. They have not been compared with the port skew
-that sign-off reports, which needs a routed layout. Sign-off's help does
-not say which of the two bounds applies, so the check binds the larger and
-marks the rest. The reset check does not look at ``scan_out`` in shift
-mode.
+The skew check still estimates wires from the global routes of the
+database, not from extracted parasitics. Sign-off's help does not say which
+of the two bounds applies, so the check binds the larger and marks the rest.
+The reset check does not look at ``scan_out`` in shift mode.

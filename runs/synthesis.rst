@@ -176,3 +176,9 @@ so placement has no margin there.
 Slack, hold, slew and capacitance were not judged. They wait for the placed
 and routed layout, as do the crossing and structure checks on the final
 netlist with its scan chains.
+
+Synthesis of the frozen RTL, as ``make synth`` gives it with the tool
+version of the tools notes, has 96,984 cells and 10,864 registers. It is
+the netlist of layout runs R2 to R5 (``runs.rst``). The figure above came
+from an earlier netlist that is no longer rebuilt, and the cause of the
+difference was not traced.
