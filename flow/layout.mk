@@ -22,8 +22,8 @@ FINAL_GDS      := $(PNR_DIR)/olearia_warp.final.gds
 ROUTED_PICTURE := runs/routed.png
 
 # The layout tool's command line comes from tools.mk
-LAYPNR ?= $(LAYOUT_EXE)
-ifeq ($(strip $(LAYPNR)),)
+PNR_TOOL ?= $(LAYOUT_EXE)
+ifeq ($(strip $(PNR_TOOL)),)
 $(error The layout tool is not set: include tools/tools.mk first)
 endif
 
@@ -51,7 +51,7 @@ $(PNR_DIR)/$(1).md5: FORCE $(6)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5 $(if $(2),$(PNR_DIR)/$(2).odb)
-	LAYOUT_STEP=$(4) $$(LAYPNR) -threads $$(PNR_THREADS) -exit $(3) > $(PNR_DIR)/$(1).log 2>&1 \
+	LAYOUT_STEP=$(4) $$(PNR_TOOL) -threads $$(PNR_THREADS) -exit $(3) > $(PNR_DIR)/$(1).log 2>&1 \
 	    || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 	@grep -h 'FLW-\|worst slack\|tns' $(PNR_DIR)/$(1).log || true
 endef

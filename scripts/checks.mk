@@ -37,7 +37,7 @@ $(PLACED_NETLIST): FORCE
 	@if [ ! -f $@ ] || [ $(PLACED_DB) -nt $@ ]; then \
 	    echo "writing $@"; \
 	    printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_DB) $@ > $(CHECKS_DIR)/write_netlist.tcl; \
-	    $(LAYPNR) -exit $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
+	    $(PNR_TOOL) -exit $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
 	        || { tail -n 20 $(CHECKS_DIR)/write_netlist.log; rm -f $@; exit 1; }; \
 	fi
 
@@ -163,7 +163,7 @@ check-skew:
 	@test -n "$(CHECK_SKEW_DB)" || { echo "FAIL port-skew no database with a clock tree in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(dir $(SKEW_LOG))
 	@echo "port skew of $(CHECK_SKEW_DB)"
-	@CHECK_SKEW_DB=$(CHECK_SKEW_DB) $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/check_port_skew.tcl \
+	@CHECK_SKEW_DB=$(CHECK_SKEW_DB) $(PNR_TOOL) -threads $(PNR_THREADS) -exit scripts/check_port_skew.tcl \
 	    > $(SKEW_LOG) 2>&1; status=$$?; \
 	    sed -n '/^mode /,$$p' $(SKEW_LOG) | grep -v '^\[' || tail -n 20 $(SKEW_LOG); exit $$status
 
@@ -172,7 +172,7 @@ check-skew-test:
 	@test -n "$(CHECK_SKEW_DB)" || { echo "FAIL port-skew no database with a clock tree in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECKS_TESTS)
 	SKEWED_SOURCE_DB=$(CHECK_SKEW_DB) SKEWED_TARGET_DB=$(CHECKS_TESTS)/skewed.odb \
-	    $(LAYPNR) -exit tests/cases/skewed_port_register.tcl > $(CHECKS_TESTS)/skewed.log 2>&1 \
+	    $(PNR_TOOL) -exit tests/cases/skewed_port_register.tcl > $(CHECKS_TESTS)/skewed.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_TESTS)/skewed.log; exit 1; }
 	$(call expect_failure,$(CHECKS_MAKE) check-skew \
 	    CHECK_SKEW_DB=$(CHECKS_TESTS)/skewed.odb SKEW_LOG=$(CHECKS_TESTS)/skewed_skew.log, \
