@@ -89,3 +89,10 @@ min = 75.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 14.0
+
+# Outline at RTL freeze: the bounding box of the L sized for 55% starting
+# utilization, 3,259.56 um x 3,258.56 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 10621472.0
