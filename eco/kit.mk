@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# kit.mk  Kit release of the ECO and its test
+# kit.mk  Kit release of the ECO, banned-cell check and tests
 # ---------------------------------------------------------------------------
 
-.PHONY: kit-release kit-release-test
+.PHONY: kit-release kit-release-test check-banned
 
 KIT_RELEASE_DIR    ?= $(BUILD)/kit_release
 KIT_RELEASE_SCRIPT := eco/kit_release.tcl
@@ -45,5 +45,31 @@ kit-release-test:
 	    $(KIT_RELEASE_TESTS)/bad_scale.log,expected 1.15 x 37.759E-6)
 	test ! -e $(KIT_RELEASE_TESTS)/bad_scale/banned.txt
 
+# ---------------------------------------------------------------------------
+# Banned cells
+# ---------------------------------------------------------------------------
+
+# The ECO's netlist and GDS against the released list, and its DEF against
+# the frozen layout's
+BANNED_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FROZEN_DEF    ?= $(FINAL_DEF)
+ECO_DEF       ?=
+ECO_NETLIST   ?=
+ECO_GDS       ?=
+BANNED_DIR    := $(BUILD)/check_banned
+BANNED_LOG    ?= $(BANNED_DIR)/check_banned.log
+
+define banned_inputs
+	@test -n "$(ECO_DEF)" && test -n "$(ECO_NETLIST)" && test -n "$(ECO_GDS)" \
+	    || { echo "FAIL check-banned: ECO_DEF, ECO_NETLIST and ECO_GDS must be given"; exit 1; }
+endef
+
+check-banned: $(KIT_RELEASE_LOG)
+	$(banned_inputs)
+	@mkdir -p $(dir $(BANNED_LOG))
+	@$(BANNED_PYTHON) scripts/check_banned.py --banned $(KIT_RELEASE_DIR)/banned.txt \
+	    --netlist $(ECO_NETLIST) --gds $(ECO_GDS) --frozen-def $(FROZEN_DEF) --eco-def $(ECO_DEF) \
+	    > $(BANNED_LOG) 2>&1; status=$$?; cat $(BANNED_LOG); exit $$status
+
 clean::
-	rm -rf $(KIT_RELEASE_DIR) $(KIT_RELEASE_TESTS)
+	rm -rf $(KIT_RELEASE_DIR) $(KIT_RELEASE_TESTS) $(BANNED_DIR)
