@@ -2,7 +2,7 @@
 # kit.mk  Kit release of the ECO, banned-cell check and tests
 # ---------------------------------------------------------------------------
 
-.PHONY: kit-release kit-release-test check-banned
+.PHONY: kit-release kit-release-test check-banned check-banned-test
 
 KIT_RELEASE_DIR    ?= $(BUILD)/kit_release
 KIT_RELEASE_SCRIPT := eco/kit_release.tcl
@@ -57,6 +57,7 @@ ECO_DEF       ?=
 ECO_NETLIST   ?=
 ECO_GDS       ?=
 BANNED_DIR    := $(BUILD)/check_banned
+BANNED_TESTS  := $(BANNED_DIR)/tests
 BANNED_LOG    ?= $(BANNED_DIR)/check_banned.log
 
 define banned_inputs
@@ -70,6 +71,40 @@ check-banned: $(KIT_RELEASE_LOG)
 	@$(BANNED_PYTHON) scripts/check_banned.py --banned $(KIT_RELEASE_DIR)/banned.txt \
 	    --netlist $(ECO_NETLIST) --gds $(ECO_GDS) --frozen-def $(FROZEN_DEF) --eco-def $(ECO_DEF) \
 	    > $(BANNED_LOG) 2>&1; status=$$?; cat $(BANNED_LOG); exit $$status
+
+# Log, then the file whose every line the log must hold
+define expect_lines
+	@while IFS= read -r line; do \
+	    grep -qxF -- "$$line" $(1) || { echo "$(1) lacks '$$line'"; exit 1; }; \
+	done < $(2)
+endef
+
+# Command, log, and the file with the line that the failure must print
+define expect_planted
+	@if $(1); then echo "the check passed on $(2)"; exit 1; fi
+	$(call expect_lines,$(2),$(3))
+	@echo "failed as it must: $$(cat $(3))"
+endef
+
+# One buffer of the netlist renamed to a banned master, and one banned
+# structure placed in the GDS, each in a copy, must fail the check. A copy
+# of the frozen DEF with one cell each added, removed, resized and moved
+# must show exactly these in the table, whatever the verdict on the views.
+check-banned-test: $(KIT_RELEASE_LOG)
+	$(banned_inputs)
+	rm -rf $(BANNED_TESTS)
+	$(BANNED_PYTHON) tests/cases/banned_views.py $(ECO_NETLIST) $(ECO_GDS) $(FROZEN_DEF) \
+	    $(KIT_RELEASE_DIR)/banned.txt $(BANNED_TESTS)
+	$(call expect_planted,$(CHECKS_MAKE) check-banned ECO_NETLIST=$(BANNED_TESTS)/banned.v \
+	    BANNED_LOG=$(BANNED_TESTS)/netlist.log > /dev/null 2>&1, \
+	    $(BANNED_TESTS)/netlist.log,$(BANNED_TESTS)/netlist.expect)
+	$(call expect_planted,$(CHECKS_MAKE) check-banned ECO_GDS=$(BANNED_TESTS)/banned.gds \
+	    BANNED_LOG=$(BANNED_TESTS)/gds.log > /dev/null 2>&1, \
+	    $(BANNED_TESTS)/gds.log,$(BANNED_TESTS)/gds.expect)
+	-@$(CHECKS_MAKE) check-banned ECO_DEF=$(BANNED_TESTS)/changed.def \
+	    BANNED_LOG=$(BANNED_TESTS)/changes.log > /dev/null 2>&1
+	$(call expect_lines,$(BANNED_TESTS)/changes.log,$(BANNED_TESTS)/changes.expect)
+	@echo "changes counted as they must: one each added, removed, resized and moved"
 
 clean::
 	rm -rf $(KIT_RELEASE_DIR) $(KIT_RELEASE_TESTS) $(BANNED_DIR)
