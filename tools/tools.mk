@@ -28,6 +28,10 @@ LAYOUT_TOOL    := laypnr
 LAYOUT_EXE     := $(shell command -v $(LAYOUT_TOOL))
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version)
 
+# The layout tool's own commands that the flow's stages call
+export LAYOUT_HOOKS := tools/hooks
+LAYOUT_HOOK_FILES   := $(wildcard tools/hooks/*.tcl)
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
