@@ -16,6 +16,11 @@ proc repair_routed {rules setup_margin hold_margin layers args} {
                           -top_routing_layer [lindex $layers 1]]
 }
 
+# Routing layers of some nets, which routing and repair keep to
+proc limit_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
 proc wiring_faults {} {
     return [check_wiring]
 }
