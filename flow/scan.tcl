@@ -160,46 +160,171 @@ foreach key $domains {
 }
 
 # ---------------------------------------------------------------------------
-# Order by location
+# Chains as loops from the scan pins
 # ---------------------------------------------------------------------------
 
-# Stripes of the die, west to east in even stripes and back in odd ones,
-# so that neighbours in a chain stand close together.
-proc serpentine {insts} {
+# Every scan pin stands on the west edge near the southwest corner, so each
+# chain takes a wedge of the L seen from the pins' centre: out along one
+# half of the wedge and back along the other, from scan_in to scan_out.
+set pin_x 0.0
+set pin_y 0.0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set position($port) [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                  [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set pin_x [expr {$pin_x + [lindex $position($port) 0]}]
+        set pin_y [expr {$pin_y + [lindex $position($port) 1]}]
+    }
+}
+set pin_x [expr {$pin_x / (2 * $scan_chains)}]
+set pin_y [expr {$pin_y / (2 * $scan_chains)}]
+
+proc polar {inst} {
+    lassign [$inst getLocation] x y
+    set dx [expr {$x - $::pin_x}]
+    set dy [expr {$y - $::pin_y}]
+    return [list [expr {hypot($dx, $dy)}] [expr {atan2($dy, $dx)}]]
+}
+
+# Rings of one stripe width, outward or inward, each swept in turn across
+# the half wedge
+proc sweep {insts outward} {
     set keyed {}
     foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set stripe [expr {int([ord::dbu_to_microns $y] / $::scan_stripe)}]
-        set along [expr {$stripe % 2 ? -$x : $x}]
-        lappend keyed [list $stripe $along $inst]
+        lassign [polar $inst] radius angle
+        set ring [expr {int([ord::dbu_to_microns [expr {round($radius)}]] / $::scan_stripe)}]
+        set rank [expr {$outward ? $ring : -$ring}]
+        set across [expr {$ring % 2 ? -$angle : $angle}]
+        lappend keyed [list $rank $across $inst]
     }
-    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -real -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
     return [lmap item $keyed {lindex $item 2}]
 }
 
-set order {}
-set order_domain {}
-foreach key $domains {
-    foreach inst [serpentine $domain($key)] {
-        lappend order $inst
-        lappend order_domain $key
+# Shortest hops from a start point, for the few flops of a small domain
+proc nearest_walk {insts x y} {
+    set walk {}
+    while {[llength $insts]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach inst $insts {
+            lassign [$inst getLocation] ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $insts $best]
+        lappend walk $inst
+        lassign [$inst getLocation] x y
+        set insts [lreplace $insts $best $best]
     }
+    return $walk
 }
 
-# ---------------------------------------------------------------------------
-# Cut into balanced chains
-# ---------------------------------------------------------------------------
+proc median_angle {insts} {
+    set angles [lsort -real [lmap inst $insts {lindex [polar $inst] 1}]]
+    return [lindex $angles [expr {[llength $angles] / 2}]]
+}
 
-set total [llength $order]
+# Chains by their pins from south to north take the wedges in the same turn
+set chain_order [lsort -real -index 1 [lmap chain [lsort [array names position scan_in*]] {
+    regexp {\[(\d+)\]} $chain -> number
+    list $number [expr {[lindex $position(scan_in\[$number\]) 1] + [lindex $position(scan_out\[$number\]) 1]}]
+}]]
+set chain_order [lmap item $chain_order {lindex $item 0}]
+
+# The largest clock domain fills the wedges. A smaller domain joins the
+# chain whose wedge holds its median flop, as one run of flops, so that the
+# chain still starts and ends in the domain that times scan_in and scan_out.
+set main_key [lindex $domains 0]
+set main_flops [lsort -real -index 1 [lmap inst $domain($main_key) {list $inst [lindex [polar $inst] 1]}]]
+set main_flops [lmap item $main_flops {lindex $item 0}]
+set total [llength [scan_flops]]
 set base  [expr {$total / $scan_chains}]
 set extra [expr {$total % $scan_chains}]
+
+# Wedge bounds before the small domains join, to find their chains
+set bounds {}
 set first 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set members($chain) [lrange $order $first [expr {$first + $length - 1}]]
-    set keys($chain)    [lrange $order_domain $first [expr {$first + $length - 1}]]
+for {set wedge 0} {$wedge < $scan_chains - 1} {incr wedge} {
+    incr first [expr {$base + ($wedge < $extra ? 1 : 0)}]
+    lappend bounds [lindex [polar [lindex $main_flops [expr {min($first, [llength $main_flops] - 1)}]]] 1]
+}
+foreach key [lrange $domains 1 end] {
+    set angle [median_angle $domain($key)]
+    set wedge 0
+    foreach bound $bounds {
+        if {$angle >= $bound} { incr wedge }
+    }
+    lappend guests($wedge) $key
+}
+
+set first 0
+for {set wedge 0} {$wedge < $scan_chains} {incr wedge} {
+    set chain [lindex $chain_order $wedge]
+    set length [expr {$base + ($wedge < $extra ? 1 : 0)}]
+    set guest_flops {}
+    if {[info exists guests($wedge)]} {
+        foreach key $guests($wedge) {
+            lappend guest_flops [list $key $domain($key)]
+            incr length -[llength $domain($key)]
+        }
+    }
+    set wedge_flops [lrange $main_flops $first [expr {$first + $length - 1}]]
     incr first $length
+
+    # Out along the half that faces scan_in, back along the other
+    set middle [expr {[llength $wedge_flops] / 2}]
+    set low  [lrange $wedge_flops 0 [expr {$middle - 1}]]
+    set high [lrange $wedge_flops $middle end]
+    if {[lindex $position(scan_in\[$chain\]) 1] <= [lindex $position(scan_out\[$chain\]) 1]} {
+        set loop [concat [sweep $low 1] [sweep $high 0]]
+    } else {
+        set loop [concat [sweep $high 1] [sweep $low 0]]
+    }
+    set loop_keys [lrepeat [llength $loop] $main_key]
+
+    # Each small domain goes in after the flop of the loop nearest to it
+    foreach guest $guest_flops {
+        lassign $guest key flops
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $flops]}]
+        set centre_y [expr {$sum_y / [llength $flops]}]
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $loop] - 1} {incr index} {
+            if {[lindex $loop_keys $index] ne $main_key || [lindex $loop_keys $index+1] ne $main_key} {
+                continue
+            }
+            lassign [[lindex $loop $index] getLocation] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        lassign [[lindex $loop $best] getLocation] x y
+        set run [nearest_walk $flops $x $y]
+        set loop      [linsert $loop      $best+1 {*}$run]
+        set loop_keys [linsert $loop_keys $best+1 {*}[lrepeat [llength $run] $key]]
+    }
+    set members($chain) $loop
+    set keys($chain)    $loop_keys
+}
+if {$first != [llength $main_flops]} {
+    utl::error FLW 38 "Wedges took $first of [llength $main_flops] flops of [join $main_key /]."
 }
 
 # A chain must not end on a synchronizer's first stage, which would carry a
