@@ -120,6 +120,42 @@ proc clock_pins {pins} {
     return [dict values $found]
 }
 
+# A scan flop's select, held by the mode's constants, leaves one of its
+# data inputs without effect: SCD with scan_en low, D and DE with it high.
+# The timer still checks setup on the unselected pin, so the constant is
+# read from the flop's SCE pin.
+proc deselected {pin} {
+    set port [get_name [get_property $pin liberty_port]]
+    set select [get_pins -quiet [get_full_name [get_property $pin instance]]/SCE]
+    if {[llength $select] == 0} {
+        return 0
+    }
+    set value [sta::pin_sim_logic_value $select]
+    expr {($port eq "SCD" && $value eq "0") || ($port in {D DE} && $value eq "1")}
+}
+
+# A register counts only where the mode's constants leave its input pin
+# selected and the mode times a path between it and the port
+proc timed_ends {ports pins direction scenes} {
+    set kept {}
+    foreach pin $pins {
+        if {$direction eq "input" && [deselected $pin]} {
+            continue
+        }
+        if {$direction eq "input"} {
+            set paths [find_timing_paths -from $ports -to $pin -path_delay min_max \
+                           -scenes $scenes -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -from $pin -to $ports -path_delay min_max \
+                           -scenes $scenes -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {[llength $paths] > 0} {
+            lappend kept $pin
+        }
+    }
+    return $kept
+}
+
 proc is_macro {pin} {
     expr {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters}
 }
@@ -144,12 +180,15 @@ foreach mode {func shift} {
         set ports [get_ports $patterns]
         set inputs  [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
         set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
+        set scenes [get_scenes -modes $mode]
         set ends {}
         if {[llength $inputs] > 0} {
-            lappend ends {*}[get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled]
+            set reached [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled]
+            lappend ends {*}[timed_ends $inputs $reached input $scenes]
         }
         if {[llength $outputs] > 0} {
-            lappend ends {*}[get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled]
+            set reached [clock_pins [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled]]
+            lappend ends {*}[timed_ends $outputs $reached output $scenes]
         }
         dict set members $interface [clock_pins $ends]
     }
