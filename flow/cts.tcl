@@ -227,13 +227,8 @@ if {$step eq "tree"} {
     check_placement -verbose
 
     # Port budgets now follow the tree
-    read_sdc -mode func  $sdc
-    read_sdc -mode shift $shift_sdc
-    foreach mode {shift func} {
-        set_mode $mode
-        set_propagated_clock [all_clocks]
-    }
-    set_scene [lindex $scenes 0]
+    estimate_parasitics -placement
+    read_constraints
 }
 
 # ---------------------------------------------------------------------------
@@ -304,6 +299,7 @@ if {$step eq "repair"} {
     utl::info FLW 56 "scan_en tree: [llength $tree_cells] buffers on [llength $tree_nets] nets."
 
     estimate_parasitics -placement
+    read_constraints
     repair_design
     repair_timing -setup -few_cells -setup_margin $cts_setup_margin
 

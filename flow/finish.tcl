@@ -43,5 +43,11 @@ foreach {scene rules} $scene_rc_rules {
     }
     read_spef -corner $scene [dict get $extracted $rules]
 }
+
+# Budgets again on the extracted tree, and the wires again behind them
+read_constraints
+foreach {scene rules} $scene_rc_rules {
+    read_spef -corner $scene [dict get $extracted $rules]
+}
 report_stage $output
 report_wire_length -summary -detailed_route

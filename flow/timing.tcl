@@ -24,17 +24,23 @@ foreach {scene mode cells} $scenes {
     define_scene $scene -mode $mode -liberty [list $cells $sram_lib]
 }
 
-# Port budgets count from the mean arrival of the tree once it is built,
-# so the constraints are read after clock_tree_built is set
-read_sdc -mode func  $sdc
-read_sdc -mode shift $shift_sdc
-foreach mode {shift func} {
-    set_mode $mode
-    if {$::clock_tree_built} {
-        set_propagated_clock [all_clocks]
+# Port budgets count from a register whose clock arrives at the tree's
+# mean when the constraints are read. That register is chosen on the wires
+# loaded at the time, so the constraints are read again each time the
+# wires change, else the budgets follow a register that the extracted tree
+# moved off the mean (0.155 ns early on layout R5).
+proc read_constraints {} {
+    read_sdc -mode func  $::sdc
+    read_sdc -mode shift $::shift_sdc
+    foreach mode {shift func} {
+        set_mode $mode
+        if {$::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
     }
+    set_scene [lindex $::scenes 0]
 }
-set_scene [lindex $scenes 0]
+read_constraints
 
 # ---------------------------------------------------------------------------
 # Stage report
