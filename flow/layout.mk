@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: floorplan place cts route final placed-picture routed-picture check-floorplan \
-        check-floorplan-test FORCE
+        check-floorplan-test clock-report FORCE
 
 BUILD          ?= build
 PNR_DIR        ?= $(BUILD)/pnr
@@ -73,11 +73,21 @@ $(eval $(call layout_stage,12_place_detail,11_repair_timing,flow/place.tcl,detai
 TIMED := $(PNR_SDC) $(PNR_SHIFT_SDC) flow/timing.tcl
 $(eval $(call layout_stage,13_cts_tree,12_place_detail,flow/cts.tcl,tree,Clock tree,$(TIMED)))
 $(eval $(call layout_stage,14_cts_repair,13_cts_tree,flow/cts.tcl,repair,Clock tree,$(TIMED)))
-$(eval $(call layout_stage,15_route_global,14_cts_repair,flow/route.tcl,global,Routing,$(TIMED)))
-$(eval $(call layout_stage,16_route_detail,15_route_global,flow/route.tcl,detail,Routing,$(TIMED)))
+$(eval $(call layout_stage,15_route_global,14_cts_repair,flow/route.tcl,global,Routing,$(TIMED) $(LAYOUT_HOOK_FILES)))
+$(eval $(call layout_stage,16_route_detail,15_route_global,flow/route.tcl,detail,Routing,$(TIMED) $(LAYOUT_HOOK_FILES)))
 $(eval $(call layout_stage,17_fill,16_route_detail,flow/finish.tcl,,Finishing,$(TIMED)))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/17_fill.odb ;
+
+# Clock latency by region and by part on the finished layout
+CLOCK_REPORT := $(PNR_DIR)/reports/clock_tree.txt
+clock-report: $(CLOCK_REPORT)
+$(CLOCK_REPORT): $(PNR_DIR)/17_fill.odb scripts/report_clock_tree.tcl
+	CLOCK_REPORT_STAGE=17_fill CLOCK_REPORT_DIR=$(PNR_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) \
+	    -exit scripts/report_clock_tree.tcl > $(PNR_DIR)/clock_report.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/clock_report.log; exit 1; }
+	sed -n '/^clk_core at/,$$p' $(PNR_DIR)/clock_report.log > $@
+	@cat $@
 
 floorplan: $(PNR_DIR)/05_pdn.odb
 place: $(PNR_DIR)/12_place_detail.odb placed-picture

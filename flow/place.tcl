@@ -115,6 +115,52 @@ if {$step eq "global"} {
         }
     }
     utl::info FLW 41 "Soft blockages over $soft_blockages channels."
+
+    # -----------------------------------------------------------------------
+    # Partial blockages where the legs meet the corner
+    # -----------------------------------------------------------------------
+
+    # Read data of both legs turns into the corner here, and global routes
+    # overflowed in horizontal tracks at the west mouths of the south leg's
+    # channels and west of its first column, where the placer packed cells
+    # to 70 %. A band along each leg's corner edge and the channel mouths
+    # are held to a lower density, so that the wires keep their tracks.
+    proc partial_blockage {x0 y0 x1 y1 density} {
+        if {$x1 - $x0 > [um 1.0] && $y1 - $y0 > [um 1.0]} {
+            set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+            $blockage setMaxDensity $density
+            incr ::partial_blockages
+        }
+    }
+    set partial_blockages 0
+    set band  [um $place_corner_band]
+    set depth [um $place_mouth_depth]
+    set south_leg [lmap inst $macros {expr {[[$inst getBBox] xMin] >= $quarter_x ? $inst : [continue]}}]
+    set west_leg  [lmap inst $macros {expr {[[$inst getBBox] yMin] >= $quarter_y ? $inst : [continue]}}]
+    set column_x  [tcl::mathfunc::min {*}[lmap inst $south_leg {[$inst getBBox] xMin}]]
+    set row_y     [tcl::mathfunc::min {*}[lmap inst $west_leg {[$inst getBBox] yMin}]]
+
+    #                  x from                   y from                   x to                     y to
+    partial_blockage   [expr {$column_x - $band}] $core_y0               [expr {$column_x - $halo}] $quarter_y \
+                       $place_corner_density
+    partial_blockage   $core_x0                 [expr {$row_y - $band}]  $quarter_x               [expr {$row_y - $halo}] \
+                       $place_corner_density
+
+    # Mouth of the channel under each macro of the south leg's first column
+    foreach inst $south_leg {
+        set box [$inst getBBox]
+        if {[$box xMin] != $column_x || $dout_side($inst) ne "south"} { continue }
+        set floor $core_y0
+        foreach other $south_leg {
+            set obox [$other getBBox]
+            if {[$obox xMin] == $column_x && [$obox yMax] <= [$box yMin]} {
+                set floor [expr {max($floor, [$obox yMax] + $halo)}]
+            }
+        }
+        partial_blockage [expr {$column_x - $depth}] $floor [expr {$column_x + $depth}] \
+                         [expr {[$box yMin] - $halo}] $place_mouth_density
+    }
+    utl::info FLW 45 "Partial blockages at the corner: $partial_blockages."
 }
 
 # ---------------------------------------------------------------------------
@@ -257,6 +303,14 @@ switch $step {
         repair_timing -setup -setup_margin $place_setup_margin
     }
     detail {
+        # The partial blockages have steered global placement. The detailed
+        # placer takes them for hard ones and faults the taps under them.
+        foreach blockage [$block getBlockages] {
+            if {![$blockage isSoft] && [$blockage getMaxDensity] < 100.0} {
+                odb::dbBlockage_destroy $blockage
+            }
+        }
+
         # Capture cells are legalized with the rest, since repair may have
         # resized them, and held again while the placement is improved
         set held [lmap inst [$block getInsts] {

@@ -12,6 +12,7 @@ switch $step {
 }
 set ::clock_tree_built 1
 source flow/timing.tcl
+source $::env(LAYOUT_HOOKS)/route.tcl
 
 set block [ord::get_db_block]
 
@@ -27,12 +28,63 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 if {$step eq "global"} {
     set_extraction_rules_file $rc_rules_max
+
+    # -----------------------------------------------------------------------
+    # Buffers at the SRAM inputs
+    # -----------------------------------------------------------------------
+
+    # An SRAM input pin is on met4 alone, and sign-off's antenna check
+    # credits no diffusion to met4 wiring that reaches such a pin, however
+    # the driver joins it from below. Diodes on these nets did not help, and
+    # keeping whole nets below met4 cost 0.3 ns and 40 met2 tracks. Each
+    # SRAM signal input is driven instead by a buffer of its own just outside
+    # the halo under its pin, so the met4 that reaches the pin is a short
+    # stub, and the long wiring ends on the buffer's input.
+    set row_height [ord::microns_to_dbu $fp_row_height]
+    set halo [ord::microns_to_dbu $macro_halo]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - $halo - $row_height}]
+            } else {
+                set y [expr {[$box yMax] + $halo}]
+            }
+            set port [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
+            lappend pins [list [$inst getName]/$port $x $y]
+        }
+    }
+    set pin_nets {}
+    set index 0
+    foreach item $pins {
+        lassign $item name x y
+        set buffer [insert_buffer -buffer_cell $route_sram_input_buffer \
+            -load_pins [get_pins $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_input_buffer_$index -net_name sram_input_net_$index]
+        set_dont_touch $buffer
+        set net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+        set_dont_touch $net
+        lappend pin_nets $net
+        incr index
+    }
+    limit_net_layers $pin_nets $route_sram_input_layers
+    detailed_placement
+    utl::info FLW 66 "Buffers at SRAM inputs: $index."
+
     foreach {layer share} $route_adjustments {
         set_global_routing_layer_adjustment $layer $share
     }
     file mkdir $results/reports
     global_route -congestion_report_file $results/reports/$output.congestion.rpt -verbose
     estimate_parasitics -global_routing
+    read_constraints
     foreach {scene mode cells} $scenes {
         utl::info FLW 61 [format "Routed globally, %-10s setup %7.3f ns, hold %7.3f ns." $scene \
             [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
@@ -43,7 +95,7 @@ if {$step eq "global"} {
     # -----------------------------------------------------------------------
 
     global_route -start_incremental
-    set_effort $route_effort
+    layout_effort $route_effort
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $route_hold_margin
@@ -78,23 +130,25 @@ if {$step eq "detail"} {
         set_max_transition $route_max_transition [current_design]
     }
     set_scene [lindex $scenes 0]
-    set_effort $route_effort
-    repair_routed_timing -extract_args [list -ext_model_file $rc_rules_max] \
-        -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-        -route_args [list -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-                          -top_routing_layer [lindex [split $route_signal_layers -] 1]]
+    extract_parasitics -ext_model_file $rc_rules_max
+    read_constraints
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $route_max_transition [current_design]
+    }
+    set_scene [lindex $scenes 0]
+    layout_effort $route_effort
+    set layers [split $route_signal_layers -]
+    repair_routed $rc_rules_max $route_setup_margin $route_hold_margin $layers
 
     # That repair reads every scene on the largest rules. Hold at ff is
     # read on the smallest, where the AHB inputs in shift mode lost 0.17 ns,
     # so a second pass mends hold alone on them. Its setup aim lies below
     # any slack, so no setup repair runs on the optimistic wires.
-    repair_routed_timing -extract_args [list -ext_model_file $rc_rules_min] \
-        -setup_margin $route_hold_pass_setup -hold_margin $route_hold_margin -skip_design \
-        -route_args [list -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-                          -top_routing_layer [lindex [split $route_signal_layers -] 1]]
+    repair_routed $rc_rules_min $route_hold_pass_setup $route_hold_margin $layers -skip_design
     utl::info FLW 63 "Router violations left: [detailed_route_num_drvs]."
     utl::info FLW 64 "Antenna violations left: [check_antennas -report_file $results/reports/$output.antenna.rpt]."
-    utl::info FLW 65 "Wiring faults: [check_wiring]."
+    utl::info FLW 65 "Wiring faults: [wiring_faults]."
     report_wire_length -summary -detailed_route
 }
 

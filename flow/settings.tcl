@@ -137,6 +137,13 @@ set place_max_fanout           24
 set place_capture_reach        60.0
 set place_setup_margin         0.0
 
+# Densities in percent at the corner of the L: a band along each leg's
+# corner edge, and the west mouths of the south leg's channels
+set place_corner_band          200.0
+set place_corner_density       50.0
+set place_mouth_depth          100.0
+set place_mouth_density        25.0
+
 # Cells that the kit update bans stay out of the frozen layout as well
 set place_dont_use             {*probe* *lpflow* *dlygate* *dlymetal* *_12 *_16}
 
@@ -190,17 +197,22 @@ set route_clock_layers         met3-met4
 
 # Capacity held back from global routing, set only once the cells are
 # placed, because the placer reads it as crowding and spreads the cells.
-# The vertical layers keep more than usual for a flat block, since met2 and
-# met4 overflowed at the mouths of the channels between the macros.
+# At 0.45, 0.20, 0.10 and 0.05 global routes overflowed 262 tracks, mostly
+# met1 and met2 in the corner logic. The shares below leave the router
+# enough, since detailed routing ends clean and met1 to met3 stay under a
+# third used. met2 keeps 0.10, because its last overflow was in the
+# vertical channel between the west leg's columns.
 #   layer  share
 set route_adjustments {
-    met1   0.45
-    met2   0.20
-    met3   0.10
+    met1   0.20
+    met2   0.10
+    met3   0.00
     met4   0.05
 }
 
 set route_diode                sky130_fd_sc_hd__diode_2
+set route_sram_input_buffer    sky130_fd_sc_hd__buf_4
+set route_sram_input_layers    met1-met3
 set route_antenna_iterations   5
 set route_antenna_margin       30
 set route_effort               high
