@@ -178,15 +178,18 @@ ci:
 ci-function: $(MACRO_LEF) check-model
 	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants,coverage --out $(FUNCTION_DIR)
 
+# The placed checks run beside the rest of the layout, and the routed
+# checks beside the equivalence check
 ci-flow: $(MACRO_LEF)
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) -j2 ci-placed final
+	$(MAKE) -j2 check-layout eq
+
+ci-placed:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
 	$(MAKE) early
-	$(MAKE) final
-	$(MAKE) check-layout
-	$(MAKE) eq
 
 check-layout: $(MACRO_LEF)
 	signoff run signoff/$(TOP).toml -j 8 --only $(LAYOUT_CHECKS) --out $(LAYOUT_DIR)
@@ -206,4 +209,4 @@ signoff: $(MACRO_LEF)
 	$(MAKE) checks-test || status=1; \
 	exit $$status
 
-.PHONY: check-model ci ci-function ci-flow check-layout signoff
+.PHONY: check-model ci ci-function ci-flow ci-placed check-layout signoff
