@@ -315,6 +315,67 @@ def case_list():
         "notes": ["map u = x, v = y"],
     })
 
+    # tile rows k and k + 2 in one slot, at tile columns 0 to 31
+    coef = quantize(affine(0, 1, 0, 0, 0, 1))
+    cases.append({
+        "name": "wide384",
+        "description": "Identity map of a 384 x 64 source onto a 384 x 56 panel, every slot in use",
+        "kind": 0,
+        "frames": [(registers(0x00E00000, 1536, (384, 64), (384, 56), 0x00000000, coef), 1)],
+        "notes": ["map u = x, v = y",
+                  "tile columns 0 to 31 fill the 32 slots of each slot-row parity, and tile",
+                  "row k + 2 takes the slots of tile row k",
+                  "line y reads source rows y and y + 1, so tile row k is last read on line",
+                  "8k + 7 and tile row k + 2 first on line 8k + 15"],
+        "wide384": True,
+    })
+
+    # tile rows k and k + 2 in one slot, lanes slow across tile columns 27 and 28
+    coef = quantize(affine(Fraction(4801, 16), Fraction(1, 8), 0, Fraction(1, 4), 0, 1))
+    cases.append({
+        "name": "slow384",
+        "description": "Source 384 pixels wide, tile columns 25 to 30 read at an eighth of a pixel a lane",
+        "kind": 0,
+        "frames": [(registers(0x01200000, 1536, (384, 64), (512, 56), 0x00000000, coef), 1)],
+        "notes": ["map u = 300.0625 + x / 8, v = 0.25 + y",
+                  "line y reads source rows y and y + 1, so tile row k is last read on line",
+                  "8k + 7 and tile row k + 2, which takes the same slots, first on line 8k + 15",
+                  "a line takes 128 groups, and the lanes stay 24 groups in each tile column,",
+                  "so the prefetch of tile row k + 2 meets tile row k still in use"],
+        "slow384": True,
+    })
+
+    # first inside lane of each line needs two absent tiles, one above the other
+    coef = quantize(affine(Fraction(-359, 4), 40, 120, Fraction(61, 4), 0, 64))
+    cases.append({
+        "name": "row_straddle",
+        "description": "First inside lane of each line on source rows 15 and 16 or 79 and 80",
+        "kind": 0,
+        "frames": [(registers(0x01100000, 1280, (320, 200), (8, 2), 0x00000000, coef), 1)],
+        "notes": ["map u = -89.75 + 40 x + 120 y, v = 15.25 + 64 y",
+                  "line 0: lanes 0 to 2 of group 0 lie left of the source, and lane 3 reads",
+                  "columns 30 and 31 of tile column 2 on rows 15 and 16, tile rows 1 and 2",
+                  "line 1: lane 0 of group 0 reads the same columns on rows 79 and 80,",
+                  "tile rows 9 and 10",
+                  "each of these windows needs two absent tiles at its tag check, and the",
+                  "demand requests name them one at a time"],
+        "row_straddle": True,
+    })
+
+    # prefetch walk that crosses a narrow source between border lanes
+    coef = quantize(affine(-50, 100, 0, Fraction(33, 4), 0, 0))
+    cases.append({
+        "name": "tail_walk",
+        "description": "Every lane in the border, the line's segment crosses a 16 x 16 source",
+        "kind": 0,
+        "frames": [(registers(0x01300000, 256, (16, 16), (8, 1), 0x0000FFFF, coef), 1)],
+        "notes": ["map u = -50 + 100 x, v = 8.25",
+                  "the lanes sample the line at u = -50, 50, ..., 650 and all lie outside the",
+                  "source, while the segment from u = -50 to 650 crosses it on rows 8 and 9,",
+                  "so the only reads of the frame are the prefetches of its walk"],
+        "tail_walk": True,
+    })
+
     # smooth image
     source_corners = [(3.3, 4.1), (40.7, 2.9), (43.2, 24.6), (1.9, 27.3)]
     cases.append({
@@ -547,6 +608,28 @@ def check_case(case, frames):
 
     if case.get("mirror_right"):
         faults += mirror_right_faults(case["frames"][0][0], traces, report)
+
+    if case.get("wide384") or case.get("slow384"):
+        columns = {px // model.TILE_WIDTH for trace in traces if not trace.border
+                   for px, py in trace.pixels()}
+        if case.get("wide384") and columns != set(range(32)):
+            faults.append("the panel does not read every tile column from 0 to 31")
+        if not {27, 28} <= columns:
+            faults.append("the panel does not read tile columns 27 and 28")
+        if report["groups_split"] != 0:
+            faults.append(f"{report['groups_split']} groups split")
+
+    if case.get("row_straddle"):
+        regs = case["frames"][0][0]
+        line_one = traces[regs.panel_width:regs.panel_width + model.LANES]
+        windows = [(lane.x0, lane.x1, lane.y0, lane.y1) for lane in (traces[3], line_one[0])]
+        if not all(lane.border for lane in traces[:3]):
+            faults.append("lanes 0 to 2 of line 0 are not all in the border")
+        if windows != [(30, 31, 15, 16), (30, 31, 79, 80)]:
+            faults.append(f"first inside windows {windows}, not columns 30, 31 on rows 15, 16 and 79, 80")
+
+    if case.get("tail_walk") and report["inside"] != 0:
+        faults.append(f"{report['inside']} lanes inside the source")
 
     if case.get("border_only") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")

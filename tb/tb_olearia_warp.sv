@@ -296,12 +296,16 @@ module tb_olearia_warp;
     logic [63:0] trace_read_cycle [$];
     logic [31:0] trace_read_address [$];
     logic [63:0] trace_group_cycle [$];
+    logic [63:0] trace_beat_cycle [$];
 
     always @(posedge clk_core) begin
         if (trace_on && rst_core_n) begin
             if (axi_arvalid && axi_arready) begin
                 trace_read_cycle.push_back(cycle);
                 trace_read_address.push_back(axi_araddr);
+            end
+            if (axi_rvalid && axi_rready) begin
+                trace_beat_cycle.push_back(cycle);
             end
             if (pix_valid && pix_ready) begin
                 trace_group_cycle.push_back(cycle);
@@ -313,6 +317,7 @@ module tb_olearia_warp;
         trace_read_cycle.delete();
         trace_read_address.delete();
         trace_group_cycle.delete();
+        trace_beat_cycle.delete();
         trace_on = 1'b1;
     endtask
 
@@ -926,10 +931,51 @@ module tb_olearia_warp;
     // r4_wide: 1920-wide source
     // =======================================================================
 
+    // One frame, with the demand requests made after line 16 and the read
+    // addresses that were issued more than once
+    task automatic wide_frame(input string name, output int misses, output int repeats);
+        int          cycles;
+        int          hit;
+        int          target;
+        real         percent;
+        logic [31:0] early;
+        logic [31:0] late;
+        logic [31:0] seen [logic [31:0]];
+        load_case(name);
+        program_case();
+        u_memory.region_seed[0] = case_seed(0);
+        u_sink.expect_frame(0);
+        target = u_sink.frames_done + 1;
+        trace_start();
+        sync_pulse();
+        while (u_sink.frames_done < target && u_sink.position < 16 * case_panel_width) begin
+            core_slot();
+        end
+        reg_read(REG_MISS_COUNT, early);
+        wait_frames(target, case_timeout());
+        trace_on = 1'b0;
+        cycles = int'(u_sink.last_group_cycle - sync_cycle) + 1;
+        frame_report(name, cycles, percent, hit);
+        reg_read(REG_MISS_COUNT, late);
+        misses  = int'(late - early);
+        repeats = 0;
+        foreach (trace_read_address[index]) begin
+            if (seen.exists(trace_read_address[index])) begin
+                repeats = repeats + 1;
+            end
+            seen[trace_read_address[index]] = 1;
+        end
+        $display("FIGURE %s_misses_after_line_16 %0d", name, misses);
+        $display("FIGURE %s_repeated_reads %0d", name, repeats);
+        check(early > 0, $sformatf("%s: no demand request on the first lines", name));
+    endtask
+
     task automatic test_r4_wide();
         int  cycles;
         int  hit;
         int  steady;
+        int  misses;
+        int  repeats;
         real percent;
         real rate;
         load_case("wide1920");
@@ -943,6 +989,17 @@ module tb_olearia_warp;
             $display("FIGURE wide_line_mpix_per_s %0.1f",
                      real'(case_panel_width * (case_panel_height - 1)) / real'(steady) * 105.0);
         end
+
+        // Tile row k + 2 takes the slots of tile row k. A tile is replaced only
+        // after its last line, so no row is read twice, and once line 16 has
+        // left every tile of a new tile row is prefetched in time.
+        wide_frame("wide384", misses, repeats);
+        check(misses == 0,
+              $sformatf("wide384: %0d demand requests after line 16, where every tile is prefetched", misses));
+        check(repeats == 0, $sformatf("wide384: %0d tile rows read twice", repeats));
+
+        wide_frame("slow384", misses, repeats);
+        check(repeats == 0, $sformatf("slow384: %0d tile rows read twice", repeats));
     endtask
 
     // =======================================================================
@@ -954,6 +1011,34 @@ module tb_olearia_warp;
         int          hit;
         real         percent;
         logic [31:0] split;
+        logic [31:0] miss;
+        int          row;
+
+        // The first inside window of each line needs two absent tiles, one
+        // above the other. PREFETCH at 0 keeps the walk of line 1 behind its
+        // first tag check, so both lines make two demand requests each.
+        load_case("row_straddle");
+        program_case();
+        reg_write(REG_PREFETCH, 32'h0);
+        trace_start();
+        run_frame(0, cycles);
+        trace_on = 1'b0;
+        frame_report("row_straddle", cycles, percent, hit);
+        reg_read(REG_MISS_COUNT, miss);
+        check(miss >= 4, $sformatf("row_straddle: MISS_COUNT %0d, below the two tiles of each line's first window",
+                                   miss));
+        reg_write(REG_PREFETCH, 32'h8);
+
+        // v is constant along each line, so the windows and the prefetch walk
+        // of line n read source rows 15 + 64n and 16 + 64n and no other
+        check(trace_read_address.size() > 0, "row_straddle: no read address was seen");
+        foreach (trace_read_address[index]) begin
+            row = int'((trace_read_address[index] - case_base) / case_stride);
+            check(row == 15 || row == 16 || row == 79 || row == 80,
+                  $sformatf("row_straddle: read 0x%08x of source row %0d, which no window of the frame needs",
+                            trace_read_address[index], row));
+        end
+
         load_case("edges");
         program_case();
         run_frame(0, cycles);
@@ -1437,6 +1522,69 @@ module tb_olearia_warp;
         reg_expect(REG_UNDERFLOW_COUNT, 32'hFFFF_FFFF, 32'h1, "UNDERFLOW_COUNT at the end");
 
         check_restart();
+        check_tail_walk();
+    endtask
+
+    // The lanes of tail_walk are all in the border, so its only reads are the
+    // prefetches of its walk. The frame's last group is held on pix_ready and
+    // let go in each of the 12 cycles before the walk's first read address,
+    // with the next frame already pending. That frame starts only when the
+    // fill unit is idle, and shows its first group 14 cycles later, so no read
+    // address or beat of the old frame may fall in those 14 cycles.
+    task automatic check_tail_walk();
+        int          first_read;
+        int          target;
+        int          waited;
+        logic [63:0] lead_sync;
+        logic [63:0] first_group;
+        load_case("tail_walk");
+        program_case();
+        u_memory.region_seed[0] = case_seed(0);
+        first_read = -1;
+        for (int trial = 0; trial <= 12; trial++) begin
+            u_sink.ready_hold = 1'b1;
+            u_sink.expect_frame(0);
+            u_sink.expect_frame(0);
+            target = u_sink.frames_done + 2;
+            trace_start();
+            sync_pulse();
+            lead_sync = sync_cycle;
+            sync_pulse();
+
+            // Trial 0 finds the cycle of the walk's first read address
+            waited = 0;
+            if (trial == 0) begin
+                while (trace_read_cycle.size() == 0 && waited < 1000) begin
+                    core_slot();
+                    waited = waited + 1;
+                end
+                if (trace_read_cycle.size() == 0) begin
+                    fail("tail_walk: the walk made no read while the last group was held");
+                    finish_bench();
+                end
+                first_read = int'(trace_read_cycle[0] - lead_sync);
+                $display("FIGURE tail_walk_first_read_cycles %0d", first_read);
+            end else begin
+                while (cycle < lead_sync + 64'(first_read - trial)) begin
+                    core_slot();
+                end
+            end
+            u_sink.ready_hold = 1'b0;
+            wait_frames(target, case_timeout());
+            first_group = u_sink.first_valid_cycle;
+            trace_on = 1'b0;
+            foreach (trace_read_cycle[index]) begin
+                check(trace_read_cycle[index] + 64'd14 < first_group || trace_read_cycle[index] > first_group,
+                      $sformatf("tail_walk, let go %0d cycles early: read address at %0d, next first group at %0d",
+                                trial, trace_read_cycle[index], first_group));
+            end
+            foreach (trace_beat_cycle[index]) begin
+                check(trace_beat_cycle[index] + 64'd14 < first_group || trace_beat_cycle[index] > first_group,
+                      $sformatf("tail_walk, let go %0d cycles early: read beat at %0d, next first group at %0d",
+                                trial, trace_beat_cycle[index], first_group));
+            end
+            core_cycles(300);
+        end
     endtask
 
     // A frame that starts straight after another must run exactly as one

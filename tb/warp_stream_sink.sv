@@ -26,6 +26,7 @@ module warp_stream_sink #(
 
     real         drive_ns     = 1.0;
     int          ready_pct    = 100;
+    logic        ready_hold   = 1'b0;
     logic [31:0] random_state = 32'h0BAD_5EED;
 
     logic [29:0] expected [0:DEPTH-1];
@@ -169,7 +170,7 @@ module warp_stream_sink #(
             offered = 1'b0;
         end
 
-        next_ready = (ready_pct >= 100) || (next_random(100) < ready_pct);
+        next_ready = !ready_hold && ((ready_pct >= 100) || (next_random(100) < ready_pct));
         #(drive_ns);
         pix_ready = next_ready;
     end
