@@ -318,6 +318,16 @@ request until then. The tag unit is the only writer of tags. A frame start
 clears every valid and pending bit, and it waits until the fill unit is
 idle, so that no fill of the old frame completes into the new one.
 
+The tag check of a group and the lookup of a request both see the tags as
+they were registered at the start of the cycle. A row completion in the same
+cycle sets the row's valid bit and clears its pending bit at the end of the
+cycle, together with whatever the lookup writes. The tag check therefore sees
+a completed row as valid from the next cycle, with no bypass, and a slot
+whose last pending row completes can be re-assigned from the next cycle. A
+lookup that saw the pending bit already cleared while the valid bit was set
+only after it would request the row again and leave it valid and pending at
+once.
+
 5.3 Lookup and split
 --------------------
 
@@ -359,6 +369,15 @@ neither valid nor pending become pending and go to the fill unit as one
 request (slot, tile, row mask). Demand requests take priority over
 prefetches.
 
+The demand request is a level. The tag stage presents it in every cycle in
+which the waiting lane has a tile that is absent or a needed row that is
+neither valid nor pending. The tag unit takes it when the fill request
+register is free and, for a slot that holds another tile, when none of that
+slot's rows is pending. In any other cycle the request is not taken and is
+presented again in the next one. A request made once only could be refused
+while the slot still had rows of another tile pending, and the group would
+then wait for ever.
+
 5.5 Eviction and order
 ----------------------
 
@@ -379,8 +398,11 @@ line and the lanes have passed the old tile's column on the current line in
 their direction. For sources wider than 384 pixels, where the tiles of one
 tile row alias, a prefetch may also replace a tile of its own tile row that
 the lanes have passed or that lies beyond the new tile in the lanes'
-direction. A prefetch that finds the old tile still in use is dropped rather
-than held, so that one busy slot does not block the prefetches behind it.
+direction. This clause applies only to a prefetch for the lanes' current
+line, because a prefetch for a later line would evict a tile that the
+current line still needs. A prefetch that finds the old tile still in use is
+dropped rather than held, so that one busy slot does not block the
+prefetches behind it.
 
 A read is issued only for rows that are valid, and it reaches the macro
 within 2 cycles of its tag check. A fill write reaches a macro at least 3
