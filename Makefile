@@ -132,6 +132,14 @@ eq: $(EQ_NETLIST) $(EQ_REFERENCE)
 include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, abstract, timing models, netlists, parasitics and constraints of the
+# routed block, and the pin order that the abstract keeps
+-include views/views.mk
+
+# ---------------------------------------------------------------------------
 # Clean
 # ---------------------------------------------------------------------------
 
