@@ -2,7 +2,7 @@
 # views.mk  Hand-off views of the routed block and their checks
 # ---------------------------------------------------------------------------
 
-.PHONY: views check-views check-views-test pin-order
+.PHONY: views check-views check-views-test pin-order check-pin-order check-pin-order-test
 
 # ---------------------------------------------------------------------------
 # Routed database and kit
@@ -173,6 +173,28 @@ check-views-test: $(VIEWS_FILES)
 # The pin order is committed; this writes it again from the documents
 pin-order:
 	python3 views/pin_order.py --output $(PIN_ORDER)
+
+# Edge and order along the edge of every signal pin, in the abstract and in
+# the routed DEF
+check-pin-order: $(VIEWS_LEF)
+	python3 views/check_pin_order.py --order $(PIN_ORDER) --lef $(VIEWS_LEF) --def $(VIEWS_DEF)
+
+# Two pins swapped in a copy of the DEF and in a copy of the abstract, and
+# the two syncs moved onto each other's edge in a copy of the DEF
+PIN_TESTS := $(VIEWS_DIR)/tests/pins
+
+check-pin-order-test: $(VIEWS_LEF)
+	@mkdir -p $(PIN_TESTS)
+	python3 tests/cases/swapped_pins.py $(VIEWS_LEF) $(VIEWS_DEF) $(PIN_TESTS)
+	$(call expect_failure,python3 views/check_pin_order.py --order $(PIN_ORDER) \
+	    --def $(PIN_TESTS)/swapped.def > $(PIN_TESTS)/swapped_def.log, \
+	    $(PIN_TESTS)/swapped_def.log,holds axi_araddr\[5\] where the order has axi_araddr\[4\])
+	$(call expect_failure,python3 views/check_pin_order.py --order $(PIN_ORDER) \
+	    --lef $(PIN_TESTS)/swapped.lef > $(PIN_TESTS)/swapped_lef.log, \
+	    $(PIN_TESTS)/swapped_lef.log,holds pix_data\[18\] where the order has pix_data\[17\])
+	$(call expect_failure,python3 views/check_pin_order.py --order $(PIN_ORDER) \
+	    --def $(PIN_TESTS)/crossed.def > $(PIN_TESTS)/crossed_def.log, \
+	    $(PIN_TESTS)/crossed_def.log,pin sync_frame is on edge notch_south)
 
 clean::
 	rm -rf $(VIEWS_DIR)
