@@ -78,11 +78,11 @@ $(VIEWS_STAMP): FORCE
 	          $(FUNC_SDC) $(SHIFT_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# step, script, log, environment
+# Script, log, environment
 define views_session
-	$(4) $(PNR_TOOL) -threads $(VIEWS_THREADS) -exit $(2) > $(VIEWS_DIR)/$(3).log 2>&1 \
-	    || { tail -n 30 $(VIEWS_DIR)/$(3).log; exit 1; }
-	@grep -h 'FLW-01' $(VIEWS_DIR)/$(3).log || true
+	$(3) $(PNR_TOOL) -threads $(VIEWS_THREADS) -exit $(1) > $(VIEWS_DIR)/$(2).log 2>&1 \
+	    || { tail -n 30 $(VIEWS_DIR)/$(2).log; exit 1; }
+	@grep -h 'FLW-01' $(VIEWS_DIR)/$(2).log || true
 endef
 
 # GDS: the flow's final stream, already merged with the cell and SRAM layouts
@@ -94,22 +94,22 @@ $(VIEWS_SCAN): $(VIEWS_STAMP)
 	cp $(VIEWS_CHAINS) $@
 
 $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG) &: $(VIEWS_STAMP)
-	$(call views_session,abstract,views/abstract.tcl,abstract,)
+	$(call views_session,views/abstract.tcl,abstract,)
 
 $(VIEWS_DIR)/$(TOP).%.spef: $(VIEWS_STAMP)
-	$(call views_session,parasitics,views/parasitics.tcl,parasitics_$*,VIEWS_CORNER=$(VIEWS_CORNER_$*))
+	$(call views_session,views/parasitics.tcl,parasitics_$*,VIEWS_CORNER=$(VIEWS_CORNER_$*))
 
 # Port budgets resolve at the slow and fast corners, so the constraints wait
 # for both of their parasitics
 $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_STAMP) $(VIEWS_DIR)/$(TOP).max.spef $(VIEWS_DIR)/$(TOP).min.spef
-	$(call views_session,constraints,views/constraints.tcl,constraints_$*,\
+	$(call views_session,views/constraints.tcl,constraints_$*,\
 	    VIEWS_MODE=$* VIEWS_SOURCE_SDC=constraints/$(TOP)_$*.sdc)
 
 $(VIEWS_DIR)/$(TOP)__ss_100C_1v60.lib: $(VIEWS_DIR)/$(TOP).max.spef
 $(VIEWS_DIR)/$(TOP)__tt_025C_1v80.lib: $(VIEWS_DIR)/$(TOP).nom.spef
 $(VIEWS_DIR)/$(TOP)__ff_n40C_1v95.lib: $(VIEWS_DIR)/$(TOP).min.spef
 $(VIEWS_DIR)/$(TOP)__%.lib: $(VIEWS_STAMP) $(VIEWS_DIR)/$(TOP).func.sdc
-	$(call views_session,timing_model,views/timing_model.tcl,timing_model_$*,VIEWS_CORNER=$*)
+	$(call views_session,views/timing_model.tcl,timing_model_$*,VIEWS_CORNER=$*)
 
 # ---------------------------------------------------------------------------
 # View checks
