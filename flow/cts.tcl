@@ -238,25 +238,6 @@ if {$step eq "tree"} {
 if {$step eq "repair"} {
 
     # Buffers of a net that fans out from a port, through buffers only
-    proc port_buffer_tree {port} {
-        set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-        set cells {}
-        for {set index 0} {$index < [llength $nets]} {incr index} {
-            foreach iterm [[lindex $nets $index] getITerms] {
-                set cell [$iterm getInst]
-                if {![$iterm isInputSignal] || ![[$cell getMaster] isCore]} { continue }
-                if {![string match *buf* [[$cell getMaster] getName]]} { continue }
-                lappend cells $cell
-                foreach pin [$cell getITerms] {
-                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                        lappend nets [$pin getNet]
-                    }
-                }
-            }
-        }
-        return [list $nets $cells]
-    }
-
     # Placement left the reset ports with chains of small buffers, one
     # every 100 um, that took 4.3 ns to cross 2 mm to the stream registers.
     # They are taken out here and the nets buffered again below.

@@ -137,6 +137,14 @@ if {$step eq "detail"} {
         set_max_transition $route_max_transition [current_design]
     }
     set_scene [lindex $scenes 0]
+
+    # The scan_en tree has been held as built since the clock tree stage.
+    # Routed round a macro, one of its nets reached a slew of 0.93 ns (R6),
+    # so the routed repair may mend it now.
+    foreach object [concat {*}[port_buffer_tree scan_en]] {
+        $object setDoNotTouch 0
+    }
+
     layout_effort $route_effort
     set layers [split $route_signal_layers -]
     repair_routed $rc_rules_max $route_setup_margin $route_hold_margin $layers
@@ -146,6 +154,22 @@ if {$step eq "detail"} {
     # so a second pass mends hold alone on them. Its setup aim lies below
     # any slack, so no setup repair runs on the optimistic wires.
     repair_routed $rc_rules_min $route_hold_pass_setup $route_hold_margin $layers -skip_design
+
+    # scan_en is a constant in both modes, so the passes above read no slew
+    # on its tree, where sign-off read 0.92 ns on eleven pins (R6). A last
+    # pass frees the port and mends limits alone, with the same setup aim
+    # below any slack and no hold repair.
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_scene [lindex $scenes 0]
+    repair_routed $rc_rules_max $route_hold_pass_setup $route_hold_margin $layers -skip_hold
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    set_scene [lindex $scenes 0]
     utl::info FLW 63 "Router violations left: [detailed_route_num_drvs]."
     utl::info FLW 64 "Antenna violations left: [check_antennas -report_file $results/reports/$output.antenna.rpt]."
     utl::info FLW 65 "Wiring faults: [wiring_faults]."

@@ -43,6 +43,30 @@ proc read_constraints {} {
 read_constraints
 
 # ---------------------------------------------------------------------------
+# Buffer trees
+# ---------------------------------------------------------------------------
+
+# Nets and buffers of the tree behind a port
+proc port_buffer_tree {port} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set cells {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set cell [$iterm getInst]
+            if {![$iterm isInputSignal] || ![[$cell getMaster] isCore]} { continue }
+            if {![string match *buf* [[$cell getMaster] getName]]} { continue }
+            lappend cells $cell
+            foreach pin [$cell getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend nets [$pin getNet]
+                }
+            }
+        }
+    }
+    return [list $nets $cells]
+}
+
+# ---------------------------------------------------------------------------
 # Stage report
 # ---------------------------------------------------------------------------
 
