@@ -57,9 +57,37 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 
-# Wires are estimated from global routes where the database keeps them,
-# else from placement
-if {[catch {estimate_parasitics -global_routing}]} {
+# A routed database is extracted, with the largest rules at the slow
+# corner and the smallest at the fast one, as routed timing reads it.
+# Otherwise wires are estimated from global routes where the database
+# keeps them, else from placement.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    file mkdir $::env(CHECK_SKEW_WORK)
+    foreach {scene rules} $scene_rc_rules {
+        set spef $::env(CHECK_SKEW_WORK)/[file rootname [file tail $rules]].spef
+        if {![file exists $spef]} {
+            extract_parasitics -ext_model_file $rules
+            write_spef $spef
+        }
+        read_spef -corner $scene $spef
+    }
+    read_sdc -mode func  $sdc
+    read_sdc -mode shift $shift_sdc
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    foreach {scene rules} $scene_rc_rules {
+        read_spef -corner $scene $::env(CHECK_SKEW_WORK)/[file rootname [file tail $rules]].spef
+    }
+} elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
 }
 

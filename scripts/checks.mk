@@ -163,7 +163,9 @@ check-skew:
 	@test -n "$(CHECK_SKEW_DB)" || { echo "FAIL port-skew no database with a clock tree in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(dir $(SKEW_LOG))
 	@echo "port skew of $(CHECK_SKEW_DB)"
-	@CHECK_SKEW_DB=$(CHECK_SKEW_DB) $(PNR_TOOL) -threads $(PNR_THREADS) -exit scripts/check_port_skew.tcl \
+	@rm -rf $(SKEW_LOG).work
+	@CHECK_SKEW_DB=$(CHECK_SKEW_DB) CHECK_SKEW_WORK=$(SKEW_LOG).work \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -exit scripts/check_port_skew.tcl \
 	    > $(SKEW_LOG) 2>&1; status=$$?; \
 	    sed -n '/^mode /,$$p' $(SKEW_LOG) | grep -v '^\[' || tail -n 20 $(SKEW_LOG); exit $$status
 
