@@ -65,9 +65,13 @@ The table lists the two sign-off modes.
    ========  =============  ===========  =====================================
 
 Full scan uses eight chains, ``scan_in[n]`` to ``scan_out[n]``, balanced
-within 10%. A chain stays in one clock domain where possible, and a lockup
-latch stands where a chain changes domain. No chain ends on the first stage
-of a synchronizer. In ``scan_mode`` the synchronized resets are replaced by
+within 10%. The scan pins stand together near the southwest corner, so each
+chain runs as a loop from its pins through one wedge of the L and back. A
+chain stays in one clock domain where possible. The few clk_fabric flops
+form one run inside one chain, with a lockup latch where the chain enters
+and where it leaves them, so that every chain starts and ends on clk_core
+flops, the clock that times ``scan_in`` and ``scan_out``. No chain ends on
+the first stage of a synchronizer. In ``scan_mode`` the synchronized resets are replaced by
 the reset ports, so that every flop is controllable.
 
 2.3 Resets
@@ -571,6 +575,15 @@ the corner in the south leg. The crossbar, the interpolators and the tag
 unit are placed around that corner. Edges with pins sit 1.5 um off a
 6.9 um global-routing tile boundary, because a tile cut mostly by a macro
 left its pins unroutable.
+
+Channels that no ``dout1`` edge faces hold no cells. Where the legs meet the
+corner, a band 200 um wide along each leg's inner edge is placed at half
+the usual density, and the west mouths of the south leg's channels at a
+quarter, so that the read data turning into the corner keeps its routing
+tracks. Every SRAM signal input is driven by a buffer of its own, placed
+just outside the macro's halo under the pin. An SRAM pin is on met4 only,
+and a long net reaching it over met4 would break the antenna rule with no
+diffusion credited, so the wiring that reaches the pin is kept short.
 
 11.3 Pins
 ---------

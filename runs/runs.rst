@@ -32,9 +32,33 @@ timing stand in the notes.
    R4    GDS             +0.110       0          +0.101    289       0     1,190,225      distinct SRAM clock buffer names
    R5    GDS             +0.119       0          +0.059    291       0     1,199,015      and2_0 padded, routed slews held to
                                                                                           0.68 ns; whole sign-off record
+   R6a   global route    -0.549       \-         \-        207       \-    \-              scan loops, corner blockages;
+                                                                                          closure record, section 4
+   R6b   global route    -0.480       \-         \-        2,371     \-    \-              milder blockages
+   R6c   global route    -0.539       \-         \-        262       \-    \-              SRAM diodes, budgets read again
+   R6d   GDS             -0.026       -0.05      +0.088    30        0     1,178,490      met1 share 0.30
+   R6e   global route    \-           \-         \-        40        \-    \-              routability-driven placement
+   R6f   GDS             +0.100       0          +0.082    20        0     1,182,031      all shares lower; sign-off slack
+                                                                                          +0.111 ns, 3 antenna nets
+   R6g   global route    -0.850       \-         \-        5         \-    \-              400 um band at 70 %
+   R6h   global route    -0.587       \-         \-        356       \-    \-              placement density 0.55
+   R6i   GDS             -0.233       -5.22      +0.105    6         0     1,227,268      R6g with SRAM input nets held to
+                                                                                          met1 to met3
+   R6j   GDS             -0.246       -6.43      \-        0         0     \-              R6i, met1 share 0.20, met3 0
+   R6k   global route    -0.865       \-         \-        42        \-    \-              R6f placement, SRAM nets below met4
+   R6l   GDS             +0.095       0          \-        3         0     \-              R6 with met2 0.05 and met4 0; one
+                                                                                          wiring fault
+   R6    GDS             +0.028       0          +0.081    12        0     1,202,394      SRAM input buffers, scan_en slews;
+                                                                                          sign-off slack +0.184 ns, antenna
+                                                                                          and electrical pass
+   R7    GDS             +0.021       0          +0.106    18        0     1,174,187      11-cycle hit path, flow of R6
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
-Runs R2 to R5 start from the same synthesized netlist (96,984 cells), at
-eight threads. R3 and R4 give the same figures, because R4 changes names
+Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
+R5 at eight threads and R6a to R6h at four. For R6a to R6h, WNS is the
+setup slack at ss on the first global route, before its repair, where the
+run was judged there, and overflow counts that route. R7 starts from the
+netlist of the 11-cycle hit path (96,872 cells). The record of R6 and R7 is
+``closure.rst``. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
