@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# settings.tcl  ECO sizes and margins under the released kit
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# ---------------------------------------------------------------------------
+# Released kit
+# ---------------------------------------------------------------------------
+
+set eco_kit                    build/kit_release
+set eco_start                  build/pnr/17_fill.odb
+set eco_results                build/eco
+foreach {name variable} {ECO_KIT eco_kit  ECO_START eco_start  ECO_RESULTS eco_results} {
+    if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+
+set tech_lef                   $eco_kit/lef/sky130_fd_sc_hd.tlef
+set cell_lef                   $eco_kit/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib                   $eco_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib                   $eco_kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_script                  $eco_kit/layer_rc.tcl
+set rc_rules_max               $eco_kit/rcx/rules.openrcx.sky130A.max.calibre
+set rc_rules_min               $eco_kit/rcx/rules.openrcx.sky130A.min.calibre
+set banned_list                $eco_kit/banned.txt
+
+#   scene       mode   cell library
+set scenes [list \
+    func_slow   func   $slow_lib \
+    func_fast   func   $fast_lib \
+    shift_slow  shift  $slow_lib \
+    shift_fast  shift  $fast_lib]
+
+#   scene       rules
+set scene_rc_rules [list \
+    func_slow   $rc_rules_max \
+    func_fast   $rc_rules_min \
+    shift_slow  $rc_rules_max \
+    shift_fast  $rc_rules_min]
+
+# ---------------------------------------------------------------------------
+# Cell swap
+# ---------------------------------------------------------------------------
+
+# A banned cell takes the largest drive of its own family that the release
+# keeps. Delay cells have no such drive and become plain buffers, whose
+# missing delay the hold repair makes up.
+set swap_drives                {8 6 4 3 2 1}
+set swap_delay_families        {dlygate* dlymetal*}
+set swap_delay_master          sky130_fd_sc_hd__buf_1
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# No delay cell of any family is added, the clock delay buffers included
+set eco_dont_use               {*dlygate* *dlymetal* *clkdlybuf*}
+
+# Sign-off's extraction read a port path 0.13 ns slower than the flow's on
+# the frozen layout, so setup is repaired that much past zero. Hold keeps
+# no margin, since the release only slows the wires, and each padded end
+# sends its nets back to the router.
+set eco_setup_margin           0.15
+set eco_hold_margin            0.0
+set eco_max_transition         $route_max_transition
+
+# Setup repair sizes cells up and buffers. Pin swaps and buffer removal
+# send long nets back to the router, and their new routes cost more than
+# the repair gained.
+set eco_setup_moves            {sizeup buffer}
+
+# A resized cell that finds no room beside it is placed at most this far
+# off, since one moved 16 um lengthened its nets by more than it gained
+set eco_max_displacement       10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set eco_routed_rounds          1
+set eco_macro_met4_um          10.0
+set eco_antenna_rounds         3
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Share of the frozen instances that the ECO may move
+set eco_moved_limit_pct        10.0

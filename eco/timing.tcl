@@ -1,0 +1,250 @@
+# ---------------------------------------------------------------------------
+# timing.tcl  ECO database, modes and corners under the released kit
+# ---------------------------------------------------------------------------
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $input
+source $rc_script
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Modes and corners
+# ---------------------------------------------------------------------------
+
+foreach {scene mode cells} $scenes {
+    if {$mode ni [lmap known [get_modes] {get_name $known}]} {
+        set_mode $mode
+    }
+}
+foreach {scene mode cells} $scenes {
+    define_scene $scene -mode $mode -liberty [list $cells $sram_lib]
+}
+
+# The tree stands, so port budgets count from its mean arrival
+set ::clock_tree_built 1
+proc read_constraints {} {
+    read_sdc -mode func  $::sdc
+    read_sdc -mode shift $::shift_sdc
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_scene [lindex $::scenes 0]
+}
+read_constraints
+
+# ---------------------------------------------------------------------------
+# Banned cells
+# ---------------------------------------------------------------------------
+
+set banned {}
+set file [open $banned_list]
+foreach line [split [read $file] \n] {
+    if {[string trim $line] ne ""} {
+        lappend banned [string trim $line]
+    }
+}
+close $file
+if {[llength $banned] == 0} {
+    utl::error FLW 100 "No banned cell in $banned_list."
+}
+
+proc banned_instances {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $::banned} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set_dont_use [concat $place_dont_use $eco_dont_use $banned]
+set_max_fanout $place_max_fanout [current_design]
+set_placement_padding -masters $padded_masters -left $tie_padding -right $tie_padding
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# ---------------------------------------------------------------------------
+# Extracted wires
+# ---------------------------------------------------------------------------
+
+# Each scene reads the released rules of its corner, the largest at ss and
+# the smallest at ff. The constraints are read again on the extracted
+# wires, because the mean clock arrival that sets the port budgets moved
+# 0.06 ns toward sign-off's on them.
+proc extract_scenes {stage} {
+    set extracted [dict create]
+    foreach {scene rules} $::scene_rc_rules {
+        if {![dict exists $extracted $rules]} {
+            set spef $::eco_results/$stage.[file rootname [file tail $rules]].spef
+            extract_parasitics -ext_model_file $rules
+            write_spef $spef
+            dict set extracted $rules $spef
+        }
+        read_spef -corner $scene [dict get $extracted $rules]
+    }
+    read_constraints
+}
+
+# ---------------------------------------------------------------------------
+# Edits
+# ---------------------------------------------------------------------------
+
+# Master, place and orientation of every instance, and the pins of every
+# net, before an edit
+proc take_snapshot {} {
+    set ::cells_before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set ::cells_before [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set ::nets_before [dict create]
+    foreach net [$::block getNets] {
+        dict set ::nets_before [$net getName] [net_pins $net]
+    }
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    return [lsort $pins]
+}
+
+proc unchanged {inst} {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+        return 0
+    }
+    return [expr {[dict get $::cells_before $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that nothing else moves
+proc legalize_changed {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $::eco_max_displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Signal nets whose pins changed or moved lose their wires, and the
+# router takes them up again from the updated global routes
+proc destroy_touched_wires {} {
+    set touched [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+        set name [$net getName]
+        if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
+            dict set touched $name $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![unchanged [$iterm getInst]]} {
+                dict set touched $name $net
+                break
+            }
+        }
+    }
+    set destroyed 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    utl::info FLW 101 "Nets touched by the edit: [dict size $touched], wires taken off: $destroyed."
+}
+
+# One round of repair on the wires at hand. Slews are mended again behind
+# the hold buffers.
+proc eco_repair {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $::eco_max_transition [current_design]
+    }
+    set_scene [lindex $::scenes 0]
+
+    global_route -start_incremental
+    take_snapshot
+    repair_design
+    repair_timing -setup -setup_margin $::eco_setup_margin -sequence $::eco_setup_moves -skip_last_gasp
+    repair_timing -hold -hold_margin $::eco_hold_margin
+    repair_design
+    legalize_changed
+    destroy_touched_wires
+    global_route -end_incremental
+    count_changes
+}
+
+proc count_changes {} {
+    set added 0
+    set resized 0
+    set moved 0
+    set kept {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name]} {
+            incr added
+            continue
+        }
+        lappend kept $name
+        lassign [dict get $::cells_before $name] master x y orient
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            incr moved
+        }
+    }
+    set removed [expr {[dict size $::cells_before] - [llength $kept]}]
+    utl::info FLW 102 "Instances added $added, removed $removed, resized $resized, moved $moved."
+}
+
+# ---------------------------------------------------------------------------
+# Stage report
+# ---------------------------------------------------------------------------
+
+proc report_eco_stage {output} {
+    file mkdir $::eco_results/reports
+    set report $::eco_results/reports/$output.rpt
+    report_checks -path_delay min_max -group_path_count 10 -format end > $report
+    report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
+    report_checks -path_delay min -group_path_count 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+    foreach {scene mode cells} $::scenes {
+        utl::info FLW 103 [format "Scene %-10s setup %7.3f ns (tns %8.3f), hold %7.3f ns (tns %8.3f)." $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    }
+    utl::info FLW 104 [format "Slew violations %d, capacitance violations %d, fanout violations %d." \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    utl::info FLW 105 "Banned cells: [llength [banned_instances]]."
+    report_design_area
+}
+
+proc report_clocks {output title} {
+    set report [open $::eco_results/reports/$output.clocks.rpt a]
+    puts $report "$title"
+    close $report
+    foreach {scene mode cells} $::scenes {
+        report_clock_skew -scenes $scene >> $::eco_results/reports/$output.clocks.rpt
+        report_clock_latency -scenes $scene >> $::eco_results/reports/$output.clocks.rpt
+    }
+}
