@@ -32,9 +32,17 @@ timing stand in the notes.
    R4    GDS             +0.110       0          +0.101    289       0     1,190,225      distinct SRAM clock buffer names
    R5    GDS             +0.119       0          +0.059    291       0     1,199,015      and2_0 padded, routed slews held to
                                                                                           0.68 ns; whole sign-off record
+   E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
+                                                                                          released kit; sign-off setup
+                                                                                          -0.143 ns; ECO record
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R5 start from the same synthesized netlist (96,984 cells), at
 eight threads. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
+
+E1 is the ECO of R5 under the released kit, at four threads. Its slack is
+read with the released extraction rules, its area is sign-off's cell area,
+and it routed globally only the nets that it changed, so it has no overflow
+figure of its own. Its record is in ``eco.rst``.

@@ -1,0 +1,182 @@
+.. ---------------------------------------------------------------------------
+.. eco.rst  Kit-release ECO of the frozen olearia_warp layout
+.. ---------------------------------------------------------------------------
+
+==========================================
+Kit-release ECO of the olearia_warp layout
+==========================================
+
+1 Start
+=======
+
+The ECO applies the kit release of the specification (requirement 7) to the
+frozen layout R5, rebuilt from the committed flow. The released kit was made
+by ``make kit-release``: it bans 18 cells (every dlygate and dlymetal cell and
+every drive 12 and 16) and raises the met1 to met3 capacitance by 15% in the
+technology LEF, the layer RC and the extraction rules. R5 holds none of the
+banned cells, because the frozen flow barred them from the start, so the
+swap stage replaced nothing. The 20 clock delay buffers (clkdlybuf4s) of the
+frozen tree stay, and the ECO adds none.
+
+The stages run at four threads on the frozen ``17_fill.odb``. The table
+gives each stage with its time in run E1.
+
+.. table:: ECO stages of run E1
+
+   =====  ==========  ========  ==========================================================
+   No.    Stage       Time (s)  Work
+   =====  ==========  ========  ==========================================================
+   01     swap        44        released views, extraction, banned cells, clock report
+   02     repair      69        slew, setup (sizing up, buffers) and hold on extracted wires
+   03     route       164       SRAM input diodes, incremental routing, one routed repair
+                                round, antenna check
+   04     fill        42        fill, final DEF and netlist, moved-cell count, extraction
+   \-     GDS         90        stream and merge with the released cell GDS
+   =====  ==========  ========  ==========================================================
+
+The layout tool peaked at 6.3 GB. Clock skew and latency were the same
+before and after the swap, since no cell changed: clk_core arrives at ss
+between 4.59 and 5.69 ns at register and SRAM clock pins.
+
+2 What the release alone breaks
+===============================
+
+The frozen layout was checked unchanged under the released kit with
+``make eco-check`` pointed at its folder by ``ECO_START``, ``ECO_LAYOUT``
+and ``ECO_SYN`` (sign-off ``--only slack,electrical,antenna``, 8.5 minutes
+at ``-j 4``). The table sets it
+against the whole sign-off run of R5 under the installed kit (section 1 of
+the sign-off runs record).
+
+.. table:: R5 under the installed and the released kit
+
+   ===================================  ==========================  ==========================
+   Check                                Installed kit               Released kit
+   ===================================  ==========================  ==========================
+   Setup, func, ss_100C_1v60            -0.009 ns, 1 endpoint       -0.226 ns, 39 endpoints,
+                                                                    TNS -2.172 ns
+   Setup, shift, ss_100C_1v60           passed                      +15.600 ns
+   Hold, ff_n40C_1v95 (both modes)      +0.105 ns                   +0.108 ns
+   Slew, ss_100C_1v60                   passed                      1 pin over, 0.763 ns
+                                                                    (rebuffer2420/A)
+   Capacitance and fanout               passed                      passed
+   Antenna                              1 net, ratio 610            1 net, ratio 610
+                                        (din0[27] of bank 0)        (the same)
+   ===================================  ==========================  ==========================
+
+Setup loses 0.217 ns, on the paths from ``axi_rvalid`` to the write
+enables of ``u_fill`` and on the interpolator sums of ``u_blend``, which the
+pixel registers beside the SRAMs feed over long wires. The flow's own
+extraction under the released rules read -0.279 ns, worst on the
+interpolator sums. Hold improves slightly, since every wire is slower.
+
+3 ECO result
+============
+
+Run E1 is the committed ECO. The table compares the frozen layout under the
+released kit with E1, both by sign-off's ``--only slack,electrical,antenna``
+at ``-j 4`` (8.2 minutes for E1); the instance counts are sign-off's frozen
+check and the ECO's own count.
+
+.. table:: Frozen layout and ECO under the released kit
+
+   ====================================  ==================  ======================
+   Figure                                R5, released kit    E1
+   ====================================  ==================  ======================
+   Setup WNS, func, ss_100C_1v60         -0.226 ns           -0.143 ns
+   Failing endpoints, TNS                39, -2.172 ns       23, -1.181 ns
+   Setup WNS, shift, ss_100C_1v60        +15.600 ns          +15.588 ns
+   Setup WNS, func, tt / ff              +1.804 / +2.853 ns  +1.835 / +2.868 ns
+   Hold WNS, ss (both modes)             +0.530 ns           +0.533 ns
+   Hold WNS, tt (func / shift)           +0.214 / +0.215 ns  +0.213 / +0.214 ns
+   Hold WNS, ff (both modes)             +0.108 ns           +0.108 ns
+   Slew pins over, ss                    1                   0 (worst 0.643 ns)
+   Capacitance and fanout pins over      0                   0
+   Antenna nets                          1                   1 (another net)
+   Router violations                     0                   0
+   Banned cells (netlist, GDS, DEF)      0                   0
+   Cells added, removed, resized         \-                  145, 0, 115
+   Cells moved                           \-                  47 (0.033%)
+   Hold buffers, share of cell area      0.35%               0.39%
+   ====================================  ==================  ======================
+
+The ECO's own count adds the 213 SRAM input diodes and the taps and fill,
+which sign-off leaves out: 374 cells added, 115 resized, 47 moved and none
+removed, so 99.97% of the 141,626 frozen cells with signals stayed in
+place, against the 90% that the specification asks. The release's
+banned-cell check read no banned cell in the netlist, GDS or DEF. Sign-off's
+frozen check (``--only frozen,placement,goals``, 4 minutes) passed ports,
+logic, pins, pin order and outline, placement passed, and the goal
+``eco_moved_pct`` read 0.033% against 10%. The bench goals of that run
+could not be judged, since it ran no bench. ``make eq`` with the ECO netlist
+as the layout netlist proved it equal to the RTL, with ``scan_en`` held low
+and ``scan_out`` taken off both sides, in 2 minutes at four threads.
+
+Setup still fails. The worst path is the same as before the ECO::
+
+    fail setup/func/ss_100C_1v60: -0.14281 ns (at least 0), axi_rvalid to
+        u_fill.write_pixel[1][4]$_DFFE_PP_/DE; 23 of 28583 endpoints miss
+
+Its input buffer drives 229 fF, and an inverter chain carries the valid to
+the write enables, whose setup time is about 1 ns at the 0.5 ns slew they
+see. Sizing and buffering on the frozen logic recovered 0.083 ns of the
+0.217 ns that the release took. A full repair needs the enable fan-out
+rebuilt or the write registers clocked later, neither of which is a sizing
+ECO, so the miss stands in ``signoff/pending``.
+
+The antenna miss moved. Diodes beside the 213 SRAM inputs whose nets carry
+over 10 um of met4 cleared ``din0[27]`` of bank 0, but the route of
+``din0[16]`` of bank 2 (net5090) now runs 457 um of met4 along the west
+edge, and sign-off reads a side-area ratio of 12,436 against 400 there,
+with the new diode on the net. The flow's antenna check reads no violation
+on either net. It stands in ``signoff/pending``.
+
+4 Repair trials
+===============
+
+Four settings were tried before E1, each through the whole ECO and the same
+sign-off subset. T1 and T2 ran on a stand-in of the released kit made to the
+same rules, whose figures on R5 equalled the released kit's to the last
+digit. The table gives what each found.
+
+.. table:: ECO trials
+
+   =====  ==============================================  ==========  =========  ===================
+   Trial  Setting                                         Setup       Endpoints  Other checks
+   =====  ==============================================  ==========  =========  ===================
+   T1     sizes, buffers, pin swaps, buffer removal;      -0.185 ns   46         11 slew pins over,
+          hold margin 0.05 ns; no routed round                                   antenna as R5
+   T2     T1 with diodes, two routed rounds, slews        -0.213 ns   80         all passed
+          repaired again behind hold, constraints read
+          again on extracted wires
+   T3     sizing up only, hold margin 0                   -0.227 ns   30         1 antenna net
+   E1     sizing up and buffers, resized cells moved      -0.143 ns   23         1 antenna net
+          at most 10 um
+   =====  ==============================================  ==========  =========  ===================
+
+Two causes came out of the trials. First, every net that a repair touches
+loses its wires and is routed again, and the new routes of long nets were
+longer: in T2 the setup repair took the wires off 4,074 nets, and sign-off
+then read the interpolator sums 0.12 ns worse than before the ECO. Pin swaps
+and buffer removal were dropped, and hold is no longer padded where it
+meets. Second, an upsized cell that found no room beside its locked
+neighbours was placed 16 um off in T3, which lengthened its nets by more
+than the size gained; E1 limits that move to 10 um. The routed repair of
+the flow's own routing stage, run on the T1 database, gained 0.008 ns in
+the flow's reading and was not kept.
+
+The flow's extraction and sign-off's disagree on the two path groups: on
+R5 under the released kit the flow read the interpolator sums at -0.27 ns,
+where sign-off read -0.09 ns, and the ``axi_rvalid`` path at -0.07 ns,
+where sign-off read -0.23 ns. The port budgets count from the mean clock
+arrival, and reading the constraints again on the extracted wires brought
+the flow's reference 0.06 ns toward sign-off's.
+
+5 Not run
+=========
+
+No whole sign-off was run on the ECO: DRC, LVS, the bench, gate-level
+simulation, sign-off's own equivalence, crossings, power, IR drop and the
+other checks outside the subsets above are unchecked. The flow's router reported no
+violation after fill. Paths that touch the SRAMs rest on their typical-only
+views and are estimates.
