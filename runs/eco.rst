@@ -38,6 +38,14 @@ The layout tool peaked at 6.3 GB. Clock skew and latency were the same
 before and after the swap, since no cell changed: clk_core arrives at ss
 between 4.59 and 5.69 ns at register and SRAM clock pins.
 
+The swap stage was also run on a scratch copy of R5 in which nine cells had
+been turned into banned ones and routed again (two leaf buffers of the
+clk_core tree and two data buffers to buf_16, two clkbuf_8 to clkbuf_16, an
+inv_8 to inv_12, two buf_1 to dlygate4sd3_1). It put back buf_8, clkbuf_8,
+inv_8 and buf_1, took the wires off the 16 nets that they touch, left no
+banned cell and moved none, and the clock report showed the same skew and
+latency before and after.
+
 2 What the release alone breaks
 ===============================
 
@@ -100,15 +108,19 @@ check and the ECO's own count.
    Hold buffers, share of cell area      0.35%               0.39%
    ====================================  ==================  ======================
 
-The ECO's own count adds the 213 SRAM input diodes and the taps and fill,
-which sign-off leaves out: 374 cells added, 115 resized, 47 moved and none
-removed, so 99.97% of the 141,626 frozen cells with signals stayed in
-place, against the 90% that the specification asks. The release's
+The ECO's own count also takes in the diodes, which sign-off leaves out:
+374 cells added (213 diodes beside SRAM inputs, 29 that the router added
+against antennas, 116 hold buffers and 16 slew buffers), 115 resized, 47
+moved and none removed, so 99.97% of the 141,626 frozen cells with signals
+stayed in place, against the 90% that the specification asks. The release's
 banned-cell check read no banned cell in the netlist, GDS or DEF. Sign-off's
 frozen check (``--only frozen,placement,goals``, 4 minutes) passed ports,
 logic, pins, pin order and outline, placement passed, and the goal
 ``eco_moved_pct`` read 0.033% against 10%. The bench goals of that run
-could not be judged, since it ran no bench. ``make eq`` with the ECO netlist
+could not be judged, since it ran no bench. ``--only routing,macros,grid``
+(12 minutes) passed all three: the router's checker found no rule broken
+under the released technology LEF, with no open or short, the macros and
+the supply grid were whole. ``make eq`` with the ECO netlist
 as the layout netlist proved it equal to the RTL, with ``scan_en`` held low
 and ``scan_out`` taken off both sides, in 2 minutes at four threads.
 
@@ -134,8 +146,8 @@ on either net. It stands in ``signoff/pending``.
 4 Repair trials
 ===============
 
-Four settings were tried before E1, each through the whole ECO and the same
-sign-off subset. T1 and T2 ran on a stand-in of the released kit made to the
+Three settings were tried before E1, each through the whole ECO and the
+same sign-off subset. T1 and T2 ran on a stand-in of the released kit made to the
 same rules, whose figures on R5 equalled the released kit's to the last
 digit. The table gives what each found.
 
@@ -158,8 +170,8 @@ Two causes came out of the trials. First, every net that a repair touches
 loses its wires and is routed again, and the new routes of long nets were
 longer: in T2 the setup repair took the wires off 4,074 nets, and sign-off
 then read the interpolator sums 0.12 ns worse than before the ECO. Pin swaps
-and buffer removal were dropped, and hold is no longer padded where it
-meets. Second, an upsized cell that found no room beside its locked
+and buffer removal were dropped, and hold is repaired to no margin, which
+added 116 hold buffers in E1 against 416 in T2. Second, an upsized cell that found no room beside its locked
 neighbours was placed 16 um off in T3, which lengthened its nets by more
 than the size gained; E1 limits that move to 10 um. The routed repair of
 the flow's own routing stage, run on the T1 database, gained 0.008 ns in
@@ -176,7 +188,7 @@ the flow's reference 0.06 ns toward sign-off's.
 =========
 
 No whole sign-off was run on the ECO: DRC, LVS, the bench, gate-level
-simulation, sign-off's own equivalence, crossings, power, IR drop and the
-other checks outside the subsets above are unchecked. The flow's router reported no
-violation after fill. Paths that touch the SRAMs rest on their typical-only
-views and are estimates.
+simulation, sign-off's own equivalence, crossings, timing constraints,
+clocks, power, IR drop and the other checks outside the subsets above are
+unchecked. Paths that touch the SRAMs rest on their
+typical-only views and are estimates.
