@@ -43,6 +43,7 @@ close $file
 set added 0
 set resized 0
 set moved 0
+set macros_moved 0
 set kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -59,6 +60,9 @@ foreach inst [$block getInsts] {
     }
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
         incr moved
+        if {[[$inst getMaster] isBlock]} {
+            incr macros_moved
+        }
     }
 }
 set removed [expr {[dict size $frozen] - $kept}]
@@ -69,11 +73,15 @@ puts $report [format "%-28s %8d" "Added" $added]
 puts $report [format "%-28s %8d" "Removed" $removed]
 puts $report [format "%-28s %8d" "Resized" $resized]
 puts $report [format "%-28s %8d" "Moved" $moved]
+puts $report [format "%-28s %8d" "Macros moved" $macros_moved]
 puts $report [format "%-28s %8.2f" "Moved or removed (%)" $moved_pct]
 puts $report [format "%-28s %8d" "Banned cells" [llength [banned_instances]]]
 close $report
 utl::info FLW 132 [format "Frozen instances %d: added %d, removed %d, resized %d, moved %d (%.2f %% moved or removed)." \
     [dict size $frozen] $added $removed $resized $moved $moved_pct]
+if {$macros_moved > 0} {
+    utl::warn FLW 134 "Macros moved: $macros_moved."
+}
 if {$moved_pct > $eco_moved_limit_pct} {
     utl::warn FLW 133 [format "Moved share %.2f %% is over the limit of %.1f %%." $moved_pct $eco_moved_limit_pct]
 }
