@@ -48,6 +48,10 @@ rcx  = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 # Frozen layout
 # ---------------------------------------------------------------------------
 
+# Nothing is excepted: buffers, diodes and new sizes leave the logic as it
+# was, and neither the placement nor the clock tree is kept, so removed
+# cells and added flops have nothing to break. The goal below bounds the
+# moved cells.
 [frozen]
 start  = "$frozen/olearia_warp.final.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline"]
