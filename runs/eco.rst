@@ -177,6 +177,10 @@ than the size gained; E1 limits that move to 10 um. The routed repair of
 the flow's own routing stage, run on the T1 database, gained 0.008 ns in
 the flow's reading and was not kept.
 
+A last trial with E1's settings and a setup margin of 0.30 ns made the
+same repair before routing, and the flow's extraction after routing read
+-0.596 ns against E1's -0.303 ns, so it was dropped without a sign-off run.
+
 The flow's extraction and sign-off's disagree on the two path groups: on
 R5 under the released kit the flow read the interpolator sums at -0.27 ns,
 where sign-off read -0.09 ns, and the ``axi_rvalid`` path at -0.07 ns,
