@@ -52,6 +52,9 @@ timing stand in the notes.
                                                                                           sign-off slack +0.184 ns, antenna
                                                                                           and electrical pass
    R7    GDS             +0.021       0          +0.106    18        0     1,174,187      11-cycle hit path, flow of R6
+   E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
+                                                                                          released kit; sign-off setup
+                                                                                          -0.143 ns; ECO record
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -62,3 +65,8 @@ netlist of the 11-cycle hit path (96,872 cells). The record of R6 and R7 is
 ``closure.rst``. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
+
+E1 is the ECO of R5 under the released kit, at four threads. Its slack is
+read with the released extraction rules, its area is sign-off's cell area,
+and it routed globally only the nets that it changed, so it has no overflow
+figure of its own. Its record is in ``eco.rst``.
