@@ -149,13 +149,14 @@ the accumulators wrap.
 ------------
 
 Lane L (0 to 3) computes pixel x = 4g + L of group g. Each lane keeps a
-line accumulator and a pixel accumulator for each of U, V and W. At the start
-of a frame the line accumulator of U is loaded with C + L A, and the others
-alike. The first group of a line takes the line accumulator's value, after
-which the line accumulator adds B and the pixel accumulator holds the value
-plus 4A. Each later group of the line takes the pixel accumulator's value,
-which then adds 4A. All additions are exact, so U, V and W carry no rounding
-error at any pixel.
+frame origin, a line accumulator and a pixel accumulator for each of U, V
+and W. The frame origin of U holds C + L A, and the others alike. The first
+group of a frame takes the frame origin, and the first group of any later
+line takes the line accumulator. When a group takes the first value of a
+line, the line accumulator is loaded with that value plus B. When any group
+takes its value, the pixel accumulator is loaded with that value plus 4A,
+and each later group of the line takes it. All additions are exact, so U, V
+and W carry no rounding error at any pixel.
 
 3.4 Reciprocal and projection
 -----------------------------
@@ -229,32 +230,43 @@ pixels moves through one stage a cycle unless the front end is stalled.
    ======  ==================================================================
    Cycle   Stage
    ======  ==================================================================
-   0       stepping: the accumulators take the group's U, V and W
-   1       leading one of W, normalization of W, U and V
-   2       seed lookup and linear correction
-   3       Newton product P
-   4       reciprocal R
-   5       products Us R and Vs R
-   6       rounding, range test, clamping, tile and column indices
-   7       tag lookup and bank-conflict check, bank addresses registered
-   8       address wire to the macros, which sample it at the end of the cycle
-   9       macro read, data after the falling edge, captured beside the macro
-   10      crossbar and horizontal interpolation
-   11      vertical interpolation into the output buffer
-   12      the group is on ``pix_data`` with ``pix_valid``
+   0       stepping: the group's U, V and W are selected from the
+           accumulators; leading one of W, normalization of W, U and V
+   1       seed lookup and linear correction
+   2       Newton product P
+   3       reciprocal R
+   4       products Us R and Vs R
+   5       rounding, range test, clamping, tile and column indices
+   6       tag lookup and bank-conflict check, bank addresses registered
+   7       address wire to the macros, which sample it at the end of the cycle
+   8       macro read, data after the falling edge, captured beside the macro
+   9       crossbar and horizontal interpolation
+   10      vertical interpolation into the output buffer
+   11      the group is on ``pix_data`` with ``pix_valid``
    ======  ==================================================================
 
-The nominal hit latency is therefore 12 cycles from stepping to leaving. The
-tag stage's register drives each macro's ``addr1`` and ``csb1`` directly, so
-the address wire has all of cycle 8. The crossbar shares cycle 10 with the
-horizontal step, which brings the nominal path one cycle below the plan's 13
-and leaves two cycles for splits (section 4.3).
+The nominal hit latency is therefore 11 cycles from stepping to leaving. The
+stepping cycle holds no adder on the group's path: the frame origin, the
+line accumulator and the pixel accumulator already hold every value that a
+lane can take (section 3.3), so stepping only selects one of three
+registers, and the leading one and the normalization follow in the same
+cycle. The additions that load the accumulators run beside it. The select
+is driven by the sequencer's frame-start and line-start flags and not by the
+stall, which only enables the registers. Outside a frame the lanes select
+the frame origin, so that no unknown value enters the pipeline after a
+reset. The synthesis estimate of the stepping cycle is given in the record
+of the hit latency attempts (run records).
+
+The tag stage's register drives each macro's ``addr1`` and ``csb1`` directly,
+so the address wire has all of cycle 7. The crossbar shares cycle 9 with the
+horizontal step. The nominal path is thus two cycles below the plan's 13,
+which leaves three cycles for splits (section 4.3).
 
 4.2 Stalls
 ----------
 
 Every stage after the tag check moves on every cycle, so the macros, the
-crossbar and the interpolators never stall. The front end (cycles 0 to 6)
+crossbar and the interpolators never stall. The front end (cycles 0 to 5)
 stalls as one when the tag stage cannot take a new group. The stall is a
 flop output, registered before it fans out, and the group that enters during
 the cycle in which the stall is registered waits in a skid register at the
@@ -265,23 +277,39 @@ of a split group, and when the output buffer has no free entry.
 ---------------
 
 A group whose tiles were resident at its tag check and which waited on no
-miss leaves 12 cycles after its stepping, plus one cycle for each further
+miss leaves 11 cycles after its stepping, plus one cycle for each further
 part of its own split, plus one cycle for each split cycle of an earlier
 group that happened while it was in the front end, plus the cycles it waits
-for ``pix_ready``. While a group passes the seven front-end stages, the tag
-stage works on the seven groups ahead of it. The requirement's bound of 14
+for ``pix_ready``. While a group passes the six front-end stages, the tag
+stage works on the six groups ahead of it. The requirement's bound of 14
 cycles therefore holds for such a group when its own splits and those of
-the seven groups ahead of it add up to at most two cycles, with
-``pix_ready`` high. On a sloping line a split comes about once for each
-source row that the line crosses (section 5.3), so the bound holds where the
-line falls by less than about one row in twelve groups. The vertical
-keystone test frames have no split. On the horizontal keystone frame, whose
-lines fall by up to 0.07 row a pixel, the reference model counts up to three
-split cycles in a window of eight groups even with every tile resident, so
-a few groups there leave after 15 cycles. Such denser splits, on sloping
-lines or at source steps above 1.25, are a limit of the design: removing
-them needs a second read of a bank in one cycle, which the macro's
-read-write port could give between fill writes.
+the six groups ahead of it add up to at most three cycles, with
+``pix_ready`` high.
+
+The table gives the reference model's count of split cycles in any seven
+consecutive groups of each keystone test frame, with every tile resident,
+and the hit latency that follows.
+
+.. table:: Hit latency of the keystone test frames
+
+   =================  ==================  ====================
+   Frame              Split cycles in 7   Hit latency (cycles)
+   =================  ==================  ====================
+   ``keystone_v80``   0                   11
+   ``keystone_h80``   2                   13
+   ``keystone_v90b``  0                   11
+   =================  ==================  ====================
+
+The vertical keystone frames have no split. On the horizontal keystone frame
+the lines fall by up to 0.08 row a pixel, and neighbouring lanes that
+straddle a source row split their group (section 5.3). Frames with more than
+three split cycles in seven groups are a limit of the design. Among the test
+cases these are maps far outside the keystone range of section 10, with
+source steps above 6 or lines that fall by 0.17 row a pixel. A second read
+of a bank in one cycle through the macro's read-write port would remove most
+of those splits, but it would double the read data at the corner of the L
+and would need the fill unit to hold AXI beats while a read takes the port,
+so it is not used.
 
 The block measures its own hit latency. Each group carries the low 8 bits
 of a free-running cycle count from its stepping and a flag that is cleared
@@ -440,7 +468,7 @@ never wait on the prefetcher, and its requests change no output pixel.
 
 The output buffer holds eight groups. The tag stage reserves an entry at a
 group's first part, and each part writes its lanes into that entry. An entry
-is occupied from the tag check (cycle 7) until the cycle after its group
+is occupied from the tag check (cycle 6) until the cycle after its group
 leaves, about seven cycles at full rate, so eight entries sustain one group a
 cycle and ``pix_ready`` never stalls the macros or the crossbar.
 ``pix_data`` carries lane 0 in bits 29:0. ``pix_sof`` marks the first group
@@ -461,7 +489,7 @@ also clears the bit, every tag is invalidated, the per-frame counters are
 cleared, and the prefetcher and the lanes start at line 0. With the block
 idle, a ``sync_frame`` that is high in cycle n starts the frame in cycle
 n + 1 and steps the first group in cycle n + 3, so a border-only frame shows
-its first group on ``pix_data`` in cycle n + 15.
+its first group on ``pix_data`` in cycle n + 14.
 
 The lanes then step the panel lines one after another without gaps, each
 line PW / 4 groups wide. A ``sync_frame`` that arrives during a frame is
@@ -492,8 +520,8 @@ horizontal one whose left edge is 80% of the right, and a vertical keystone
 of 90% whose picture is scaled to leave 10 border lines at the top and at
 the bottom. Their source steps stay below 1.25 (1.249, 1.248 and 1.234). The
 vertical keystones have no sloping lines and no split group; the horizontal
-one has 1,369 split groups, each costing one cycle, with up to three extra
-cycles among eight groups. The corners of each map, taken at pixel edges
+one has 1,369 split groups, each costing one cycle, with up to two extra
+cycles among seven groups. The corners of each map, taken at pixel edges
 (-0.5 and 319.5), are given in the test case descriptions. The cycle budget
 of each frame counts 16,000 cycles of issue plus the splits, the first
 lines' fill before the prefetcher is ahead (about 8 lines, whose tiles
