@@ -604,7 +604,8 @@ def report_lines(regs, traces, report):
         ("groups over 6 columns or 2x2 tiles", report["groups_wide"]),
         ("groups split by bank words", report["groups_split"]),
         ("extra issue cycles", report["extra_parts"]),
-        ("most extra cycles in 8 groups", report["split_window"]),
+        (f"most extra cycles in {model.FRONT_STAGES + 1} groups", report["split_window"]),
+        ("hit latency, tiles resident", report["hit_latency"]),
     ]
     if report["forced_parts"]:
         rows.append(("first lanes outside the 2x2 set", report["forced_parts"]))
@@ -694,7 +695,7 @@ def main():
         if case.get("isolated_splits"):
             traces = frames[0][0]
             print(f"               split groups {smallest_gap(split_groups(traces))} or more apart, "
-                  f"{report['split_window']} split cycles in 8 groups at most")
+                  f"{report['split_window']} split cycles in {model.FRONT_STAGES + 1} groups at most")
         for fault in faults:
             print(f"               FAULT {fault}")
             failed = True

@@ -11,6 +11,11 @@ COEFFICIENTS = "ABCDEFGHI"
 PIXEL_MASK = (1 << 30) - 1
 WORD_MASK = (1 << 32) - 1
 
+# Stages between stepping and the tag check, and the cycles from stepping
+# to leaving of a group that neither splits nor waits
+FRONT_STAGES = 6
+HIT_CYCLES = 11
+
 TILE_WIDTH = 12
 TILE_HEIGHT = 8
 BEAT_PIXELS = 4
@@ -444,8 +449,11 @@ def frame_report(regs, traces):
     report["extra_parts"] = extra
     report["forced_parts"] = forced
 
-    # splits a group meets in the front end, its own and seven ahead
-    report["split_window"] = max((sum(extras[n:n + 8]) for n in range(len(extras))), default=0)
+    # splits a group meets in the front end, its own and those of the groups
+    # ahead of it, and the hit latency that they give with every tile resident
+    span = FRONT_STAGES + 1
+    report["split_window"] = max((sum(extras[n:n + span]) for n in range(len(extras))), default=0)
+    report["hit_latency"] = HIT_CYCLES + report["split_window"]
     return report
 
 

@@ -221,13 +221,13 @@ module olearia_warp #(
     wire        step;
     wire        step_line_first;
     wire        step_frame_first;
-    wire        s6_valid;
-    wire        s6_sof;
-    wire        s6_eol;
-    wire        s6_eof;
-    wire [7:0]  s6_stamp;
-    wire        s6_fresh;
-    wire [10:0] s6_line;
+    wire        s5_valid;
+    wire        s5_sof;
+    wire        s5_eol;
+    wire        s5_eof;
+    wire [7:0]  s5_stamp;
+    wire        s5_fresh;
+    wire [10:0] s5_line;
     wire [7:0]  stamp_now;
 
     assign advance = ~stall;
@@ -254,13 +254,13 @@ module olearia_warp #(
         .step             (step),
         .step_line_first  (step_line_first),
         .step_frame_first (step_frame_first),
-        .s6_valid         (s6_valid),
-        .s6_sof           (s6_sof),
-        .s6_eol           (s6_eol),
-        .s6_eof           (s6_eof),
-        .s6_stamp         (s6_stamp),
-        .s6_fresh         (s6_fresh),
-        .s6_line          (s6_line),
+        .s5_valid         (s5_valid),
+        .s5_sof           (s5_sof),
+        .s5_eol           (s5_eol),
+        .s5_eof           (s5_eof),
+        .s5_stamp         (s5_stamp),
+        .s5_fresh         (s5_fresh),
+        .s5_line          (s5_line),
         .stamp_now        (stamp_now)
     );
 
@@ -297,7 +297,6 @@ module olearia_warp #(
                 .LANES (LANES)
             ) u_step (
                 .clk         (clk_core),
-                .rst_n       (core_rst_n),
                 .advance     (advance),
                 .step        (step),
                 .line_first  (step_line_first),
@@ -404,13 +403,13 @@ module olearia_warp #(
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .frame_start     (frame_start),
-        .s6_valid        (s6_valid),
-        .s6_sof          (s6_sof),
-        .s6_eol          (s6_eol),
-        .s6_eof          (s6_eof),
-        .s6_stamp        (s6_stamp),
-        .s6_fresh        (s6_fresh),
-        .s6_line         (s6_line),
+        .s5_valid        (s5_valid),
+        .s5_sof          (s5_sof),
+        .s5_eol          (s5_eol),
+        .s5_eof          (s5_eof),
+        .s5_stamp        (s5_stamp),
+        .s5_fresh        (s5_fresh),
+        .s5_line         (s5_line),
         .lane_border     (lane_border),
         .lane_x0         (lane_x0),
         .lane_y0         (lane_y0),
@@ -505,7 +504,7 @@ module olearia_warp #(
         .frame_start      (frame_start),
         .frame_busy       (frame_busy),
         .lines_ahead      (cfg_prefetch_lines),
-        .lane_line        (s6_line),
+        .lane_line        (s5_line),
         .src_width        (act_src_width),
         .src_height       (act_src_height),
         .panel_width      (act_panel_width),

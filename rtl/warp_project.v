@@ -25,7 +25,7 @@ module warp_project (
 );
 
     // ========================================================================
-    // Cycle 5: products with the rounding half
+    // Cycle 4: products with the rounding half
     // ========================================================================
 
     localparam signed [55:0] HALF = 56'sd17179869184;
@@ -50,7 +50,7 @@ module warp_project (
     end
 
     // ========================================================================
-    // Cycle 6: range test, clamping, tile and column indices
+    // Cycle 5: range test, clamping, tile and column indices
     // ========================================================================
 
     // Range test

@@ -15,7 +15,7 @@ module warp_recip (
 );
 
     // ========================================================================
-    // Cycle 1: leading one and normalization
+    // Cycle 0: leading one and normalization of the stepped values
     // ========================================================================
 
     // Bit i is set when W has a one at or above bit i
@@ -77,7 +77,7 @@ module warp_recip (
     end
 
     // ========================================================================
-    // Cycle 2: seed from the table and linear correction
+    // Cycle 1: seed from the table and linear correction
     // ========================================================================
 
     // Entry i holds floor(2^20 / (32 + i)) and its drop to the next entry
@@ -123,7 +123,7 @@ module warp_recip (
     end
 
     // ========================================================================
-    // Cycle 3: Newton product and error
+    // Cycle 2: Newton product and error
     // ========================================================================
 
     // M Y0 stays below 2^35, so the error is the product's two's complement
@@ -150,7 +150,7 @@ module warp_recip (
     end
 
     // ========================================================================
-    // Cycle 4: reciprocal
+    // Cycle 3: reciprocal
     // ========================================================================
 
     // R stays at or below 2^22, so the product fits in 38 bits

@@ -28,17 +28,17 @@ module warp_seq (
     output wire        step_line_first,
     output wire        step_frame_first,
 
-    output wire        s6_valid,
-    output wire        s6_sof,
-    output wire        s6_eol,
-    output wire        s6_eof,
-    output wire [7:0]  s6_stamp,
-    output wire        s6_fresh,
-    output wire [10:0] s6_line,
+    output wire        s5_valid,
+    output wire        s5_sof,
+    output wire        s5_eol,
+    output wire        s5_eof,
+    output wire [7:0]  s5_stamp,
+    output wire        s5_fresh,
+    output wire [10:0] s5_line,
     output wire [7:0]  stamp_now
 );
 
-    localparam STAGES = 7;
+    localparam STAGES = 6;
 
     // ========================================================================
     // Sync inputs
@@ -125,9 +125,12 @@ module warp_seq (
     assign last_of_line  = ({group_next, 2'b00} == act_panel_width);
     assign last_of_frame = last_of_line & (line_next == act_panel_height);
 
+    // The lanes select their next values by these levels alone, so that
+    // the stall only enables the accumulators. Outside a frame the lanes
+    // show the frame origin, which is never unknown after a reset.
     assign step             = stepping & advance;
-    assign step_frame_first = step & at_frame_start;
-    assign step_line_first  = step & at_line_start & ~at_frame_start;
+    assign step_frame_first = at_frame_start | ~stepping;
+    assign step_line_first  = at_line_start;
 
     // First group two cycles after the frame start
     always @(posedge clk or negedge rst_n) begin
@@ -171,7 +174,7 @@ module warp_seq (
     end
 
     // ========================================================================
-    // Sideband pipeline S0 to S6
+    // Sideband pipeline S0 to S5
     // ========================================================================
 
     reg [7:0]           stamp_counter;
@@ -220,13 +223,13 @@ module warp_seq (
         end
     end
 
-    assign s6_valid = stage_valid[STAGES-1];
-    assign s6_sof   = stage_sof[STAGES-1];
-    assign s6_eol   = stage_eol[STAGES-1];
-    assign s6_eof   = stage_eof[STAGES-1];
-    assign s6_fresh = stage_fresh[STAGES-1];
-    assign s6_stamp = stage_stamp[STAGES*8-1 -: 8];
-    assign s6_line  = stage_line[STAGES*11-1 -: 11];
+    assign s5_valid = stage_valid[STAGES-1];
+    assign s5_sof   = stage_sof[STAGES-1];
+    assign s5_eol   = stage_eol[STAGES-1];
+    assign s5_eof   = stage_eof[STAGES-1];
+    assign s5_fresh = stage_fresh[STAGES-1];
+    assign s5_stamp = stage_stamp[STAGES*8-1 -: 8];
+    assign s5_line  = stage_line[STAGES*11-1 -: 11];
 
     // ========================================================================
     // Underflow

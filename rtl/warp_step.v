@@ -7,7 +7,6 @@ module warp_step #(
     parameter LANES = 4
 ) (
     input  wire        clk,
-    input  wire        rst_n,
     input  wire        advance,
     input  wire        step,
     input  wire        line_first,
@@ -51,46 +50,41 @@ module warp_step #(
             wire [39:0] delta_y = {{8{coef_y[31]}}, coef_y};
             wire [39:0] start   = {coef_origin, 8'd0};
 
-            // The line accumulator holds the start of the current line, not
-            // of the next one, so that B is added when a line begins
+            // The lane offset is taken as A and 2A (lanes 0 to 3) so that no
+            // carry chain waits on another
+            wire [39:0] offset_one = (LANE % 2 == 1) ? delta_x : 40'd0;
+            wire [39:0] offset_two = (LANE >= 2) ? {delta_x[38:0], 1'b0} : 40'd0;
+            wire [39:0] group      = delta_x * LANES;
+
+            reg  [39:0] frame_acc;
             reg  [39:0] line_acc;
             reg  [39:0] pixel_acc;
-            reg  [39:0] current;
 
-            // One sum of selected terms serves the frame, line and pixel
-            // steps. The lane offset is taken as A and 2A (lanes 0 to 3) so
-            // that no carry chain waits on another.
-            wire [39:0] base     = frame_first ? start : line_first ? line_acc : pixel_acc;
-            wire [39:0] term_one = frame_first ? (LANE % 2 == 1 ? delta_x : 40'd0) : line_first ? delta_y : 40'd0;
-            wire [39:0] term_two = frame_first && LANE >= 2 ? {delta_x[38:0], 1'b0} : 40'd0;
-            wire [39:0] group    = delta_x * LANES;
-            wire [39:0] here     = base + term_one + term_two;
-            wire [39:0] ahead    = base + term_one + term_two + group;
+            // Stepping only selects a register, so that the normalization
+            // fits in the same cycle. The selects do not wait on the stall.
+            wire [39:0] here = frame_first ? frame_acc : line_first ? line_acc : pixel_acc;
 
-            // Accumulators
+            // The active coefficients change only at a frame start, two
+            // cycles before the first step, so the origin needs no enable
             always @(posedge clk) begin
-                if (load) begin
-                    pixel_acc <= ahead;
-                end
+                frame_acc <= start + offset_one + offset_two;
             end
 
+            // Start of the next line
             always @(posedge clk) begin
                 if (load & (frame_first | line_first)) begin
-                    line_acc <= here;
+                    line_acc <= here + delta_y;
                 end
             end
 
-            // Reset so that the lanes show defined values once the pipeline
-            // has advanced after a reset
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    current <= 40'd0;
-                end else if (load) begin
-                    current <= here;
+            // Next group of the line
+            always @(posedge clk) begin
+                if (load) begin
+                    pixel_acc <= here + group;
                 end
             end
 
-            assign value[axis*40 +: 40] = current;
+            assign value[axis*40 +: 40] = here;
         end
     endgenerate
 

@@ -9,13 +9,13 @@ module warp_tags #(
     input  wire                 rst_n,
     input  wire                 frame_start,
 
-    input  wire                 s6_valid,
-    input  wire                 s6_sof,
-    input  wire                 s6_eol,
-    input  wire                 s6_eof,
-    input  wire [7:0]           s6_stamp,
-    input  wire                 s6_fresh,
-    input  wire [10:0]          s6_line,
+    input  wire                 s5_valid,
+    input  wire                 s5_sof,
+    input  wire                 s5_eol,
+    input  wire                 s5_eof,
+    input  wire [7:0]           s5_stamp,
+    input  wire                 s5_fresh,
+    input  wire [10:0]          s5_line,
     input  wire [LANES-1:0]     lane_border,
     input  wire [LANES*11-1:0]  lane_x0,
     input  wire [LANES*11-1:0]  lane_y0,
@@ -149,7 +149,7 @@ module warp_tags #(
     reg                 skid_issued;
     reg                 skid_missed;
 
-    wire                group_valid     = stall | s6_valid;
+    wire                group_valid     = stall | s5_valid;
     wire [LANES-1:0]    group_remaining = stall ? skid_remaining : {LANES{1'b1}};
     wire                group_issued    = stall & skid_issued;
     wire                group_missed    = stall & skid_missed;
@@ -162,11 +162,11 @@ module warp_tags #(
     wire [LANES*4-1:0]  group_cx0       = stall ? skid_cx0 : lane_cx0;
     wire [LANES*8-1:0]  group_tx1       = stall ? skid_tx1 : lane_tx1;
     wire [LANES*4-1:0]  group_cx1       = stall ? skid_cx1 : lane_cx1;
-    wire                group_sof       = stall ? skid_sof : s6_sof;
-    wire                group_eol       = stall ? skid_eol : s6_eol;
-    wire                group_eof       = stall ? skid_eof : s6_eof;
-    wire [7:0]          group_stamp     = stall ? skid_stamp : s6_stamp;
-    wire                group_fresh     = stall ? skid_fresh : s6_fresh;
+    wire                group_sof       = stall ? skid_sof : s5_sof;
+    wire                group_eol       = stall ? skid_eol : s5_eol;
+    wire                group_eof       = stall ? skid_eof : s5_eof;
+    wire [7:0]          group_stamp     = stall ? skid_stamp : s5_stamp;
+    wire                group_fresh     = stall ? skid_fresh : s5_fresh;
 
     wire [LANES-1:0]    active = group_remaining & ~group_border;
 
@@ -177,41 +177,41 @@ module warp_tags #(
     reg                 descending;
     reg  [LANES-1:0]    anchor;
     reg                 anchor_seen;
-    reg  [LANES-1:0]    s6_anchor;
-    reg                 s6_seen;
-    reg  [31:0]         s6_read_hot;
+    reg  [LANES-1:0]    s5_anchor;
+    reg                 s5_seen;
+    reg  [31:0]         s5_read_hot;
     reg  [31:0]         skid_read_hot;
 
     wire [LANES*32-1:0] pair_hot;
-    wire [LANES*32-1:0] s6_pair_hot;
+    wire [LANES*32-1:0] s5_pair_hot;
     wire [LANES-1:0]    straddle;
 
     always @(*) begin
         anchor_seen = 1'b0;
-        s6_seen     = 1'b0;
+        s5_seen     = 1'b0;
         for (index = 0; index < LANES; index = index + 1) begin
             anchor[index]    = active[index] & ~anchor_seen;
             anchor_seen      = anchor_seen | active[index];
-            s6_anchor[index] = ~lane_border[index] & ~s6_seen;
-            s6_seen          = s6_seen | ~lane_border[index];
+            s5_anchor[index] = ~lane_border[index] & ~s5_seen;
+            s5_seen          = s5_seen | ~lane_border[index];
         end
     end
 
     // Even-column index in 15:0, odd-column index in 31:16. A new group
-    // takes its read columns straight from S6, and a group in the skid from
+    // takes its read columns straight from S5, and a group in the skid from
     // a register set in the cycle before, so the skid select stays off the
     // tag reads.
     always @(*) begin
-        s6_read_hot = 32'd0;
+        s5_read_hot = 32'd0;
         for (index = 0; index < LANES; index = index + 1) begin
-            s6_read_hot = s6_read_hot | ({32{s6_anchor[index]}} & s6_pair_hot[index*32 +: 32]);
+            s5_read_hot = s5_read_hot | ({32{s5_anchor[index]}} & s5_pair_hot[index*32 +: 32]);
         end
     end
 
-    wire [31:0] read_hot = stall ? skid_read_hot : s6_read_hot;
+    wire [31:0] read_hot = stall ? skid_read_hot : s5_read_hot;
 
     generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : u_s6_pair
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : u_s5_pair
             wire [4:0]  tx0        = lane_tx0[lane*8 +: 5];
             wire        odd_column = tx0[0];
             wire        one_tile   = ~((lane_cx0[lane*4 +: 4] == 4'd11) & (lane_cx1[lane*4 +: 4] == 4'd0));
@@ -220,8 +220,8 @@ module warp_tags #(
             wire [15:0] hot_up     = {hot[14:0], hot[15]};
             wire [15:0] hot_down   = {hot[0], hot[15:1]};
 
-            assign s6_pair_hot[lane*32 +: 16]    = (odd_column & ~back) ? hot_up : hot;
-            assign s6_pair_hot[lane*32+16 +: 16] = (~odd_column & back) ? hot_down : hot;
+            assign s5_pair_hot[lane*32 +: 16]    = (odd_column & ~back) ? hot_up : hot;
+            assign s5_pair_hot[lane*32+16 +: 16] = (~odd_column & back) ? hot_down : hot;
         end
     endgenerate
 
@@ -608,11 +608,11 @@ module warp_tags #(
             skid_cx0    <= lane_cx0;
             skid_tx1    <= lane_tx1;
             skid_cx1    <= lane_cx1;
-            skid_sof    <= s6_sof;
-            skid_eol    <= s6_eol;
-            skid_eof    <= s6_eof;
-            skid_stamp  <= s6_stamp;
-            skid_fresh  <= s6_fresh;
+            skid_sof    <= s5_sof;
+            skid_eol    <= s5_eol;
+            skid_eof    <= s5_eof;
+            skid_stamp  <= s5_stamp;
+            skid_fresh  <= s5_fresh;
         end
 
         iss_border  <= group_border;
@@ -645,8 +645,8 @@ module warp_tags #(
     reg  [7:0]  anchor_col_lo;
     reg  [7:0]  anchor_col_hi;
 
-    wire consume     = ~stall & s6_valid;
-    wire line_change = consume & (s6_line != current_line);
+    wire consume     = ~stall & s5_valid;
+    wire line_change = consume & (s5_line != current_line);
     wire part_in_source = |(part & ~group_border);
 
     // Direction of the lanes, from the first and last lanes inside the source
@@ -687,7 +687,7 @@ module warp_tags #(
             col_hi       <= 8'hff;
         end else begin
             if (consume)
-                current_line <= s6_line;
+                current_line <= s5_line;
             if (consume && inside_lanes == 2'd2)
                 descending <= (last_x < first_x);
             if (issue && part_in_source) begin

@@ -655,12 +655,14 @@ module tb_olearia_warp;
             run_frame(0, cycles);
             frame_report(names[index], cycles, percent, hit);
 
-            // A frame whose model counts more than two split cycles in eight
-            // groups is held to 12 plus that count instead of 14. The overall
-            // figure below still carries the largest latency of the three.
-            window = case_figure("most extra cycles in 8 groups");
-            limit  = (window > 2) ? 12 + window : 14;
-            $display("FIGURE %s_split_cycles_in_8_groups %0d", names[index], window);
+            // Each frame is held to 14 and to the model's latency with every
+            // tile resident, 11 plus its split cycles in seven groups
+            window = case_figure("most extra cycles in 7 groups");
+            limit  = case_figure("hit latency, tiles resident");
+            if (limit > 14) begin
+                limit = 14;
+            end
+            $display("FIGURE %s_split_cycles_in_7_groups %0d", names[index], window);
             $display("FIGURE %s_hit_latency_limit %0d", names[index], limit);
             check(hit > 0, $sformatf("%s: no hit group was measured", names[index]));
             check(hit <= limit, $sformatf("%s: hit latency %0d cycles, at most %0d allowed",
@@ -971,7 +973,7 @@ module tb_olearia_warp;
         frame_report("mirror", cycles, percent, hit);
         reg_read(REG_SPLIT_COUNT, split);
         check(split == 0, $sformatf("mirror: SPLIT_COUNT %0d, lanes from right to left split", split));
-        check(hit == 12, $sformatf("mirror: HIT_LATENCY_MAX %0d with no split, not 12", hit));
+        check(hit == 11, $sformatf("mirror: HIT_LATENCY_MAX %0d with no split, not 11", hit));
 
         // Stalled stream, so that line ends leave from every entry
         u_sink.ready_pct = 55;
@@ -1698,10 +1700,10 @@ module tb_olearia_warp;
         run_frame(0, cycles);
         first = int'(u_sink.first_valid_cycle - sync_cycle);
         $display("FIGURE border_first_group_cycles %0d", first);
-        check(first == 15, $sformatf("border_only: first pix_valid %0d cycles after sync_frame, expected 15",
+        check(first == 14, $sformatf("border_only: first pix_valid %0d cycles after sync_frame, expected 14",
                                      first));
         frame_report("border_only", cycles, percent, hit);
-        check(hit == 12, $sformatf("border_only: HIT_LATENCY_MAX %0d, expected 12", hit));
+        check(hit == 11, $sformatf("border_only: HIT_LATENCY_MAX %0d, expected 11", hit));
         check_frame_cycles("border_only", cycles);
         reg_expect(REG_MISS_COUNT, 32'hFFFF_FFFF, 32'h0, "MISS_COUNT of a border-only frame");
 
