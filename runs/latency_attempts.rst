@@ -88,3 +88,119 @@ value that a lane can step to is held in a register, and stepping only
 selects one. The leading one and the normalization of the reciprocal's
 first stage then move into the stepping cycle, and the stepping register
 (``current``, 480 flops) goes. B was chosen.
+
+3 Merged stage
+==============
+
+The merged stage selects U, V and W from three registers by the sequencer's
+frame-start and line-start flags (not by the stall), finds the leading one
+of W and normalizes W, U and V. Beside it, the accumulators add 4A or B.
+
+Its delay was taken from synthesis at ss_100C_1v60 with the project's cell
+settings and 3% uncertainty, on one lane's stepping and reciprocal units
+between registers, with the period left free and every path beyond the
+stage cut, so that the period found is that of the stage alone. The same
+was done on the units before the change, once for each of the two stages
+that merged. The full block was then synthesized with ``make synth`` at
+9.52 ns.
+
+.. table:: Synthesis estimate of the lane front stages at ss
+
+   ================================================  ===========  ===========
+   Stage                                             Before (ns)  After (ns)
+   ================================================  ===========  ===========
+   Stepping (select, adders into the accumulators)   5.85         \-
+   Leading one and normalization                     7.43         \-
+   Merged stage, select to normalized registers      \-           8.01
+   Merged stage with the accumulator adders          \-           8.13
+   ================================================  ===========  ===========
+
+The merged stage's latest path runs from the frame-start flag through the
+select, the leading-one search of W and the normalizing shift of V:
+
+.. code-block:: text
+
+   Path from frame_first$_DFF_P_/Q to u_recip.norm_v[31]$_DFFE_PP_/D:
+     starts at 0.000, arrives at 7.180, is needed at 7.198, slack 0.017
+     (period found 8.01 ns)
+
+In the whole block at 9.52 ns the estimate is met, and its latest path is
+still the projection product, not the merged stage, so the merged stage has
+at least 0.053 ns of slack by that estimate:
+
+.. code-block:: text
+
+   Path from u_lane[0].u_recip/recip[1]$_DFFE_PP_/Q to
+     u_lane[0].u_project/coord_v[12]$_DFFE_PP_/D: starts at 0.000,
+     arrives at 8.590, is needed at 8.643, slack 0.053
+
+Synthesis's own timing of the netlist as written, with wires by fan-out and
+high-fanout nets not yet buffered, is pessimistic for every path, but it
+times the old and the new stage alike. The worst endpoint of the old
+normalization stage read -2.77 ns, and that of the merged stage reads
+-2.67 ns.
+
+4 Results
+=========
+
+The bench was built by Verilator as the testbench notes give it, and each
+of its twelve runs was run alone, the short ones first. All passed. Then
+sign-off's bench group ran on the same sources:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 37 s
+   SIGNOFF PARTIAL olearia_warp (not signed off): 3 passed
+
+A second run with the goals check added judged the two bench goals. Its
+third goal, the die area, failed because no layout was run:
+
+.. code-block:: text
+
+   bench_sustained_pct        pass   88.35 (at least 75)
+   bench_hit_latency_cycles   pass   13 (at most 14)
+   die_area_um2               error  this run measured no figure die_area_um2
+
+The table compares the attempts. The first attempt's figures are those of
+the sign-off run on run R5's sources. Candidate A was weighed on the model
+only.
+
+.. table:: Attempts, before and after
+
+   ==================================  ===========  ===========  ===========
+   Figure                              First        A (model)    B
+   ==================================  ===========  ===========  ===========
+   Nominal hit path (cycles)           12           12           11
+   Hit latency, ``keystone_v80``       12           12           11
+   Hit latency, ``keystone_h80``       15           12 to 15     13
+   Hit latency, ``keystone_v90b``      12           12           11
+   Sustained rate, lowest frame        88.36%       \-           88.35%
+   Split count, ``keystone_h80``       \-           \-           1,442
+   Synthesized cells                   96,984       \-           96,872
+   Registers                           10,864       \-           10,840
+   Standard-cell area (um2)            892,226      \-           873,877
+   Worst slack by the estimate (ns)    +0.024       \-           +0.053
+   Outcome                             missed       not built    met
+   ==================================  ===========  ===========  ===========
+
+Each bench figure of B is the model's prediction, so the block and the
+model agree on every keystone frame. The mirrored frame at source step 1.1
+still issues every line after the first at one group a cycle, and
+``split2b`` measures 12 cycles for its lone splits. A border-only frame now
+shows its first group 14 cycles after ``sync_frame``.
+
+5 Not run
+=========
+
+No layout was made from the new netlist, so setup, hold, routing and the
+rest of sign-off stand as measured on run R5 and are not figures of this
+RTL. The mutant and coverage checks, the gate-level runs and the
+equivalence check were not run. The Murphi models were not run again: the
+pipeline model holds the front end as one register, and its tables and
+stalls did not change. A mirrored frame at source step 1.2 is not among the
+test cases, and the model gives it no split with every tile resident. The
+``restart`` check in the ``frames`` run passes, but whether the first frame
+of that case still ends while the prefetcher sets up its last walk was not
+looked at.
