@@ -87,3 +87,32 @@ shortens the nominal hit path from the plan's 13 cycles to 12. The case that
 checks it is the placed timing of the path from the capture registers
 through the crossbar to the horizontal interpolation registers at the slow
 corner, with the crossbar wires from both macro legs to the corner.
+
+The stepping cycle now also takes the leading one and the normalization of
+the reciprocal, which shortens the nominal hit path to 11 cycles and lets
+three split cycles in seven groups fit the 14-cycle bound (specification,
+sections 3.3, 4.1 and 4.3). This supersedes the fix of S5, whose bound was
+two split cycles in eight groups. The change has not yet been reviewed. The
+table lists the cases that a review of it must work through.
+
+.. table:: Cases open for review of the 11-cycle hit path
+
+   ====  ==========================================================  ==========================
+   Row   Case                                                        Cover so far
+   ====  ==========================================================  ==========================
+   T1    Placed timing at ss of the stepping cycle: the frame-start  synthesis estimate only
+         and line-start flags fan out to 480 selects in four lanes,  (record of the hit latency
+         then the leading-one search and the normalizing shift       attempts); no layout
+   T2    The frame origin has no enable. A coefficient set copied    runs ``r6_commit`` and
+         at a frame start must reach it before the first step, two   ``frames``
+         cycles later, also for a frame that starts straight after
+         another
+   T3    A stall in the cycle of a frame's or a line's first step    runs ``backpressure`` and
+         must keep the select on the origin or the line start until  ``workload``
+         the step is taken
+   T4    Outside a frame and after a reset the lanes select the      four-state reset check at
+         frame origin, so that no unknown value reaches a control    RTL; gate level not run
+         output
+   T5    Frames with more than three split cycles in seven groups    stated limit; model counts
+         exceed 14 cycles; the keystone range must stay below it     per test frame
+   ====  ==========================================================  ==========================
