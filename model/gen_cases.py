@@ -233,6 +233,20 @@ def case_list():
         "mirror_right": True,
     })
 
+    # prefetch walk that ends at each line's end point
+    coef = quantize(affine(40.25, 1, 0, 20.25, Fraction(3, 4), 1))
+    cases.append({
+        "name": "walk_end",
+        "description": "Lines falling by 0.75 row a pixel, the last line lowest in the source",
+        "kind": 0,
+        "frames": [(registers(0x00E00000, 1280, (320, 200), (64, 16), 0x00000000, coef), 1)],
+        "notes": ["map u = 40.25 + x, v = 20.25 + 0.75 x + y",
+                  "the prefetcher's walk of each line ends at the line's last pixel, so no",
+                  "row below the last line's windows is read, although a further step of",
+                  "the walk would reach about six rows lower"],
+        "walk_end": True,
+    })
+
     # frame start straight after a frame that ends in a prefetch walk's set-up
     lead = registers(0x00F00000, 1280, (320, 200), (8, 17), 0x3C0F00FF, quantize({
         "A": Fraction(127), "B": Fraction(0), "C": Fraction(161, 4),
@@ -429,6 +443,10 @@ def fill_split_groups(traces, width):
     return groups
 
 
+def lowest_window_row(traces):
+    return max(trace.y1 for trace in traces if not trace.border)
+
+
 def line_end(regs, line):
     """Source point of a line's last pixel, from the register values."""
     value = {name: Fraction(raw, 1 << (16 if name in "CFI" else 24)) for name, raw in regs.coef.items()}
@@ -548,6 +566,15 @@ def check_case(case, frames):
     if case.get("mirror_right"):
         faults += mirror_right_faults(case["frames"][0][0], traces, report)
 
+    if case.get("walk_end"):
+        regs = case["frames"][0][0]
+        lowest = lowest_window_row(traces)
+        last = traces[-1]
+        if last.border or last.y1 != lowest:
+            faults.append("the last pixel's window is not the lowest of the frame")
+        if lowest + 8 >= regs.src_height:
+            faults.append(f"row {lowest} leaves no rows below it in the source")
+
     if case.get("border_only") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
     return faults
@@ -649,6 +676,8 @@ def write_case(folder, case, frames):
                   "split groups of line 0 (group, u of lane 0, columns of the group):"]
         lines += [f"  {group:3d}  {u:8.4f}  {x0:3d} to {x1:3d}"
                   for group, u, x0, x1 in split_group_rows(first, traces)]
+    if case.get("walk_end"):
+        lines += ["", f"  {'last row of any window':<36} {lowest_window_row(frames[0][0])}"]
     if case.get("mirror_split"):
         traces = frames[0][0]
         line_groups = first.panel_width // model.LANES

@@ -980,6 +980,24 @@ module tb_olearia_warp;
         run_frame(0, cycles);
         u_sink.ready_pct = 100;
 
+        // The prefetcher's walk of a line ends at its last pixel, so no row
+        // more than one below the last line's windows may be read
+        load_case("walk_end");
+        program_case();
+        u_memory.reset_statistics();
+        u_memory.error_on   = 1'b1;
+        u_memory.error_low  = case_base + case_stride * 32'(case_figure("last row of any window") + 2);
+        u_memory.error_high = case_base + case_stride * 32'(case_src_height);
+        u_memory.error_resp = 2'b10;
+        run_frame(0, cycles);
+        core_cycles(200);
+        u_memory.error_on = 1'b0;
+        frame_report("walk_end", cycles, percent, hit);
+        check(u_memory.error_beats == 0,
+              $sformatf("walk_end: %0d beats read below the rows of the last line's windows",
+                        u_memory.error_beats));
+        reg_expect(REG_STATUS, STATUS_AXI_ERROR, 32'h0, "walk_end: AXI_ERROR from a read below the frame");
+
         // Lane 0 of each line in the border, the next group one tile column
         // left. The tiles are resident after line 0, so every later line
         // leaves at one group a cycle unless a group splits.
