@@ -233,6 +233,20 @@ def case_list():
         "mirror_right": True,
     })
 
+    # prefetch walk that ends at each line's end point
+    coef = quantize(affine(40.25, 1, 0, 20.25, Fraction(3, 4), 1))
+    cases.append({
+        "name": "walk_end",
+        "description": "Lines falling by 0.75 row a pixel, the last line lowest in the source",
+        "kind": 0,
+        "frames": [(registers(0x00E00000, 1280, (320, 200), (64, 16), 0x00000000, coef), 1)],
+        "notes": ["map u = 40.25 + x, v = 20.25 + 0.75 x + y",
+                  "the prefetcher's walk of each line ends at the line's last pixel, so no",
+                  "row below the last line's windows is read, although a further step of",
+                  "the walk would reach about six rows lower"],
+        "walk_end": True,
+    })
+
     # frame start straight after a frame that ends in a prefetch walk's set-up
     lead = registers(0x00F00000, 1280, (320, 200), (8, 17), 0x3C0F00FF, quantize({
         "A": Fraction(127), "B": Fraction(0), "C": Fraction(161, 4),
@@ -490,6 +504,10 @@ def fill_split_groups(traces, width):
     return groups
 
 
+def lowest_window_row(traces):
+    return max(trace.y1 for trace in traces if not trace.border)
+
+
 def line_end(regs, line):
     """Source point of a line's last pixel, from the register values."""
     value = {name: Fraction(raw, 1 << (16 if name in "CFI" else 24)) for name, raw in regs.coef.items()}
@@ -631,6 +649,15 @@ def check_case(case, frames):
     if case.get("tail_walk") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
 
+    if case.get("walk_end"):
+        regs = case["frames"][0][0]
+        lowest = lowest_window_row(traces)
+        last = traces[-1]
+        if last.border or last.y1 != lowest:
+            faults.append("the last pixel's window is not the lowest of the frame")
+        if lowest + 8 >= regs.src_height:
+            faults.append(f"row {lowest} leaves no rows below it in the source")
+
     if case.get("border_only") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
     return faults
@@ -687,7 +714,8 @@ def report_lines(regs, traces, report):
         ("groups over 6 columns or 2x2 tiles", report["groups_wide"]),
         ("groups split by bank words", report["groups_split"]),
         ("extra issue cycles", report["extra_parts"]),
-        ("most extra cycles in 8 groups", report["split_window"]),
+        (f"most extra cycles in {model.FRONT_STAGES + 1} groups", report["split_window"]),
+        ("hit latency, tiles resident", report["hit_latency"]),
     ]
     if report["forced_parts"]:
         rows.append(("first lanes outside the 2x2 set", report["forced_parts"]))
@@ -731,6 +759,8 @@ def write_case(folder, case, frames):
                   "split groups of line 0 (group, u of lane 0, columns of the group):"]
         lines += [f"  {group:3d}  {u:8.4f}  {x0:3d} to {x1:3d}"
                   for group, u, x0, x1 in split_group_rows(first, traces)]
+    if case.get("walk_end"):
+        lines += ["", f"  {'last row of any window':<36} {lowest_window_row(frames[0][0])}"]
     if case.get("mirror_split"):
         traces = frames[0][0]
         line_groups = first.panel_width // model.LANES
@@ -777,7 +807,7 @@ def main():
         if case.get("isolated_splits"):
             traces = frames[0][0]
             print(f"               split groups {smallest_gap(split_groups(traces))} or more apart, "
-                  f"{report['split_window']} split cycles in 8 groups at most")
+                  f"{report['split_window']} split cycles in {model.FRONT_STAGES + 1} groups at most")
         for fault in faults:
             print(f"               FAULT {fault}")
             failed = True
