@@ -191,16 +191,47 @@ still issues every line after the first at one group a cycle, and
 ``split2b`` measures 12 cycles for its lone splits. A border-only frame now
 shows its first group 14 cycles after ``sync_frame``.
 
-5 Not run
+5 Mutants and coverage
+======================
+
+Sign-off's mutant check then failed on the control draw, 13 of 20 caught
+against 14 before. The same draw on the sources before the change had
+caught mutant 100, which keeps the prefetcher's walk going one step past
+its last point:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 855 s
+     fail control: 65 % (at least 70), 13 of 20 caught
+     survivor 100 (control): rtl/warp_prefetch.v:420: bit 0 of a constant
+       inverted in 'walk_points == 10'd1', in the logic of u_prefetch.walk_active
+
+Before the change the ``backpressure`` run caught it only because a late
+read into its SLVERR range came after the status had been cleared, which
+depends on the pipeline's timing. A new frame, ``walk_end``, has lines that
+fall by 0.75 row a pixel, so one more step of the walk reads about six rows
+below the last line's windows. The ``r5_edges`` run answers those rows with
+SLVERR and fails on any such beat. The run passes on the RTL and fails on a
+copy with that mutant (21 beats). The check then passed:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 101 s
+   PASS  mutants      2 of 2 items passed, 712 s
+     all: 96.667 % (at least 85), 29 of 30 caught
+     control: 75 % (at least 70), 15 of 20 caught
+
+Line coverage is 99.6% and branch coverage 99.2%.
+
+6 Not run
 =========
 
 No layout was made from the new netlist, so setup, hold, routing and the
 rest of sign-off stand as measured on run R5 and are not figures of this
-RTL. The mutant and coverage checks, the gate-level runs and the
-equivalence check were not run. The Murphi models were not run again: the
-pipeline model holds the front end as one register, and its tables and
-stalls did not change. A mirrored frame at source step 1.2 is not among the
-test cases, and the model gives it no split with every tile resident. The
-``restart`` check in the ``frames`` run passes, but whether the first frame
-of that case still ends while the prefetcher sets up its last walk was not
-looked at.
+RTL. The gate-level runs and the equivalence check were not run. The Murphi
+models were not run again: the pipeline model holds the front end as one
+register, and its tables and stalls did not change. A mirrored frame at
+source step 1.2 is not among the test cases, and the model gives it no
+split with every tile resident. The ``restart`` check in the ``frames`` run
+passes, but whether the first frame of that case still ends while the
+prefetcher sets up its last walk was not looked at.
