@@ -232,6 +232,11 @@ RTL. The gate-level runs and the equivalence check were not run. The Murphi
 models were not run again: the pipeline model holds the front end as one
 register, and its tables and stalls did not change. A mirrored frame at
 source step 1.2 is not among the test cases, and the model gives it no
-split with every tile resident. The ``restart`` check in the ``frames`` run
-passes, but whether the first frame of that case still ends while the
-prefetcher sets up its last walk was not looked at.
+split with every tile resident.
+
+The ``restart`` check depends on the pipeline's timing, so a scratch copy
+of the bench that prints the prefetcher's walk state was run on the sources
+before and after the change. In both, the lead frame ends five cycles into
+the set-up of its last walk and the next frame start cancels it, in the
+same cycle, because that frame's end waits on its fills and not on the
+front end. The check still tests its case.
