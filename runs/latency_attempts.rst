@@ -221,14 +221,19 @@ copy with that mutant (21 beats). The check then passed:
      all: 96.667 % (at least 85), 29 of 30 caught
      control: 75 % (at least 70), 15 of 20 caught
 
-Line coverage is 99.6% and branch coverage 99.2%.
+Line coverage is 99.6% and branch coverage 99.2%. The equivalence check
+(``make eq``) proved the synthesized netlist equal to the RTL in 2 minutes:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)
 
 6 Not run
 =========
 
 No layout was made from the new netlist, so setup, hold, routing and the
 rest of sign-off stand as measured on run R5 and are not figures of this
-RTL. The gate-level runs and the equivalence check were not run. The Murphi
+RTL. The gate-level runs were not run. The Murphi
 models were not run again: the pipeline model holds the front end as one
 register, and its tables and stalls did not change. A mirrored frame at
 source step 1.2 is not among the test cases, and the model gives it no
