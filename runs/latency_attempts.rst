@@ -191,8 +191,8 @@ still issues every line after the first at one group a cycle, and
 ``split2b`` measures 12 cycles for its lone splits. A border-only frame now
 shows its first group 14 cycles after ``sync_frame``.
 
-5 Mutants and coverage
-======================
+5 Mutants, coverage and equivalence
+===================================
 
 Sign-off's mutant check then failed on the control draw, 13 of 20 caught
 against 14 before. The same draw on the sources before the change had
