@@ -163,9 +163,10 @@ third goal, the die area, failed because no layout was run:
    bench_hit_latency_cycles   pass   13 (at most 14)
    die_area_um2               error  this run measured no figure die_area_um2
 
-The table compares the attempts. The first attempt's figures are those of
-the sign-off run on run R5's sources. Candidate A was weighed on the model
-only.
+The table compares the attempts. The first attempt's bench figures are
+those of the sign-off run on run R5's sources, and its synthesis figures
+come from ``make synth`` on the same sources. Candidate A was weighed on
+the model only.
 
 .. table:: Attempts, before and after
 
@@ -233,9 +234,9 @@ Line coverage is 99.6% and branch coverage 99.2%. The equivalence check
 
 No layout was made from the new netlist, so setup, hold, routing and the
 rest of sign-off stand as measured on run R5 and are not figures of this
-RTL. The gate-level runs were not run. The Murphi
-models were not run again: the pipeline model holds the front end as one
-register, and its tables and stalls did not change. A mirrored frame at
+RTL. The gate-level runs were not run. The Murphi models were not run
+again: the pipeline model holds the front end as one register, and its
+tables and stalls did not change. A mirrored frame at
 source step 1.2 is not among the test cases, and the model gives it no
 split with every tile resident.
 
