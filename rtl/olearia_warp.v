@@ -227,8 +227,10 @@ module olearia_warp #(
     wire        s5_eof;
     wire [7:0]  s5_stamp;
     wire        s5_fresh;
+    wire        s5_aged;
     wire [10:0] s5_line;
     wire [7:0]  stamp_now;
+    wire [7:0]  stamp_ahead;
 
     assign advance = ~stall;
 
@@ -260,8 +262,10 @@ module olearia_warp #(
         .s5_eof           (s5_eof),
         .s5_stamp         (s5_stamp),
         .s5_fresh         (s5_fresh),
+        .s5_aged          (s5_aged),
         .s5_line          (s5_line),
-        .stamp_now        (stamp_now)
+        .stamp_now        (stamp_now),
+        .stamp_ahead      (stamp_ahead)
     );
 
     // ========================================================================
@@ -373,6 +377,7 @@ module olearia_warp #(
     wire                iss_eof;
     wire [7:0]          iss_stamp;
     wire                iss_fresh;
+    wire                iss_aged;
     wire                out_pop;
 
     wire                fill_req_valid;
@@ -409,6 +414,8 @@ module olearia_warp #(
         .s5_eof          (s5_eof),
         .s5_stamp        (s5_stamp),
         .s5_fresh        (s5_fresh),
+        .s5_aged         (s5_aged),
+        .stamp_ahead     (stamp_ahead),
         .s5_line         (s5_line),
         .lane_border     (lane_border),
         .lane_x0         (lane_x0),
@@ -440,6 +447,7 @@ module olearia_warp #(
         .iss_eof         (iss_eof),
         .iss_stamp       (iss_stamp),
         .iss_fresh       (iss_fresh),
+        .iss_aged        (iss_aged),
         .out_pop         (out_pop),
         .fill_req_valid  (fill_req_valid),
         .fill_req_ready  (fill_req_ready),
@@ -613,7 +621,9 @@ module olearia_warp #(
         .iss_eof       (iss_eof),
         .iss_stamp     (iss_stamp),
         .iss_fresh     (iss_fresh),
+        .iss_aged      (iss_aged),
         .stamp_now     (stamp_now),
+        .stamp_ahead   (stamp_ahead),
         .lane_pixel    (lane_pixel),
         .out_pop       (out_pop),
         .ev_line_left  (ev_line_left),

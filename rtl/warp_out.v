@@ -18,7 +18,9 @@ module warp_out #(
     input  wire                iss_eof,
     input  wire [7:0]          iss_stamp,
     input  wire                iss_fresh,
+    input  wire                iss_aged,
     input  wire [7:0]          stamp_now,
+    input  wire [7:0]          stamp_ahead,
     input  wire [LANES*30-1:0] lane_pixel,
 
     output reg                 out_pop,
@@ -38,6 +40,7 @@ module warp_out #(
     localparam FIELDS  = LANES + 13;
 
     integer lane;
+    integer entry;
 
     // ========================================================================
     // Issue fields, aligned with cycle 11
@@ -73,6 +76,21 @@ module warp_out #(
     assign write_valid = delay_valid[2];
     assign {write_last, write_lanes, write_sof, write_eol, write_eof, write_stamp, write_fresh} = delay_fields[3*FIELDS-1 -: FIELDS];
 
+    // Aged marks, checked in every cycle on the way to the entries
+    reg  [2:0]          delay_aged;
+    wire [3:0]          delay_expiring;
+    wire                write_aged;
+
+    assign delay_expiring[0] = (iss_stamp == stamp_ahead);
+    assign delay_expiring[1] = (delay_fields[1 +: 8] == stamp_ahead);
+    assign delay_expiring[2] = (delay_fields[FIELDS+1 +: 8] == stamp_ahead);
+    assign delay_expiring[3] = (write_stamp == stamp_ahead);
+    assign write_aged        = delay_aged[2] | delay_expiring[3];
+
+    always @(posedge clk) begin
+        delay_aged <= {delay_aged[1:0], iss_aged} | delay_expiring[2:0];
+    end
+
     // ========================================================================
     // Entries
     // ========================================================================
@@ -83,6 +101,8 @@ module warp_out #(
     reg [ENTRIES-1:0]   entry_eol;
     reg [ENTRIES-1:0]   entry_eof;
     reg [ENTRIES-1:0]   entry_fresh;
+    reg [ENTRIES-1:0]   entry_aged;
+    reg [ENTRIES-1:0]   entry_expiring;
     reg [ENTRIES-1:0]   entry_complete;
     reg [2:0]           write_pointer;
     reg [2:0]           read_pointer;
@@ -121,6 +141,26 @@ module warp_out #(
         end
     end
 
+    always @(*) begin
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+            entry_expiring[entry] = (entry_stamp[entry*8 +: 8] == stamp_ahead);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_aged <= {ENTRIES{1'b0}};
+        end else begin
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+                if (write_valid && write_pointer == entry) begin
+                    entry_aged[entry] <= write_aged;
+                end else begin
+                    entry_aged[entry] <= entry_aged[entry] | entry_expiring[entry];
+                end
+            end
+        end
+    end
+
     // ========================================================================
     // Read side
     // ========================================================================
@@ -130,6 +170,7 @@ module warp_out #(
     reg                output_eol;
     reg                output_eof;
     reg                output_fresh;
+    reg                output_aged;
     reg [7:0]          output_stamp;
     reg [LANES*30-1:0] output_pixel;
     reg                first_offer;
@@ -169,6 +210,7 @@ module warp_out #(
             output_eol   <= 1'b0;
             output_eof   <= 1'b0;
             output_fresh <= 1'b0;
+            output_aged  <= 1'b0;
             output_stamp <= 8'd0;
             first_offer  <= 1'b0;
             out_pop      <= 1'b0;
@@ -179,13 +221,17 @@ module warp_out #(
                 output_eol   <= write_eol;
                 output_eof   <= write_eof;
                 output_fresh <= write_fresh;
+                output_aged  <= write_aged;
                 output_stamp <= write_stamp;
             end else if (pop) begin
                 output_sof   <= entry_sof[next_pointer];
                 output_eol   <= entry_eol[next_pointer];
                 output_eof   <= entry_eof[next_pointer];
                 output_fresh <= entry_fresh[next_pointer];
+                output_aged  <= entry_aged[next_pointer] | entry_expiring[next_pointer];
                 output_stamp <= entry_stamp[next_pointer*8 +: 8];
+            end else begin
+                output_aged  <= output_aged | (output_stamp == stamp_ahead);
             end
             first_offer <= shown_valid & (pop | ~output_valid);
             out_pop     <= pop;
@@ -209,7 +255,7 @@ module warp_out #(
     assign ev_line_left  = pop & output_eol;
     assign ev_frame_left = pop & output_eof;
     assign hitlat_valid  = first_offer & output_fresh;
-    assign hitlat_cycles = stamp_now - output_stamp;
+    assign hitlat_cycles = output_aged ? 8'd255 : stamp_now - output_stamp;
 
     assign pix_valid = output_valid;
     assign pix_data  = output_pixel;

@@ -34,8 +34,10 @@ module warp_seq (
     output wire        s5_eof,
     output wire [7:0]  s5_stamp,
     output wire        s5_fresh,
+    output wire        s5_aged,
     output wire [10:0] s5_line,
-    output wire [7:0]  stamp_now
+    output wire [7:0]  stamp_now,
+    output wire [7:0]  stamp_ahead
 );
 
     localparam STAGES = 6;
@@ -183,20 +185,37 @@ module warp_seq (
     reg [STAGES-1:0]    stage_eol;
     reg [STAGES-1:0]    stage_eof;
     reg [STAGES-1:0]    stage_fresh;
+    reg [STAGES-1:0]    stage_aged;
     reg [STAGES*8-1:0]  stage_stamp;
     reg [STAGES*11-1:0] stage_line;
 
     wire [STAGES-1:0]   fresh_loaded;
+    wire [STAGES-1:0]   stage_expiring;
+    wire [STAGES-1:0]   aged_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stamp_counter <= 8'd0;
         end else begin
-            stamp_counter <= stamp_counter + 8'd1;
+            stamp_counter <= stamp_ahead;
         end
     end
 
-    assign stamp_now = stamp_counter;
+    assign stamp_now   = stamp_counter;
+    assign stamp_ahead = stamp_counter + 8'd1;
+
+    // A group whose stamp equals the next count is 255 cycles old. It is
+    // marked aged from then on, so that its latency reads 255 and does not
+    // wrap, wherever it waits.
+    genvar stage;
+
+    generate
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : u_expiry
+            assign stage_expiring[stage] = (stage_stamp[stage*8 +: 8] == stamp_ahead);
+        end
+    endgenerate
+
+    assign aged_now = stage_aged | stage_expiring;
 
     // A miss stall clears fresh in every stage, moving or not.
     assign fresh_loaded = advance ? {stage_fresh[STAGES-2:0], stepping} : stage_fresh;
@@ -208,6 +227,7 @@ module warp_seq (
             stage_eol   <= {STAGES{1'b0}};
             stage_eof   <= {STAGES{1'b0}};
             stage_fresh <= {STAGES{1'b0}};
+            stage_aged  <= {STAGES{1'b0}};
             stage_stamp <= {STAGES*8{1'b0}};
             stage_line  <= {STAGES*11{1'b0}};
         end else begin
@@ -218,6 +238,9 @@ module warp_seq (
                 stage_eof   <= {stage_eof[STAGES-2:0], stepping & last_of_frame};
                 stage_stamp <= {stage_stamp[(STAGES-1)*8-1:0], stamp_counter};
                 stage_line  <= {stage_line[(STAGES-1)*11-1:0], line};
+                stage_aged  <= {aged_now[STAGES-2:0], 1'b0};
+            end else begin
+                stage_aged  <= aged_now;
             end
             stage_fresh <= fresh_loaded & {STAGES{~stall_miss}};
         end
@@ -228,6 +251,7 @@ module warp_seq (
     assign s5_eol   = stage_eol[STAGES-1];
     assign s5_eof   = stage_eof[STAGES-1];
     assign s5_fresh = stage_fresh[STAGES-1];
+    assign s5_aged  = stage_aged[STAGES-1];
     assign s5_stamp = stage_stamp[STAGES*8-1 -: 8];
     assign s5_line  = stage_line[STAGES*11-1 -: 11];
 

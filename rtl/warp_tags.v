@@ -15,6 +15,8 @@ module warp_tags #(
     input  wire                 s5_eof,
     input  wire [7:0]           s5_stamp,
     input  wire                 s5_fresh,
+    input  wire                 s5_aged,
+    input  wire [7:0]           stamp_ahead,
     input  wire [10:0]          s5_line,
     input  wire [LANES-1:0]     lane_border,
     input  wire [LANES*11-1:0]  lane_x0,
@@ -49,6 +51,7 @@ module warp_tags #(
     output reg                  iss_eof,
     output reg  [7:0]           iss_stamp,
     output reg                  iss_fresh,
+    output reg                  iss_aged,
     input  wire                 out_pop,
 
     output reg                  fill_req_valid,
@@ -145,6 +148,7 @@ module warp_tags #(
     reg                 skid_eof;
     reg  [7:0]          skid_stamp;
     reg                 skid_fresh;
+    reg                 skid_aged;
     reg  [LANES-1:0]    skid_remaining;
     reg                 skid_issued;
     reg                 skid_missed;
@@ -167,6 +171,8 @@ module warp_tags #(
     wire                group_eof       = stall ? skid_eof : s5_eof;
     wire [7:0]          group_stamp     = stall ? skid_stamp : s5_stamp;
     wire                group_fresh     = stall ? skid_fresh : s5_fresh;
+    wire                group_aged      = stall ? skid_aged : s5_aged;
+    wire                group_expiring  = (group_stamp == stamp_ahead);
 
     wire [LANES-1:0]    active = group_remaining & ~group_border;
 
@@ -623,6 +629,8 @@ module warp_tags #(
         iss_fx      <= group_fx;
         iss_fy      <= group_fy;
         iss_stamp   <= group_stamp;
+        iss_aged    <= group_aged | group_expiring;
+        skid_aged   <= group_aged | group_expiring;
         rd_addr     <= bank_address;
 
         skid_read_hot <= next_read_hot;
