@@ -390,6 +390,21 @@ def case_list():
         "tail_walk": True,
     })
 
+    # a line's first step held by a miss of the last line's group seven ahead
+    coef = quantize(affine(-2, Fraction(1, 4), 0, Fraction(1, 4), 0, 1))
+    cases.append({
+        "name": "line_stall",
+        "description": "Miss stalls in the cycle of each line's first step, first groups in the border",
+        "kind": 0,
+        "frames": [(registers(0x01400000, 256, (24, 16), (80, 8), 0x00FFC00F, coef), 1)],
+        "notes": ["map u = -2 + x / 4, v = 0.25 + y, 20 groups a line",
+                  "groups 0 and 1 of each line lie left of the source and read nothing",
+                  "group 2 is the first to need tile column 0 and group 13 the first to",
+                  "need tile column 1, which group 19 still uses, so with PREFETCH at 0",
+                  "group 13 misses while group 0 of the next line is presented for its",
+                  "first step"],
+    })
+
     # smooth image
     source_corners = [(3.3, 4.1), (40.7, 2.9), (43.2, 24.6), (1.9, 27.3)]
     cases.append({

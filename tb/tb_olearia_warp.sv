@@ -1880,6 +1880,103 @@ module tb_olearia_warp;
         $display("FIGURE smooth_first_group_cycles %0d", u_sink.first_valid_cycle - sync_cycle);
         frame_report("smooth", cycles, percent, hit);
         check_frame_cycles("smooth", cycles);
+
+        check_line_stall();
+        check_miss_behind_split();
+        check_held_ready(200);
+        check_held_ready(400);
+    endtask
+
+    // Group 13 of each line of line_stall misses while group 0 of the next
+    // line, which reads nothing, waits for its first step. Its latency counts
+    // from the cycle in which the step is taken, so every measured group
+    // leaves 11 cycles after its stepping.
+    task automatic check_line_stall();
+        int          cycles;
+        int          hit;
+        int          resident;
+        int          groups;
+        real         percent;
+        load_case("line_stall");
+        program_case();
+        reg_write(REG_PREFETCH, 32'h0);
+        core_cycles(100);
+        run_frame(0, cycles);
+        frame_report("line_stall", cycles, percent, hit);
+        resident = case_figure("hit latency, tiles resident");
+        groups   = case_panel_width * case_panel_height / LANES;
+        check(cycles > 3 * groups,
+              $sformatf("line_stall: %0d cycles for %0d groups, no waits on rows", cycles, groups));
+        check(hit == resident,
+              $sformatf("line_stall: HIT_LATENCY_MAX %0d, expected %0d", hit, resident));
+        reg_write(REG_PREFETCH, 32'h8);
+    endtask
+
+    // Without prefetch, line 0 of split2b meets demand misses right behind
+    // its split groups. Groups that were in the front end while the tag stage
+    // waited on a row are not measured, so the figure stays within the
+    // model's latency with every tile resident.
+    task automatic check_miss_behind_split();
+        int          cycles;
+        int          hit;
+        int          resident;
+        real         percent;
+        logic [31:0] miss;
+        logic [31:0] split;
+        load_case("split2b");
+        program_case();
+        reg_write(REG_PREFETCH, 32'h0);
+        core_cycles(100);
+        run_frame(0, cycles);
+        frame_report("split2b_demand", cycles, percent, hit);
+        reg_read(REG_MISS_COUNT, miss);
+        reg_read(REG_SPLIT_COUNT, split);
+        resident = case_figure("hit latency, tiles resident");
+        check(miss > 0 && split > 0,
+              $sformatf("split2b without prefetch: MISS_COUNT %0d, SPLIT_COUNT %0d", miss, split));
+        check(hit >= 11 && hit <= resident,
+              $sformatf("split2b without prefetch: HIT_LATENCY_MAX %0d, expected 11 to %0d", hit, resident));
+        reg_write(REG_PREFETCH, 32'h8);
+    endtask
+
+    // pix_ready low from before the frame until a chosen cycle. Group 1 steps
+    // in cycle n + 3 of a sync_frame in cycle n and group 2 in n + 4. Group 2
+    // is first offered in the cycle after group 1 is taken, and every group
+    // behind it waits as long, so HIT_LATENCY_MAX reads that age, or 255 when
+    // it is longer.
+    task automatic check_held_ready(input int hold);
+        int          cycles;
+        int          hit;
+        int          target;
+        int          taken_before;
+        int          age;
+        real         percent;
+        logic [63:0] taken;
+        load_case("border_only");
+        program_case();
+        core_cycles(100);
+        u_sink.ready_hold = 1'b1;
+        u_sink.expect_frame(0);
+        target = u_sink.frames_done + 1;
+        taken_before = u_sink.groups;
+        sync_pulse();
+        while (cycle < sync_cycle + 64'(hold)) begin
+            core_slot();
+        end
+        u_sink.ready_hold = 1'b0;
+        while (u_sink.groups == taken_before) begin
+            core_slot();
+        end
+        taken = cycle - 64'd1;
+        wait_frames(target, case_timeout());
+        cycles = int'(u_sink.last_group_cycle - sync_cycle) + 1;
+        frame_report($sformatf("held_ready_%0d", hold), cycles, percent, hit);
+        age = int'(taken - sync_cycle) - 3;
+        if (age > 255) begin
+            age = 255;
+        end
+        check(hit == age,
+              $sformatf("pix_ready held for %0d cycles: HIT_LATENCY_MAX %0d, expected %0d", hold, hit, age));
     endtask
 
     // =======================================================================
