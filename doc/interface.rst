@@ -101,7 +101,8 @@ held in the core domain, so each access waits for the crossing (section 3).
    0x204    ``UNDERFLOW_COUNT``    r       0      underflows since reset
    0x208    ``MISS_COUNT``         r       0      demand requests, this frame
    0x20C    ``SPLIT_COUNT``        r       0      extra issue cycles, this frame
-   0x210    ``HIT_LATENCY_MAX``    r       0      7:0 cycles, this frame
+   0x210    ``HIT_LATENCY_MAX``    r       0      7:0 cycles, this frame, up to
+                                                  255
    0x214    ``FRAME_CYCLES``       r       0      cycles of the last frame
    =======  =====================  ======  =====  ==============================
 
@@ -115,7 +116,9 @@ after the frame ends. ``FRAME_CYCLES`` counts from the frame start to the
 cycle in which its last group leaves. ``SPLIT_COUNT`` counts the cycles in
 which a group that has already issued a part issues another part, including
 parts that follow a wait for a row that is still being filled. The cycles of
-that wait are not counted.
+that wait are not counted. ``HIT_LATENCY_MAX`` holds the longest hit latency
+of the frame as the block specification defines it (section 4.3). An age of
+255 cycles or more reads 255.
 
 3 Register access across the clocks
 ===================================

@@ -158,6 +158,21 @@ takes its value, the pixel accumulator is loaded with that value plus 4A,
 and each later group of the line takes it. All additions are exact, so U, V
 and W carry no rounding error at any pixel.
 
+The frame origin is loaded from the active set in every cycle and has no
+enable. A frame that starts in cycle n + 1 copies the pending set at the end
+of that cycle, the origin takes the copied set at the end of cycle n + 2,
+and the first group steps in cycle n + 3 (section 9). This also holds for a
+frame that starts straight after another one with a set committed during it.
+
+The sequencer's frame-start and line-start flags choose the value. Both are
+set at the end of the frame-start cycle, and the line-start flag is set
+again by the step of a line's last group. Each is held until its group's
+step is taken, so a stall in the cycle of a line's first step only delays
+that step. The first step of a frame cannot stall, because a frame starts
+only when the previous frame's last group has left. Outside a frame the
+lanes select the frame origin, so that no unknown value enters the pipeline
+after a reset.
+
 3.4 Reciprocal and projection
 -----------------------------
 
@@ -245,22 +260,30 @@ pixels moves through one stage a cycle unless the front end is stalled.
    11      the group is on ``pix_data`` with ``pix_valid``
    ======  ==================================================================
 
-The nominal hit latency is therefore 11 cycles from stepping to leaving. The
-stepping cycle holds no adder on the group's path: the frame origin, the
-line accumulator and the pixel accumulator already hold every value that a
-lane can take (section 3.3), so stepping only selects one of three
+A group is stepped in the cycle in which stage 0's result is registered,
+which is a cycle with the front end not stalled. A group that stage 0
+presents while the front end is stalled is not stepped yet. The nominal hit
+latency is 11 cycles from stepping to leaving, three cycles below the
+requirement's 14, which leaves three cycles for splits (section 4.3).
+
+The stepping cycle holds no adder on the group's path. The frame origin,
+the line accumulator and the pixel accumulator already hold every value
+that a lane can take (section 3.3), so stepping selects one of three
 registers, and the leading one and the normalization follow in the same
-cycle. The additions that load the accumulators run beside it. The select
-is driven by the sequencer's frame-start and line-start flags and not by the
-stall, which only enables the registers. Outside a frame the lanes select
-the frame origin, so that no unknown value enters the pipeline after a
-reset. The synthesis estimate of the stepping cycle is given in the record
-of the hit latency attempts (run records).
+cycle. The additions that load the accumulators run beside it. The select is
+driven by the frame-start and line-start flags and not by the stall, which
+only enables the registers. The latest path of the cycle runs from the
+flags through the select to the leading one of W and the normalizing shift.
+Synthesis at ss, with the setup uncertainty, finds a period of 8.01 ns for
+the stage alone against the 9.52 ns of the clock (run record of the hit
+latency attempts). The placed setup slack of the stepping registers at ss
+is given in the run record of layout R7.
 
 The tag stage's register drives each macro's ``addr1`` and ``csb1`` directly,
-so the address wire has all of cycle 7. The crossbar shares cycle 9 with the
-horizontal step. The nominal path is thus two cycles below the plan's 13,
-which leaves three cycles for splits (section 4.3).
+so the address wire has all of cycle 7. The fill unit's write registers
+drive ``addr0``, ``din0`` and ``csb0`` directly too, so a fill write is
+sampled at the edge after the one that registers it. The crossbar shares
+cycle 9 with the horizontal step.
 
 4.2 Stalls
 ----------
@@ -277,9 +300,9 @@ of a split group, and when the output buffer has no free entry.
 ---------------
 
 A group whose tiles were resident at its tag check and which waited on no
-miss leaves 11 cycles after its stepping, plus one cycle for each further
-part of its own split, plus one cycle for each split cycle of an earlier
-group that happened while it was in the front end, plus the cycles it waits
+row leaves 11 cycles after its stepping, plus one cycle for each further
+part of its own split, plus one cycle for each split cycle decided at the
+tag check while the group was in the front end, plus the cycles it waits
 for ``pix_ready``. While a group passes the six front-end stages, the tag
 stage works on the six groups ahead of it. The requirement's bound of 14
 cycles therefore holds for such a group when its own splits and those of
@@ -312,11 +335,24 @@ and would need the fill unit to hold AXI beats while a read takes the port,
 so it is not used.
 
 The block measures its own hit latency. Each group carries the low 8 bits
-of a free-running cycle count from its stepping and a flag that is cleared
-when the group was in the front end during a miss stall or missed at its own
-tag check. When a flagged group is first offered on ``pix_data``, its age is
-compared with the register ``HIT_LATENCY_MAX``, which keeps the largest
-value since the frame started.
+of a free-running cycle count from its stepping cycle and a hit flag, which
+is set when the group is stepped. The tag stage waits on a row when the
+first lane of its group that does not fit needs a tile that is not resident
+or a row that is not valid, whether or not that row is pending. A wait for a
+row that a prefetch made pending is such a wait, although it makes no demand
+request and does not count in ``MISS_COUNT``. In every cycle of such a wait
+the group at the tag stage loses its flag, and in the cycle after it every
+group in the front-end registers loses its flag, which includes the group
+stepped in the cycle of the wait. A group that keeps its flag therefore
+waited on no row, its own or that of an earlier group.
+
+The age of a group is the cycle count less its stamp. A group whose age
+reaches 255 is marked wherever it waits, and its age then reads 255. When a
+flagged group is first offered on ``pix_data``, its age is compared with the
+register ``HIT_LATENCY_MAX``, which keeps the largest value since the frame
+started. The register includes the cycles that groups waited for
+``pix_ready``, so it is held to the 14-cycle bound only over a frame run
+with ``pix_ready`` high.
 
 5 Tile cache
 ============
@@ -426,11 +462,16 @@ line and the lanes have passed the old tile's column on the current line in
 their direction. For sources wider than 384 pixels, where the tiles of one
 tile row alias, a prefetch may also replace a tile of its own tile row that
 the lanes have passed or that lies beyond the new tile in the lanes'
-direction. This clause applies only to a prefetch for the lanes' current
-line, because a prefetch for a later line would evict a tile that the
-current line still needs. A prefetch that finds the old tile still in use is
-dropped rather than held, so that one busy slot does not block the
-prefetches behind it.
+direction. A prefetch request carries no line number, so this clause applies
+to every prefetch, also to one for a later line. Such a prefetch can evict a
+tile of its tile row that the current line still needs, and the lanes then
+miss on it and read its rows again. This costs reads on sources wider than
+384 pixels and never a wrong pixel, because a slot is re-assigned only with
+no row pending and a read is issued only for valid rows of the matching
+tile. On a source up to 384 pixels wide, two tiles of one tile row never
+share a slot, so the clause never applies. A prefetch that finds the old
+tile still in use is dropped rather than held, so that one busy slot does
+not block the prefetches behind it.
 
 A read is issued only for rows that are valid, and it reaches the macro
 within 2 cycles of its tag check. A fill write reaches a macro at least 3
