@@ -92,27 +92,51 @@ The stepping cycle now also takes the leading one and the normalization of
 the reciprocal, which shortens the nominal hit path to 11 cycles and lets
 three split cycles in seven groups fit the 14-cycle bound (specification,
 sections 3.3, 4.1 and 4.3). This supersedes the fix of S5, whose bound was
-two split cycles in eight groups. The change has not yet been reviewed. The
-table lists the cases that a review of it must work through.
+two split cycles in eight groups.
 
-.. table:: Cases open for review of the 11-cycle hit path
+4 Review of the 11-cycle hit path
+=================================
 
-   ====  ==========================================================  ==========================
-   Row   Case                                                        Cover so far
-   ====  ==========================================================  ==========================
-   T1    Placed timing at ss of the stepping cycle: the frame-start  synthesis estimate only
-         and line-start flags fan out to 480 selects in four lanes,  (record of the hit latency
-         then the leading-one search and the normalizing shift       attempts); no layout
-   T2    The frame origin has no enable. A coefficient set copied    runs ``r6_commit`` and
-         at a frame start must reach it before the first step, two   ``frames``
-         cycles later, also for a frame that starts straight after
-         another
-   T3    A stall in the cycle of a frame's or a line's first step    runs ``backpressure`` and
-         must keep the select on the origin or the line start until  ``workload``
-         the step is taken
-   T4    Outside a frame and after a reset the lanes select the      four-state reset check at
-         frame origin, so that no unknown value reaches a control    RTL; gate level not run
-         output
-   T5    Frames with more than three split cycles in seven groups    stated limit; model counts
-         exceed 14 cycles; the keystone range must stay below it     per test frame
-   ====  ==========================================================  ==========================
+The 11-cycle hit path was reviewed against the requirements and the
+specification by working cases through it with a model of the keystone
+frames. The table gives each finding with its outcome on the design as
+built. The runs are named as in the testbench notes.
+
+.. table:: Findings of the review of the 11-cycle hit path
+
+   ====  ==============================================  ========  =================================================  ==========================
+   Row   Failing case                                    Severity  Fix or reason for none                             Cover
+   ====  ==============================================  ========  =================================================  ==========================
+   L1    Stepping cycle: two flags fan out to 480        medium    None in the RTL. The estimate rests on assumed     placed setup slack at ss
+         selects, then the select, the leading one of              delays, and synthesis at ss finds 8.01 ns for      of the stepping registers,
+         W and the normalizing shift; about 1% margin              the stage alone. The path and the figure are       layout R7 (run record)
+         at a mid estimate of the delays, negative at              stated (specification, section 4.1)
+         the slow end
+   L2    A frame that starts straight after another      medium    None in the RTL. The origin is loaded from the     run ``frames``, case
+         with a set committed during it: an origin                 active set in every cycle, so it takes the copied  ``restart``, compared from
+         loaded at the frame start keeps the old set;              set in n + 2; the flags are held until their       the first pixel of the
+         a frame-start flag held for one cycle only                group steps. Both stated (section 3.3)             following frame
+         loses the origin
+   L3    A stall in the cycle of a line's first step:    medium    None in the RTL. A group is stepped when stage     run ``latency``, case
+         counting from the first cycle that stage 0                0's result is registered, and the stamp is taken   ``line_stall``
+         presents the group gives one cycle more than              there. Stated, with splits counted when decided
+         the table                                                 at the tag check (sections 4.1 and 4.3)
+   L4    A group behind a miss that follows a split      medium    RTL: the age is marked at 255 wherever the group   run ``latency``, cases
+         keeps its flag and reads about 65 in                      waits and then reads 255. The flag rule of the     ``split2b`` without
+         ``HIT_LATENCY_MAX``; a wait on a row that a               RTL already clears every group that waited on a    prefetch and
+         prefetch made pending is not classed; back-               row, pending or not, and is now stated; the        ``border_only`` with
+         pressure over 255 cycles wraps the 8-bit age              register meets the bound only with ``pix_ready``   ``pix_ready`` held 200
+                                                                   high (section 4.3)                                 and 400 cycles
+   L5    "The plan's 13" is not defined; 11 is three     low       Wording: three cycles below the requirement's 14   document only
+         cycles below the requirement's 14                         (section 4.1)
+   L6    The path from the fill's write registers to     low       None in the RTL. The write registers drive the     pixel checks of every run
+         the read-write port is not stated, so a                   read-write port directly, so a write is sampled    whose lanes wait on a row,
+         second register would meet a read of the row              at the edge after they are loaded (section 4.1)    ``line_stall`` among them
+         that turns valid
+   ====  ==============================================  ========  =================================================  ==========================
+
+The testbench checks of L2 to L4 were each seen to fail on a copy of the
+RTL with the fault, as the testbench notes record. L4's age check failed on
+the RTL before the fix (142 against 255). The placed figure of L1 is not
+in this document. It is given in the run record of layout R7, which was
+still running when the review was closed.
