@@ -468,7 +468,10 @@ tile of its tile row that the current line still needs, and the lanes then
 miss on it and read its rows again. This costs reads on sources wider than
 384 pixels and never a wrong pixel, because a slot is re-assigned only with
 no row pending and a read is issued only for valid rows of the matching
-tile. On a source up to 384 pixels wide, two tiles of one tile row never
+tile. On the 1920-wide test case (testbench run ``r4_wide``) the lines after
+the first leave every 962.8 cycles, against the 960 cycles that the 960
+beats of their rows take at one beat a cycle, so the extra reads cost that
+case at most 0.3% of its rate. On a source up to 384 pixels wide, two tiles of one tile row never
 share a slot, so the clause never applies. A prefetch that finds the old
 tile still in use is dropped rather than held, so that one busy slot does
 not block the prefetches behind it.
