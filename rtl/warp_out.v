@@ -40,7 +40,6 @@ module warp_out #(
     localparam FIELDS  = LANES + 13;
 
     integer lane;
-    integer entry;
 
     // ========================================================================
     // Issue fields, aligned with cycle 11
@@ -96,13 +95,13 @@ module warp_out #(
     // ========================================================================
 
     reg [LANES*30-1:0]  entry_pixel [0:ENTRIES-1];
-    reg [ENTRIES*8-1:0] entry_stamp;
+    wire [ENTRIES*8-1:0] entry_stamp;
     reg [ENTRIES-1:0]   entry_sof;
     reg [ENTRIES-1:0]   entry_eol;
     reg [ENTRIES-1:0]   entry_eof;
     reg [ENTRIES-1:0]   entry_fresh;
-    reg [ENTRIES-1:0]   entry_aged;
-    reg [ENTRIES-1:0]   entry_expiring;
+    wire [ENTRIES-1:0]  entry_aged;
+    wire [ENTRIES-1:0]  entry_expiring;
     reg [ENTRIES-1:0]   entry_complete;
     reg [2:0]           write_pointer;
     reg [2:0]           read_pointer;
@@ -127,39 +126,45 @@ module warp_out #(
             entry_eol     <= {ENTRIES{1'b0}};
             entry_eof     <= {ENTRIES{1'b0}};
             entry_fresh   <= {ENTRIES{1'b0}};
-            entry_stamp   <= {ENTRIES*8{1'b0}};
             write_pointer <= 3'd0;
         end else if (write_valid) begin
             entry_sof[write_pointer]          <= write_sof;
             entry_eol[write_pointer]          <= write_eol;
             entry_eof[write_pointer]          <= write_eof;
             entry_fresh[write_pointer]        <= write_fresh;
-            entry_stamp[write_pointer*8 +: 8] <= write_stamp;
             if (write_last) begin
                 write_pointer <= write_pointer + 3'd1;
             end
         end
     end
 
-    always @(*) begin
-        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-            entry_expiring[entry] = (entry_stamp[entry*8 +: 8] == stamp_ahead);
-        end
-    end
+    // Stamps and aged marks by entry
+    genvar entry;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            entry_aged <= {ENTRIES{1'b0}};
-        end else begin
-            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-                if (write_valid && write_pointer == entry) begin
-                    entry_aged[entry] <= write_aged;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : u_entry_age
+            reg  [7:0] stamp;
+            reg        aged;
+            wire       chosen   = write_valid & (write_pointer == entry);
+            wire       expiring = (stamp == stamp_ahead);
+
+            assign entry_stamp[entry*8 +: 8] = stamp;
+            assign entry_aged[entry]         = aged;
+            assign entry_expiring[entry]     = expiring;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stamp <= 8'd0;
+                    aged  <= 1'b0;
+                end else if (chosen) begin
+                    stamp <= write_stamp;
+                    aged  <= write_aged;
                 end else begin
-                    entry_aged[entry] <= entry_aged[entry] | entry_expiring[entry];
+                    aged  <= aged | expiring;
                 end
             end
         end
-    end
+    endgenerate
 
     // ========================================================================
     // Read side
