@@ -233,6 +233,20 @@ def case_list():
         "mirror_right": True,
     })
 
+    # prefetch walk that ends at each line's end point
+    coef = quantize(affine(40.25, 1, 0, 20.25, Fraction(3, 4), 1))
+    cases.append({
+        "name": "walk_end",
+        "description": "Lines falling by 0.75 row a pixel, the last line lowest in the source",
+        "kind": 0,
+        "frames": [(registers(0x00E00000, 1280, (320, 200), (64, 16), 0x00000000, coef), 1)],
+        "notes": ["map u = 40.25 + x, v = 20.25 + 0.75 x + y",
+                  "the prefetcher's walk of each line ends at the line's last pixel, so no",
+                  "row below the last line's windows is read, although a further step of",
+                  "the walk would reach about six rows lower"],
+        "walk_end": True,
+    })
+
     # frame start straight after a frame that ends in a prefetch walk's set-up
     lead = registers(0x00F00000, 1280, (320, 200), (8, 17), 0x3C0F00FF, quantize({
         "A": Fraction(127), "B": Fraction(0), "C": Fraction(161, 4),
@@ -376,6 +390,21 @@ def case_list():
         "tail_walk": True,
     })
 
+    # a line's first step held by a miss of the last line's group seven ahead
+    coef = quantize(affine(-2, Fraction(1, 4), 0, Fraction(1, 4), 0, 1))
+    cases.append({
+        "name": "line_stall",
+        "description": "Miss stalls in the cycle of each line's first step, first groups in the border",
+        "kind": 0,
+        "frames": [(registers(0x01400000, 256, (24, 16), (80, 8), 0x00FFC00F, coef), 1)],
+        "notes": ["map u = -2 + x / 4, v = 0.25 + y, 20 groups a line",
+                  "groups 0 and 1 of each line lie left of the source and read nothing",
+                  "group 2 is the first to need tile column 0 and group 13 the first to",
+                  "need tile column 1, which group 19 still uses, so with PREFETCH at 0",
+                  "group 13 misses while group 0 of the next line is presented for its",
+                  "first step"],
+    })
+
     # smooth image
     source_corners = [(3.3, 4.1), (40.7, 2.9), (43.2, 24.6), (1.9, 27.3)]
     cases.append({
@@ -488,6 +517,10 @@ def fill_split_groups(traces, width):
         if inside and set().union(*map(lane_tiles, inside)) - lane_tiles(inside[0]):
             groups.append(start // model.LANES)
     return groups
+
+
+def lowest_window_row(traces):
+    return max(trace.y1 for trace in traces if not trace.border)
 
 
 def line_end(regs, line):
@@ -631,6 +664,15 @@ def check_case(case, frames):
     if case.get("tail_walk") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
 
+    if case.get("walk_end"):
+        regs = case["frames"][0][0]
+        lowest = lowest_window_row(traces)
+        last = traces[-1]
+        if last.border or last.y1 != lowest:
+            faults.append("the last pixel's window is not the lowest of the frame")
+        if lowest + 8 >= regs.src_height:
+            faults.append(f"row {lowest} leaves no rows below it in the source")
+
     if case.get("border_only") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
     return faults
@@ -687,7 +729,8 @@ def report_lines(regs, traces, report):
         ("groups over 6 columns or 2x2 tiles", report["groups_wide"]),
         ("groups split by bank words", report["groups_split"]),
         ("extra issue cycles", report["extra_parts"]),
-        ("most extra cycles in 8 groups", report["split_window"]),
+        (f"most extra cycles in {model.FRONT_STAGES + 1} groups", report["split_window"]),
+        ("hit latency, tiles resident", report["hit_latency"]),
     ]
     if report["forced_parts"]:
         rows.append(("first lanes outside the 2x2 set", report["forced_parts"]))
@@ -731,6 +774,8 @@ def write_case(folder, case, frames):
                   "split groups of line 0 (group, u of lane 0, columns of the group):"]
         lines += [f"  {group:3d}  {u:8.4f}  {x0:3d} to {x1:3d}"
                   for group, u, x0, x1 in split_group_rows(first, traces)]
+    if case.get("walk_end"):
+        lines += ["", f"  {'last row of any window':<36} {lowest_window_row(frames[0][0])}"]
     if case.get("mirror_split"):
         traces = frames[0][0]
         line_groups = first.panel_width // model.LANES
@@ -777,7 +822,7 @@ def main():
         if case.get("isolated_splits"):
             traces = frames[0][0]
             print(f"               split groups {smallest_gap(split_groups(traces))} or more apart, "
-                  f"{report['split_window']} split cycles in 8 groups at most")
+                  f"{report['split_window']} split cycles in {model.FRONT_STAGES + 1} groups at most")
         for fault in faults:
             print(f"               FAULT {fault}")
             failed = True

@@ -18,7 +18,9 @@ module warp_out #(
     input  wire                iss_eof,
     input  wire [7:0]          iss_stamp,
     input  wire                iss_fresh,
+    input  wire                iss_aged,
     input  wire [7:0]          stamp_now,
+    input  wire [7:0]          stamp_ahead,
     input  wire [LANES*30-1:0] lane_pixel,
 
     output reg                 out_pop,
@@ -73,16 +75,33 @@ module warp_out #(
     assign write_valid = delay_valid[2];
     assign {write_last, write_lanes, write_sof, write_eol, write_eof, write_stamp, write_fresh} = delay_fields[3*FIELDS-1 -: FIELDS];
 
+    // Aged marks, checked in every cycle on the way to the entries
+    reg  [2:0]          delay_aged;
+    wire [3:0]          delay_expiring;
+    wire                write_aged;
+
+    assign delay_expiring[0] = (iss_stamp == stamp_ahead);
+    assign delay_expiring[1] = (delay_fields[1 +: 8] == stamp_ahead);
+    assign delay_expiring[2] = (delay_fields[FIELDS+1 +: 8] == stamp_ahead);
+    assign delay_expiring[3] = (write_stamp == stamp_ahead);
+    assign write_aged        = delay_aged[2] | delay_expiring[3];
+
+    always @(posedge clk) begin
+        delay_aged <= {delay_aged[1:0], iss_aged} | delay_expiring[2:0];
+    end
+
     // ========================================================================
     // Entries
     // ========================================================================
 
     reg [LANES*30-1:0]  entry_pixel [0:ENTRIES-1];
-    reg [ENTRIES*8-1:0] entry_stamp;
+    wire [ENTRIES*8-1:0] entry_stamp;
     reg [ENTRIES-1:0]   entry_sof;
     reg [ENTRIES-1:0]   entry_eol;
     reg [ENTRIES-1:0]   entry_eof;
     reg [ENTRIES-1:0]   entry_fresh;
+    wire [ENTRIES-1:0]  entry_aged;
+    wire [ENTRIES-1:0]  entry_expiring;
     reg [ENTRIES-1:0]   entry_complete;
     reg [2:0]           write_pointer;
     reg [2:0]           read_pointer;
@@ -107,19 +126,45 @@ module warp_out #(
             entry_eol     <= {ENTRIES{1'b0}};
             entry_eof     <= {ENTRIES{1'b0}};
             entry_fresh   <= {ENTRIES{1'b0}};
-            entry_stamp   <= {ENTRIES*8{1'b0}};
             write_pointer <= 3'd0;
         end else if (write_valid) begin
             entry_sof[write_pointer]          <= write_sof;
             entry_eol[write_pointer]          <= write_eol;
             entry_eof[write_pointer]          <= write_eof;
             entry_fresh[write_pointer]        <= write_fresh;
-            entry_stamp[write_pointer*8 +: 8] <= write_stamp;
             if (write_last) begin
                 write_pointer <= write_pointer + 3'd1;
             end
         end
     end
+
+    // Stamps and aged marks by entry
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : u_entry_age
+            reg  [7:0] stamp;
+            reg        aged;
+            wire       chosen   = write_valid & (write_pointer == entry);
+            wire       expiring = (stamp == stamp_ahead);
+
+            assign entry_stamp[entry*8 +: 8] = stamp;
+            assign entry_aged[entry]         = aged;
+            assign entry_expiring[entry]     = expiring;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stamp <= 8'd0;
+                    aged  <= 1'b0;
+                end else if (chosen) begin
+                    stamp <= write_stamp;
+                    aged  <= write_aged;
+                end else begin
+                    aged  <= aged | expiring;
+                end
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Read side
@@ -130,6 +175,7 @@ module warp_out #(
     reg                output_eol;
     reg                output_eof;
     reg                output_fresh;
+    reg                output_aged;
     reg [7:0]          output_stamp;
     reg [LANES*30-1:0] output_pixel;
     reg                first_offer;
@@ -169,6 +215,7 @@ module warp_out #(
             output_eol   <= 1'b0;
             output_eof   <= 1'b0;
             output_fresh <= 1'b0;
+            output_aged  <= 1'b0;
             output_stamp <= 8'd0;
             first_offer  <= 1'b0;
             out_pop      <= 1'b0;
@@ -179,13 +226,17 @@ module warp_out #(
                 output_eol   <= write_eol;
                 output_eof   <= write_eof;
                 output_fresh <= write_fresh;
+                output_aged  <= write_aged;
                 output_stamp <= write_stamp;
             end else if (pop) begin
                 output_sof   <= entry_sof[next_pointer];
                 output_eol   <= entry_eol[next_pointer];
                 output_eof   <= entry_eof[next_pointer];
                 output_fresh <= entry_fresh[next_pointer];
+                output_aged  <= entry_aged[next_pointer] | entry_expiring[next_pointer];
                 output_stamp <= entry_stamp[next_pointer*8 +: 8];
+            end else begin
+                output_aged  <= output_aged | (output_stamp == stamp_ahead);
             end
             first_offer <= shown_valid & (pop | ~output_valid);
             out_pop     <= pop;
@@ -209,7 +260,7 @@ module warp_out #(
     assign ev_line_left  = pop & output_eol;
     assign ev_frame_left = pop & output_eof;
     assign hitlat_valid  = first_offer & output_fresh;
-    assign hitlat_cycles = stamp_now - output_stamp;
+    assign hitlat_cycles = output_aged ? 8'd255 : stamp_now - output_stamp;
 
     assign pix_valid = output_valid;
     assign pix_data  = output_pixel;
