@@ -35,6 +35,22 @@ set database  $::env(CHECK_SKEW_DB)
 set shift_sdc constraints/olearia_warp_shift.sdc
 set fast_lib  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
+# A layout made under a released kit is read with that kit's views, wire
+# values and extraction rules
+if {[info exists ::env(CHECK_SKEW_KIT)] && $::env(CHECK_SKEW_KIT) ne ""} {
+    set kit $::env(CHECK_SKEW_KIT)
+    set tech_lef  $kit/lef/sky130_fd_sc_hd.tlef
+    set cell_lef  $kit/lef/sky130_fd_sc_hd_merged.lef
+    set slow_lib  $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    set fast_lib  $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    set rc_script $kit/layer_rc.tcl
+    set released_rules [dict create]
+    foreach {scene rules} $scene_rc_rules {
+        dict set released_rules $scene $kit/rcx/[file tail $rules]
+    }
+    set scene_rc_rules $released_rules
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef

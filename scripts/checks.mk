@@ -164,7 +164,7 @@ check-skew:
 	@mkdir -p $(dir $(SKEW_LOG))
 	@echo "port skew of $(CHECK_SKEW_DB)"
 	@rm -rf $(SKEW_LOG).work
-	@CHECK_SKEW_DB=$(CHECK_SKEW_DB) CHECK_SKEW_WORK=$(SKEW_LOG).work \
+	@CHECK_SKEW_DB=$(CHECK_SKEW_DB) CHECK_SKEW_WORK=$(SKEW_LOG).work CHECK_SKEW_KIT=$(CHECK_SKEW_KIT) \
 	    $(PNR_TOOL) -threads $(PNR_THREADS) -exit scripts/check_port_skew.tcl \
 	    > $(SKEW_LOG) 2>&1; status=$$?; \
 	    sed -n '/^mode /,$$p' $(SKEW_LOG) | grep -v '^\[' || tail -n 20 $(SKEW_LOG); exit $$status
