@@ -213,8 +213,12 @@ check-layout: $(MACRO_LEF)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole block from its sources to GDS, the whole sign-off, then the own
-# checks, each run to its end. The run's figures go to runs/signoff.csv.
+# The whole block from its sources to GDS, the whole sign-off and the own
+# checks, then the kit release, its ECO with its whole sign-off and the own
+# checks of the ECO, and the hand-off views of the ECO'd block, each run to
+# its end. The frozen run's figures go to runs/signoff.csv.
+SIGNOFF_ECO_DIR := $(BUILD)/signoff/$(TOP)_eco
+
 signoff: $(MACRO_LEF)
 	$(MAKE) synth
 	$(MAKE) final
@@ -222,6 +226,26 @@ signoff: $(MACRO_LEF)
 	signoff run signoff/$(TOP).toml -j 8 --record --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-test || status=1; \
+	$(MAKE) kit-release-test || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(SIGNOFF_ECO_DIR) || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) views VIEWS_SOURCE_DIR=$(ECO_DIR) VIEWS_DB=$(ECO_DIR)/04_fill.odb \
+	    VIEWS_CHAINS=$(PNR_DIR)/scan_chains.txt VIEWS_KIT=$(ECO_KIT) || status=1; \
 	exit $$status
 
-.PHONY: check-model ci ci-function ci-flow ci-placed check-layout signoff
+# The own checks on the ECO: scan shift, reset, hold share and port skew
+# under the released kit, the equivalence of its netlist to the RTL, and the
+# banned cells and moved instances against the frozen layout
+checks-eco:
+	status=0; \
+	$(MAKE) checks CHECKS_DIR=$(BUILD)/checks_eco CHECK_NETLIST=$(ECO_NETLIST) \
+	    CHECK_HOLD_DEF=$(ECO_DEF) CHECK_SKEW_DB=$(ECO_DIR)/04_fill.odb CHECK_SKEW_KIT=$(ECO_KIT) || status=1; \
+	$(MAKE) eq LAYOUT_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) check-banned FROZEN_DEF=$(FINAL_DEF) ECO_DEF=$(ECO_DEF) ECO_NETLIST=$(ECO_NETLIST) \
+	    ECO_GDS=$(ECO_GDS) || status=1; \
+	$(MAKE) check-banned-test FROZEN_DEF=$(FINAL_DEF) ECO_DEF=$(ECO_DEF) ECO_NETLIST=$(ECO_NETLIST) \
+	    ECO_GDS=$(ECO_GDS) || status=1; \
+	exit $$status
+
+.PHONY: check-model ci ci-function ci-flow ci-placed check-layout signoff checks-eco
