@@ -56,18 +56,19 @@ set swap_delay_master          sky130_fd_sc_hd__buf_1
 # No delay cell of any family is added, the clock delay buffers included
 set eco_dont_use               {*dlygate* *dlymetal* *clkdlybuf*}
 
-# Sign-off's extraction read a port path 0.13 ns slower than the flow's on
-# the frozen layout, so setup is repaired that much past zero. Hold keeps
-# no margin, since the release only slows the wires, and each padded end
-# sends its nets back to the router.
-set eco_setup_margin           0.15
+# The flow reads the crossbar and projection paths 0.05 to 0.18 ns slower
+# than sign-off once its constraints follow the extracted tree (closure
+# record, R7), so setup is repaired only where the flow reads it below
+# -0.12 ns. Hold keeps no margin, since the release only slows the wires,
+# and each padded end sends its nets back to the router.
+set eco_setup_margin           -0.12
 set eco_hold_margin            0.0
 set eco_max_transition         $route_max_transition
 
-# Setup repair sizes cells up and buffers. Pin swaps and buffer removal
-# send long nets back to the router, and their new routes cost more than
-# the repair gained.
-set eco_setup_moves            {sizeup buffer}
+# Setup repair sizes cells up only. On R7 its buffers went into the crowded
+# corner and their routes took 0.56 ns from sign-off's setup, and pin swaps
+# and buffer removal send long nets back to the router.
+set eco_setup_moves            {sizeup}
 
 # A resized cell that finds no room beside it is placed at most this far
 # off, since one moved 16 um lengthened its nets by more than it gained
