@@ -306,7 +306,8 @@ switch $step {
         # The partial blockages have steered global placement. The detailed
         # placer takes them for hard ones and faults the taps under them.
         foreach blockage [$block getBlockages] {
-            if {![$blockage isSoft] && [$blockage getMaxDensity] < 100.0} {
+            set density [$blockage getMaxDensity]
+            if {![$blockage isSoft] && $density > 0.0 && $density < 100.0} {
                 odb::dbBlockage_destroy $blockage
             }
         }
