@@ -240,7 +240,17 @@ to the scan flops' select: a scan data input does not count as a port
 register's input with ``scan_en`` low, nor a functional data input with it
 high. On R5 that took the func-mode scan interface from 15 registers to 7
 (the last flops of the chains) and from 0.586 ns to 0.195 ns, within the
-0.300 ns limit. The check's record is in ``checks.rst``.
+0.300 ns limit.
+
+On R7 the check first read the port registers of axi, pixel and core_reset
+0.33 to 0.37 ns early against their clock's mean, over the limit. It
+estimated the wires of a routed layout from global routes, while the tree's
+arrivals move once its wires are extracted. It now extracts a routed layout
+with the largest rules at ss and the smallest at ff and reads the
+constraints again on those wires, as routed timing does, and R7 passes at
+0.296 ns (pixel, func, ss). The skewed-register case takes the places of
+fill cells for its delay buffers and is routed again, so that it extracts,
+and it still fails as it must.
 
 6 Clock tree
 ============
@@ -266,3 +276,34 @@ A longer spacing between the tree's cells (300 um) gave a mean latency of
 from the spacing of repeaters, and a met4 trunk, whose wire is already a
 small share, would not shorten it. The tree was left as the builder makes
 it.
+
+The same report on R7 shows the spread that routing adds. At the tree
+stage the port registers sat within 0.04 ns of their clock's mean; routed
+and extracted, the corner's sinks spread over 0.65 ns.
+
+.. table:: clk_core latency on R7, late with the 5 % derate
+
+   ==========  ======  =====  =====  =====  =====  ======  =====  =====
+   Region      Sinks   Mean   Min    Max    Skew   Levels  Cells  Wires
+   ==========  ======  =====  =====  =====  =====  ======  =====  =====
+   Corner      10,250  5.349  5.052  5.701  0.649  23.2    5.188  0.160
+   West leg    298     5.294  5.070  5.441  0.371  25.1    5.120  0.174
+   South leg   194     5.369  5.283  5.474  0.191  25.9    5.197  0.172
+   SRAM pins   24      5.602  5.445  5.861  0.416  26.4    5.419  0.183
+   ==========  ======  =====  =====  =====  =====  ======  =====  =====
+
+The port registers are given by interface in the port-skew check; on R8
+the largest distance from the mean is 0.246 ns (axi, func, ss). The
+routed tree was offered to the layout tool's tree repair on R7, which
+evens a routed tree out on extracted wires: it gave back every round, since
+each cost 0.167 ns of setup.
+
+7 Stepping cycle
+================
+
+Review finding L1 of the 11-cycle hit path asked for the placed timing of
+the stepping cycle, which now also normalizes. On R8, at ss with the flow's
+extraction, the worst of its 344 endpoints (``u_lane[*].u_recip.norm_*``)
+has +0.187 ns, from ``u_seq.at_line_start`` to
+``u_lane[0].u_recip.norm_u[2]``; the flow reads such paths on the
+pessimistic side of sign-off (section 2.3).

@@ -188,7 +188,43 @@ where sign-off read -0.23 ns. The port budgets count from the mean clock
 arrival, and reading the constraints again on the extracted wires brought
 the flow's reference 0.06 ns toward sign-off's.
 
-5 Not run
+5 ECO of R7
+===========
+
+The frozen layout then became R7, with the 11-cycle hit path and the
+closure flow (closure record). Its SRAM inputs each have a buffer of their
+own, so no ECO diode was needed there. Under the released kit sign-off's
+``--only slack`` read R7 at -0.086 ns of setup on 18 endpoints (bank port
+registers through the crossbar to the ``u_blend`` sums) and -0.010 ns of
+recovery on two set pins of ``u_fill.wr_csb_n`` behind the core reset
+synchronizer, where the installed kit gave +0.196 ns. The flow's own
+extraction read -0.240 ns, the pessimistic side of sign-off on these paths.
+
+.. table:: ECO trials on R7 under the released kit
+
+   =====  ===============================================  ==============  ===============
+   Run    Setting                                          Flow, routed    Sign-off setup
+   =====  ===============================================  ==============  ===============
+   \-     R7 unchanged                                     -0.240 ns       -0.086 ns
+   E2     E1's settings (sizing up and buffers, aim        -0.748 ns       -0.643 ns,
+          +0.15 ns)                                                         162 endpoints
+   E3     routed repair on exact extraction, aim +0.05 ns  -0.225 ns       not run
+   E4     sizing up only, aim +0.05 ns                     -0.876 ns       not run
+   E5     sizing up only, aim -0.12 ns                     -0.239 ns       not run
+   =====  ===============================================  ==============  ===============
+
+In E2 and E4 the setup repair took the detailed wires off 4,973 nets that
+it had tried and taken back, and routing them again lost more than the
+repair had won. In E5, which aims below the flow's pessimism, the repair
+kept no change: sizing alone found nothing to win on the crossbar paths,
+whose delay is in their wires, and the ECO kept the frozen timing. The
+routed repair of E3 stopped after one round for lack of gain. E5's settings
+are the committed ones, and the setup and recovery misses stand in
+``signoff/pending`` with R7's figures. Closing them needs the crossbar
+wires shortened, which a sizing ECO cannot do: the ECO keeps the frozen
+placement.
+
+6 Not run
 =========
 
 No whole sign-off was run on the ECO: DRC, LVS, the bench, gate-level
