@@ -17,12 +17,21 @@ and sends four pixels a cycle on a valid/ready stream. Its function, ports and
 registers are given in the block specification (Olearia-WARP perspective-warp
 engine) and the interface specification (Olearia-WARP interface).
 
-These notes give what the chip needs to place, connect and time the block.
-Every layout figure comes from run R5 (Layout runs of olearia_warp, section
-1), the frozen routed layout, unless another run is named. The hand-off
-views are built by ``make views`` from the routed database in the folder
-that ``VIEWS_SOURCE_DIR`` names (the flow's ``build/pnr`` by default), and the
-table lists them.
+The frozen layout is run R8, the 11-cycle hit path built with the flow of
+the closure runs (Closure runs of olearia_warp, sections 2 to 5). The block
+goes to the chip as R8 after the kit-release ECO, closed on the released
+kit (section 10). ``make signoff`` builds all of it from a clean checkout:
+R8 and its whole sign-off, the block's own checks, the ECO, the ECO's whole
+sign-off and own checks, and last the hand-off views of the ECO'd layout.
+The ECO keeps the outline, the pins and their order and the macros of R8,
+and its sign-off holds it to them (Kit-release ECO of the olearia_warp
+layout, section 3), so the layout figures of R8 below hold for the block as
+delivered. Every figure names the
+run that gave it. Where a figure of the ECO'd block was not yet available
+when these notes were written, the text says which run gives it.
+
+The table lists the hand-off views, which ``make views`` writes from the
+ECO's routed database with the released kit (section 10).
 
 .. table:: Hand-off views
 
@@ -48,31 +57,37 @@ Each timing model is written in a session that holds its corner alone,
 because with several corners loaded the fast model can take the slow
 corner's clock-to-output and hide hold misses at the chip. The models and
 the hand-off constraints carry no ``set_driving_cell``, so that the chip's
-own drivers are counted once.
-``make check-views`` reads every view back and ``make check-pin-order``
-holds the abstract and the routed DEF to the pin order. Fill and tap cells
-are left out of both netlists.
+own drivers are counted once. ``make check-views`` reads every view back
+and ``make check-pin-order`` holds the abstract and the routed DEF to the
+pin order. Fill and tap cells are left out of both netlists.
 
 2 Outline
 =========
 
 The block is an L, its bounding box without the northeast quarter, which
-holds the panel timing controller (specification, section 11.1). The
-figures are given below.
+holds the panel timing controller. The figures of R8 are given below.
 
-.. table:: Outline
+.. table:: Outline of R8
 
    ===========================  ==========================================
    Figure                       Value
    ===========================  ==========================================
-   Bounding box (LEF SIZE)      3,259.56 um x 3,258.56 um
-   Notch                        from (1,629.78, 1,629.28) to the box's
-                                northeast corner, 1,629.78 um x 1,629.28 um
-   Area of the L                7.966 mm2
+   Bounding box (LEF SIZE)      3,249.44 um x 3,247.68 um
+   Notch                        from (1,624.72, 1,623.84) to the box's
+                                northeast corner, 1,624.72 um x 1,623.84 um
+   Area of the L                7.915 mm2
    Core margin                  10.12 um at the sides, 10.88 um at top
                                 and bottom
    Origin                       southwest corner of the box at (0, 0)
    ===========================  ==========================================
+
+The floorplan sizes the outline from the synthesized cell and macro area at
+55% utilization (specification, section 11.1). The netlist of the 11-cycle
+hit path (94,530 cells, 866,596 um2 of cells at the floorplan of R8) is
+smaller than the one that the specification's outline was sized from, so
+the box of R8 is 10.12 um narrower and 10.88 um lower than the
+3,259.56 um x 3,258.56 um given there. The chip must plan for the
+figures of this table.
 
 The abstract draws the L as polygon obstructions on li1 and met1 to met4,
 which cover the L and leave the notch free. met5 has no obstruction, since
@@ -80,7 +95,7 @@ the block uses it only for its supply pins. The kit's technology LEF defines
 no overlap layer, so the abstract has none, and a chip floorplan must keep
 the panel timing controller inside the notch by its own placement. The GDS
 has no drawn shape inside the notch on poly to met5, which ``make
-check-views`` confirms. The block is placed unrotated and unmirrored (R0),
+check-views`` checks. The block is placed unrotated and unmirrored (R0),
 because its pin edges face fixed neighbours.
 
 3 Pins
@@ -93,23 +108,23 @@ The 414 signal pins lie on four edges of the L. Pins on west-facing edges
 are met3 rectangles of 1.0 um x 0.3 um, pins on south-facing edges met2
 rectangles of 0.14 um x 1.0 um, each on the block's edge. The table gives
 each group with the centre of its first and last pin along the edge, counted
-from the southwest corner of the box, in R5.
+from the southwest corner of the box, in R8.
 
 .. table:: Pin groups
 
    ==============================  ================  =====  =====  ===================
    Ports                           Edge              Layer  Pins   Along edge (um)
    ==============================  ================  =====  =====  ===================
-   ``scan_*``                      west              met3   18     97.58 to 228.14
-   ``axi_*``                       west              met3   180    260.78 to 912.22
-   ``clk_core``, ``rst_core_n``    west              met3   2      944.86 to 993.82
-   ``clk_fabric``,                 west              met3   2      1,042.78 to 1,091.74
+   ``scan_*``                      west              met3   18     97.58 to 227.46
+   ``axi_*``                       west              met3   180    260.10 to 909.50
+   ``clk_core``, ``rst_core_n``    west              met3   2      942.14 to 990.42
+   ``clk_fabric``,                 west              met3   2      1,039.38 to 1,087.66
    ``rst_fabric_n``
-   ``ahb_*``                       west              met3   86     1,108.06 to 1,564.34
-   ``pix_*``                       south             met2   124    195.73 to 1,434.05
-   ``sync_frame``                  notch, facing     met3   1      1,677.90
+   ``ahb_*``                       west              met3   86     1,103.98 to 1,558.90
+   ``pix_*``                       south             met2   124    194.81 to 1,429.91
+   ``sync_frame``                  notch, facing     met3   1      1,672.46
                                    west
-   ``sync_line``                   notch, facing     met2   1      1,678.77
+   ``sync_line``                   notch, facing     met2   1      1,673.25
                                    south
    ==============================  ================  =====  =====  ===================
 
@@ -133,24 +148,24 @@ the control bus on the west edge.
 
 The block has one supply, ``vccd1`` at 1.8 V with ground ``vssd1``, and both
 are pins on met5 alone. Each is a set of horizontal met5 straps of the core
-grid (specification, section 11.4), listed below.
+grid (specification, section 11.4), listed below for R8.
 
 .. table:: Supply pins
 
    ==========  ======  ======  =============  ==============  ==========================
    Net         Use     Width   Pitch per net  First strap     Straps
    ==========  ======  ======  =============  ==============  ==========================
-   ``vccd1``   POWER   1.6 um  27.2 um        y = 37.28 um    59 from x = 10.12 to
-                                                              3,249.44 um, 60 from
-                                                              x = 10.12 to 1,629.78 um
-   ``vssd1``   GROUND  1.6 um  27.2 um        y = 23.68 um    59 from x = 10.12 to
-                                                              3,249.44 um, 60 from
-                                                              x = 10.12 to 1,629.78 um
+   ``vccd1``   POWER   1.6 um  27.2 um        y = 38.08 um    59 from x = 10.12 to
+                                                              3,239.32 um, 59 from
+                                                              x = 10.12 to 1,624.72 um
+   ``vssd1``   GROUND  1.6 um  27.2 um        y = 24.48 um    59 from x = 10.12 to
+                                                              3,239.32 um, 60 from
+                                                              x = 10.12 to 1,624.72 um
    ==========  ======  ======  =============  ==============  ==========================
 
 The straps of the two nets alternate every 13.6 um. The 59 long straps of
-each net cross the south half of the block, and the 60 short ones the west
-leg above the notch, ending at the notch's west-facing edge. The kit has no
+each net cross the south half of the block, and the short ones the west leg
+above the notch, ending at the notch's west-facing edge. The kit has no
 routing layer above met5, so the chip's grid joins the straps in met5 at
 their ends. It continues each strap across the 10.12 um margin of the west
 edge and of the south leg's east edge, and across the notch's west-facing
@@ -164,27 +179,31 @@ times as much as one fed at both (section 8).
 ----------
 
 The block has two clocks, asynchronous to each other (specification,
-section 2.1). The insertion delay from each clock port to its registers is
-given below for a clock that reaches the port with zero transition. It is
-the range of ``min_clock_tree_path`` and ``max_clock_tree_path`` in the
-timing models of R5, and the chip's tree must allow for it.
+section 2.1). The table gives the clock arrival at the register clock pins
+as the whole sign-off of R8 read it in functional mode with the block's
+constraints, where each clock port is driven by a
+``sky130_fd_sc_hd__buf_4``. Each range runs over the clock's flip-flops
+(10,761 on ``clk_core``, 99 on ``clk_fabric``), and the chip's tree must
+allow for it. The SRAM clock pins are not in these ranges.
 
-.. table:: Clocks
+.. table:: Clock arrival at the registers in R8 (ns, minimum to maximum, mean)
 
    ================  ======  =============  ==================  =================  =================  =================
-   Port              Period  Uncertainty    Pins by group       Insertion at ss    Insertion at tt    Insertion at ff
+   Port              Period  Uncertainty    Pins by group       At ss              At tt              At ff
                              (setup, hold)
    ================  ======  =============  ==================  =================  =================  =================
-   ``clk_core``      9.52    0.286, 0.05    AXI, pixel, syncs,  4.453 to 5.026 ns  2.375 to 2.672 ns  1.543 to 1.722 ns
-                     ns      ns             scan
-   ``clk_fabric``    20 ns   0.6, 0.05 ns   AHB                 5.320 to 5.350 ns  2.838 to 2.855 ns  1.856 to 1.869 ns
+   ``clk_core``      9.52    0.286, 0.05    AXI, pixel, syncs,  4.190 to 4.786,    2.265 to 2.565,    1.486 to 1.661,
+                     ns      ns             scan                4.587              2.469              1.608
+   ``clk_fabric``    20 ns   0.6, 0.05 ns   AHB                 4.773 to 4.821,    2.564 to 2.585,    1.689 to 1.698,
+                                                                4.795              2.573              1.693
    ================  ======  =============  ==================  =================  =================  =================
 
-The ``clk_fabric`` tree is delayed at its root to the mean arrival of
+The ``clk_fabric`` tree is delayed at its root towards the mean arrival of
 ``clk_core`` (specification, section 11.5), so that one tester clock can
-drive both ports in scan shift. The models give a minimum period of
-9.401 ns for ``clk_core`` and 7.555 ns for ``clk_fabric`` at ss, against
-9.52 ns and 20 ns.
+drive both ports in scan shift. The figures are those of R8 under the
+installed kit. The insertion delays of the ECO'd block under the released
+kit are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
+timing models, which the views of ``make signoff`` give (section 9).
 
 4.2 Resets
 ----------
@@ -203,13 +222,26 @@ given in the specification, section 2.3.
 The port budgets are the block's constraints, written out in the hand-off
 constraints of each mode. Every input and output delay counts from the
 clock's arrival at a reference register of the block, the register nearest
-the mean arrival of its tree at the slow and fast corners. In R5 these are
-the clock pins of ``u_lane[1].u_project.y1[8]$_DFFE_PP_`` for ``clk_core``,
-``u_cdc.held_wdata[23]$_DFFE_PP_`` for ``clk_fabric`` and
-``u_seq.stage_valid[2]$_DFFE_PP0P_`` for the shift clock. The chip's
-side of each path therefore has the given delay after the clock edge as it
-arrives inside the block, which is the port clock plus the insertion delay
-of section 4.1. The table gives the functional-mode budgets.
+the mean arrival of its tree. The table names the reference registers that
+the whole sign-off of R8 chose at the slow and the fast corner.
+
+.. table:: Reference registers in the sign-off of R8
+
+   ==============  =============================================  ===============================================
+   Clock           ss_100C_1v60                                   ff_n40C_1v95
+   ==============  =============================================  ===============================================
+   ``clk_core``    ``u_tags.tag_age[126]$_DFFE_PP0P_``            ``u_tags.skid_y1[40]$_DFF_P_``
+   ``clk_fabric``  ``u_ahb.read_data[14]$_DFFE_PN0P_``            ``u_ahb.read_data[6]$_DFFE_PN0P_``
+   ``clk_shift``   ``u_lane[3].u_recip.norm_v[17]$_DFFE_PP_``     ``u_lane[2].u_step.u_axis[2].pixel_acc[33]$_DFFE_PP_``
+   ==============  =============================================  ===============================================
+
+The chip's side of each path therefore has the given delay after the clock
+edge as it arrives inside the block, which is the port clock plus the
+arrival at the reference register, close to the mean of section 4.1. Every port register of R8 lies within 0.300 ns of
+its clock's mean arrival in both modes at both corners, the closest to that
+limit at 0.246 ns (``axi_*``, func, ss), as the block's own port-skew check
+read it (Closure runs of olearia_warp, section 6). The table gives the
+functional-mode budgets.
 
 .. table:: Budgets in functional mode
 
@@ -233,13 +265,12 @@ on every input, which the hand-off constraints leave out. ``scan_mode`` and
 6 Clock-domain crossings
 ========================
 
-Apart from ``scan_out[7]`` in functional mode, no port path crosses between
-the clocks, so the chip sees each port group on its own clock only and must
-treat ``clk_core`` and ``clk_fabric`` as asynchronous. Inside the block
-the register bridge crosses between them (interface specification,
-section 3), as the table lists. Each crossing path is held to one core
-period (9.52 ns, without clock latency) and has no hold check, since the
-clocks have no fixed phase.
+No port path crosses between the clocks, so the chip sees each port group
+on its own clock only and must treat ``clk_core`` and ``clk_fabric`` as
+asynchronous. Inside the block the register bridge crosses between them
+(interface specification, section 3), as the table lists. Each crossing
+path is held to one core period (9.52 ns, without clock latency) and has no
+hold check, since the clocks have no fixed phase.
 
 .. table:: Crossings
 
@@ -257,9 +288,13 @@ clocks have no fixed phase.
    ``rst_core_n``, ``rst_fabric_n``         own domain      two-flop reset synchronizer
    =======================================  ==============  ===============================
 
-In functional mode ``scan_out[7]`` is driven by a ``clk_fabric`` register
-(``u_cdc.held_wdata``) and timed to ``clk_core``. It carries no function
-there and must not be sampled outside scan shift.
+In R8 the first stages of two synchronizers, ``u_cdc.u_request_sync.stage1``
+and ``u_cdc.u_alive_sync.stage1``, also drive the two lockup latches of scan
+chain 7, where the chain enters and leaves the ``clk_fabric`` flops. The
+whole sign-off of R8 fails its crossing check on them, because a first
+stage must drive its second stage alone. The latch input loads a node that
+can go metastable in functional mode and slows its resolution. It stands
+among the open items (section 11).
 
 7 Test
 ======
@@ -279,95 +314,109 @@ modes are set by two ports, as the table shows (specification, section
    ========  =============  ===========  ==========================================
 
 In ``scan_mode`` the reset ports replace the synchronized resets, so the
-tester holds both resets released while it shifts. The chains of R5 are
-listed below (Own checks of olearia_warp, section 2).
+tester holds both resets released while it shifts. The scan pins stand
+together near the southwest corner, and each chain runs as a loop from its
+pins through one wedge of the L and back (specification, section 2.2). The
+chains of R8 are listed below, as the layout stitched them.
 
-.. table:: Scan chains
+.. table:: Scan chains of R8
 
    =========  =====================================================  =======
-   Chain      Cells                                                  Length
+   Chain      Cells in shift order                                   Length
    =========  =====================================================  =======
-   0 to 6     1,358 ``clk_core`` flops each                          1,358
-   7          1,259 ``clk_core`` flops, the lockup latch             1,358
-              ``scan_lockup_7_0``, then 99 ``clk_fabric`` flops
+   0 to 3     1,358 ``clk_core`` flops each                          1,358
+   4 to 6     1,357 ``clk_core`` flops each                          1,357
+   7          833 ``clk_core`` flops, the lockup latch               1,357
+              ``scan_lockup_7_0``, 99 ``clk_fabric`` flops, the
+              lockup latch ``scan_lockup_7_1``, then 425
+              ``clk_core`` flops
    =========  =====================================================  =======
 
-The lockup latch passes data while its clock is low and adds no shift
-cycle, so every chain gives back its pattern after exactly its length. The
-scan chain list gives each chain cell by cell in shift order, as the layout
-stitched it, and ``make check-views`` finds every one of its cells in the
-hand-off netlist. The shift simulation through all eight chains passes on
-the routed netlist of R5 (README, Targets and results).
+Every chain starts and ends on a ``clk_core`` flop, the clock that times
+``scan_in`` and ``scan_out``. A lockup latch passes data while its clock is
+low and adds no shift cycle. The scan chain list gives each chain cell by
+cell in shift order, and ``make check-views`` finds every one of its cells
+in the hand-off netlist. The shift simulation through all eight chains on
+the routed netlist is one of the block's own checks, which ``make
+signoff`` runs on R8 after its sign-off and again on the ECO'd netlist.
+Its results on R8 and on the ECO'd netlist were not available for these
+notes.
 
 8 Power and IR drop
 ===================
 
-The block draws 292 mW in the sign-off power analysis of R5, about 162 mA on
-each rail at 1.8 V, with 4 mW counted for each SRAM as the block's sign-off
-limits set. Its static IR drop in sign-off was 0.05% of the supply on each
-rail (README, Targets and results). That analysis feeds the block over the
+The whole sign-off of R8 puts the block at 288 mW in its IR analysis,
+about 160 mA on each rail at 1.8 V. Of that, 170 mW are the standard cells
+at the activity of the testbench's workload run, and 118 mW the twelve
+SRAMs, each taken at the 5.8 mW of its typical-only view plus the 4 mW a
+macro that the block's sign-off limits set. Its static IR drop was 0.88 mV,
+0.05% of the supply, on each rail. That analysis feeds the block over the
 whole of every met5 pin shape from an ideal supply, so it shows the block's
 own grid below met5 and no resistance along the straps.
 
 The chip's grid reaches the straps only at their ends (section 3.2), so the
 drop along the straps comes on top. It is estimated here for a current that
-is spread evenly over the L (20.3 mA per mm2) and collected by each strap
-from its 27.2 um band. A long strap of one rail then carries 1.79 mA over
-3,239 um of met5 at 0.0285 ohm per square (57.7 ohm), and fed at both ends it
-drops I R / 8, 12.9 mV or 0.72% of 1.8 V. A short strap of the west leg drops
-a quarter of that. Fed at one end only, a long strap would drop 2.9%. This
-estimate was not checked by an analysis.
+is spread evenly over the L (20.2 mA per mm2) and collected by each strap
+from its 27.2 um band. A long strap of one rail then carries 1.77 mA over
+3,229 um of met5 at 0.0285 ohm per square (57.5 ohm), and fed at both ends
+it drops I R / 8, 12.7 mV or 0.71% of 1.8 V. A short strap of the west leg
+drops a quarter of that. Fed at one end only, a long strap would drop 2.8%.
+This estimate was not checked by an analysis.
 
 The block's sign-off limits hold static IR drop to 3% of the supply on each
 rail, and in the chip that budget is shared, since the drops of the levels
-add. The block takes 1% of it on each rail: the 0.72% along the straps, the
+add. The block takes 1% of it on each rail: the 0.71% along the straps, the
 0.05% of its own grid, and the rest as margin for uneven current. The chip's
 grid must therefore hold every strap end to within 2% of the supply.
+
+These figures are those of R8 under the installed kit. The ECO's whole
+sign-off in ``make signoff`` gives the power and IR drop of the ECO'd block
+under the released kit.
 
 9 Timing views and estimates
 ============================
 
-The timing models and parasitics are written from the routed database of
-R5 with the installed kit's cells and extraction rules. The table gives the
-worst slack that the timing-model sessions read in functional mode with
-their own corner's parasitics and the hand-off constraints.
+The whole sign-off of R8 passed setup and hold in both modes at every
+corner with the installed kit. The table gives its worst slack.
 
-.. table:: Slack in the timing-model sessions (R5, func)
+.. table:: Worst slack in the sign-off of R8 (installed kit)
 
-   ==============  ===========  ==========
-   Corner          Setup        Hold
-   ==============  ===========  ==========
-   ss_100C_1v60    +0.119 ns    +0.370 ns
-   tt_025C_1v80    +2.024 ns    +0.161 ns
-   ff_n40C_1v95    +2.967 ns    +0.063 ns
-   ==============  ===========  ==========
+   ==============  ============  ============  ==========
+   Corner          Setup, func   Setup, shift  Hold, both
+                                               modes
+   ==============  ============  ============  ==========
+   ss_100C_1v60    +0.219 ns     +15.615 ns    +0.526 ns
+   tt_025C_1v80    +2.259 ns     +17.388 ns    +0.217 ns
+   ff_n40C_1v95    +3.052 ns     +17.911 ns    +0.112 ns
+   ==============  ============  ============  ==========
 
-Sign-off's own extraction of R5 read -0.009 ns of setup at ss on one
-endpoint (``axi_rvalid`` to ``u_fill.write_pixel[1][4]``) and +0.105 ns of
-hold over both modes and all corners (Sign-off runs of olearia_warp, section
-1). The chip should take sign-off's figures where the two differ.
+The views of the block as delivered are written last in ``make signoff``,
+from the ECO'd layout with the released kit, and each timing-model session
+reports the worst setup and hold slack of its own corner with its own
+parasitics and the hand-off constraints. Neither those views nor the ECO's
+whole sign-off were available for these notes, so the timing of the ECO'd
+block under the released kit is given here only by its listed misses
+(section 11).
 
 The SRAMs have typical Liberty views only, which the block uses at every
 corner with a 10% derate on their arcs. Every figure that rests on them is
-an estimate: the timing of paths into and out of the macros, the minimum
-periods of section 4.1, the models' internal checks at ss and ff, the power
-and the IR drop. No port path passes through a macro, so the port arcs of
-the models do not rest on the SRAM views.
+an estimate: the timing of paths into and out of the macros, the models'
+internal checks at ss and ff, the power and the IR drop. No port path
+passes through a macro, so the port arcs of the models do not rest on the
+SRAM views.
 
 The timing model writer leaves out path exceptions given with ``-through``
 or ``-to`` and warns that the model may then be too tight. The block's
-exceptions all lie between its two clocks. The only port path among them
-ends on ``scan_out[7]`` in functional mode, which carries no function there
-(section 6), so no port arc that the chip uses depends on them.
+exceptions all lie between its two clocks, and since scan chain 7 ends on
+a ``clk_core`` flop (section 7), no port path is among them. No port arc
+that the chip uses depends on them.
 
 10 Kit release
 ==============
 
-R5 is closed on the installed sky130A kit, as the table shows. The chip must
-use the same release for the block's views, or views written again from a
-layout closed on another release.
+R8 is closed on the installed sky130A kit, as the table shows.
 
-.. table:: Kit of R5
+.. table:: Installed kit
 
    ==========================  ==========================================
    Part                        Release
@@ -379,41 +428,46 @@ layout closed on another release.
    Technology and cell LEF     the flow's sky130hd platform
    ==========================  ==========================================
 
-The kit update bans every ``dlygate`` and ``dlymetal`` delay cell and every
-drive-12 and drive-16 cell, and raises met1 to met3 capacitance by 15%. It
-is taken by ECO on R5. The views of the ECO's layout are written by ``make
-views`` with ``VIEWS_SOURCE_DIR`` at the ECO's output folder and ``VIEWS_KIT``
-at the released kit, which then supplies the cells, the layer RC and the
-extraction rules. Where the ECO names its files otherwise, ``VIEWS_DB``,
-``VIEWS_DEF``, ``VIEWS_GDS`` and ``VIEWS_CHAINS`` name each one. Outline, pins
-and pin order stay as they are, and ``make check-pin-order`` holds the ECO's
-DEF to the same list.
+The block as delivered is closed on the released kit. ``make kit-release``
+makes it at build time from the installed kit above. It bans every
+``dlygate`` and ``dlymetal`` delay cell and every drive-12 and drive-16 cell
+(18 cells), and raises met1 to met3 capacitance by 15%, area and coupling
+alike, in the technology LEF, the layer RC and the three sets of extraction
+rules (Kit-release ECO of the olearia_warp layout, section 1). The ECO
+repairs R8 under that kit, and its views are written with ``VIEWS_KIT`` at
+the released kit, which then supplies the cells, the layer RC and the
+extraction rules. The chip must time and extract the block with the
+released kit, or with views written again from a layout closed on another
+release. Outline, pins and pin order stay as they are in R8, and ``make
+check-pin-order`` holds the ECO's DEF to the same list.
 
 11 Known limits
 ===============
 
 A source wider than 384 pixels does not keep two tile rows in the cache, so
 a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
-91 Hz at 1920 x 1200 (specification, section 10). The testbench measured
-200.9 Mpixel/s (README, Targets and results). That covers a 60 Hz panel but
-not 120 Hz.
+91 Hz at 1920 x 1200 (specification, section 10). The testbench run
+``r4_wide`` in the whole sign-off of R8 measured 200.9 Mpixel/s. That
+covers a 60 Hz panel but not 120 Hz.
 
-The block is not signed off. The open items of sign-off are listed below
-with their figures from R5.
+The block is not signed off. The table lists the open items, each with
+the run that gives its figure.
 
 .. table:: Open items
 
-   ==========================  ===================================================
-   Item                        Figure
-   ==========================  ===================================================
-   Setup at ss, func mode      -0.009 ns on one endpoint, ``axi_rvalid`` to
-                               ``u_fill.write_pixel[1][4]``
-   Antenna                     ``din0[27]`` of bank 0, met4 side-area ratio 610
-                               against 400
-   Hit latency                 15 cycles on the horizontal keystone test frame,
-                               against 14
-   Skew at port registers      0.586 ns at ss in func mode on the first register
-                               of scan chain 0, against 0.300 ns
-   Global-routing overflow     291 edges over the adjusted capacity, with no
-                               detailed-routing violation
-   ==========================  ===================================================
+   ==========================  ==============================================  ======================
+   Item                        Figure                                          Run
+   ==========================  ==============================================  ======================
+   Crossings                   the first stages of ``u_cdc.u_request_sync``    whole sign-off of R8
+                               and ``u_cdc.u_alive_sync`` also drive the
+                               lockup latches of scan chain 7 (section 6)
+   Global-routing overflow     4 tracks on 4 edges at the first global         R8
+                               route and 24 on 24 once the repairs on
+                               global routes are routed again, each edge
+                               with free tracks, and no detailed-routing
+                               violation
+   Setup at ss, func mode,     a listed miss, whose figure on R8 was not       whole sign-off of the
+   released kit                available for these notes                       ECO of R8
+   Recovery at ss, func        a listed miss, whose figure on R8 was not       whole sign-off of the
+   mode, released kit          available for these notes                       ECO of R8
+   ==========================  ==============================================  ======================
