@@ -203,6 +203,17 @@ proc sweep {insts outward} {
     return [lmap item $keyed {lindex $item 2}]
 }
 
+# A synchronizer's first stage may feed no other cell, so it can end no
+# chain and stand before no lockup latch
+proc is_first_stage {inst} {
+    foreach pattern $::scan_sync_first {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Shortest hops from a start point, for the few flops of a small domain
 proc nearest_walk {insts x y} {
     set walk {}
@@ -305,7 +316,8 @@ for {set wedge 0} {$wedge < $scan_chains} {incr wedge} {
         set best 0
         set best_distance -1
         for {set index 0} {$index < [llength $loop] - 1} {incr index} {
-            if {[lindex $loop_keys $index] ne $main_key || [lindex $loop_keys $index+1] ne $main_key} {
+            if {[lindex $loop_keys $index] ne $main_key || [lindex $loop_keys $index+1] ne $main_key
+                    || [is_first_stage [lindex $loop $index]]} {
                 continue
             }
             lassign [[lindex $loop $index] getLocation] x y
@@ -317,6 +329,13 @@ for {set wedge 0} {$wedge < $scan_chains} {incr wedge} {
         }
         lassign [[lindex $loop $best] getLocation] x y
         set run [nearest_walk $flops $x $y]
+        set last [expr {[llength $run] - 1}]
+        while {$last >= 0 && [is_first_stage [lindex $run $last]]} {
+            incr last -1
+        }
+        if {$last >= 0} {
+            set run [linsert [lreplace $run $last $last] end [lindex $run $last]]
+        }
         set loop      [linsert $loop      $best+1 {*}$run]
         set loop_keys [linsert $loop_keys $best+1 {*}[lrepeat [llength $run] $key]]
     }
@@ -330,14 +349,6 @@ if {$first != [llength $main_flops]} {
 # A chain must not end on a synchronizer's first stage, which would carry a
 # metastable value to scan_out: the last other flop of the chain moves to
 # its end instead.
-proc is_first_stage {inst} {
-    foreach pattern $::scan_sync_first {
-        if {[string match $pattern [$inst getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set index [expr {[llength $members($chain)] - 1}]
     while {$index >= 0 && [is_first_stage [lindex $members($chain) $index]]} {
