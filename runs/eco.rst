@@ -224,11 +224,53 @@ are the committed ones, and the setup and recovery misses stand in
 wires shortened, which a sizing ECO cannot do: the ECO keeps the frozen
 placement.
 
-6 Not run
+6 ECO of R9
+===========
+
+R9 is the frozen block that goes to the chip: the review fixes of the hit
+path and the scan fix of the closure record, rebuilt from a clean checkout
+by ``make signoff``. Its ECO runs with E5's settings. The figures below are
+the flow's and sign-off's on the ECO made from the same commit in the
+working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
+``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
+sign-off of the ECO is in the sign-off runs record, section 1.
+
+.. table:: ECO of R9 under the released kit
+
+   ====================================  ========================================
+   Figure                                ECO of R9
+   ====================================  ========================================
+   Flow setup at ss, released kit        -0.153 ns before, -0.115 ns after
+   Sign-off setup at ss, func            -0.047 ns on 3 endpoints (TNS -0.090),
+                                         bank 4 port register to
+                                         ``u_blend[0].u_interp.sums[61]``
+   Sign-off recovery at ss               passed
+   Sign-off hold                         +0.118 ns, worst of all scenes
+   Slew, capacitance, fanout             passed (19 of 19)
+   Antenna                               passed
+   Frozen (ports, logic, pins, pin       passed (5 of 5)
+   order, outline) and placement
+   Instances added, resized, moved       55, 15, 3 of 187,745; 0.0023% moved or
+                                         removed against the 10% goal
+   Banned cells in netlist, GDS, DEF     none (``make check-banned``); the
+                                         planted cell is caught in each
+   Hold buffers                          0.58% of cell area (1,507)
+   Scan shift, four-state reset          pass on the ECO netlist
+   Port-register skew, released kit      0.278 ns against 0.300 ns (axi, ss)
+   Equivalence to the RTL                EQUIVALENT (exit 0)
+   ====================================  ========================================
+
+The swap stage found no banned cell, since the frozen flow keeps them out,
+and the clock tree kept its cells, so its skew and latency are the frozen
+tree's. Setup at ss misses by 0.047 ns on three crossbar endpoints and
+stands in ``signoff/pending``; the four attempts of sections 4 and 5
+(sizing and buffering on extracted wires, routed repair on exact
+extraction, sizing alone at two aims) did not close it without moving the
+crossbar's wires.
+
+7 Not run
 =========
 
-No whole sign-off was run on the ECO: DRC, LVS, the bench, gate-level
-simulation, sign-off's own equivalence, crossings, timing constraints,
-clocks, power, IR drop and the other checks outside the subsets above are
-unchecked. Paths that touch the SRAMs rest on their
+The ECOs of R5 and R7 were judged by the sign-off subsets above only. The
+ECO of R9 had its whole sign-off in ``make signoff`` (sign-off runs record). Paths that touch the SRAMs rest on their
 typical-only views and are estimates.

@@ -51,7 +51,10 @@ timing stand in the notes.
    R6    GDS             +0.028       0          +0.081    12        0     1,202,394      SRAM input buffers, scan_en slews;
                                                                                           sign-off slack +0.184 ns, antenna
                                                                                           and electrical pass
-   R7    GDS             +0.021       0          +0.106    18        0     1,174,187      11-cycle hit path, flow of R6
+   R7    GDS             +0.021       0          +0.106    18        0     1,174,187      11-cycle hit path, flow of R6;
+                                                                                          whole sign-off passes
+   R8    GDS             +0.109       0          +0.122    4         0     1,158,851      review fixes of the hit path;
+                                                                                          make signoff, clean checkout
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
@@ -61,8 +64,9 @@ Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
 R5 at eight threads and R6a to R6h at four. For R6a to R6h, WNS is the
 setup slack at ss on the first global route, before its repair, where the
 run was judged there, and overflow counts that route. R7 starts from the
-netlist of the 11-cycle hit path (96,872 cells). The record of R6 and R7 is
-``closure.rst``. R3 and R4 give the same figures, because R4 changes names
+netlist of the 11-cycle hit path (96,872 cells), and R8 from that of its
+review fixes (94,530 cells). The record of R6 to R8 is ``closure.rst``, and
+the sign-off record of R8 is ``signoff.rst``. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
 
