@@ -54,6 +54,9 @@ timing stand in the notes.
    R7    GDS             +0.021       0          +0.106    18        0     1,174,187      11-cycle hit path, flow of R6;
                                                                                           whole sign-off passes
    R8    GDS             +0.109       0          +0.122    4         0     1,158,851      review fixes of the hit path;
+                                                                                          clean-checkout sign-off failed
+                                                                                          crossings (scan lockups)
+   R9    GDS             +0.107       0          +0.111    5         0     1,166,041      lockups away from synchronizers;
                                                                                           make signoff, clean checkout
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
@@ -65,8 +68,9 @@ R5 at eight threads and R6a to R6h at four. For R6a to R6h, WNS is the
 setup slack at ss on the first global route, before its repair, where the
 run was judged there, and overflow counts that route. R7 starts from the
 netlist of the 11-cycle hit path (96,872 cells), and R8 from that of its
-review fixes (94,530 cells). The record of R6 to R8 is ``closure.rst``, and
-the sign-off record of R8 is ``signoff.rst``. R3 and R4 give the same figures, because R4 changes names
+review fixes (94,530 cells), as does R9. The record of R6 to R9 is
+``closure.rst``, and the sign-off records of R8 and R9 are in
+``signoff.rst``. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
 
