@@ -17,18 +17,27 @@ and sends four pixels a cycle on a valid/ready stream. Its function, ports and
 registers are given in the block specification (Olearia-WARP perspective-warp
 engine) and the interface specification (Olearia-WARP interface).
 
-The frozen layout is run R8, the 11-cycle hit path built with the flow of
-the closure runs (Closure runs of olearia_warp, sections 2 to 5). The block
-goes to the chip as R8 after the kit-release ECO, closed on the released
-kit (section 10). ``make signoff`` builds all of it from a clean checkout:
-R8 and its whole sign-off, the block's own checks, the ECO, the ECO's whole
-sign-off and own checks, and last the hand-off views of the ECO'd layout.
-The ECO keeps the outline, the pins and their order and the macros of R8,
-and its sign-off holds it to them (Kit-release ECO of the olearia_warp
-layout, section 3), so the layout figures of R8 below hold for the block as
-delivered. Every figure names the
-run that gave it. Where a figure of the ECO'd block was not yet available
-when these notes were written, the text says which run gives it.
+The frozen layout is run R9, the 11-cycle hit path with its review fixes,
+built with the flow of the closure runs (Closure runs of olearia_warp,
+sections 2 to 5), and with scan chain 7 stitched so that no synchronizer's
+first stage drives a lockup latch (section 6). The block goes to the chip
+as R9 after the kit-release ECO, closed on the released kit (section 10).
+``make signoff`` builds all of it from a clean checkout: R9 and its whole
+sign-off, the block's own checks, the ECO, the ECO's whole sign-off and own
+checks, and last the hand-off views of the ECO'd layout.
+
+The figures below come from three runs, and each names its run. Layout
+figures are those of R9. Figures of the frozen block under the installed
+kit come from the whole sign-off of R9 in ``make signoff``. Figures of the
+block as delivered come from the ECO of R9 under the released kit, made
+from the same commit in the working build, with sign-off's slack,
+electrical, antenna, frozen, placement and goal checks on it (called the
+ECO check below) and the block's own checks on it (Kit-release ECO of the
+olearia_warp layout, section 6). The ECO keeps the outline, the pins and
+their order and the macros of R9, and the frozen check of the ECO check
+passed on all five of its items, so the layout figures of R9 hold for the
+block as delivered. Where a figure was not yet available when these notes
+were written, the text says which run gives it.
 
 The table lists the hand-off views, which ``make views`` writes from the
 ECO's routed database with the released kit (section 10).
@@ -65,9 +74,9 @@ pin order. Fill and tap cells are left out of both netlists.
 =========
 
 The block is an L, its bounding box without the northeast quarter, which
-holds the panel timing controller. The figures of R8 are given below.
+holds the panel timing controller. The figures of R9 are given below.
 
-.. table:: Outline of R8
+.. table:: Outline of R9
 
    ===========================  ==========================================
    Figure                       Value
@@ -83,9 +92,9 @@ holds the panel timing controller. The figures of R8 are given below.
 
 The floorplan sizes the outline from the synthesized cell and macro area at
 55% utilization (specification, section 11.1). The netlist of the 11-cycle
-hit path (94,530 cells, 866,596 um2 of cells at the floorplan of R8) is
+hit path (94,530 cells, 866,596 um2 of cells at the floorplan of R9) is
 smaller than the one that the specification's outline was sized from, so
-the box of R8 is 10.12 um narrower and 10.88 um lower than the
+the box of R9 is 10.12 um narrower and 10.88 um lower than the
 3,259.56 um x 3,258.56 um given there. The chip must plan for the
 figures of this table.
 
@@ -108,7 +117,7 @@ The 414 signal pins lie on four edges of the L. Pins on west-facing edges
 are met3 rectangles of 1.0 um x 0.3 um, pins on south-facing edges met2
 rectangles of 0.14 um x 1.0 um, each on the block's edge. The table gives
 each group with the centre of its first and last pin along the edge, counted
-from the southwest corner of the box, in R8.
+from the southwest corner of the box, in R9.
 
 .. table:: Pin groups
 
@@ -148,7 +157,7 @@ the control bus on the west edge.
 
 The block has one supply, ``vccd1`` at 1.8 V with ground ``vssd1``, and both
 are pins on met5 alone. Each is a set of horizontal met5 straps of the core
-grid (specification, section 11.4), listed below for R8.
+grid (specification, section 11.4), listed below for R9.
 
 .. table:: Supply pins
 
@@ -180,30 +189,31 @@ times as much as one fed at both (section 8).
 
 The block has two clocks, asynchronous to each other (specification,
 section 2.1). The table gives the clock arrival at the register clock pins
-as the whole sign-off of R8 read it in functional mode with the block's
-constraints, where each clock port is driven by a
-``sky130_fd_sc_hd__buf_4``. Each range runs over the clock's flip-flops
-(10,761 on ``clk_core``, 99 on ``clk_fabric``), and the chip's tree must
-allow for it. The SRAM clock pins are not in these ranges.
+of the block as delivered, as the ECO check read it in functional mode with
+the released kit and the block's constraints, where each clock port is
+driven by a ``sky130_fd_sc_hd__buf_4``. Each range runs over the clock's
+flip-flops (10,761 on ``clk_core``, 99 on ``clk_fabric``), and the chip's
+tree must allow for it. The SRAM clock pins are not in these ranges.
 
-.. table:: Clock arrival at the registers in R8 (ns, minimum to maximum, mean)
+.. table:: Clock arrival at the registers after the ECO (ns, minimum to maximum, mean)
 
    ================  ======  =============  ==================  =================  =================  =================
    Port              Period  Uncertainty    Pins by group       At ss              At tt              At ff
                              (setup, hold)
    ================  ======  =============  ==================  =================  =================  =================
-   ``clk_core``      9.52    0.286, 0.05    AXI, pixel, syncs,  4.190 to 4.786,    2.265 to 2.565,    1.486 to 1.661,
-                     ns      ns             scan                4.587              2.469              1.608
-   ``clk_fabric``    20 ns   0.6, 0.05 ns   AHB                 4.773 to 4.821,    2.564 to 2.585,    1.689 to 1.698,
-                                                                4.795              2.573              1.693
+   ``clk_core``      9.52    0.286, 0.05    AXI, pixel, syncs,  4.879 to 5.432,    2.624 to 2.902,    1.715 to 1.862,
+                     ns      ns             scan                5.157              2.770              1.798
+   ``clk_fabric``    20 ns   0.6, 0.05 ns   AHB                 5.049 to 5.060,    2.713 to 2.719,    1.784 to 1.791,
+                                                                5.054              2.715              1.787
    ================  ======  =============  ==================  =================  =================  =================
 
-The ``clk_fabric`` tree is delayed at its root towards the mean arrival of
+The ``clk_fabric`` tree is delayed at its root to the mean arrival of
 ``clk_core`` (specification, section 11.5), so that one tester clock can
-drive both ports in scan shift. The figures are those of R8 under the
-installed kit. The insertion delays of the ECO'd block under the released
-kit are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
-timing models, which the views of ``make signoff`` give (section 9).
+drive both ports in scan shift. Under the installed kit the whole sign-off
+of R9 read the ``clk_core`` arrivals at ss about 0.24 ns earlier (4.639 to
+5.174 ns, mean 4.920 ns). The insertion delays of the hand-off timing
+models, their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, come
+with the views of ``make signoff`` (section 9).
 
 4.2 Resets
 ----------
@@ -223,25 +233,25 @@ The port budgets are the block's constraints, written out in the hand-off
 constraints of each mode. Every input and output delay counts from the
 clock's arrival at a reference register of the block, the register nearest
 the mean arrival of its tree. The table names the reference registers that
-the whole sign-off of R8 chose at the slow and the fast corner.
+the ECO check chose at the slow and the fast corner.
 
-.. table:: Reference registers in the sign-off of R8
+.. table:: Reference registers in the ECO check
 
    ==============  =============================================  ===============================================
    Clock           ss_100C_1v60                                   ff_n40C_1v95
    ==============  =============================================  ===============================================
-   ``clk_core``    ``u_tags.tag_age[126]$_DFFE_PP0P_``            ``u_tags.skid_y1[40]$_DFF_P_``
-   ``clk_fabric``  ``u_ahb.read_data[14]$_DFFE_PN0P_``            ``u_ahb.read_data[6]$_DFFE_PN0P_``
-   ``clk_shift``   ``u_lane[3].u_recip.norm_v[17]$_DFFE_PP_``     ``u_lane[2].u_step.u_axis[2].pixel_acc[33]$_DFFE_PP_``
+   ``clk_core``    ``u_regs.act_coef_g[21]$_DFF_PP0_``            ``u_regs.pending_coef_i[3]$_DFF_PP0_``
+   ``clk_fabric``  ``u_cdc.held_wdata[1]$_DFFE_PP_``              ``u_ahb.read_data[7]$_DFFE_PN0P_``
+   ``clk_shift``   ``u_regs.act_coef_g[18]$_DFF_PP0_``            ``u_lane[2].u_step.u_axis[0].frame_acc[9]$_DFF_P_``
    ==============  =============================================  ===============================================
 
 The chip's side of each path therefore has the given delay after the clock
 edge as it arrives inside the block, which is the port clock plus the
-arrival at the reference register, close to the mean of section 4.1. Every port register of R8 lies within 0.300 ns of
-its clock's mean arrival in both modes at both corners, the closest to that
-limit at 0.246 ns (``axi_*``, func, ss), as the block's own port-skew check
-read it (Closure runs of olearia_warp, section 6). The table gives the
-functional-mode budgets.
+arrival at the reference register, close to the mean of section 4.1. The
+block's own port-skew check found every port register of the ECO'd block
+within 0.300 ns of its clock's mean arrival in both modes at both corners
+under the released kit, the closest to that limit at 0.278 ns (``axi_*``,
+func, ss). The table gives the functional-mode budgets.
 
 .. table:: Budgets in functional mode
 
@@ -288,13 +298,10 @@ hold check, since the clocks have no fixed phase.
    ``rst_core_n``, ``rst_fabric_n``         own domain      two-flop reset synchronizer
    =======================================  ==============  ===============================
 
-In R8 the first stages of two synchronizers, ``u_cdc.u_request_sync.stage1``
-and ``u_cdc.u_alive_sync.stage1``, also drive the two lockup latches of scan
-chain 7, where the chain enters and leaves the ``clk_fabric`` flops. The
-whole sign-off of R8 fails its crossing check on them, because a first
-stage must drive its second stage alone. The latch input loads a node that
-can go metastable in functional mode and slows its resolution. It stands
-among the open items (section 11).
+Scan chain 7 enters and leaves the ``clk_fabric`` flops after flops that
+are not the first stage of a synchronizer, so every first stage drives its
+second stage alone. The whole sign-off of R9 passed its crossing check on
+all five items.
 
 7 Test
 ======
@@ -317,18 +324,18 @@ In ``scan_mode`` the reset ports replace the synchronized resets, so the
 tester holds both resets released while it shifts. The scan pins stand
 together near the southwest corner, and each chain runs as a loop from its
 pins through one wedge of the L and back (specification, section 2.2). The
-chains of R8 are listed below, as the layout stitched them.
+chains of R9 are listed below, as the layout stitched them.
 
-.. table:: Scan chains of R8
+.. table:: Scan chains of R9
 
    =========  =====================================================  =======
    Chain      Cells in shift order                                   Length
    =========  =====================================================  =======
    0 to 3     1,358 ``clk_core`` flops each                          1,358
    4 to 6     1,357 ``clk_core`` flops each                          1,357
-   7          833 ``clk_core`` flops, the lockup latch               1,357
+   7          831 ``clk_core`` flops, the lockup latch               1,357
               ``scan_lockup_7_0``, 99 ``clk_fabric`` flops, the
-              lockup latch ``scan_lockup_7_1``, then 425
+              lockup latch ``scan_lockup_7_1``, then 427
               ``clk_core`` flops
    =========  =====================================================  =======
 
@@ -336,17 +343,16 @@ Every chain starts and ends on a ``clk_core`` flop, the clock that times
 ``scan_in`` and ``scan_out``. A lockup latch passes data while its clock is
 low and adds no shift cycle. The scan chain list gives each chain cell by
 cell in shift order, and ``make check-views`` finds every one of its cells
-in the hand-off netlist. The shift simulation through all eight chains on
-the routed netlist is one of the block's own checks, which ``make
-signoff`` runs on R8 after its sign-off and again on the ECO'd netlist.
-Its results on R8 and on the ECO'd netlist were not available for these
-notes.
+in the hand-off netlist. The block's own shift simulation on the ECO'd
+netlist passed: every ``scan_out`` gave back a 128-bit pattern after
+exactly its chain's length. Its run on R9 in ``make signoff`` was not
+available for these notes.
 
 8 Power and IR drop
 ===================
 
-The whole sign-off of R8 puts the block at 288 mW in its IR analysis,
-about 160 mA on each rail at 1.8 V. Of that, 170 mW are the standard cells
+The whole sign-off of R9 puts the block at 289 mW in its IR analysis,
+about 161 mA on each rail at 1.8 V. Of that, 171 mW are the standard cells
 at the activity of the testbench's workload run, and 118 mW the twelve
 SRAMs, each taken at the 5.8 mW of its typical-only view plus the 4 mW a
 macro that the block's sign-off limits set. Its static IR drop was 0.88 mV,
@@ -356,11 +362,11 @@ own grid below met5 and no resistance along the straps.
 
 The chip's grid reaches the straps only at their ends (section 3.2), so the
 drop along the straps comes on top. It is estimated here for a current that
-is spread evenly over the L (20.2 mA per mm2) and collected by each strap
-from its 27.2 um band. A long strap of one rail then carries 1.77 mA over
+is spread evenly over the L (20.3 mA per mm2) and collected by each strap
+from its 27.2 um band. A long strap of one rail then carries 1.78 mA over
 3,229 um of met5 at 0.0285 ohm per square (57.5 ohm), and fed at both ends
-it drops I R / 8, 12.7 mV or 0.71% of 1.8 V. A short strap of the west leg
-drops a quarter of that. Fed at one end only, a long strap would drop 2.8%.
+it drops I R / 8, 12.8 mV or 0.71% of 1.8 V. A short strap of the west leg
+drops a quarter of that. Fed at one end only, a long strap would drop 2.9%.
 This estimate was not checked by an analysis.
 
 The block's sign-off limits hold static IR drop to 3% of the supply on each
@@ -369,34 +375,40 @@ add. The block takes 1% of it on each rail: the 0.71% along the straps, the
 0.05% of its own grid, and the rest as margin for uneven current. The chip's
 grid must therefore hold every strap end to within 2% of the supply.
 
-These figures are those of R8 under the installed kit. The ECO's whole
+These figures are those of R9 under the installed kit. The ECO's whole
 sign-off in ``make signoff`` gives the power and IR drop of the ECO'd block
-under the released kit.
+under the released kit, and it was not available for these notes.
 
 9 Timing views and estimates
 ============================
 
-The whole sign-off of R8 passed setup and hold in both modes at every
-corner with the installed kit. The table gives its worst slack.
+The whole sign-off of R9 passed setup and hold in both modes at every
+corner with the installed kit. The ECO check read the block as delivered
+with the released kit, and it missed setup at ss in functional mode
+(section 11). The table gives the worst slack of both runs in functional
+mode. Hold is the worst of both modes, which gave the same figure in each
+run.
 
-.. table:: Worst slack in the sign-off of R8 (installed kit)
+.. table:: Worst slack in functional mode (ns)
 
-   ==============  ============  ============  ==========
-   Corner          Setup, func   Setup, shift  Hold, both
-                                               modes
-   ==============  ============  ============  ==========
-   ss_100C_1v60    +0.219 ns     +15.615 ns    +0.526 ns
-   tt_025C_1v80    +2.259 ns     +17.388 ns    +0.217 ns
-   ff_n40C_1v95    +3.052 ns     +17.911 ns    +0.112 ns
-   ==============  ============  ============  ==========
+   ==============  ==============  ==============  ==============  ==============
+   Corner          Setup, R9       Setup, ECO      Hold, R9        Hold, ECO
+                   installed kit   released kit    installed kit   released kit
+   ==============  ==============  ==============  ==============  ==============
+   ss_100C_1v60    +0.076          -0.047          +0.499          +0.494
+   tt_025C_1v80    +2.233          +2.132          +0.212          +0.212
+   ff_n40C_1v95    +2.992          +2.934          +0.110          +0.118
+   ==============  ==============  ==============  ==============  ==============
+
+In scan shift the setup slack is +15.506 ns or more in R9 and +15.683 ns
+or more after the ECO. Recovery at ss after the ECO is +0.176 ns (from
+``rst_core_n`` to ``u_out.output_eol``).
 
 The views of the block as delivered are written last in ``make signoff``,
 from the ECO'd layout with the released kit, and each timing-model session
 reports the worst setup and hold slack of its own corner with its own
-parasitics and the hand-off constraints. Neither those views nor the ECO's
-whole sign-off were available for these notes, so the timing of the ECO'd
-block under the released kit is given here only by its listed misses
-(section 11).
+parasitics and the hand-off constraints. Those views were not available for
+these notes.
 
 The SRAMs have typical Liberty views only, which the block uses at every
 corner with a 10% derate on their arcs. Every figure that rests on them is
@@ -414,7 +426,7 @@ that the chip uses depends on them.
 10 Kit release
 ==============
 
-R8 is closed on the installed sky130A kit, as the table shows.
+R9 is closed on the installed sky130A kit, as the table shows.
 
 .. table:: Installed kit
 
@@ -434,12 +446,19 @@ makes it at build time from the installed kit above. It bans every
 (18 cells), and raises met1 to met3 capacitance by 15%, area and coupling
 alike, in the technology LEF, the layer RC and the three sets of extraction
 rules (Kit-release ECO of the olearia_warp layout, section 1). The ECO
-repairs R8 under that kit, and its views are written with ``VIEWS_KIT`` at
+repairs R9 under that kit, and its views are written with ``VIEWS_KIT`` at
 the released kit, which then supplies the cells, the layer RC and the
 extraction rules. The chip must time and extract the block with the
 released kit, or with views written again from a layout closed on another
-release. Outline, pins and pin order stay as they are in R8, and ``make
+release. Outline, pins and pin order stay as they are in R9, and ``make
 check-pin-order`` holds the ECO's DEF to the same list.
+
+The ECO of R9 added 55 cells, resized 15 and moved 3 of the 187,745 frozen
+instances, and removed none. The ECO check read 0.0023% of the instances
+moved or removed, against the 10% that the ECO may move. The block's own
+checks on the ECO'd layout found no banned cell in its netlist, GDS or DEF,
+proved its netlist equal to the RTL with ``scan_en`` held low, and read its
+hold buffers at 0.58% of the cell area.
 
 11 Known limits
 ===============
@@ -447,27 +466,35 @@ check-pin-order`` holds the ECO's DEF to the same list.
 A source wider than 384 pixels does not keep two tile rows in the cache, so
 a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
 91 Hz at 1920 x 1200 (specification, section 10). The testbench run
-``r4_wide`` in the whole sign-off of R8 measured 200.9 Mpixel/s. That
+``r4_wide`` in the whole sign-off of R9 measured 200.9 Mpixel/s. That
 covers a 60 Hz panel but not 120 Hz.
 
 The block is not signed off. The table lists the open items, each with
-the run that gives its figure.
+the run that gave its figure.
 
 .. table:: Open items
 
    ==========================  ==============================================  ======================
    Item                        Figure                                          Run
    ==========================  ==============================================  ======================
-   Crossings                   the first stages of ``u_cdc.u_request_sync``    whole sign-off of R8
-                               and ``u_cdc.u_alive_sync`` also drive the
-                               lockup latches of scan chain 7 (section 6)
-   Global-routing overflow     4 tracks on 4 edges at the first global         R8
-                               route and 24 on 24 once the repairs on
-                               global routes are routed again, each edge
-                               with free tracks, and no detailed-routing
+   Setup at ss, func mode,     -0.047 ns on 3 of 28,549 endpoints, 0.090 ns    ECO check
+   released kit                in all, worst from ``u_bank[4].u_port``
+                               through the crossbar to
+                               ``u_blend[0].u_interp.sums``
+   Global-routing overflow     5 tracks on 5 edges at the first global         R9
+                               route and 8 on 8 once the repairs on global
+                               routes are routed again, each edge with
+                               free tracks, and no detailed-routing
                                violation
-   Setup at ss, func mode,     a listed miss, whose figure on R8 was not       whole sign-off of the
-   released kit                available for these notes                       ECO of R8
-   Recovery at ss, func        a listed miss, whose figure on R8 was not       whole sign-off of the
-   mode, released kit          available for these notes                       ECO of R8
    ==========================  ==============================================  ======================
+
+Recovery at ss under the released kit was listed as a miss of the ECO on
+R7, and the ECO check found it met after the ECO of R9 (section 9). The
+goals of the ECO check could not be judged, since it runs no testbench.
+
+When these notes were written, the whole sign-off of R9 had passed all 27
+of its checks that had finished, LVS and routing among them, and its DRC
+and goals were still running. The runs that give what is still open were
+not available for these notes: the DRC and goals of the whole sign-off of
+R9, the ECO's whole sign-off in ``make signoff`` with its power and IR
+drop, the own checks of R9, and the hand-off views.
