@@ -122,24 +122,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops and the chains from scan_in to scan_out are put in after synthesis, and scan_en low gives the functional design"
 
-# Chain 7 changes from clk_fabric to clk_core through this latch
+# Chain 7 runs through the clk_fabric flops and back to clk_core, with a
+# latch at each change of clock
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_7_0"]
-reason = "lockup latch between the two clock domains of scan chain 7, which passes data on the low phase so that shift holds across the domains"
+names  = ["scan_lockup_7_0", "scan_lockup_7_1"]
+reason = "lockup latches of scan chain 7, where it enters and leaves the clk_fabric flops; each passes data on the low phase of the launching clock so that shift holds across the domains"
 
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
-
-# Scan chain 7 ends on a fabric register, so in func mode a clk_fabric
-# register drives scan_out[7], which is timed to clk_core
-[[crossing]]
-scheme = "other"
-from   = ["u_cdc.held_wdata"]
-to     = ["scan_out[7]"]
-modes  = ["func"]
-reason = "scan_out carries no function in func mode, where scan_en holds every chain off; the tester reads it in shift mode only, where one clock drives both domains"
 
 # Register bridge: request into the core, acknowledge and core state back
 [[crossing]]
