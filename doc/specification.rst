@@ -616,19 +616,21 @@ The block is an L: the bounding box without its northeast quarter, which
 holds the panel timing controller. The outline is sized from the
 synthesized cell and macro area at a starting utilization of 55% over the
 core of the L, with a core margin of 10.12 um on the sides and 10.88 um at
-top and bottom. The figures below are those of the frozen RTL.
+top and bottom. The table gives the outline at RTL freeze and that of the
+block as it goes to the chip (layout R9), which carries the 11-cycle hit
+path.
 
 .. table:: Outline
 
-   ==========================  ===========================
-   Figure                      Value
-   ==========================  ===========================
-   Width (bounding box)        3,259.56 um
-   Height (bounding box)       3,258.56 um
-   Notch (northeast quarter)   1,629.78 um x 1,629.28 um
-   Area of the L               7.966 mm2
-   Rows and sites              unithd, 2.72 um x 0.46 um
-   ==========================  ===========================
+   ==========================  ===========================  ===========================
+   Figure                      At RTL freeze                Layout R9
+   ==========================  ===========================  ===========================
+   Width (bounding box)        3,259.56 um                  3,249.44 um
+   Height (bounding box)       3,258.56 um                  3,247.68 um
+   Notch (northeast quarter)   1,629.78 um x 1,629.28 um    1,624.72 um x 1,623.84 um
+   Area of the L               7.966 mm2                    7.915 mm2
+   Rows and sites              unithd, 2.72 um x 0.46 um    unithd, 2.72 um x 0.46 um
+   ==========================  ===========================  ===========================
 
 The die is the bounding box, and the notch is kept free by a placement
 blockage and a routing obstruction on met1 to met5. A die drawn as a
@@ -708,4 +710,9 @@ drives both ports. Port budgets count from the mean arrival of each tree.
 The RTL is frozen at the revision that carries this section, with the
 outline of section 11.1. From here on, a change to the RTL must be called
 for by a report, a review finding or a failing test, which its commit
-names. The outline, the pins and the macro places stay as they are.
+names. The pins and the macro places stay as they are. The 11-cycle hit
+path and its review fixes lowered the synthesized area, and the floorplan,
+which sizes the outline from that area, drew the box 10.12 um narrower and
+10.88 um lower (layout R9); the ECO keeps R9's outline. The outline must be
+given to the floorplan as fixed figures before any later change to the
+RTL, so that it no longer follows the synthesized area.
