@@ -216,7 +216,7 @@ check-layout: $(MACRO_LEF)
 # The whole block from its sources to GDS, the whole sign-off and the own
 # checks, then the kit release, its ECO with its whole sign-off and the own
 # checks of the ECO, and the hand-off views of the ECO'd block, each run to
-# its end. The frozen run's figures go to runs/signoff.csv.
+# its end. Both runs write their figures to runs/signoff.csv.
 SIGNOFF_ECO_DIR := $(BUILD)/signoff/$(TOP)_eco
 
 signoff: $(MACRO_LEF)
@@ -228,7 +228,7 @@ signoff: $(MACRO_LEF)
 	$(MAKE) checks-test || status=1; \
 	$(MAKE) kit-release-test || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(SIGNOFF_ECO_DIR) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j 8 --record --out $(SIGNOFF_ECO_DIR) || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) views VIEWS_SOURCE_DIR=$(ECO_DIR) VIEWS_DB=$(ECO_DIR)/04_fill.odb \
 	    VIEWS_CHAINS=$(PNR_DIR)/scan_chains.txt VIEWS_KIT=$(ECO_KIT) || status=1; \
