@@ -72,22 +72,22 @@ constraints read on it, as the finishing stage reads them.
 
 .. table:: Setup slack at ss on R7, sign-off against the flow (ns)
 
-   ===========================================================  ========  =======  ==========
-   Endpoint (group)                                             Sign-off  Flow     Difference
-   ===========================================================  ========  =======  ==========
-   ``u_blend[0].u_interp.sums[63]`` from bank 4 (clk_core)       +0.196    +0.071   +0.125
-   ``u_lane[2].u_project.coord_u[7]`` (clk_core)                 +0.199    +0.021   +0.178
-   ``u_blend[1].u_interp.sums[78]`` from bank 4 (clk_core)       +0.199    +0.142   +0.057
-   ``u_blend[1].u_interp.sums[14]`` from bank 2 (clk_core)       +0.203    +0.154   +0.049
-   ``u_lane[2].u_project.coord_u[8]`` (clk_core)                 +0.203    +0.024   +0.179
-   ``u_fill.wr_csb_n[4]`` from the reset (asynchronous)          +0.250    +0.284   -0.035
-   ``u_fill.wr_csb_n[5]`` from the reset (asynchronous)          +0.250    +0.284   -0.034
-   ``u_out.read_pointer[1]`` from ``rst_core_n`` (asynchronous)  +0.856    +0.815   +0.041
-   ``u_out.first_offer`` from ``rst_core_n`` (asynchronous)      +0.871    +0.829   +0.043
-   ``u_ahb.response_error`` from ``ahb_haddr[1]`` (clk_fabric)   +5.866    +6.821   -0.955
-   ``u_ahb.access_addr[9]`` from ``ahb_htrans[1]`` (clk_fabric)  +6.117    +6.822   -0.705
-   ``u_cdc.reg_addr[11]`` (path delay)                           +6.708    +6.680   +0.028
-   ===========================================================  ========  =======  ==========
+   ============================================================  ========  ======  ==========
+   Endpoint (group)                                              Sign-off  Flow    Difference
+   ============================================================  ========  ======  ==========
+   ``u_blend[0].u_interp.sums[63]`` from bank 4 (clk_core)       +0.196    +0.071  +0.125
+   ``u_lane[2].u_project.coord_u[7]`` (clk_core)                 +0.199    +0.021  +0.178
+   ``u_blend[1].u_interp.sums[78]`` from bank 4 (clk_core)       +0.199    +0.142  +0.057
+   ``u_blend[1].u_interp.sums[14]`` from bank 2 (clk_core)       +0.203    +0.154  +0.049
+   ``u_lane[2].u_project.coord_u[8]`` (clk_core)                 +0.203    +0.024  +0.179
+   ``u_fill.wr_csb_n[4]`` from the reset (asynchronous)          +0.250    +0.284  -0.035
+   ``u_fill.wr_csb_n[5]`` from the reset (asynchronous)          +0.250    +0.284  -0.034
+   ``u_out.read_pointer[1]`` from ``rst_core_n`` (asynchronous)  +0.856    +0.815  +0.041
+   ``u_out.first_offer`` from ``rst_core_n`` (asynchronous)      +0.871    +0.829  +0.043
+   ``u_ahb.response_error`` from ``ahb_haddr[1]`` (clk_fabric)   +5.866    +6.821  -0.955
+   ``u_ahb.access_addr[9]`` from ``ahb_htrans[1]`` (clk_fabric)  +6.117    +6.822  -0.705
+   ``u_cdc.reg_addr[11]`` (path delay)                           +6.708    +6.680  +0.028
+   ============================================================  ========  ======  ==========
 
 On the projection path the flow reads the data 0.186 ns slower and the
 clocks 0.09 ns earlier, which its quick extraction of small nets explains;

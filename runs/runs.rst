@@ -32,21 +32,21 @@ timing stand in the notes.
    R4    GDS             +0.110       0          +0.101    289       0     1,190,225      distinct SRAM clock buffer names
    R5    GDS             +0.119       0          +0.059    291       0     1,199,015      and2_0 padded, routed slews held to
                                                                                           0.68 ns; whole sign-off record
-   R6a   global route    -0.549       \-         \-        207       \-    \-              scan loops, corner blockages;
+   R6a   global route    -0.549       \-         \-        207       \-    \-             scan loops, corner blockages;
                                                                                           closure record, section 4
-   R6b   global route    -0.480       \-         \-        2,371     \-    \-              milder blockages
-   R6c   global route    -0.539       \-         \-        262       \-    \-              SRAM diodes, budgets read again
+   R6b   global route    -0.480       \-         \-        2,371     \-    \-             milder blockages
+   R6c   global route    -0.539       \-         \-        262       \-    \-             SRAM diodes, budgets read again
    R6d   GDS             -0.026       -0.05      +0.088    30        0     1,178,490      met1 share 0.30
-   R6e   global route    \-           \-         \-        40        \-    \-              routability-driven placement
+   R6e   global route    \-           \-         \-        40        \-    \-             routability-driven placement
    R6f   GDS             +0.100       0          +0.082    20        0     1,182,031      all shares lower; sign-off slack
                                                                                           +0.111 ns, 3 antenna nets
-   R6g   global route    -0.850       \-         \-        5         \-    \-              400 um band at 70 %
-   R6h   global route    -0.587       \-         \-        356       \-    \-              placement density 0.55
+   R6g   global route    -0.850       \-         \-        5         \-    \-             400 um band at 70 %
+   R6h   global route    -0.587       \-         \-        356       \-    \-             placement density 0.55
    R6i   GDS             -0.233       -5.22      +0.105    6         0     1,227,268      R6g with SRAM input nets held to
                                                                                           met1 to met3
-   R6j   GDS             -0.246       -6.43      \-        0         0     \-              R6i, met1 share 0.20, met3 0
-   R6k   global route    -0.865       \-         \-        42        \-    \-              R6f placement, SRAM nets below met4
-   R6l   GDS             +0.095       0          \-        3         0     \-              R6 with met2 0.05 and met4 0; one
+   R6j   GDS             -0.246       -6.43      \-        0         0     \-             R6i, met1 share 0.20, met3 0
+   R6k   global route    -0.865       \-         \-        42        \-    \-             R6f placement, SRAM nets below met4
+   R6l   GDS             +0.095       0          \-        3         0     \-             R6 with met2 0.05 and met4 0; one
                                                                                           wiring fault
    R6    GDS             +0.028       0          +0.081    12        0     1,202,394      SRAM input buffers, scan_en slews;
                                                                                           sign-off slack +0.184 ns, antenna

@@ -6,7 +6,127 @@
 Sign-off runs of olearia_warp
 ================================
 
-1 Whole run on R5
+1 Clean-checkout runs of R8 and R9
+==================================
+
+``make signoff`` ran twice from a clean clone of the repository with an
+empty build folder: on commit a08c689 (layout R8) and on commit edbd1d1
+(layout R9, which differs from R8 only in the order of scan chain 7). Each
+rebuilds the block from its sources, runs the whole sign-off with
+``--record`` at eight cores, the own checks and their failing cases, then
+the kit release, the ECO, the ECO's whole sign-off, the ECO's own checks
+and the hand-off views.
+
+The run on R8 failed one check of the frozen block, and was stopped there::
+
+    FAIL  crossings    4 of 5 items passed, 230 s
+        fail synchroniser/u_cdc.request: u_cdc.core_alive to
+        u_cdc.u_alive_sync.stage1: stage 1 of 2 (u_cdc.u_alive_sync.stage1)
+        must feed one flip-flop of its own clock and nothing else, and feeds
+        scan_lockup_7_1, u_cdc.u_alive_sync.stage2, ...
+
+The run of clk_fabric flops in chain 7 had been entered after the request
+synchronizer's first stage and left after the alive synchronizer's, so
+each first stage also fed a lockup latch. The chains now place no first
+stage ahead of a lockup latch (commit edbd1d1). All 28 other checks of that
+run passed.
+
+The run on R9 (commit edbd1d1) started at 03:50 and reached the end of the
+frozen block's sign-off (44 minutes, most of it in the DRC deck) and its own
+checks at 04:46. The frozen block's verdict lines follow, and the figures
+went to ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  bench        16 of 16 items passed, 55 s
+    PASS  structure    7 of 7 items passed, 75 s
+    PASS  coverage     3 of 3 items passed, 145 s
+    PASS  crossings    5 of 5 items passed, 240 s
+    PASS  antenna      1 of 1 items passed, 297 s
+    PASS  equiv        6 of 6 items passed, 297 s
+    PASS  grid         7 of 7 items passed, 466 s
+    PASS  placement    4 of 4 items passed, 482 s
+    PASS  macros       7 of 7 items passed, 509 s
+    PASS  parasitics   3 of 3 items passed, 649 s
+    PASS  gatesim      24 of 24 items passed, 650 s
+    PASS  electrical   19 of 19 items passed, 665 s
+    PASS  slack        48 of 48 items passed, 675 s
+    PASS  corners      12 of 12 items passed, 684 s
+    PASS  power        4 of 4 items passed, 742 s
+    PASS  mutants      2 of 2 items passed, 744 s
+    PASS  ir           2 of 2 items passed, 882 s
+    PASS  exceptions   3 of 3 items passed, 921 s
+    PASS  clocks       13 of 13 items passed, 921 s
+    PASS  constrained  19 of 19 items passed, 921 s
+    PASS  sdc          21 of 21 items passed, 922 s
+    PASS  rtl          7 of 7 items passed, 988 s
+    PASS  routing      6 of 6 items passed, 1144 s
+    PASS  lvs          10 of 10 items passed, 1510 s
+    FAIL  drc          3 of 4 items passed, 2637 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL olearia_warp (not signed off): 28 passed; failed: drc; not app
+
+The one failure is DRC rule ct.1_b (an mcon longer than 0.17 um), 12
+markers at (803.05, 2645.28), (970.49, 1407.52), (1024.77, 1499.83) and
+nine more. They stand where the router's own wiring check had reported six
+rings of wire on li1 in five nets (``Wiring faults: 6`` in the routing
+stage), which the flow logged but did not mend; sign-off's routing check
+passed. Taking the wires off those five nets and routing them again, as a
+trial on the same layout, gave the same rings on the same nets, so the
+trial was not kept, and the miss stays listed with R9's figure. R7 and R8
+routed without such rings.
+
+Setup at ss read +0.076 ns and hold +0.110 ns, worst of both modes at every
+corner, against +0.107 ns and +0.111 ns in the flow. The own checks and
+their failing cases passed: scan shift through all 8 chains, the
+four-state reset on the RTL and the routed netlist, hold buffers 0.56% of
+cell area (1,453), port-register skew 0.280 ns against 0.300 ns, and the
+kit release's failing cases.
+
+The ECO of R9 then ran its whole sign-off under the released kit
+(``signoff/olearia_warp_eco.toml``). Its failed items and those that need a
+word follow; the other checks passed (lock, design, size, bench, coverage,
+antenna, equiv, grid, parasitics, gatesim, electrical, placement, macros,
+corners, frozen, mutants, power, exceptions, clocks, constrained, sdc, ir,
+rtl, routing, lvs)::
+
+    FAIL  structure    6 of 7 items passed
+        fail latch: 1 latches not listed under [[allow]] what = "latch":
+        scan_lockup_7_1
+    FAIL  crossings    5 of 6 items passed
+        fail other/u_cdc.held_wdata: u_cdc.held_wdata, scan_out[7]: matches
+        no crossing that an earlier entry has not taken
+    FAIL  slack        47 of 49 items passed
+        fail pending/recovery/func/ss_100C_1v60: nothing fails under the
+        pending row olearia_warp_eco:slack:recovery/func/ss_100C_1v60
+        fail setup/func/ss_100C_1v60: -0.046774 ns (at least 0),
+        u_bank[4].u_port.pixel[14]$_DFFE_PP_/Q to
+        u_blend[0].u_interp.sums[61]$_DFF_P_/D; 3 of 28549 endpoints miss
+    FAIL  drc          3 of 4 items passed
+        fail rule/ct.1_b: 14 of 'ct.1_b : maximum length of mcon : 0.17um'
+        at (803.05, 2645.45), (1445.21, 1105.93), (983.83, 1385.59) and 11 more
+    ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for olearia_warp_eco
+    SIGNOFF FAIL olearia_warp_eco (not signed off): 26 passed; failed:
+        structure, crossings, drc, slack, record
+
+The structure and crossings failures were the ECO configuration's: it
+still listed one lockup latch and the old func-mode crossing into
+``scan_out[7]``. With the configuration corrected (commit cceffc4), the
+same two checks on the same ECO passed (``--only structure,crossings``:
+7 of 7 and 5 of 5). The recovery row was R7's and no longer fails on R9;
+it has left ``signoff/pending``. Setup at ss misses by 0.047 ns on three
+crossbar endpoints, as the ECO record gives, and stays listed. DRC fails on
+the rings of li1 wire that the ECO keeps from R9 (listed). The record check
+wants the ECO's figures in ``runs/signoff.csv``, which needs the ECO run
+with ``--record``; ``make signoff`` now runs it so. The own checks of the
+ECO passed in the same run's working tree before it (ECO record, section
+6).
+
+
+
+2 Whole run on R5
 =================
 
 The whole sign-off, ``signoff run signoff/olearia_warp.toml -j 8 --record``,
@@ -75,7 +195,7 @@ of 6 items). The other two are open and stand in ``signoff/pending``:
 
 The hit-latency goal fails as before (15 cycles against 14) and is listed.
 
-2 Earlier runs
+3 Earlier runs
 ==============
 
 The table gives the runs that led to R5, with what each found and the fix
@@ -83,14 +203,14 @@ that followed.
 
 .. table:: Sign-off runs before R5
 
-   ======  ==========================  ==============================================  ====================================================
+   ======  ==========================  ================================================  ====================================================
    Layout  Run                         Found                                           Fix
-   ======  ==========================  ==============================================  ====================================================
+   ======  ==========================  ================================================  ====================================================
    R2      --only slack, electrical,   recovery at ss -0.163 ns from ``rst_core_n`` to  reset port buffers rebuilt behind the tree; a second
            clocks                      ``u_out`` (19 buffers over 2 mm); hold in shift  routed repair mends hold on the smallest extraction
                                        mode at ff -0.019 ns on AHB inputs; electrical
                                        and clocks passed
-   R2      --only sdc, constrained,    antenna: ``din0[17]`` of bank 0, ratio 3,620;   none: R3 had no antenna violation
+   R2      --only sdc, constrained,    antenna: ``din0[17]`` of bank 0, ratio 3,620;    none: R3 had no antenna violation
            exceptions, macros, grid,   the rest passed, routing in 40 minutes
            routing, antenna
    R3      whole, 87 minutes           the routed netlist named a buffer and its net    distinct names (R4); and2_0 padded; routed slews held
@@ -99,12 +219,12 @@ that followed.
                                        read it; npc.2 at 7 places, each an and2_0
                                        right of an o21ai; 3 slews up to 0.81 ns;
                                        slack, routing, LVS, antenna passed
-   ======  ==========================  ==============================================  ====================================================
+   ======  ==========================  ================================================  ====================================================
 
 The R3 run on a layout with the naming fault is kept in this record only;
 its figures were not recorded in ``runs/signoff.csv``.
 
-3 Review findings R8 to R10
+4 Review findings R8 to R10
 ===========================
 
 The runs below cover the last three findings of the design review. Timing
@@ -131,7 +251,7 @@ R5.
                                                             passed on R5
    =======  ==============================================  =========================================================
 
-4 Not run
+5 Not run
 =========
 
 The DRC deck's density rules were not checked, and the SRAMs were checked
