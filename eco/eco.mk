@@ -24,7 +24,7 @@ export ECO_RESULTS := $(ECO_DIR)
 # ---------------------------------------------------------------------------
 
 ECO_INPUTS := eco/settings.tcl eco/timing.tcl flow/settings.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) \
-              $(ECO_KIT)/banned.txt $(firstword $(PNR_KIT))
+              $(ECO_KIT)/banned.txt $(firstword $(PNR_KIT)) flow/stubs.tcl $(LAYOUT_HOOK_FILES)
 
 # stage, stage before, script
 define eco_stage

@@ -9,6 +9,18 @@ set output 04_fill
 source eco/timing.tcl
 
 # ---------------------------------------------------------------------------
+# Stray contacts
+# ---------------------------------------------------------------------------
+
+# The router's li1 contacts beside a cell's own on a pin drawn on li1 and
+# met1 (flow/stubs.tcl); the wiring check counts each as a loop
+source $::env(LAYOUT_HOOKS)/route.tcl
+source flow/stubs.tcl
+utl::info FLW 135 "Wiring faults before: [wiring_faults]."
+utl::info FLW 136 "Stray contacts removed: [remove_via_stubs]."
+utl::info FLW 137 "Wiring faults after: [wiring_faults]."
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 

@@ -9,6 +9,18 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 
 # ---------------------------------------------------------------------------
+# Stray contacts
+# ---------------------------------------------------------------------------
+
+# The router's li1 contacts beside a cell's own on a pin drawn on li1 and
+# met1 (flow/stubs.tcl); the wiring check counts each as a loop
+source $::env(LAYOUT_HOOKS)/route.tcl
+source flow/stubs.tcl
+utl::info FLW 72 "Wiring faults before: [wiring_faults]."
+utl::info FLW 73 "Stray contacts removed: [remove_via_stubs]."
+utl::info FLW 74 "Wiring faults after: [wiring_faults]."
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 

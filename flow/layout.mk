@@ -75,7 +75,7 @@ $(eval $(call layout_stage,13_cts_tree,12_place_detail,flow/cts.tcl,tree,Clock t
 $(eval $(call layout_stage,14_cts_repair,13_cts_tree,flow/cts.tcl,repair,Clock tree,$(TIMED)))
 $(eval $(call layout_stage,15_route_global,14_cts_repair,flow/route.tcl,global,Routing,$(TIMED) $(LAYOUT_HOOK_FILES)))
 $(eval $(call layout_stage,16_route_detail,15_route_global,flow/route.tcl,detail,Routing,$(TIMED) $(LAYOUT_HOOK_FILES)))
-$(eval $(call layout_stage,17_fill,16_route_detail,flow/finish.tcl,,Finishing,$(TIMED)))
+$(eval $(call layout_stage,17_fill,16_route_detail,flow/finish.tcl,,Finishing,$(TIMED) flow/stubs.tcl $(LAYOUT_HOOK_FILES)))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/17_fill.odb ;
 
