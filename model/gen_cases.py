@@ -427,6 +427,19 @@ def case_list():
         "notes": ["map u = x - 1000, v = y"],
         "border_only": True,
     })
+
+    # frames of two groups and of one, border only, that move the output
+    # entries' pointers by two and by one
+    for name, width, groups in (("border_pair", 8, "two groups"), ("border_single", 4, "one group")):
+        cases.append({
+            "name": name,
+            "description": f"One line of {groups}, every pixel left of the source, border colour only",
+            "kind": 0,
+            "frames": [(registers(0x00900000, 1280, (320, 200), (width, 1), 0x12345678 & model.PIXEL_MASK,
+                                  coef), 1)],
+            "notes": ["map u = x - 1000, v = y"],
+            "border_only": True,
+        })
     return cases
 
 

@@ -1885,6 +1885,7 @@ module tb_olearia_warp;
         check_miss_behind_split();
         check_held_ready(200);
         check_held_ready(400);
+        check_aged_entries(300);
     endtask
 
     // Group 13 of each line of line_stall misses while group 0 of the next
@@ -1977,6 +1978,55 @@ module tb_olearia_warp;
         end
         check(hit == age,
               $sformatf("pix_ready held for %0d cycles: HIT_LATENCY_MAX %0d, expected %0d", hold, hit, age));
+    endtask
+
+    // A group that waits longer than 255 cycles for its first offer reads
+    // 255, whichever output entry it waits in (specification 4.3). In a frame
+    // of two groups with pix_ready held low, the first group stands at the
+    // ports and the second waits alone in the entry after it, so only that
+    // entry's aged mark can give 255. A frame of one group follows, so each
+    // round moves the pointers by three, and eight rounds put the waiting
+    // group once into every entry, wherever the pointers stood.
+    task automatic check_aged_entries(input int hold);
+        int          cycles;
+        int          hit;
+        int          target;
+        int          taken_before;
+        int          age;
+        logic [63:0] taken;
+        logic [31:0] value;
+        for (int round = 0; round < 8; round++) begin
+            load_case("border_pair");
+            program_case();
+            core_cycles(20);
+            u_sink.ready_hold = 1'b1;
+            u_sink.expect_frame(0);
+            target = u_sink.frames_done + 1;
+            taken_before = u_sink.groups;
+            sync_pulse();
+            while (cycle < sync_cycle + 64'(hold)) begin
+                core_slot();
+            end
+            u_sink.ready_hold = 1'b0;
+            while (u_sink.groups == taken_before) begin
+                core_slot();
+            end
+            taken = cycle - 64'd1;
+            wait_frames(target, case_timeout());
+            reg_read(REG_HIT_LATENCY_MAX, value);
+            hit = int'(value[7:0]);
+            age = int'(taken - sync_cycle) - 3;
+            if (age > 255) begin
+                age = 255;
+            end
+            check(hit == age,
+                  $sformatf("two-group frame %0d with pix_ready held for %0d cycles: HIT_LATENCY_MAX %0d, expected %0d",
+                            round, hold, hit, age));
+            load_case("border_single");
+            program_case();
+            core_cycles(20);
+            run_frame(0, cycles);
+        end
     endtask
 
     // =======================================================================
