@@ -613,12 +613,13 @@ measures it.
 ------------
 
 The block is an L: the bounding box without its northeast quarter, which
-holds the panel timing controller. The outline is sized from the
+holds the panel timing controller. The outline was first sized from the
 synthesized cell and macro area at a starting utilization of 55% over the
 core of the L, with a core margin of 10.12 um on the sides and 10.88 um at
 top and bottom. The table gives the outline at RTL freeze and that of the
 block as it goes to the chip (layout R9), which carries the 11-cycle hit
-path.
+path. The floorplan now takes R9's outline as fixed figures (section 12)
+and reports the utilization that the synthesized area gives over it.
 
 .. table:: Outline
 
@@ -713,6 +714,6 @@ for by a report, a review finding or a failing test, which its commit
 names. The pins and the macro places stay as they are. The 11-cycle hit
 path and its review fixes lowered the synthesized area, and the floorplan,
 which sizes the outline from that area, drew the box 10.12 um narrower and
-10.88 um lower (layout R9); the ECO keeps R9's outline. The outline must be
-given to the floorplan as fixed figures before any later change to the
-RTL, so that it no longer follows the synthesized area.
+10.88 um lower (layout R9); the ECO keeps R9's outline. The floorplan
+now takes R9's outline as fixed figures (a notch of 1,624.72 x
+1,623.84 um), so that a later change to the RTL no longer moves it.

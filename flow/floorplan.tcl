@@ -19,7 +19,7 @@ proc um {value} { return [ord::microns_to_dbu $value] }
 proc dbu {value} { return [ord::dbu_to_microns $value] }
 
 # ---------------------------------------------------------------------------
-# Outline from the netlist's area
+# Outline
 # ---------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -34,13 +34,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The L is a square bounding box less its northeast quarter, so with a
-# quarter side q and core margin m its core holds 4 (q - m)^2 - q^2.
-set l_area [expr {($cell_area + $macro_area) / $fp_utilization}]
-set margin [expr {($fp_core_margin_x + $fp_core_margin_y) / 2.0}]
-set quarter [expr {(8.0 * $margin + sqrt(16.0 * $margin * $margin + 12.0 * $l_area)) / 6.0}]
-set quarter_x [expr {round($quarter / $fp_site_width) * $fp_site_width}]
-set quarter_y [expr {round($quarter / $fp_row_height) * $fp_row_height}]
+# The L is a bounding box less its northeast quarter. Its quarter is given
+# as fixed figures (settings), so that the outline no longer follows the
+# synthesized area; the utilization that the area gives over the core of
+# the L is reported below, and the floorplan check holds it to the
+# starting utilization.
+set quarter_x $fp_quarter_x
+set quarter_y $fp_quarter_y
 set die_x [expr {2.0 * $quarter_x}]
 set die_y [expr {2.0 * $quarter_y}]
 set notch_core_x [expr {$quarter_x - $fp_core_margin_x}]

@@ -42,6 +42,12 @@ set fp_site_width              0.46
 set fp_core_margin_x           10.12
 set fp_core_margin_y           10.88
 
+# Quarter of the outline, fixed at layout R9's: a bounding box of
+# 3,249.44 x 3,247.68 um, which the floorplan had sized from R9's
+# synthesized area at the starting utilization (whole sites and rows)
+set fp_quarter_x               1624.72
+set fp_quarter_y               1623.84
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
