@@ -7,14 +7,19 @@
 # flow reads). The router sometimes ends a route on such a pin with a path
 # of its own: one point on li1 and an li1-to-met1 contact, beside the met1
 # wire that ends on the same point. That contact joins nothing that the
-# cell does not join already, and it lands 0.125 um from the cell's own
-# contact: the two merge into one contact 0.295 um long, which the rule
-# that fixes a contact's size (ct.1_b) rejects. Layout R9 had six of them,
-# in five nets, at twelve markers of sign-off's DRC; the router's
-# check_wiring reads each as a loop on li1.
+# cell does not join already, and its cut lands 0.125 um from the cell's
+# own: the two merge into one cut 0.295 um long, which the rule that fixes
+# a contact's size (ct.1_b) rejects. Layout R9 had six of them, in five
+# nets, at twelve markers of sign-off's DRC; the router's check_wiring
+# reads each as a loop on li1.
 #
-# remove_via_stubs rewrites the wire of each net that holds such a path,
-# without it. A path is taken out only when all of these hold:
+# remove_via_stubs rewrites the wire of each net that holds such a path
+# without its cut. A pad of the contact that does not lie wholly on one pin
+# shape of its layer stays as a patch on the contact's point: taking the
+# met1 pad out too left a met1 notch next to the pin at each place (twelve
+# m1.2 markers in sign-off's DRC), while the li1 pad lies on the pin's li1
+# and goes with the cut. A path is
+# rewritten only when all of these hold:
 #   - it is a path of its own: it starts on li1 with one point, holds one
 #     contact up to met1 and nothing else, and no other path branches
 #     from it;
@@ -22,7 +27,7 @@
 #     contact's top lies on the pin and whatever ends there still reaches
 #     it (on a pin drawn on li1 alone the contact is the pin's access, and
 #     stays).
-# It returns the number of paths removed, and lists each one.
+# It returns the number of contacts removed, and lists each one.
 
 namespace eval via_stubs {
     # Op codes of odb's wire decoder
@@ -135,7 +140,7 @@ proc via_stubs::paths {items} {
 }
 
 # Writes the items again, less those whose indices are in skip
-proc via_stubs::encode {wire items skip} {
+proc via_stubs::encode {wire items skip {pads {}}} {
     variable PATH; variable JUNCTION; variable SHORT; variable VWIRE
     variable POINT; variable POINT_EXT; variable VIA; variable TECH_VIA
     variable RECT; variable ITERM; variable BTERM; variable RULE
@@ -145,6 +150,37 @@ proc via_stubs::encode {wire items skip} {
     set count [llength $items]
     for {set index 0} {$index < $count} {incr index} {
         if {$index in $skip} {
+            # In place of a removed contact, its pads as patches of their
+            # own layers on the contact's point
+            if {[dict exists $pads $index]} {
+                lassign [dict get $pads $index] x y tech_via pin_boxes
+                foreach box [$tech_via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    # A pad that lies wholly on one pin shape of its layer
+                    # adds nothing
+                    set x0 [expr {$x + [$box xMin]}]
+                    set y0 [expr {$y + [$box yMin]}]
+                    set x1 [expr {$x + [$box xMax]}]
+                    set y1 [expr {$y + [$box yMax]}]
+                    set covered 0
+                    foreach pin_box [dict get $pin_boxes [$layer getName]] {
+                        lassign $pin_box px0 py0 px1 py1
+                        if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+                            set covered 1
+                            break
+                        }
+                    }
+                    if {$covered} {
+                        continue
+                    }
+                    $encoder newPath $layer ROUTED
+                    $encoder addPoint $x $y
+                    $encoder addRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
             continue
         }
         lassign [lindex $items $index] op layer value id
@@ -274,7 +310,13 @@ proc remove_via_stubs {} {
                 [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             incr removed
         }
-        via_stubs::encode $wire $items $stubs
+        set pin_boxes [dict create li1 [via_stubs::pin_boxes $net li1] met1 [via_stubs::pin_boxes $net met1]]
+        set pads [dict create]
+        foreach {path point via} $stubs {
+            lassign [lindex $items $point 2] x y
+            dict set pads $path [list $x $y [lindex $items $via 2] $pin_boxes]
+        }
+        via_stubs::encode $wire $items $stubs $pads
     }
     return $removed
 }
