@@ -70,6 +70,29 @@ set eco_max_transition         $route_max_transition
 # and buffer removal send long nets back to the router.
 set eco_setup_moves            {sizeup}
 
+# Late captures. The crossbar paths into the u_blend sums have their delay
+# in long wires that sizing cannot shorten, and sign-off read three of them
+# at -0.047 ns after the sizing ECO of R9 (ECO record), where the flow read
+# -0.03 ns. A register that the flow reads below the threshold gets a clock
+# buffer of its own in front of its clock pin, which delays its capture,
+# when the paths that it launches keep the set slack and its own inputs
+# keep the set hold slack (the hold repair that follows mends less). Port
+# registers are left as they are, since their skew is bounded.
+# A threshold of +0.05 ns covers the flow's optimism on these paths (it
+# read u_blend[0] sums[61] 0.017 ns above sign-off, and with the threshold
+# at 0 sign-off then read +0.006 ns on u_blend[1] sums that the flow had
+# left). clkbuf_1 gave clock pins a slew of 366 ps at tt against sign-off's
+# 150 ps; a clkbuf_4 with eight registers behind it still gave 234 ps at
+# ss. The buffer is a clkbuf_4 with at most four registers behind it, and
+# the stage warns of any clock pin behind it over the slew limit at ss.
+set eco_skew_threshold         0.05
+set eco_skew_cell              sky130_fd_sc_hd__clkbuf_4
+set eco_skew_group             4
+set eco_skew_max_slew          0.150
+set eco_skew_launch_slack      0.40
+set eco_skew_hold_slack        0.15
+set eco_skew_max_registers     400
+
 # A resized cell that finds no room beside it is placed at most this far
 # off, since one moved 16 um lengthened its nets by more than it gained
 set eco_max_displacement       10

@@ -185,12 +185,127 @@ proc eco_repair {} {
     take_snapshot
     repair_design
     repair_timing -setup -setup_margin $::eco_setup_margin -sequence $::eco_setup_moves -skip_last_gasp
+    skew_late_captures
     repair_timing -hold -hold_margin $::eco_hold_margin
     repair_design
     legalize_changed
     destroy_touched_wires
     global_route -end_incremental
     count_changes
+}
+
+# Delays the clock of registers whose setup the flow reads below
+# eco_skew_threshold, by a clock buffer in front of their clock pins, one
+# for each clock net's group of such registers. A register is taken only
+# when the paths from its output keep eco_skew_launch_slack, its data,
+# scan and enable inputs keep eco_skew_hold_slack of hold, and no port
+# lies behind or ahead of it.
+proc is_port_register {inst_name} {
+    foreach pin [get_pins -quiet $inst_name/D] {
+        foreach start [get_fanin -to $pin -startpoints_only] {
+            if {[get_property $start is_port]} { return 1 }
+        }
+    }
+    foreach pin [get_pins -quiet $inst_name/Q] {
+        foreach end [get_fanout -from $pin -endpoints_only] {
+            if {[get_property $end is_port]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc pin_slack {inst_name pin_name kind} {
+    set pin [get_pins -quiet $inst_name/$pin_name]
+    if {$pin eq ""} { return INF }
+    set slack [get_property $pin $kind]
+    if {$slack eq "" || $slack eq "INF"} { return INF }
+    return $slack
+}
+
+proc skew_late_captures {} {
+    set_scene func_slow
+    set groups [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count $::eco_skew_max_registers \
+        -endpoint_path_count 1 -slack_max $::eco_skew_threshold -scene func_slow]
+    set taken 0
+    set refused 0
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint is_port]} { continue }
+        set inst_name [get_full_name [get_property $endpoint instance]]
+        set clock_pin [get_pins -quiet $inst_name/CLK]
+        if {$clock_pin eq "" || [get_property $endpoint lib_pin_name] ni {D DE SCD SCE}} { continue }
+        set slack [get_property $path slack]
+        set launch [pin_slack $inst_name Q slack_max]
+        set hold INF
+        foreach input {D DE SCD SCE} {
+            set value [pin_slack $inst_name $input slack_min]
+            if {$value ne "INF" && ($hold eq "INF" || $value < $hold)} { set hold $value }
+        }
+        set reason ""
+        if {$launch ne "INF" && $launch < $::eco_skew_launch_slack} {
+            set reason [format "launch slack %.3f" $launch]
+        } elseif {$hold ne "INF" && $hold < $::eco_skew_hold_slack} {
+            set reason [format "hold slack %.3f" $hold]
+        } elseif {[is_port_register $inst_name]} {
+            set reason "port register"
+        }
+        if {$reason ne ""} {
+            utl::info FLW 140 [format "Late capture refused: %s (setup %.3f ns, %s)." $inst_name $slack $reason]
+            incr refused
+            continue
+        }
+        set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+        dict lappend groups $clock_net $clock_pin
+        utl::info FLW 141 [format "Late capture: %s (setup %.3f ns, launch %s, hold %s)." $inst_name $slack $launch $hold]
+        incr taken
+    }
+    set buffers 0
+    set loads {}
+    dict for {clock_net all_pins} $groups {
+        for {set first 0} {$first < [llength $all_pins]} {incr first $::eco_skew_group} {
+            set pins [lrange $all_pins $first [expr {$first + $::eco_skew_group - 1}]]
+            set x 0.0
+            set y 0.0
+            foreach pin $pins {
+                set box [[sta::sta_to_db_pin $pin] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            set x [ord::dbu_to_microns [expr {round($x / [llength $pins])}]]
+            set y [ord::dbu_to_microns [expr {round($y / [llength $pins])}]]
+            insert_buffer -buffer_cell $::eco_skew_cell -load_pins $pins \
+                -location [list $x $y] -buffer_name eco_late_capture -net_name eco_late_capture
+            lappend loads {*}$pins
+            incr buffers
+        }
+    }
+    utl::info FLW 142 "Late captures: $taken registers behind $buffers clock buffers, $refused refused."
+    set worst 0.0
+    foreach pin $loads {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+        if {$slew > $::eco_skew_max_slew} {
+            utl::warn FLW 144 [format "Clock pin %s behind a late-capture buffer: slew %.3f ns at ss." \
+                [get_full_name $pin] $slew]
+        }
+    }
+    utl::info FLW 145 [format "Worst clock slew behind the late-capture buffers at ss: %.3f ns." $worst]
+
+    # The port budgets count from the register nearest the tree's mean
+    # arrival, chosen when the constraints were read: with that register
+    # behind a new buffer, every input path read 0.2 ns worse. The
+    # constraints are read again on the changed tree.
+    read_constraints
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $::eco_max_transition [current_design]
+    }
+    set_scene func_slow
+    foreach path [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -scene func_slow] {
+        utl::info FLW 143 [format "After late captures: %s %.3f ns." \
+            [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
 }
 
 proc count_changes {} {
