@@ -26,9 +26,16 @@ export ECO_RESULTS := $(ECO_DIR)
 ECO_INPUTS := eco/settings.tcl eco/timing.tcl flow/settings.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) \
               $(ECO_KIT)/banned.txt $(firstword $(PNR_KIT)) flow/stubs.tcl $(LAYOUT_HOOK_FILES)
 
-# stage, stage before, script
+# stage, stage before, script. A stage runs again when the content of its
+# script or inputs changes (a stamp of their sums), or when the stage
+# before it ran again.
 define eco_stage
-$(ECO_DIR)/$(1).odb: $(3) $(ECO_INPUTS) $(if $(2),$(ECO_DIR)/$(2).odb,$(ECO_START))
+$(ECO_DIR)/$(1).md5: FORCE $(3) $(ECO_INPUTS)
+	@mkdir -p $$(@D)
+	@{ echo '$$(LAYOUT_VERSION)'; md5sum $(3) $(ECO_INPUTS); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).md5 $(if $(2),$(ECO_DIR)/$(2).odb,$(ECO_START))
 	@mkdir -p $$(@D)
 	$$(PNR_TOOL) -threads $$(ECO_THREADS) -exit $(3) > $(ECO_DIR)/$(1).log 2>&1 \
 	    || { tail -n 30 $(ECO_DIR)/$(1).log; exit 1; }
