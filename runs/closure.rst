@@ -307,3 +307,37 @@ extraction, the worst of its 344 endpoints (``u_lane[*].u_recip.norm_*``)
 has +0.187 ns, from ``u_seq.at_line_start`` to
 ``u_lane[0].u_recip.norm_u[2]``; the flow reads such paths on the
 pessimistic side of sign-off (section 2.3).
+
+8 Stray contacts (DRC ct.1_b)
+=============================
+
+The clean-checkout sign-off of R9 failed DRC on 12 markers of ct.1_b (a
+contact longer than 0.17 um), in pairs at six places in five nets
+(``net18798``, ``net18973``, ``net19012``, ``net38066``, ``net38396``), where
+the router's wiring check read a loop on li1. Each place lies on the
+``SET_B`` pin of an ``sdfstp`` register, which the cell LEF that the flow
+reads draws on li1 and met1 at once, joined by the cell's own contact. The
+routes end there with a met1 wire and, beside it, a path of their own: one
+point on li1 and an li1-to-met1 contact (``L1M1_PR``). Its cut lands
+0.125 um from the cell's, and the two merge into one cut 0.295 x 0.17 um,
+which is what the markers outline. Taking those wires off and routing them
+again gave the same contacts (R9 record), since the pin's access point
+stays.
+
+``flow/stubs.tcl`` rewrites, before fill, the wire of each net that holds
+such a path, only where the contact stands alone on its path, no other
+path branches from it and its point lies on a met1 shape of a pin of the
+same net. The first version took the whole contact out (R10a): the
+wiring check then read 0 faults, but the router's check after fill read 6
+violations and sign-off's DRC 12 m1.2 markers (met1 spacing) at the same
+places, since the contact's met1 pad had filled a notch between the pin
+and the wire. The version kept (R10) leaves the cut and the li1 pad out,
+the li1 pad lying wholly on the pin's li1, and keeps the met1 pad as a
+patch: on the same routed database it rewrote the same six paths, and the
+wiring check reads 0 faults and the router's check after fill 0
+violations. The ECO's finishing stage runs the same step; the ECO of R10
+found no such path of its own.
+
+Sign-off's DRC (``--only drc``, 32 minutes) on R10a read the twelve m1.2
+markers and no ct.1_b; on R10 it read no marker of any rule.
+

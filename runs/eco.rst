@@ -268,7 +268,70 @@ stands in ``signoff/pending``; the four attempts of sections 4 and 5
 extraction, sizing alone at two aims) did not close it without moving the
 crossbar's wires.
 
-7 Not run
+7 ECO of R10: late captures
+===========================
+
+The crossbar paths that missed after the ECO of R9 run from the bank port
+registers at the corner of the L to the ``u_blend`` sums, with their delay
+in four long nets of inverters (up to 196 fF each), and the capture
+register's clock arrives 0.5 ns before the launch register's. Sizing can
+not shorten those wires, and the ECO keeps the placement. The ECO's repair
+stage therefore delays the clock of such captures: after the setup repair,
+each register that the flow reads below a threshold gets a clock buffer in
+front of its clock pin, when the paths that it launches keep 0.40 ns, its
+data, scan and enable inputs keep 0.15 ns of hold and no port lies behind
+or ahead of it. The constraints are then read again, since the port
+budgets count from the register nearest the tree's mean arrival: in a
+trial without that, the reference register was behind a new buffer and
+every input path read 0.2 ns worse. Hold repair follows.
+
+The frozen layout is R10 (R9 with its stray contacts rewritten, closure
+record section 8), whose timing is R9's. Figures are sign-off's
+``--only slack,electrical,clocks`` at ``-j 4`` on the ECO made in the
+working tree.
+
+.. table:: Late-capture trials on R10 under the released kit
+
+   =====  ===========================================  =============  ============================
+   Run    Setting                                      Sign-off       Clock slew at tt (at most
+                                                       setup at ss    150 ps), electrical
+   =====  ===========================================  =============  ============================
+   E6     below 0 ns, clkbuf_1, one buffer for each    +0.006 ns      366 ps on 36 pins (fail);
+          clock net's group (61 registers, 30                         19 of 19
+          buffers)
+   E7     below +0.05 ns, clkbuf_4, at most four       +0.025 ns      122.65 ps (pass);
+          registers a buffer (140 registers,                          19 of 19
+          74 buffers)
+   =====  ===========================================  =============  ============================
+
+E6 left the u_blend[1] sums that the flow reads 0.02 to 0.05 ns above
+sign-off, and its clkbuf_1 drove up to eight registers. E7's settings are
+the committed ones. Its figures:
+
+.. table:: ECO of R10 (E7)
+
+   ====================================  ========================================
+   Figure                                ECO of R10
+   ====================================  ========================================
+   Flow setup at ss, released kit        -0.116 ns after routing (the flow reads
+                                         the projection and tag paths up to
+                                         0.15 ns below sign-off, closure record
+                                         section 2)
+   Sign-off setup at ss, func            +0.025 ns, ``u_bank[9].u_port.pixel[1]``
+                                         to ``u_blend[1].u_interp.sums[12]``
+   Sign-off hold                         +0.107 ns (ff), worst of all scenes
+   Clocks                                13 of 13: clock slew 122.65 ps at tt,
+                                         clk_core port skew 0.281 ns at ss
+   Electrical                            19 of 19
+   Instances added, resized, moved       131, 9, 3 of 187,745 (0.00% moved or
+                                         removed)
+   Worst clock slew behind the new       0.162 ns at ss in the flow
+   buffers
+   ====================================  ========================================
+
+The whole sign-off of this ECO is in the sign-off runs record.
+
+8 Not run
 =========
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The

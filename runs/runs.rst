@@ -58,9 +58,18 @@ timing stand in the notes.
                                                                                           crossings (scan lockups)
    R9    GDS             +0.107       0          +0.111    5         0     1,166,041      lockups away from synchronizers;
                                                                                           make signoff, clean checkout
+   R10a  GDS             +0.107       0          +0.111    5         6     1,166,041      R9 with its six stray contacts
+                                                                                          taken out, pads and all; sign-off
+                                                                                          DRC: 12 m1.2 markers
+   R10   GDS             +0.107       0          +0.111    5         0     1,166,041      R9 with the cuts of its stray
+                                                                                          contacts taken out; outline as
+                                                                                          fixed figures
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
+   E7    GDS             -0.116       -1.28      +0.106    \-        0     \-             kit-release ECO of R10 with late
+                                                                                          captures; sign-off setup
+                                                                                          +0.025 ns; ECO record, section 7
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -68,8 +77,10 @@ R5 at eight threads and R6a to R6h at four. For R6a to R6h, WNS is the
 setup slack at ss on the first global route, before its repair, where the
 run was judged there, and overflow counts that route. R7 starts from the
 netlist of the 11-cycle hit path (96,872 cells), and R8 from that of its
-review fixes (94,530 cells), as does R9. The record of R6 to R9 is
-``closure.rst``, and the sign-off records of R8 and R9 are in
+review fixes (94,530 cells), as do R9 and R10. R10 is R9 rebuilt with the
+outline given as fixed figures (the same DEF) and its stray contacts
+rewritten after routing (closure record, section 8). The record of R6 to
+R10 is ``closure.rst``, and the sign-off records of R8 and R9 are in
 ``signoff.rst``. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
