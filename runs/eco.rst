@@ -53,7 +53,7 @@ The frozen layout was checked unchanged under the released kit with
 ``make eco-check`` pointed at its folder by ``ECO_START``, ``ECO_LAYOUT``
 and ``ECO_SYN`` (sign-off ``--only slack,electrical,antenna``, 8.5 minutes
 at ``-j 4``). The table sets it
-against the whole sign-off run of R5 under the installed kit (section 1 of
+against the whole sign-off run of R5 under the installed kit (section 3 of
 the sign-off runs record).
 
 .. table:: R5 under the installed and the released kit
@@ -233,7 +233,7 @@ by ``make signoff``. Its ECO runs with E5's settings. The figures below are
 the flow's and sign-off's on the ECO made from the same commit in the
 working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
 ``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
-sign-off of the ECO is in the sign-off runs record, section 1.
+sign-off of the ECO is in the sign-off runs record, section 2.
 
 .. table:: ECO of R9 under the released kit
 
@@ -329,11 +329,14 @@ the committed ones. Its figures:
    buffers
    ====================================  ========================================
 
-The whole sign-off of this ECO is in the sign-off runs record.
+The whole sign-off of this ECO, from a clean checkout, is in the sign-off
+runs record, section 1: SIGNOFF PASS.
 
 8 Not run
 =========
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The
-ECO of R9 had its whole sign-off in ``make signoff`` (sign-off runs record). Paths that touch the SRAMs rest on their
+ECOs of R9 and R10 had their whole sign-off in ``make signoff`` (sign-off
+runs record, sections 2 and 1). E6 was judged by the sign-off subset of
+section 7 only. Paths that touch the SRAMs rest on their
 typical-only views and are estimates.

@@ -63,13 +63,15 @@ timing stand in the notes.
                                                                                           DRC: 12 m1.2 markers
    R10   GDS             +0.107       0          +0.111    5         0     1,166,041      R9 with the cuts of its stray
                                                                                           contacts taken out; outline as
-                                                                                          fixed figures
+                                                                                          fixed figures; make signoff,
+                                                                                          clean checkout: SIGNOFF PASS
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
    E7    GDS             -0.116       -1.28      +0.106    \-        0     \-             kit-release ECO of R10 with late
                                                                                           captures; sign-off setup
-                                                                                          +0.025 ns; ECO record, section 7
+                                                                                          +0.025 ns, SIGNOFF PASS; ECO
+                                                                                          record, section 7
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -80,7 +82,7 @@ netlist of the 11-cycle hit path (96,872 cells), and R8 from that of its
 review fixes (94,530 cells), as do R9 and R10. R10 is R9 rebuilt with the
 outline given as fixed figures (the same DEF) and its stray contacts
 rewritten after routing (closure record, section 8). The record of R6 to
-R10 is ``closure.rst``, and the sign-off records of R8 and R9 are in
+R10 is ``closure.rst``, and the sign-off records of R8, R9 and R10 are in
 ``signoff.rst``. R3 and R4 give the same figures, because R4 changes names
 only. The record of each run is in ``routing.rst`` (R1) and
 ``signoff.rst`` (R2 to R5).
@@ -89,3 +91,6 @@ E1 is the ECO of R5 under the released kit, at four threads. Its slack is
 read with the released extraction rules, its area is sign-off's cell area,
 and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
+E7 is the ECO of R10 with late captures, at four threads, with the same
+readings; its record is ``eco.rst``, section 7, and its whole sign-off
+``signoff.rst``, section 1.

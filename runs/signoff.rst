@@ -6,7 +6,129 @@
 Sign-off runs of olearia_warp
 ================================
 
-1 Clean-checkout runs of R8 and R9
+1 Clean-checkout run of layout R10 and its ECO
+=============================================
+
+``make signoff`` ran from a clean clone of commit 987eec0 with an empty
+build folder, at eight threads for the flow and eight cores for each
+sign-off, and took 94 minutes of wall time. It rebuilt the block from its
+sources to layout R10 (R9's flow with the outline given as fixed figures
+and the router's stray contacts rewritten before fill, closure record
+section 8), ran the whole sign-off with ``--record``, the own checks and
+their failing cases and the kit release's failing cases, then the kit
+release, the ECO with its late captures (ECO record, section 7), the ECO's
+whole sign-off with ``--record``, the ECO's own checks and the hand-off
+views. The make run ended with no error. The frozen block's verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  bench        16 of 16 items passed, 87 s
+    PASS  crossings    5 of 5 items passed, 189 s
+    PASS  antenna      1 of 1 items passed, 203 s
+    PASS  coverage     3 of 3 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 247 s
+    PASS  placement    4 of 4 items passed, 490 s
+    PASS  grid         7 of 7 items passed, 500 s
+    PASS  gatesim      24 of 24 items passed, 611 s
+    PASS  parasitics   3 of 3 items passed, 614 s
+    PASS  electrical   19 of 19 items passed, 616 s
+    PASS  slack        48 of 48 items passed, 626 s
+    PASS  macros       7 of 7 items passed, 633 s
+    PASS  corners      12 of 12 items passed, 634 s
+    PASS  mutants      2 of 2 items passed, 700 s
+    PASS  power        4 of 4 items passed, 769 s
+    PASS  ir           2 of 2 items passed, 865 s
+    PASS  exceptions   3 of 3 items passed, 900 s
+    PASS  constrained  19 of 19 items passed, 901 s
+    PASS  clocks       13 of 13 items passed, 901 s
+    PASS  sdc          21 of 21 items passed, 901 s
+    PASS  rtl          7 of 7 items passed, 908 s
+    PASS  routing      6 of 6 items passed, 1018 s
+    PASS  lvs          10 of 10 items passed, 1368 s
+    PASS  drc          3 of 3 items passed, 2210 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       186 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO's verdict lines, under the released kit::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  bench        16 of 16 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  crossings    5 of 5 items passed, 252 s
+    PASS  coverage     3 of 3 items passed, 258 s
+    PASS  antenna      1 of 1 items passed, 284 s
+    PASS  placement    4 of 4 items passed, 356 s
+    PASS  parasitics   3 of 3 items passed, 438 s
+    PASS  electrical   19 of 19 items passed, 439 s
+    PASS  slack        48 of 48 items passed, 443 s
+    PASS  corners      17 of 17 items passed, 449 s
+    PASS  grid         7 of 7 items passed, 466 s
+    PASS  gatesim      24 of 24 items passed, 511 s
+    PASS  macros       7 of 7 items passed, 523 s
+    PASS  frozen       5 of 5 items passed, 526 s
+    PASS  mutants      2 of 2 items passed, 598 s
+    PASS  power        4 of 4 items passed, 623 s
+    PASS  exceptions   3 of 3 items passed, 687 s
+    PASS  constrained  19 of 19 items passed, 687 s
+    PASS  clocks       13 of 13 items passed, 687 s
+    PASS  sdc          21 of 21 items passed, 688 s
+    PASS  ir           2 of 2 items passed, 743 s
+    PASS  rtl          7 of 7 items passed, 868 s
+    PASS  routing      6 of 6 items passed, 888 s
+    PASS  lvs          10 of 10 items passed, 1284 s
+    PASS  drc          3 of 3 items passed, 2182 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       187 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. table:: Figures of the run (``runs/signoff.csv``)
+
+   ==============================  =========================  =========================
+   Figure                          R10, installed kit         ECO of R10, released kit
+   ==============================  =========================  =========================
+   Setup slack, worst              +0.076 ns                  +0.025 ns
+   Hold slack, worst               +0.110 ns                  +0.107 ns
+   Clock slew at tt                113.6 ps                   122.6 ps
+   Power (IR analysis)             289.4 mW                   295.0 mW
+   Static IR drop                  0.049% (0.88 mV)           0.049% (0.88 mV)
+   Placed cells                    132,111                    132,242
+   Mutants, all and control        96.7% and 95%              96.7% and 95%
+   Lines and branches covered      99.6% and 99.2%            99.6% and 99.2%
+   Instances moved or removed      \-                         0.0023% (3 moved, 131
+                                                              added, 9 resized)
+   ==============================  =========================  =========================
+
+Own checks in the same run, on R10: scan shift through all 8 chains of the
+routed netlist, four-state reset on the RTL and the routed netlist, hold
+buffers 0.56% of cell area (1,453), port-register skew 0.280 ns against
+0.300 ns (axi, func, ss); each failing case failed as it must, and so did
+the kit release's. On the ECO: scan shift and four-state reset pass, hold
+buffers 0.58% (1,509), port-register skew 0.281 ns under the released kit,
+the equivalence check EQUIVALENT (exit 0) with ``scan_en`` held low, no
+banned cell in the ECO's netlist, GDS or DEF and 3 instances moved, and the
+banned-cell script's failing cases caught. ``make views`` wrote the
+hand-off views of the ECO and read each back (LEF, Liberty at three
+corners, both netlists, SDC of both modes, SPEF at three extractions, scan
+chains, GDS).
+
+The one item still in ``signoff/pending`` is the project's own
+``route_overflow`` (global-routing overflow), which no sign-off check
+judges; sign-off's routing check passed.
+
+2 Clean-checkout runs of R8 and R9
 ==================================
 
 ``make signoff`` ran twice from a clean clone of the repository with an
@@ -126,7 +248,7 @@ ECO passed in the same run's working tree before it (ECO record, section
 
 
 
-2 Whole run on R5
+3 Whole run on R5
 =================
 
 The whole sign-off, ``signoff run signoff/olearia_warp.toml -j 8 --record``,
@@ -195,7 +317,7 @@ of 6 items). The other two are open and stand in ``signoff/pending``:
 
 The hit-latency goal fails as before (15 cycles against 14) and is listed.
 
-3 Earlier runs
+4 Earlier runs
 ==============
 
 The table gives the runs that led to R5, with what each found and the fix
@@ -224,7 +346,7 @@ that followed.
 The R3 run on a layout with the naming fault is kept in this record only;
 its figures were not recorded in ``runs/signoff.csv``.
 
-4 Review findings R8 to R10
+5 Review findings R8 to R10
 ===========================
 
 The runs below cover the last three findings of the design review. Timing
@@ -251,7 +373,7 @@ R5.
                                                             passed on R5
    =======  ==============================================  =========================================================
 
-5 Not run
+6 Not run
 =========
 
 The DRC deck's density rules were not checked, and the SRAMs were checked
