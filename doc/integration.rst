@@ -17,27 +17,24 @@ and sends four pixels a cycle on a valid/ready stream. Its function, ports and
 registers are given in the block specification (Olearia-WARP perspective-warp
 engine) and the interface specification (Olearia-WARP interface).
 
-The frozen layout is run R9, the 11-cycle hit path with its review fixes,
+The frozen layout is run R10, the 11-cycle hit path with its review fixes,
 built with the flow of the closure runs (Closure runs of olearia_warp,
-sections 2 to 5), and with scan chain 7 stitched so that no synchronizer's
-first stage drives a lockup latch (section 6). The block goes to the chip
-as R9 after the kit-release ECO, closed on the released kit (section 10).
-``make signoff`` builds all of it from a clean checkout: R9 and its whole
+sections 2 to 5 and 8), and with scan chain 7 stitched so that no
+synchronizer's first stage drives a lockup latch (section 6). The block
+goes to the chip as R10 after the kit-release ECO, closed on the released
+kit (section 10). This is release 1.0, built by commit 987eec0.
+``make signoff`` builds all of it from a clean checkout: R10 and its whole
 sign-off, the block's own checks, the ECO, the ECO's whole sign-off and own
 checks, and last the hand-off views of the ECO'd layout.
 
-The figures below come from three runs, and each names its run. Layout
-figures are those of R9. Figures of the frozen block under the installed
-kit come from the whole sign-off of R9 in ``make signoff``. Figures of the
-block as delivered come from the ECO of R9 under the released kit, made
-from the same commit in the working build, with sign-off's slack,
-electrical, antenna, frozen, placement and goal checks on it (called the
-ECO check below) and the block's own checks on it (Kit-release ECO of the
-olearia_warp layout, section 6). The ECO keeps the outline, the pins and
-their order and the macros of R9, and the frozen check of the ECO check
-passed on all five of its items, so the layout figures of R9 hold for the
-block as delivered. Where a figure was not yet available when these notes
-were written, the text says which run gives it.
+Every figure below comes from the ``make signoff`` run of commit 987eec0
+(Sign-off runs of olearia_warp, section 1). Figures of the frozen block
+under the installed kit come from its whole sign-off of R10, and figures
+of the block as delivered from the whole sign-off of the ECO under the
+released kit and the block's own checks on it. Both gave SIGNOFF PASS. The
+ECO keeps the outline, the pins and their order and the macros of R10, and
+its frozen check passed on all five items, so the layout figures of R10
+hold for the block as delivered.
 
 The table lists the hand-off views, which ``make views`` writes from the
 ECO's routed database with the released kit (section 10).
@@ -74,9 +71,9 @@ pin order. Fill and tap cells are left out of both netlists.
 =========
 
 The block is an L, its bounding box without the northeast quarter, which
-holds the panel timing controller. The figures of R9 are given below.
+holds the panel timing controller. The figures of R10 are given below.
 
-.. table:: Outline of R9
+.. table:: Outline of R10
 
    ===========================  ==========================================
    Figure                       Value
@@ -90,13 +87,11 @@ holds the panel timing controller. The figures of R9 are given below.
    Origin                       southwest corner of the box at (0, 0)
    ===========================  ==========================================
 
-The floorplan sizes the outline from the synthesized cell and macro area at
-55% utilization (specification, section 11.1). The netlist of the 11-cycle
-hit path (94,530 cells, 866,596 um2 of cells at the floorplan of R9) is
-smaller than the one that the specification's outline was sized from, so
-the box of R9 is 10.12 um narrower and 10.88 um lower than the
-3,259.56 um x 3,258.56 um given there. The chip must plan for the
-figures of this table.
+The floorplan takes this outline as fixed figures, at 55.03% utilization
+with the netlist of the 11-cycle hit path (94,530 cells, 866,596 um2 of
+cells). The box is 10.12 um narrower and 10.88 um lower than the
+3,259.56 um x 3,258.56 um at RTL freeze (specification, section 11.1). The
+chip must plan for the figures of this table.
 
 The abstract draws the L as polygon obstructions on li1 and met1 to met4,
 which cover the L and leave the notch free. met5 has no obstruction, since
@@ -117,7 +112,7 @@ The 414 signal pins lie on four edges of the L. Pins on west-facing edges
 are met3 rectangles of 1.0 um x 0.3 um, pins on south-facing edges met2
 rectangles of 0.14 um x 1.0 um, each on the block's edge. The table gives
 each group with the centre of its first and last pin along the edge, counted
-from the southwest corner of the box, in R9.
+from the southwest corner of the box, in R10.
 
 .. table:: Pin groups
 
@@ -157,7 +152,7 @@ the control bus on the west edge.
 
 The block has one supply, ``vccd1`` at 1.8 V with ground ``vssd1``, and both
 are pins on met5 alone. Each is a set of horizontal met5 straps of the core
-grid (specification, section 11.4), listed below for R9.
+grid (specification, section 11.4), listed below for R10.
 
 .. table:: Supply pins
 
@@ -188,32 +183,35 @@ times as much as one fed at both (section 8).
 ----------
 
 The block has two clocks, asynchronous to each other (specification,
-section 2.1). The table gives the clock arrival at the register clock pins
-of the block as delivered, as the ECO check read it in functional mode with
-the released kit and the block's constraints, where each clock port is
-driven by a ``sky130_fd_sc_hd__buf_4``. Each range runs over the clock's
-flip-flops (10,761 on ``clk_core``, 99 on ``clk_fabric``), and the chip's
-tree must allow for it. The SRAM clock pins are not in these ranges.
+section 2.1). The table gives the clock arrival at the port registers of
+the block as delivered, as the ECO's whole sign-off read it in functional
+mode with the released kit and the block's constraints, where each clock
+port is driven by a ``sky130_fd_sc_hd__buf_4``: the mean over the port
+registers and the earliest of them (547 on ``clk_core``, 81 on
+``clk_fabric``). The chip's tree must allow for these arrivals.
 
-.. table:: Clock arrival at the registers after the ECO (ns, minimum to maximum, mean)
+.. table:: Clock arrival at the port registers after the ECO (ns, earliest and mean)
 
-   ================  ======  =============  ==================  =================  =================  =================
-   Port              Period  Uncertainty    Pins by group       At ss              At tt              At ff
+   ================  ======  =============  =================  =================  =================
+   Port              Period  Uncertainty    At ss              At tt              At ff
                              (setup, hold)
-   ================  ======  =============  ==================  =================  =================  =================
-   ``clk_core``      9.52    0.286, 0.05    AXI, pixel, syncs,  4.879 to 5.432,    2.624 to 2.902,    1.715 to 1.862,
-                     ns      ns             scan                5.157              2.770              1.798
-   ``clk_fabric``    20 ns   0.6, 0.05 ns   AHB                 5.049 to 5.060,    2.713 to 2.719,    1.784 to 1.791,
-                                                                5.054              2.715              1.787
-   ================  ======  =============  ==================  =================  =================  =================
+   ================  ======  =============  =================  =================  =================
+   ``clk_core``      9.52    0.286, 0.05    4.879, 5.160       2.625, 2.771       1.717, 1.799
+                     ns      ns
+   ``clk_fabric``    20 ns   0.6, 0.05 ns   5.049, 5.066       2.712, 2.720       1.784, 1.790
+   ================  ======  =============  =================  =================  =================
 
 The ``clk_fabric`` tree is delayed at its root to the mean arrival of
 ``clk_core`` (specification, section 11.5), so that one tester clock can
 drive both ports in scan shift. Under the installed kit the whole sign-off
-of R9 read the ``clk_core`` arrivals at ss about 0.24 ns earlier (4.639 to
-5.174 ns, mean 4.920 ns). The insertion delays of the hand-off timing
-models, their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, come
-with the views of ``make signoff`` (section 9).
+of R10 read the mean ``clk_core`` arrival at ss 0.24 ns earlier
+(4.920 ns). The ECO put a ``clkbuf_4`` in front of the clock pins of 140
+registers on crossbar, projection and tag paths (74 buffers), which
+delays their clock by about 0.2 ns at ss (Kit-release ECO of the
+olearia_warp layout, section 7), and none of them is a port register in
+functional mode. The hand-off timing models carry the insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from 4.38 ns at
+ss, 2.36 ns at tt and 1.54 ns at ff at their smallest input slew.
 
 4.2 Resets
 ----------
@@ -233,25 +231,29 @@ The port budgets are the block's constraints, written out in the hand-off
 constraints of each mode. Every input and output delay counts from the
 clock's arrival at a reference register of the block, the register nearest
 the mean arrival of its tree. The table names the reference registers that
-the ECO check chose at the slow and the fast corner.
+the ECO's whole sign-off chose at the slow and the fast corner.
 
-.. table:: Reference registers in the ECO check
+.. table:: Reference registers in the ECO's sign-off
 
    ==============  =============================================  ===============================================
    Clock           ss_100C_1v60                                   ff_n40C_1v95
    ==============  =============================================  ===============================================
-   ``clk_core``    ``u_regs.act_coef_g[21]$_DFF_PP0_``            ``u_regs.pending_coef_i[3]$_DFF_PP0_``
+   ``clk_core``    ``u_lane[1].u_step.u_axis[2].pixel_acc[8]``    ``u_regs.act_border[25]$_DFF_PP0_``
    ``clk_fabric``  ``u_cdc.held_wdata[1]$_DFFE_PP_``              ``u_ahb.read_data[7]$_DFFE_PN0P_``
-   ``clk_shift``   ``u_regs.act_coef_g[18]$_DFF_PP0_``            ``u_lane[2].u_step.u_axis[0].frame_acc[9]$_DFF_P_``
+   ``clk_shift``   ``u_lane[3].u_step.u_axis[2].line_acc[4]``     ``u_lane[0].u_recip.seed_v[13]$_DFFE_PP_``
    ==============  =============================================  ===============================================
 
 The chip's side of each path therefore has the given delay after the clock
 edge as it arrives inside the block, which is the port clock plus the
 arrival at the reference register, close to the mean of section 4.1. The
 block's own port-skew check found every port register of the ECO'd block
-within 0.300 ns of its clock's mean arrival in both modes at both corners
-under the released kit, the closest to that limit at 0.278 ns (``axi_*``,
-func, ss). The table gives the functional-mode budgets.
+within the limit of its interface in both modes at both corners under the
+released kit, the closest to its limit at 0.281 ns of 0.300 ns (``axi_*``,
+func, ss). In scan shift, where ``rst_core_n`` reaches 2,677 registers
+directly, ``u_tags.reserved[2]`` stands 0.586 ns after the mean against
+0.800 ns: it is one of the ECO's late captures, which the ECO chose by
+their functional-mode paths only. The table gives the functional-mode
+budgets.
 
 .. table:: Budgets in functional mode
 
@@ -300,7 +302,7 @@ hold check, since the clocks have no fixed phase.
 
 Scan chain 7 enters and leaves the ``clk_fabric`` flops after flops that
 are not the first stage of a synchronizer, so every first stage drives its
-second stage alone. The whole sign-off of R9 passed its crossing check on
+second stage alone. The whole sign-off of R10 passed its crossing check on
 all five items.
 
 7 Test
@@ -324,9 +326,9 @@ In ``scan_mode`` the reset ports replace the synchronized resets, so the
 tester holds both resets released while it shifts. The scan pins stand
 together near the southwest corner, and each chain runs as a loop from its
 pins through one wedge of the L and back (specification, section 2.2). The
-chains of R9 are listed below, as the layout stitched them.
+chains of R10 are listed below, as the layout stitched them.
 
-.. table:: Scan chains of R9
+.. table:: Scan chains of R10
 
    =========  =====================================================  =======
    Chain      Cells in shift order                                   Length
@@ -345,20 +347,21 @@ low and adds no shift cycle. The scan chain list gives each chain cell by
 cell in shift order, and ``make check-views`` finds every one of its cells
 in the hand-off netlist. The block's own shift simulation on the ECO'd
 netlist passed: every ``scan_out`` gave back a 128-bit pattern after
-exactly its chain's length. Its run on R9 in ``make signoff`` was not
-available for these notes.
+exactly its chain's length, and so did the same simulation on R10.
 
 8 Power and IR drop
 ===================
 
-The whole sign-off of R9 puts the block at 289 mW in its IR analysis,
-about 161 mA on each rail at 1.8 V. Of that, 171 mW are the standard cells
-at the activity of the testbench's workload run, and 118 mW the twelve
-SRAMs, each taken at the 5.8 mW of its typical-only view plus the 4 mW a
-macro that the block's sign-off limits set. Its static IR drop was 0.88 mV,
-0.05% of the supply, on each rail. That analysis feeds the block over the
-whole of every met5 pin shape from an ideal supply, so it shows the block's
-own grid below met5 and no resistance along the straps.
+The whole sign-off of the ECO puts the block as delivered at 295.0 mW in
+its IR analysis under the released kit (289.4 mW for R10 under the
+installed kit), about 164 mA on each rail at 1.8 V. Of that, 177 mW are
+the standard cells at the activity of the testbench's workload run, and
+118 mW the twelve SRAMs, each taken at the 5.8 mW of its typical-only view
+plus the 4 mW a macro that the block's sign-off limits set. Its static IR
+drop was 0.88 mV, 0.049% of the supply, on each rail. That analysis feeds
+the block over the whole of every met5 pin shape from an ideal supply, so
+it shows the block's own grid below met5 and no resistance along the
+straps.
 
 The chip's grid reaches the straps only at their ends (section 3.2), so the
 drop along the straps comes on top. It is estimated here for a current that
@@ -367,7 +370,7 @@ from its 27.2 um band. A long strap of one rail then carries 1.78 mA over
 3,229 um of met5 at 0.0285 ohm per square (57.5 ohm), and fed at both ends
 it drops I R / 8, 12.8 mV or 0.71% of 1.8 V. A short strap of the west leg
 drops a quarter of that. Fed at one end only, a long strap would drop 2.9%.
-This estimate was not checked by an analysis.
+This estimate was not checked by an analysis, and it rests on R10's 289 mW.
 
 The block's sign-off limits hold static IR drop to 3% of the supply on each
 rail, and in the chip that budget is shared, since the drops of the levels
@@ -375,40 +378,45 @@ add. The block takes 1% of it on each rail: the 0.71% along the straps, the
 0.05% of its own grid, and the rest as margin for uneven current. The chip's
 grid must therefore hold every strap end to within 2% of the supply.
 
-These figures are those of R9 under the installed kit. The ECO's whole
-sign-off in ``make signoff`` gives the power and IR drop of the ECO'd block
-under the released kit, and it was not available for these notes.
-
 9 Timing views and estimates
 ============================
 
-The whole sign-off of R9 passed setup and hold in both modes at every
-corner with the installed kit. The ECO check read the block as delivered
-with the released kit, and it missed setup at ss in functional mode
-(section 11). The table gives the worst slack of both runs in functional
-mode. Hold is the worst of both modes, which gave the same figure in each
-run.
+The whole sign-off of R10 passed setup and hold in both modes at every
+corner with the installed kit, and the whole sign-off of the ECO did so
+with the released kit. The table gives the worst slack of both runs in
+functional mode. Hold is the worst of both modes, which gave the same
+figure in each run.
 
 .. table:: Worst slack in functional mode (ns)
 
    ==============  ==============  ==============  ==============  ==============
-   Corner          Setup, R9       Setup, ECO      Hold, R9        Hold, ECO
+   Corner          Setup, R10      Setup, ECO      Hold, R10       Hold, ECO
                    installed kit   released kit    installed kit   released kit
    ==============  ==============  ==============  ==============  ==============
-   ss_100C_1v60    +0.076          -0.047          +0.499          +0.494
-   tt_025C_1v80    +2.233          +2.132          +0.212          +0.212
-   ff_n40C_1v95    +2.992          +2.934          +0.110          +0.118
+   ss_100C_1v60    +0.076          +0.025          +0.499          +0.494
+   tt_025C_1v80    +2.233          +2.130          +0.212          +0.212
+   ff_n40C_1v95    +2.992          +2.932          +0.110          +0.107
    ==============  ==============  ==============  ==============  ==============
 
-In scan shift the setup slack is +15.506 ns or more in R9 and +15.683 ns
-or more after the ECO. Recovery at ss after the ECO is +0.176 ns (from
+In scan shift the setup slack is +15.506 ns or more in R10 and +15.684 ns
+or more after the ECO. Recovery at ss after the ECO is +0.173 ns (from
 ``rst_core_n`` to ``u_out.output_eol``).
 
 The views of the block as delivered are written last in ``make signoff``,
-from the ECO'd layout with the released kit, and each timing-model session
-reports the worst setup and hold slack of its own corner with its own
-parasitics and the hand-off constraints. Those views were not available for
-these notes.
+from the ECO'd layout with the released kit, each timing model in a session
+that holds its corner alone. Each session reads the worst slack of its own
+corner with its own parasitics and the hand-off constraints, as the table
+shows.
+
+.. table:: Worst slack in the timing-model sessions (ns)
+
+   ==============  ========  ========
+   Corner          Setup     Hold
+   ==============  ========  ========
+   ss_100C_1v60    +0.080    +0.530
+   tt_025C_1v80    +2.281    +0.224
+   ff_n40C_1v95    +3.024    +0.103
+   ==============  ========  ========
 
 The SRAMs have typical Liberty views only, which the block uses at every
 corner with a 10% derate on their arcs. Every figure that rests on them is
@@ -426,7 +434,7 @@ that the chip uses depends on them.
 10 Kit release
 ==============
 
-R9 is closed on the installed sky130A kit, as the table shows.
+R10 is closed on the installed sky130A kit, as the table shows.
 
 .. table:: Installed kit
 
@@ -446,19 +454,20 @@ makes it at build time from the installed kit above. It bans every
 (18 cells), and raises met1 to met3 capacitance by 15%, area and coupling
 alike, in the technology LEF, the layer RC and the three sets of extraction
 rules (Kit-release ECO of the olearia_warp layout, section 1). The ECO
-repairs R9 under that kit, and its views are written with ``VIEWS_KIT`` at
+repairs R10 under that kit, and its views are written with ``VIEWS_KIT`` at
 the released kit, which then supplies the cells, the layer RC and the
 extraction rules. The chip must time and extract the block with the
 released kit, or with views written again from a layout closed on another
-release. Outline, pins and pin order stay as they are in R9, and ``make
+release. Outline, pins and pin order stay as they are in R10, and ``make
 check-pin-order`` holds the ECO's DEF to the same list.
 
-The ECO of R9 added 55 cells, resized 15 and moved 3 of the 187,745 frozen
-instances, and removed none. The ECO check read 0.0023% of the instances
-moved or removed, against the 10% that the ECO may move. The block's own
-checks on the ECO'd layout found no banned cell in its netlist, GDS or DEF,
-proved its netlist equal to the RTL with ``scan_en`` held low, and read its
-hold buffers at 0.58% of the cell area.
+The ECO of R10 added 131 cells (74 of them the clock buffers of the late
+captures), resized 9 and moved 3 of the 187,745 frozen instances, and
+removed none. Its sign-off read 0.0023% of the instances moved or removed,
+against the 10% that the ECO may move. The block's own checks on the
+ECO'd layout found no banned cell in its netlist, GDS or DEF, proved its
+netlist equal to the RTL with ``scan_en`` held low, and read its hold
+buffers at 0.58% of the cell area.
 
 11 Known limits
 ===============
@@ -466,35 +475,22 @@ hold buffers at 0.58% of the cell area.
 A source wider than 384 pixels does not keep two tile rows in the cache, so
 a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
 91 Hz at 1920 x 1200 (specification, section 10). The testbench run
-``r4_wide`` in the whole sign-off of R9 measured 200.9 Mpixel/s. That
+``r4_wide`` in the whole sign-off of R10 measured 200.9 Mpixel/s. That
 covers a 60 Hz panel but not 120 Hz.
 
-The block is not signed off. The table lists the open items, each with
-the run that gave its figure.
+The sign-off command passed the frozen block and the block as delivered
+(SIGNOFF PASS for both), and the block's own checks passed. One target
+that the command does not judge is missed, and it stands in the block's
+list of open items.
 
 .. table:: Open items
 
    ==========================  ==============================================  ======================
    Item                        Figure                                          Run
    ==========================  ==============================================  ======================
-   Setup at ss, func mode,     -0.047 ns on 3 of 28,549 endpoints, 0.090 ns    ECO check
-   released kit                in all, worst from ``u_bank[4].u_port``
-                               through the crossbar to
-                               ``u_blend[0].u_interp.sums``
-   Global-routing overflow     5 tracks on 5 edges at the first global         R9
+   Global-routing overflow     5 tracks on 5 edges at the first global         R10
                                route and 8 on 8 once the repairs on global
                                routes are routed again, each edge with
-                               free tracks, and no detailed-routing
-                               violation
+                               free tracks; no detailed-routing violation
+                               and a clean DRC
    ==========================  ==============================================  ======================
-
-Recovery at ss under the released kit was listed as a miss of the ECO on
-R7, and the ECO check found it met after the ECO of R9 (section 9). The
-goals of the ECO check could not be judged, since it runs no testbench.
-
-When these notes were written, the whole sign-off of R9 had passed all 27
-of its checks that had finished, LVS and routing among them, and its DRC
-and goals were still running. The runs that give what is still open were
-not available for these notes: the DRC and goals of the whole sign-off of
-R9, the ECO's whole sign-off in ``make signoff`` with its power and IR
-drop, the own checks of R9, and the hand-off views.

@@ -332,6 +332,14 @@ the committed ones. Its figures:
 The whole sign-off of this ECO, from a clean checkout, is in the sign-off
 runs record, section 1: SIGNOFF PASS.
 
+The step leaves out registers that a port reaches in functional mode, but
+it reads no scan-shift path. In shift, ``rst_core_n`` reaches 2,677
+registers directly, and one late capture among them
+(``u_tags.reserved[2]``) then stands 0.586 ns after the mean arrival in the
+own port-skew check (limit 0.800 ns for that interface in shift, passed)
+and 0.550 ns in sign-off's clocks check (at most 1.2 ns, passed), where
+R10 read 0.28 ns. Both still pass, with less margin than before.
+
 8 Not run
 =========
 
