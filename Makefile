@@ -224,6 +224,7 @@ signoff: $(MACRO_LEF)
 	$(MAKE) final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 8 --record --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) clock-report-routed clock-power CLOCK_POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-test || status=1; \
 	$(MAKE) kit-release-test || status=1; \

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: floorplan place cts route final placed-picture routed-picture check-floorplan \
-        check-floorplan-test clock-report FORCE
+        check-floorplan-test clock-report clock-report-routed clock-power FORCE
 
 BUILD          ?= build
 PNR_DIR        ?= $(BUILD)/pnr
@@ -79,15 +79,40 @@ $(eval $(call layout_stage,17_fill,16_route_detail,flow/finish.tcl,,Finishing,$(
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/17_fill.odb ;
 
-# Clock latency by region and by part on the finished layout
-CLOCK_REPORT := $(PNR_DIR)/reports/clock_tree.txt
-clock-report: $(CLOCK_REPORT)
+# Clock latency by region, levels and the deepest path, at the tree stage
+# on placed wires and on the finished layout on extracted ones
+CLOCK_REPORT_TREE := $(PNR_DIR)/reports/clock_tree_placed.txt
+CLOCK_REPORT      := $(PNR_DIR)/reports/clock_tree.txt
+clock-report: $(CLOCK_REPORT_TREE)
+clock-report-routed: $(CLOCK_REPORT)
+
+$(CLOCK_REPORT_TREE): $(PNR_DIR)/13_cts_tree.odb scripts/report_clock_tree.tcl
+	@mkdir -p $(@D)
+	CLOCK_REPORT_STAGE=13_cts_tree CLOCK_REPORT_DIR=$(PNR_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) \
+	    -exit scripts/report_clock_tree.tcl > $(PNR_DIR)/clock_report_placed.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/clock_report_placed.log; exit 1; }
+	sed -n '/^clk_core at/,$$p' $(PNR_DIR)/clock_report_placed.log > $@
+	@cat $@
+
 $(CLOCK_REPORT): $(PNR_DIR)/17_fill.odb scripts/report_clock_tree.tcl
+	@mkdir -p $(@D)
 	CLOCK_REPORT_STAGE=17_fill CLOCK_REPORT_DIR=$(PNR_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) \
 	    -exit scripts/report_clock_tree.tcl > $(PNR_DIR)/clock_report.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/clock_report.log; exit 1; }
 	sed -n '/^clk_core at/,$$p' $(PNR_DIR)/clock_report.log > $@
 	@cat $@
+
+# Power of the clk_core network at tt, at the activity that the sign-off
+# run's workload recorded on the finished layout
+CLOCK_POWER          := $(PNR_DIR)/reports/clock_power.txt
+CLOCK_POWER_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+clock-power: $(PNR_DIR)/17_fill.odb scripts/report_clock_power.tcl
+	@mkdir -p $(PNR_DIR)/reports
+	CLOCK_POWER_DB=$(PNR_DIR)/17_fill.odb CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -exit scripts/report_clock_power.tcl \
+	    > $(PNR_DIR)/clock_power.log 2>&1 || { tail -n 20 $(PNR_DIR)/clock_power.log; exit 1; }
+	sed -n '/^clk_core network/,$$p' $(PNR_DIR)/clock_power.log > $(CLOCK_POWER)
+	@cat $(CLOCK_POWER)
 
 floorplan: $(PNR_DIR)/05_pdn.odb
 place: $(PNR_DIR)/12_place_detail.odb placed-picture
