@@ -199,19 +199,29 @@ proc eco_repair {} {
 # for each clock net's group of such registers. A register is taken only
 # when the paths from its output keep eco_skew_launch_slack, its data,
 # scan and enable inputs keep eco_skew_hold_slack of hold, and no port
-# lies behind or ahead of it.
+# lies behind or ahead of it in either mode, through its data, scan, reset
+# or set inputs or its output. A reset-port register of the shift mode
+# behind such a buffer stood 0.586 ns of 0.800 from the mean in E7.
 proc is_port_register {inst_name} {
-    foreach pin [get_pins -quiet $inst_name/D] {
-        foreach start [get_fanin -to $pin -startpoints_only] {
-            if {[get_property $start is_port]} { return 1 }
+    set found 0
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach pin [get_pins -quiet $inst_name/*] {
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && [get_property $pin is_clock] == 0} {
+                foreach start [get_fanin -to $pin -startpoints_only] {
+                    if {[get_property $start is_port]} { set found 1 }
+                }
+            } elseif {$direction eq "output"} {
+                foreach end [get_fanout -from $pin -endpoints_only] {
+                    if {[get_property $end is_port]} { set found 1 }
+                }
+            }
         }
     }
-    foreach pin [get_pins -quiet $inst_name/Q] {
-        foreach end [get_fanout -from $pin -endpoints_only] {
-            if {[get_property $end is_port]} { return 1 }
-        }
-    }
-    return 0
+    set_mode func
+    set_scene func_slow
+    return $found
 }
 
 proc pin_slack {inst_name pin_name kind} {
