@@ -55,9 +55,9 @@ if {$step eq "tree"} {
     # SRAM clock pins off the tree
     # -----------------------------------------------------------------------
 
-    # The tree builder would give the macros a tree of their own, clocked
-    # far from their read-capture registers, so their clock pins leave the
-    # net here and join the register tree once it stands.
+    # The SRAM clock pins leave the net here and join the register tree
+    # once it stands, each through a cell of its own that brings it level
+    # with the registers of the nearest leaf.
     set macro_pins {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter is_clock==1] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -67,12 +67,405 @@ if {$step eq "tree"} {
     utl::info FLW 52 "SRAM clock pins taken off their nets: [llength $macro_pins]."
 
     # -----------------------------------------------------------------------
-    # Trees
+    # Cells of the tree
     # -----------------------------------------------------------------------
 
-    estimate_parasitics -placement
-    clock_tree_synthesis -max_skew $cts_max_skew
+    # The clk_core tree is built here level by level from the floorplan, of
+    # clock inverters, so that every register has an even number of them
+    # above it and the same kind of cell at each level.
+
+    # A point clear of the SRAMs and their halos
+    proc clear_of_macros {x y} {
+        set margin [um [expr {$::macro_halo + 2.0 * $::fp_row_height}]]
+        foreach inst [$::block getInsts] {
+            if {![[$inst getMaster] isBlock]} { continue }
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] - $margin}]
+            set y0 [expr {[$box yMin] - $margin}]
+            set x1 [expr {[$box xMax] + $margin}]
+            set y1 [expr {[$box yMax] + $margin}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} { continue }
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+        return [list $x $y]
+    }
+
+    # One cell of the tree at a point in dbu, driven from a net
+    proc tree_cell {name master input_net x y} {
+        set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $::block ${name}_net]
+        $net setSigType CLOCK
+        [input_of $cell] connect $input_net
+        foreach pin [$cell getITerms] {
+            if {[$pin isOutputSignal]} {
+                $pin connect $net
+            }
+        }
+        lassign [clear_of_macros $x $y] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend ::tree_cells $cell
+        dict set ::tree_levels $net [expr {[dict get $::tree_levels $input_net] + 1}]
+        return $net
+    }
+
+    proc centre_of {iterms} {
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+             [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    }
+
+    # Sinks cut into equal parts at the median of the longer side, then
+    # each part again, until there are as many parts as asked (1, 2 or 4)
+    proc cut {iterms parts} {
+        if {$parts <= 1 || [llength $iterms] < 2} {
+            return [list $iterms]
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+            list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+        set half [expr {[llength $sorted] / 2}]
+        set low  [lmap item [lrange $sorted 0 $half-1] {lindex $item 0}]
+        set high [lmap item [lrange $sorted $half end] {lindex $item 0}]
+        concat [cut $low [expr {$parts / 2}]] [cut $high [expr {$parts / 2}]]
+    }
+
+    # A subtree: at each level the sinks are cut as the list of splits
+    # says, and each part gets a cell at its centre. The last level's
+    # cells drive the sinks.
+    proc subtree {name iterms input_net splits} {
+        set parts [cut $iterms [lindex $splits 0]]
+        set index 0
+        foreach part $parts {
+            if {[llength $part] == 0} { continue }
+            set net [tree_cell ${name}_$index $::cts_inverter $input_net {*}[centre_of $part]]
+            incr index
+            if {[llength $splits] > 1} {
+                subtree ${name}_[expr {$index - 1}] $part $net [lrange $splits 1 end]
+            } else {
+                foreach iterm $part {
+                    $iterm connect $net
+                }
+                lappend ::leaf_nets $net
+                dict set ::leaf_branch $net $::branch
+                dict lappend ::owner_leaves $::owner $net
+            }
+        }
+    }
+
+    # A trunk of cells from the root toward a point, evenly spaced, the
+    # last at the point. Its first cell is a buffer where the branch would
+    # otherwise have an odd number of inverters.
+    proc trunk {name input_net from_x from_y to_x to_y cells inverters} {
+        set net $input_net
+        for {set index 1} {$index <= $cells} {incr index} {
+            set share [expr {double($index) / $cells}]
+            set master [expr {$index == 1 && $inverters % 2 ? $::cts_buffer : $::cts_inverter}]
+            set net [tree_cell ${name}_$index $master $net \
+                         [expr {round($from_x + $share * ($to_x - $from_x))}] \
+                         [expr {round($from_y + $share * ($to_y - $from_y))}]]
+        }
+        return $net
+    }
+
+    # -----------------------------------------------------------------------
+    # Sinks by quadrant of the L
+    # -----------------------------------------------------------------------
+
+    set port_net [[$block findBTerm clk_core] getNet]
+    set core [$block getCoreArea]
+    set x0 [$core xMin]
+    set y0 [$core yMin]
+    set x1 [$core xMax]
+    set y1 [$core yMax]
+    set quarter_x [um $fp_quarter_x]
+    set quarter_y [um $fp_quarter_y]
+    set boxes [dict create \
+        corner    [list $x0 $y0 $quarter_x $quarter_y] \
+        west_leg  [list $x0 $quarter_y $quarter_x $y1] \
+        south_leg [list $quarter_x $y0 $x1 $quarter_y]]
+
+    set gates {}
+    set sinks [dict create]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        if {[string match $cts_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        dict for {quadrant box} $boxes {
+            lassign $box qx0 qy0 qx1 qy1
+            if {$x >= $qx0 && $x < $qx1 && $y >= $qy0 && $y < $qy1} {
+                dict lappend sinks $quadrant $iterm
+                break
+            }
+        }
+    }
+
+    # -----------------------------------------------------------------------
+    # Root and quadrant trees
+    # -----------------------------------------------------------------------
+
+    # One inverter by the pin drives a trunk for each quadrant of the L and
+    # one for the clock gates. The corner's trunk is short and its splits
+    # many, each leg's trunk long and its splits few, so that every
+    # register sees the same number of cells.
+    set tree_cells {}
+    set leaf_nets {}
+    set leaf_branch [dict create]
+    set owner_leaves [dict create]
+    set branch_trunks [dict create]
+    set tree_levels [dict create $port_net 0]
+    set port_box [[$block findBTerm clk_core] getBBox]
+    set root_x [expr {[$port_box xMax] + [um $fp_core_margin_x]}]
+    set root_y [$port_box yMin]
+    set root_net [tree_cell clock_root $cts_inverter $port_net $root_x $root_y]
+    foreach {quadrant cells splits} $cts_quadrants {
+        lassign [centre_of [dict get $sinks $quadrant]] centre_x centre_y
+        set net [trunk clock_${quadrant}_trunk $root_net $root_x $root_y $centre_x $centre_y \
+                     $cells [expr {1 + $cells + [llength $splits]}]]
+        set branch $quadrant
+        set owner $quadrant
+        dict set branch_trunks $quadrant [lrange $tree_cells end-[expr {$cells - 1}] end]
+        subtree clock_$quadrant [dict get $sinks $quadrant] $net $splits
+        if {$quadrant eq "corner"} {
+            set depth [expr {1 + $cells + [llength $splits]}]
+        }
+    }
+
+    # -----------------------------------------------------------------------
+    # Clock gates
+    # -----------------------------------------------------------------------
+
+    # Each gate stands at the middle of its registers with a subtree of two
+    # levels below it. A trunk from the root reaches the gates in as many
+    # cells as bring them level with the ungated registers, a gate counting
+    # as two.
+    set gate_subtree 2
+    set gate_trunk [expr {$depth - 1 - 2 - $gate_subtree}]
+    set registers_of [dict create]
+    foreach iterm $gates {
+        set cell [$iterm getInst]
+        $cell swapMaster [[ord::get_db] findMaster $cts_gate_master]
+        set registers [lmap load [[[$cell findITerm GCLK] getNet] getITerms] {
+            expr {[$load isInputSignal] ? $load : [continue]}}]
+        dict set registers_of $iterm $registers
+        $cell setLocation {*}[clear_of_macros {*}[centre_of $registers]]
+        $cell setPlacementStatus PLACED
+    }
+    lassign [centre_of $gates] centre_x centre_y
+    set gate_feed [trunk clock_gates_trunk $root_net $root_x $root_y $centre_x $centre_y \
+                       $gate_trunk [expr {1 + $gate_trunk}]]
+    set branch gates
+    dict set branch_trunks gates [lrange $tree_cells end-[expr {$gate_trunk - 1}] end]
+    foreach iterm $gates {
+        set cell [$iterm getInst]
+        $iterm connect $gate_feed
+        set gate_net [[$cell findITerm GCLK] getNet]
+        dict set tree_levels $gate_net [expr {[dict get $tree_levels $gate_feed] + 1}]
+        set registers [dict get $registers_of $iterm]
+        set leaves [expr {int(ceil([llength $registers] / double($cts_leaf_sinks)))}]
+        set first [expr {$leaves <= 1 ? 1 : $leaves <= 4 ? 2 : 4}]
+        set second $first
+        while {$first * $second < $leaves} {
+            set second [expr {2 * $second}]
+        }
+        foreach load $registers {
+            $load disconnect
+        }
+        set owner $iterm
+        subtree [$cell getName]_clock $registers $gate_net [list $first $second]
+    }
+    utl::info FLW 69 "Clock gates behind $gate_trunk trunk cells, by their registers: [llength $gates]."
+
+    if {[llength [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} {
+        utl::error FLW 67 "clk_core drives sinks of its own after the tree is built."
+    }
+    utl::info FLW 68 "clk_core tree: [llength $tree_cells] cells, [llength $leaf_nets] leaves, $depth levels."
+
+    # -----------------------------------------------------------------------
+    # Balance
+    # -----------------------------------------------------------------------
+
+    # The clock gates' registers are brought level with the corner's by
+    # smaller cells on the gates' trunk, nearest the root first. Within
+    # each branch the early leaves then get smaller cells, toward the
+    # branch's upper arrivals (the corner's for the gates), as far as the
+    # slew at their registers allows. The legs are left as built: their
+    # long trunks read 0.4 ns later against the corner on placed wires
+    # than once routed on met3 and met4.
     set ::clock_tree_built 1
+    read_constraints
+    estimate_parasitics -placement
+
+    proc sinks_of {net} {
+        lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+    }
+
+    proc leaf_arrival {net {count 0}} {
+        set sinks [sinks_of $net]
+        if {$count > 0} {
+            set sinks [lrange $sinks 0 $count-1]
+        }
+        set sum 0.0
+        foreach iterm $sinks {
+            set sum [expr {$sum + [clock_arrival [sta::db_to_sta_pin $iterm] clk_core func_slow]}]
+        }
+        expr {$sum / [llength $sinks]}
+    }
+
+    proc branch_leaves {branch} {
+        set nets {}
+        dict for {net name} $::leaf_branch {
+            if {$name eq $branch} {
+                lappend nets $net
+            }
+        }
+        return $nets
+    }
+
+    proc branch_arrival {branch} {
+        set values [lmap net [branch_leaves $branch] {leaf_arrival $net 1}]
+        expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }
+
+    proc slowest_sink_slew {net} {
+        tcl::mathfunc::max {*}[lmap iterm [sinks_of $net] {
+            get_property [sta::db_to_sta_pin $iterm] slew_max}]
+    }
+
+    proc family_of {cell} {
+        regsub {_\d+$} [[$cell getMaster] getName] {}
+    }
+
+    proc output_net {cell} {
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+        }
+    }
+
+    # Each gate first takes the point of the gates' trunk, after an even
+    # number of inverters, that brings its own registers nearest the
+    # corner's, since a gate of 400 registers has a slower subtree than
+    # one of 30
+    set target [branch_arrival corner]
+    set gate_trunk_cells [dict get $branch_trunks gates]
+    set taps {}
+    set inverters 1
+    foreach cell $gate_trunk_cells {
+        if {[string match *inv* [[$cell getMaster] getName]]} {
+            incr inverters
+        }
+        if {$inverters % 2 == 0} {
+            lappend taps [output_net $cell]
+        }
+    }
+    foreach iterm $gates {
+        set gate_net [[[$iterm getInst] findITerm GCLK] getNet]
+        set leaves [dict get $owner_leaves $iterm]
+        set best ""
+        foreach tap $taps {
+            $iterm connect $tap
+            set arrival [expr {[tcl::mathop::+ {*}[lmap net $leaves {leaf_arrival $net 1}]] / [llength $leaves]}]
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $tap $arrival]
+            }
+        }
+        $iterm connect [lindex $best 0]
+    }
+    set before [branch_arrival gates]
+    foreach cell [dict get $branch_trunks gates] {
+        if {$target - [branch_arrival gates] < $cts_balance_step} { break }
+        set family [family_of $cell]
+        set best ""
+        foreach size $cts_balance_sizes {
+            replace_cell [$cell getName] ${family}_$size
+            set arrival [branch_arrival gates]
+            set slew [get_property [sta::db_to_sta_pin [lindex [sinks_of [output_net $cell]] 0]] slew_max]
+            if {$slew > $cts_trunk_slew || $arrival > $target + $cts_balance_step} { continue }
+            if {$best eq "" || $arrival > [lindex $best 1]} {
+                set best [list $size $arrival]
+            }
+        }
+        replace_cell [$cell getName] ${family}_[lindex $best 0]
+    }
+    utl::info FLW 75 [format "Clock gates' registers at %.3f ns, then %.3f ns, against %.3f ns." \
+        $before [branch_arrival gates] $target]
+
+    set resized 0
+    foreach branch [dict keys $branch_trunks] {
+        set nets [branch_leaves $branch]
+        if {$branch ne "gates"} {
+            set arrivals [lsort -real [lmap net $nets {leaf_arrival $net}]]
+            set target [lindex $arrivals [expr {int($cts_leaf_target_share * ([llength $arrivals] - 1))}]]
+            dict set leaf_targets $branch $target
+        } else {
+            set target [dict get $leaf_targets corner]
+        }
+        foreach net $nets {
+            set cell [[driver_of $net] getInst]
+            set family [family_of $cell]
+            set best ""
+            foreach size $cts_balance_sizes {
+                replace_cell [$cell getName] ${family}_$size
+                set arrival [leaf_arrival $net]
+                if {[slowest_sink_slew $net] > $cts_leaf_slew || $arrival > $target + $cts_balance_step} { continue }
+                if {$best eq "" || $arrival > [lindex $best 1]} {
+                    set best [list $size $arrival]
+                }
+            }
+            if {$best eq ""} {
+                set best [list [lindex $cts_balance_sizes 0] 0]
+            }
+            replace_cell [$cell getName] ${family}_[lindex $best 0]
+            if {[lindex $best 0] != [lindex $cts_balance_sizes 0]} {
+                incr resized
+            }
+        }
+        utl::info FLW 77 [format "Leaves of %-10s toward %.3f ns." $branch $target]
+    }
+    utl::info FLW 76 "Leaves given smaller cells: $resized of [llength $leaf_nets]."
+
+    # Nets above the leaves take twice the spacing, since the kit release
+    # raises the lower layers' coupling
+    create_ndr -name clock_trunk -spacing $cts_trunk_spacing
+    dict for {net level} $tree_levels {
+        if {$level > 0 && [lsearch -exact $leaf_nets $net] < 0 && [driver_of $net] ne "NULL" &&
+            [string match clock_* [[[driver_of $net] getInst] getName]]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
+    set_dont_touch [lmap cell $tree_cells {$cell getName}]
+
+    # -----------------------------------------------------------------------
+    # clk_fabric
+    # -----------------------------------------------------------------------
+
+    # The short fabric tree is the builder's, of clock buffers, and the
+    # core's tree is kept as built
+    set fabric_net [[[$block findBTerm clk_fabric] getNet] getName]
+    estimate_parasitics -placement
+    clock_tree_synthesis -clk_nets [list $fabric_net] -buf_list $cts_fabric_buffers \
+        -root_buf [lindex $cts_fabric_buffers end] -max_skew $cts_max_skew
+    set ::clock_tree_built 1
+    read_constraints
     estimate_parasitics -placement
 
     # -----------------------------------------------------------------------
@@ -170,6 +563,7 @@ if {$step eq "tree"} {
         lassign $item iterm leaf cell family distance
         set chosen ""
         foreach size $cts_macro_sizes {
+            if {[$db findMaster ${family}_$size] eq "NULL"} { continue }
             replace_cell [$cell getName] ${family}_$size
             set gap [macro_gap $iterm $leaf]
             if {$chosen eq "" || abs($gap) < abs([lindex $chosen 1])} {

@@ -170,6 +170,37 @@ set scenes [list \
 
 set cts_max_skew               0.15
 
+# The clk_core tree is built of clock inverters, with a clock buffer
+# wherever a branch would otherwise invert. Each quadrant of
+# the L has a trunk of that many cells from the root to the middle of its
+# sinks, and below it the sinks are cut at their medians into 2 or 4 parts
+# a level. The corner's trunk is short and its splits many, each leg's
+# trunk long and its splits few, so that every register sees the same
+# number of cells.
+set cts_inverter               sky130_fd_sc_hd__clkinv_8
+set cts_buffer                 sky130_fd_sc_hd__clkbuf_8
+#   quadrant   trunk  splits
+set cts_quadrants {
+    corner     2      {2 2 2 2 2 4 4}
+    west_leg   3      {4 4}
+    south_leg  3      {4 4}
+}
+set cts_gate_master            sky130_fd_sc_hd__sdlclkp_4
+set cts_leaf_sinks             20
+
+# Balance: cells tried on trunks and leaves, largest first, the step to
+# which branches are brought level, and the slews at ss that they may not
+# pass. A leaf's 0.24 ns at ss keeps its registers within sign-off's
+# 150 ps at tt.
+set cts_balance_sizes          {8 4 2 1}
+set cts_balance_step           0.05
+set cts_leaf_target_share      0.80
+set cts_trunk_slew             0.60
+set cts_leaf_slew              0.24
+set cts_trunk_spacing          *2
+set cts_gate_pattern           *dlclkp*
+set cts_fabric_buffers         {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+
 # conb_1 beside some cells breaks npc.2, and so does and2_0 to the right of
 # an o21ai, so these keep a site free either side
 set tie_master                 sky130_fd_sc_hd__conb_1
@@ -182,7 +213,7 @@ set cts_macro_sizes            {1 2 4 6 8}
 
 # In shift mode one tester clock feeds both trees, so the short clk_fabric
 # tree is delayed at its root to the mean arrival of clk_core
-set cts_delay_buffer           sky130_fd_sc_hd__buf_2
+set cts_delay_buffer           sky130_fd_sc_hd__clkbuf_2
 set cts_setup_margin           0.0
 
 # The scan_en tree is repaired once, on placed wires, so it keeps 40% of

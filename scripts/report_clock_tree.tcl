@@ -29,7 +29,6 @@ if {$routed} {
     read_spef -corner func_slow $spef
     set wires "extracted wires"
 } else {
-    set_wire_rc -clock -resistance $cts_wire_resistance -capacitance $cts_wire_capacitance
     read_constraints
     estimate_parasitics -placement
     set wires "wires estimated from placement"
