@@ -89,7 +89,7 @@ proc sta_pin {iterm} {
 proc density {iterm} {
     set name [string map {\\ {}} [pin_name $iterm]]
     if {![info exists ::workload($name)]} {
-        utl::error FLW 150 "No workload activity for $name."
+        utl::error FLW 160 "No workload activity for $name."
     }
     return [lindex $::workload($name) 0]
 }
@@ -122,7 +122,7 @@ proc net_capacitance {net} {
     set number {([0-9.]+(?:e[-+]?[0-9]+)?)}
     if {![regexp "Pin capacitance: $number" $text -> pins] ||
         ![regexp "Wire capacitance: $number" $text -> wire]} {
-        utl::error FLW 151 "No capacitance of net [$net getName]."
+        utl::error FLW 161 "No capacitance of net [$net getName]."
     }
     set scale [sta::unit_scale capacitance]
     list [expr {$pins * $scale}] [expr {$wire * $scale}]
