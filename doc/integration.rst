@@ -23,12 +23,16 @@ sections 2 to 5 and 8), and with scan chain 7 stitched so that no
 synchronizer's first stage drives a lockup latch (section 6). The block
 goes to the chip as R10 after the kit-release ECO, closed on the released
 kit (section 10). This is release 1.0, built by commit 987eec0.
-``make signoff`` builds all of it from a clean checkout: R10 and its whole
-sign-off, the block's own checks, the ECO, the ECO's whole sign-off and own
-checks, and last the hand-off views of the ECO'd layout.
+``make signoff`` at that commit builds all of it from a clean checkout: R10
+and its whole sign-off, the block's own checks, the ECO, the ECO's whole
+sign-off and own checks, and last the hand-off views of the ECO'd layout.
+Later commits build layout R11 with a clock tree of the flow's own, which
+is not signed off and not released; these notes hold for release 1.0, and
+its ``clk_core`` tree is the layout tool's, described in the clk_core tree
+record, section 1.
 
 Every figure below comes from the ``make signoff`` run of commit 987eec0
-(Sign-off runs of olearia_warp, section 1). Figures of the frozen block
+(Sign-off runs of olearia_warp, section 2). Figures of the frozen block
 under the installed kit come from its whole sign-off of R10, and figures
 of the block as delivered from the whole sign-off of the ECO under the
 released kit and the block's own checks on it. Both gave SIGNOFF PASS. The

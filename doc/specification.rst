@@ -696,14 +696,46 @@ supply pins and to the straps above. Taps stand every 14 um in every row.
 11.5 Clock trees
 ----------------
 
-Both clock ports enter on the west edge. The tree of ``clk_core`` is built
-with a skew bound of 0.15 ns over both legs, which gives a latency of about
-5 ns at ss. The SRAM clock pins are kept off that tree while it is built,
-and each then gets a buffer of its own beside the driver of the nearest
-register leaf, sized so that the macro is clocked with the registers that
-capture its read data. The short ``clk_fabric`` tree is delayed at its root
-to the mean arrival of ``clk_core``, because in shift mode one tester clock
-drives both ports. Port budgets count from the mean arrival of each tree.
+Both clock ports enter on the west edge. The ``clk_core`` tree is built by
+the layout scripts from the floorplan, of ``clkinv_8`` clock inverters, so
+that the kit release changes nothing in it. A root inverter beside the pin
+drives a trunk for each quadrant of the L and one for the clock gates.
+Below its trunk, each quadrant's registers are cut at their medians into 2
+or 4 parts a level, with a cell at the middle of each part. The table
+gives the branches.
+
+.. table:: Branches of the clk_core tree
+
+   ==========  ===========  =====================  ======  =============
+   Branch      Trunk cells  Splits                 Leaves  Cells to a
+                                                           register
+   ==========  ===========  =====================  ======  =============
+   Corner      2            2, 2, 2, 2, 2, 4, 4    512     10
+   West leg    3            4, 4                   16      6
+   South leg   3            4, 4                   16      6
+   Gates       5            2 levels below each    \-      9 with the
+                            gate                           gate
+   ==========  ===========  =====================  ======  =============
+
+The corner holds nine tenths of the registers, so its splits are many and
+its trunk short, while each leg's registers sit by its SRAMs at the end of
+a long trunk. A corner leaf drives about 19 registers and a leg leaf 12 to
+14. On placed wires a ``clkinv_8`` keeps a corner leaf's slew within
+0.24 ns at ss, but the legs' leaves, strung along the SRAM edges, reach
+350 ps at tt once routed, over sign-off's 150 ps (clk_core tree record,
+section 4). Each clock gate
+(``sdlclkp_4``) stands at the middle of its registers and takes the point
+of the gates' trunk that brings them level with the corner's. Early leaves
+then get smaller cells, toward the upper fifth of their branch's arrivals,
+within that slew. The nets above the leaves take twice the spacing on
+met3 and met4. The SRAM clock pins join the tree once it stands, each
+through a cell of its own beside the driver of the nearest leaf, sized so
+that the macro is clocked with the registers that capture its read data.
+
+The short ``clk_fabric`` tree is the layout tool's, of clock buffers, and
+is delayed at its root to the mean arrival of ``clk_core``, because in
+shift mode one tester clock drives both ports. Port budgets count from the
+mean arrival of each tree.
 
 12 RTL freeze
 =============

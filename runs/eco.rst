@@ -330,7 +330,7 @@ the committed ones. Its figures:
    ====================================  ========================================
 
 The whole sign-off of this ECO, from a clean checkout, is in the sign-off
-runs record, section 1: SIGNOFF PASS.
+runs record, section 2: SIGNOFF PASS.
 
 The step leaves out registers that a port reaches in functional mode, but
 it reads no scan-shift path. In shift, ``rst_core_n`` reaches 2,677

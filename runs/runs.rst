@@ -65,6 +65,29 @@ timing stand in the notes.
                                                                                           contacts taken out; outline as
                                                                                           fixed figures; make signoff,
                                                                                           clean checkout: SIGNOFF PASS
+   R11a  clock tree      \-           \-         \-        \-        \-    \-             own taps, the builder below them;
+                                                                                          clock record, section 3
+   R11b  clock tree      \-           \-         \-        \-        \-    \-             the builder with clock cells
+   R11c  clock tree      \-           \-         \-        \-        \-    \-             own median tree, first forms
+   R11d  GDS             +0.108       0          +0.112    9         0     1,155,621      own tree, leaves of 37 registers
+   R11   GDS             +0.107       0          +0.092    11        0     1,157,564      own tree, leaves of 20, gate taps,
+                                                                                          leaf balance; clock record; make
+                                                                                          signoff, clean checkout: SIGNOFF
+                                                                                          FAIL (setup -0.043 ns, slews)
+   R11e  GDS             +0.109       0          +0.096    13        0     1,160,968      R11 with branch trunks slowed
+   R11f  GDS             +0.106       0          +0.098    9         0     1,148,937      R11e, corner trunk of four
+   R11g  GDS             -0.226       -15.30     +0.096    10        0     1,138,593      R11e, port registers on leaves
+                                                                                          of their own
+   R11h  GDS             +0.105       0          +0.096    8         0     1,151,484      R11e, port registers moved at
+                                                                                          the tree stage
+   R11i  GDS             +0.106       0          +0.096    13        0     1,156,855      R11e, port registers moved on
+                                                                                          global routes
+   R12a  GDS             -1.208       -442.7     +0.036    12        0     1,171,507      R11, legs split 2, 2, 8, leaves
+                                                                                          cut in two for slew
+   R12b  GDS             +0.105       0          +0.003    5         0     1,152,902      R11, legs with two trunk cells
+                                                                                          and splits 2, 4, 4, leaves cut
+   R12c  GDS             -1.101       -393.5     +0.050    17        0     1,169,519      R12a, legs and gates off the
+                                                                                          corner's first trunk cell
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
@@ -72,6 +95,9 @@ timing stand in the notes.
                                                                                           captures; sign-off setup
                                                                                           +0.025 ns, SIGNOFF PASS; ECO
                                                                                           record, section 7
+   E8    GDS             -0.113       -1.18      +0.082    \-        0     \-             kit-release ECO of R11; sign-off
+                                                                                          setup -0.171 ns, SIGNOFF FAIL;
+                                                                                          sign-off record, section 1
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -93,4 +119,11 @@ and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
 E7 is the ECO of R10 with late captures, at four threads, with the same
 readings; its record is ``eco.rst``, section 7, and its whole sign-off
-``signoff.rst``, section 1.
+``signoff.rst``, section 2.
+
+R11a to R11i start from R10's placement and change the clock tree and the
+stages after it; their record is ``clock.rst``. R11a to R11c stopped at
+the tree stage. R11 is the layout that the scripts now build. R12a to
+R12c start from R11's scripts and aim at its clock-pin slews. E8 is the
+ECO of R11, with E7's scripts and the late-capture step's port-register
+test extended to both modes and every input.

@@ -6,8 +6,124 @@
 Sign-off runs of olearia_warp
 ================================
 
-1 Clean-checkout run of layout R10 and its ECO
-=============================================
+1 Clean-checkout run of layout R11 and its ECO
+==============================================
+
+``make signoff`` ran from a clean clone of commit 8617c4a with an empty
+build folder, at eight threads for the flow and eight cores for each
+sign-off, and took 123 minutes of wall time. It rebuilt the block to
+layout R11, whose ``clk_core`` tree is the flow's own (clk_core tree
+record, section 2); its final DEF was identical to that of the development
+run R11. The run went on through every step: the whole sign-off of R11,
+the clock reports, the own checks and their failing cases, the kit
+release, the ECO (E8), its whole sign-off, the own checks of the ECO and
+the hand-off views. The make run ended in an error, because sign-off
+failed both layouts and the own port-skew check failed both. The frozen
+block's verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  antenna      1 of 1 items passed, 233 s
+    PASS  crossings    5 of 5 items passed, 248 s
+    PASS  coverage     3 of 3 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 289 s
+    PASS  placement    4 of 4 items passed, 319 s
+    PASS  grid         7 of 7 items passed, 395 s
+    PASS  macros       7 of 7 items passed, 547 s
+    PASS  gatesim      24 of 24 items passed, 643 s
+    PASS  parasitics   3 of 3 items passed, 762 s
+    FAIL  electrical   17 of 19 items passed, 764 s
+            fail slew/func/ss_100C_1v60: 19 pins over; worst clock_west_leg_2/A 0.9338 ns (at mos...
+            fail slew/shift/ss_100C_1v60: 19 pins over; worst clock_west_leg_2/A 0.9338 ns (at mo...
+    FAIL  slack        47 of 48 items passed, 776 s
+            fail setup/func/ss_100C_1v60: -0.043383 ns (at least 0), u_bank[4].u_port.pixel[11]$_...
+    PASS  corners      12 of 12 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 835 s
+    PASS  power        4 of 4 items passed, 858 s
+    PASS  ir           2 of 2 items passed, 970 s
+    FAIL  clocks       11 of 14 items passed, 991 s
+            fail slew/func/tt_025C_1v80: 371.63 ps (at most 150), u_bank[1].u_port.pixel[11]$_DFF...
+            fail slew/shift/tt_025C_1v80: 371.63 ps (at most 150), u_bank[1].u_port.pixel[11]$_DF...
+            fail pending/port_skew/func/ss_100C_1v60/clk_core: nothing fails under the pending ro...
+    PASS  constrained  19 of 19 items passed, 991 s
+    PASS  exceptions   3 of 3 items passed, 991 s
+    PASS  sdc          21 of 21 items passed, 992 s
+    PASS  rtl          7 of 7 items passed, 1073 s
+    PASS  routing      6 of 6 items passed, 1459 s
+    PASS  lvs          10 of 10 items passed, 1724 s
+    PASS  drc          3 of 3 items passed, 2838 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       186 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL olearia_warp (not signed off): 26 passed; failed: slack, clocks, electrical; not...
+
+The pending row on the frozen block's port skew, written before the run
+from the own check's figure, matched nothing that failed, and has been
+removed. The ECO's verdict lines, under the released kit::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  bench        16 of 16 items passed, 110 s
+    PASS  antenna      1 of 1 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 328 s
+    PASS  crossings    5 of 5 items passed, 334 s
+    PASS  placement    4 of 4 items passed, 358 s
+    PASS  equiv        6 of 6 items passed, 363 s
+    PASS  gatesim      24 of 24 items passed, 608 s
+    PASS  grid         7 of 7 items passed, 616 s
+    PASS  parasitics   3 of 3 items passed, 690 s
+    FAIL  electrical   17 of 19 items passed, 690 s
+            fail slew/func/ss_100C_1v60: 32 pins over; worst clock_west_leg_2/A 1.008 ns (at most...
+            fail slew/shift/ss_100C_1v60: 32 pins over; worst clock_west_leg_2/A 1.008 ns (at mos...
+    FAIL  slack        47 of 48 items passed, 696 s
+            fail setup/func/ss_100C_1v60: -0.1705 ns (at least 0), u_bank[4].u_port.pixel[11]$_DF...
+    PASS  macros       7 of 7 items passed, 697 s
+    PASS  corners      17 of 17 items passed, 703 s
+    PASS  frozen       5 of 5 items passed, 711 s
+    PASS  mutants      2 of 2 items passed, 794 s
+    PASS  power        4 of 4 items passed, 874 s
+    PASS  exceptions   3 of 3 items passed, 914 s
+    FAIL  clocks       10 of 13 items passed, 915 s
+            fail slew/func/tt_025C_1v80: 430.52 ps (at most 150), u_bank[1].u_port.pixel[11]$_DFF...
+            fail slew/shift/tt_025C_1v80: 430.52 ps (at most 150), u_bank[1].u_port.pixel[11]$_DF...
+            fail port_skew/func/ss_100C_1v60/clk_core: 0.52287 ns (at most 0.5), u_fill.wr_csb_n[...
+    PASS  constrained  19 of 19 items passed, 916 s
+    PASS  sdc          21 of 21 items passed, 918 s
+    PASS  ir           2 of 2 items passed, 1040 s
+    PASS  rtl          7 of 7 items passed, 1174 s
+    PASS  routing      6 of 6 items passed, 1320 s
+    PASS  lvs          10 of 10 items passed, 1691 s
+    PASS  drc          3 of 3 items passed, 2736 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       187 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL olearia_warp_eco (not signed off): 27 passed; failed: slack, clocks, electrical;...
+
+Every failure sits on the legs' branches of the tree: slews at the
+registers of the legs' leaves (372 ps at tt on R11, 431 ps after the ECO,
+against 150), slews at the legs' first split cells (0.934 and 1.008 ns
+against 0.75) and setup from the legs' SRAM capture registers to the
+corner's interpolators (-0.043 and -0.171 ns). The ECO took 104 cells,
+resized 19 and moved 4 of 186,649, kept every frozen item and left no
+banned cell (``make checks-eco``: 131,023 of 131,027 frozen cells in
+place), and its netlist was proved equivalent to the RTL. The own checks
+passed on scan shift, resets and the hold-buffer share (0.34% on R11,
+0.35% after the ECO), and failed on port skew (AXI 0.339 ns on R11 and
+0.398 ns after the ECO, against 0.300). Each miss stands in
+``signoff/pending``.
+
+2 Clean-checkout run of layout R10 and its ECO
+===============================================
 
 ``make signoff`` ran from a clean clone of commit 987eec0 with an empty
 build folder, at eight threads for the flow and eight cores for each
@@ -128,7 +244,7 @@ The one item still in ``signoff/pending`` is the project's own
 ``route_overflow`` (global-routing overflow), which no sign-off check
 judges; sign-off's routing check passed.
 
-2 Clean-checkout runs of R8 and R9
+3 Clean-checkout runs of R8 and R9
 ==================================
 
 ``make signoff`` ran twice from a clean clone of the repository with an
@@ -248,7 +364,7 @@ ECO passed in the same run's working tree before it (ECO record, section
 
 
 
-3 Whole run on R5
+4 Whole run on R5
 =================
 
 The whole sign-off, ``signoff run signoff/olearia_warp.toml -j 8 --record``,
@@ -317,7 +433,7 @@ of 6 items). The other two are open and stand in ``signoff/pending``:
 
 The hit-latency goal fails as before (15 cycles against 14) and is listed.
 
-4 Earlier runs
+5 Earlier runs
 ==============
 
 The table gives the runs that led to R5, with what each found and the fix
@@ -346,7 +462,7 @@ that followed.
 The R3 run on a layout with the naming fault is kept in this record only;
 its figures were not recorded in ``runs/signoff.csv``.
 
-5 Review findings R8 to R10
+6 Review findings R8 to R10
 ===========================
 
 The runs below cover the last three findings of the design review. Timing
@@ -373,7 +489,7 @@ R5.
                                                             passed on R5
    =======  ==============================================  =========================================================
 
-6 Not run
+7 Not run
 =========
 
 The DRC deck's density rules were not checked, and the SRAMs were checked

@@ -1,0 +1,328 @@
+.. ---------------------------------------------------------------------------
+.. clock.rst  Record of the clk_core tree, release 1.0 against 1.1
+.. ---------------------------------------------------------------------------
+
+====================
+clk_core tree record
+====================
+
+1 The tree of release 1.0
+=========================
+
+Layout R10 took the clk_core tree from the layout tool's tree builder, with
+a skew limit of 0.15 ns and the builder's defaults. The builder kept to data
+buffers and inverters (its message CTS-0934), kept 555 ps back for what
+legalizing and routing might add, and balanced every branch against the
+latest sink. The figures below come from ``make clock-report-routed`` on the
+finished R10 of the clean-checkout build of commit 987eec0: late arrivals of
+the rising edge at ss_100C_1v60 with the 5% derate, on extracted wires.
+
+.. table:: clk_core arrivals of R10 by region (ns)
+
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Region          Sinks   Mean   Min    P10    P90    Max    Levels  Most
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Corner          10,353  5.072  4.788  4.950  5.208  5.335  23.6    25
+   West leg        191     4.959  4.830  4.836  5.167  5.172  24.4    25
+   South leg       218     4.960  4.737  4.782  5.130  5.177  24.5    25
+   SRAM pins       24      5.210  4.920  5.021  5.420  5.519  25.5    26
+   All             10,786  5.068  4.737  4.926  5.206  5.519  23.6    26
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+
+The tree held 2,033 cells (1,124 ``buf_6``, 252 ``buf_8``, 194 ``buf_4``,
+246 inverters of the ``inv`` family and the rest smaller) on 204,845 um of
+routed wire.
+
+1.1 Deepest path
+----------------
+
+The deepest path runs to the ``clk0`` pin of bank 4 at the top of the west
+leg. The table lists each level, the loads and routed wire of the net that
+it drives, and its delay.
+
+.. table:: Deepest clk_core path of R10
+
+   =====  ================================  ========  ======  =======  =======  ======
+   Level  Instance                          Cell      Loads   Wire um  Cell ns  At ns
+   =====  ================================  ========  ======  =======  =======  ======
+   1      ``clkbuf_0_clk_core``             inv_8     1       411      0.145    0.227
+   2      ``clkbuf_1_0_0_clk_core``         inv_8     1       209      0.197    0.432
+   3      ``clkbuf_2_0_0_clk_core``         inv_8     1       415      0.171    0.606
+   4      ``clkbuf_3_0_0_clk_core``         inv_8     1       431      0.239    0.853
+   5      ``clkbuf_4_0_0_clk_core``         buf_8     2       10       0.288    1.157
+   6      ``clkbuf_5_1_0_clk_core``         inv_8     1       378      0.138    1.296
+   7      ``clkbuf_6_1_0_clk_core``         inv_8     2       279      0.213    1.517
+   8      ``clkbuf_7_2_0_clk_core``         inv_4     1       134      0.171    1.693
+   9      ``clkbuf_8_3_0_clk_core``         inv_8     1       493      0.253    1.948
+   10     ``clkbuf_9_4_0_clk_core``         inv_8     1       473      0.198    2.156
+   11     ``clkbuf_10_5_0_clk_core``        inv_8     2       278      0.181    2.355
+   12     ``clkbuf_11_9_0_clk_core``        inv_2     1       53       0.163    2.521
+   13     ``clkbuf_12_11_0_clk_core``       inv_8     2       119      0.187    2.709
+   14     ``clkbuf_13_21_0_clk_core``       inv_8     1       447      0.137    2.848
+   15     ``clkbuf_14_31_0_clk_core``       inv_1     1       52       0.147    2.999
+   16     ``clkbuf_15_32_0_clk_core``       inv_1     2       21       0.147    3.147
+   17     ``clkbuf_16_42_0_clk_core``       inv_1     1       35       0.141    3.288
+   18     ``clkbuf_17_58_0_clk_core``       buf_1     1       4        0.184    3.473
+   19     ``clkbuf_18_59_0_clk_core``       buf_4     1       4        0.189    3.662
+   20     ``clkbuf_19_72_0_clk_core``       buf_1     1       2        0.183    3.844
+   21     ``clkbuf_20_113_0_clk_core``      buf_6     1       2        0.177    4.021
+   22     ``clkbuf_21_197_0_clk_core``      buf_4     1       4        0.168    4.189
+   23     ``clkbuf_22_162_0_clk_core``      buf_4     1       30       0.202    4.391
+   24     ``clkbuf_23_18__f_clk_core``      buf_6     7       231      0.316    4.707
+   25     ``macro_clock_buffer_12``         buf_8     2       746      0.447    5.157
+   26     ``sram_input_buffer_40794844``    buf_4     1       61       0.346    5.518
+   =====  ================================  ========  ======  =======  =======  ======
+
+Four things put these levels there:
+
+- Levels 1 to 14 are repeaters along a wire, nearly all with a single load
+  and 200 to 490 um of wire each, 4,300 um in all. Bank 4 lies about
+  1,900 um from the pin as the wire runs, so more than half of that wire is
+  the builder's way round through its own branch points.
+- Levels 15 to 23 are a balancing chain: nine cells, each with one load and
+  2 to 52 um of wire, that add 1.5 ns so that this branch arrives with the
+  latest sink. The builder reports the clock gates 1.63 ns ahead of the last
+  register (CTS-0927) and builds every register's branch up to the latest
+  one, which is the SRAM pins behind levels 25 and 26.
+- Level 24 is the leaf, a ``buf_6`` with seven loads.
+- Levels 25 and 26 are the flow's own. The SRAM pin leaves the tree before
+  it is built and then hangs on a cell beside the nearest leaf (level 25),
+  which drove 746 um to the pin, and the routing stage puts a buffer under
+  every SRAM input (level 26), the clock pin included.
+
+A register in the middle of the spread (``u_blend[3].u_interp.sums[25]``,
+5.067 ns) sees 23 cells: 17 repeaters with 4,540 um of wire on a way of
+about 1,760 um from the pin, five balancing and branch cells, and its leaf.
+Every register thus waits for the farthest SRAM pin, and the 25 levels that
+two registers do not share are where the 5% OCV acts.
+
+1.2 Clock network power
+-----------------------
+
+``scripts/report_clock_power.tcl`` (``make clock-power``) splits the power of
+the clk_core network at tt_025C_1v80 on wires extracted with the nominal
+rules, at the activity that the sign-off run's workload recorded on each pin.
+Tree cells count their internal and leakage power and the switching of
+their inputs; clock wires the switching of the wire capacitance at the rate
+of their driver; register and SRAM clock pins the switching of the pin
+capacitance; clock gates their internal and leakage power. The registers'
+own internal power is left out. For R10 the activity is that of the
+clean-checkout sign-off run of commit 987eec0.
+
+.. table:: clk_core network power of R10 at tt
+
+   ====================  ======  =======
+   Part                  Count   mW
+   ====================  ======  =======
+   Tree cells            2,018   16.33
+   Clock wires           2,031   10.94
+   Register clock pins   10,762  6.71
+   SRAM clock pins       24      0.06
+   Clock gates           15      0.07
+   Total                         34.10
+   ====================  ======  =======
+
+The block's total at the same corner and activity, from that sign-off run,
+is 289.4 mW, so the clock network took 11.8%.
+
+2 The designed tree
+===================
+
+The tree stage (``flow/cts.tcl``) now builds clk_core itself from the
+floorplan, and the tree builder keeps only the 100-register clk_fabric
+tree. The structure is set in ``flow/settings.tcl`` and derived in the
+specification, section 11.5.
+
+- A ``clkinv_8`` root stands by the west-edge pin and drives four trunks.
+- The corner's trunk has two cells to the middle of its registers, and
+  each leg's trunk three. Below its trunk, each quadrant's registers are
+  cut at their medians, along the longer side, into 2 or 4 parts a level:
+  seven levels in the corner (2, 2, 2, 2, 2, 4, 4: 512 leaves of about 19
+  registers) and two in each leg (4, 4: 16 leaves of 12 to 14). A cell
+  stands at the middle of each part, and every register of the corner and
+  the legs sees ten or six cells.
+- Each clock gate, sized up to ``sdlclkp_4``, moves to the middle of its
+  registers with two split levels below it, and takes the point of a
+  five-cell gates' trunk that brings its registers nearest the corner's.
+- The gates' trunk cells are then made smaller toward the corner's
+  arrival, and each leaf's cell toward the upper fifth of its branch's
+  leaves (the corner's for the gates), as far as the slew at its
+  registers stays within 0.24 ns at ss, which keeps sign-off's 150 ps at
+  tt.
+- Nets above the leaves take twice the spacing on met3 and met4.
+- The SRAM clock pins hang on the tree as before: a cell beside the
+  nearest leaf's driver, sized to the leaf's registers, and the routing
+  stage's buffer under the pin.
+
+Only ``clkinv`` and ``clkbuf`` cells of drive 8 and below stand in the tree
+as built. Repair on the SRAM pins' own nets later adds 24 ``buf_4`` under
+the pins and seven small data buffers and inverters, all cells that the
+kit release keeps.
+
+3 Runs
+======
+
+Each attempt was judged at the tree stage with ``make clock-report`` and
+routed only when its tree stage looked sound. Figures at the tree stage
+come from placed wires, which read the legs' long trunks about 0.4 ns
+later against the corner than routed wires do.
+
+.. table:: Attempts at the clk_core tree
+
+   =====  =======================================  ===========  =======================================
+   Run    Tree                                     Reached      Result
+   =====  =======================================  ===========  =======================================
+   R11a   own taps in 406 um tiles or 812 um       tree stage   mean 6.1 and 5.7 ns; the builder added
+          blocks, the builder below each                        a root and chains of one-load repeaters
+                                                                to each tap's tree
+   R11b   the builder alone with clock cells,      tree stage   7.8 to 12.8 ns, 27 to 44 levels:
+          and below a hand trunk                                balancing chains grew with the cell
+                                                                list
+   R11c   own median tree, first forms             tree stage   3.5 to 4.7 ns; 4-way splits at the
+                                                                top gave nets of 1.5 to 2 mm, and the
+                                                                clock gates' subtrees ran 1 ns late
+   R11d   own tree, trunk counts balanced          GDS          3.64 ns routed, setup +0.108 ns, hold
+                                                                buffers 1.43%; leaves of 37 registers
+                                                                read up to 0.36 ns of slew at ss on
+                                                                placed wires
+   R11    leaves of 20, gate taps, leaf balance    GDS          landed; section 4
+   R11e   R11, placed wires scaled to extraction,  GDS          3.73 ns, branch means level, but AXI
+          trunks slowed toward the latest branch                port registers 0.379 ns from the mean
+   R11f   R11e, corner trunk of four               GDS          corner 4.00 ns against legs 3.76 to
+                                                                3.85, 13 cells to SRAM pins, AXI 0.572
+   R11g   R11e, port registers on leaves of        GDS          setup -0.226 ns after routing
+          their own
+   R11h   R11e, port registers more than 0.1 ns    GDS          AXI 0.343, pixel 0.320, sync 0.335 ns
+          off the mean moved at the tree stage
+   R11i   R11e, the same moves on global routes    GDS          AXI 0.539 ns
+   R12a   R11, legs split 2, 2, 8, leaves over     GDS          297 leaves cut; setup -1.208 ns, hold
+          0.20 ns at ss cut in two                              buffers 2.78%, 178 clock pins over
+                                                                150 ps at tt
+   R12b   R11, legs with two trunk cells and       GDS          setup +0.105 ns, hold buffers 0.74%,
+          splits 2, 4, 4, leaves cut                            63 clock pins over 150 ps (166 ps),
+                                                                AXI port registers 0.602 ns
+   R12c   R12a, legs and gates off the corner's    GDS          setup -1.101 ns, hold buffers 2.86%
+          first trunk cell
+   =====  =======================================  ===========  =======================================
+
+Slews at tt in R12a to R12c are the flow's own reading on wires extracted
+with the nominal rules (a scratch script, not committed), and port-register
+figures come from ``make checks``' port-skew check.
+
+4 Layout R11
+============
+
+``make clock-report-routed`` on the finished R11 of the clean-checkout run
+of commit 8617c4a gives the arrivals below, as in section 1.
+
+.. table:: clk_core arrivals of R11 by region (ns)
+
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Region          Sinks   Mean   Min    P10    P90    Max    Levels  Most
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Corner          10,353  3.548  3.370  3.421  3.692  4.064  9.9     10
+   Gated           812     3.708  3.416  3.573  3.887  3.986  8.5     10
+   West leg        191     3.570  3.327  3.335  3.772  3.881  6.0     6
+   South leg       218     3.772  3.466  3.469  4.029  4.075  6.0     6
+   SRAM pins       24      3.974  3.652  3.729  4.260  4.358  8.0     11
+   All             10,786  3.554  3.327  3.421  3.706  4.358  9.7     11
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+
+The tree holds 944 cells (508 ``clkinv_8``, 364 ``clkinv_4``, 24 smaller
+clock inverters, 15 clock gates and the 33 data cells on the SRAM pins'
+nets) on 215,208 um of wire: 133,160 um on the leaves and 82,047 um
+above them, against 104,860 and 99,984 um in R10. A register in the middle
+of the spread (``u_seq.stage_stamp[24]``, 3.533 ns) sees ten cells, the
+first three on 1,330, 440 and 750 um of trunk, the next four on nets of
+330 to 770 um with two loads each, and the last three on 240 um or less.
+
+.. table:: clk_core network power of R11 at tt
+
+   ====================  ======  =======
+   Part                  Count   mW
+   ====================  ======  =======
+   Tree cells            929     7.20
+   Clock wires           942     10.84
+   Register clock pins   10,764  6.71
+   SRAM clock pins       24      0.06
+   Clock gates           15      0.07
+   Total                         24.87
+   ====================  ======  =======
+
+The tree cells draw less than half of R10's, because there are half as
+many and none is a two-stage buffer, while the wires draw the same: the
+leaves carry 28,000 um more wire than R10's and the levels above 18,000 um
+less. The whole sign-off power of R11 is 280.6 mW, against 289.4 mW.
+
+Global routing of R11 ends 11 tracks over the adjusted capacity on its
+first route and 10 after the repairs on global routes, against R10's 5 and
+8. Detailed routing starts from these routes. The routed repair's own
+rerouting rounds logged 38 and then 69 tracks, against R10's 12 to 13.
+
+The sign-off command failed R11 on three checks, each at the tree:
+
+- clocks: 294 of 10,862 clock pins pass 150 ps of slew at tt, up to
+  372 ps. The legs' leaves drive 12 to 14 registers strung along the SRAM
+  edges (up to 350 ps by the flow's reading), and some corner leaves of 18
+  to 19 registers, a few with ``clkinv_4`` cells from the balance step,
+  pass it by up to 30 ps.
+- electrical: 19 pins pass the constraints' 0.75 ns of slew at ss, up to
+  0.934 ns, all at the inputs of the legs' first split cells, which one net
+  of 2.7 mm feeds across each leg.
+- slack: setup at ss is -0.043 ns on five endpoints, from the legs' SRAM
+  capture registers to the corner's interpolators. The legs' branches leave
+  the root apart from the corner's, so the 5% derate acts on both ends'
+  whole clock paths, and the routed legs arrive up to 0.2 ns after the
+  corner.
+
+The own port-skew check reads the AXI port registers 0.339 ns from the
+mean arrival at ss in func mode, over its 0.300 ns limit. Sign-off, which
+holds a block with macros to 0.5 ns, passed its port-skew items with a
+worst of 0.434 ns (``u_fill.wr_csb_n[7]``, a write strobe by its bank).
+
+5 Targets before and after
+==========================
+
+The table sets the tree's targets against R10 and R11 and their ECOs (E7
+and E8), from the clean-checkout runs of commits 987eec0 and 8617c4a.
+Arrivals, levels and skew over the registers come from the routed clock
+report, power of the network from the clock power script, and the rest
+from sign-off.
+
+.. table:: Targets of the clk_core tree
+
+   ============================  ============  ================  ================
+   Target                        Aim           R10, E7           R11, E8
+   ============================  ============  ================  ================
+   Mean arrival, ss, derate      2.5 ns        5.068 ns          3.554 ns
+   Cells from pin to a sink      12            26                11
+   Skew over the registers, ss   0.40 ns       0.598 ns          0.748 ns
+   Port-register skew, own       0.200 ns      0.280 ns          0.339 ns
+   Port-register skew, sign-off  0.200 ns      0.282 ns          0.434, 0.523 ns
+   Network power, tt             -20%          34.10 mW          24.87 mW (-27%)
+   Power by sign-off             < 289.4 mW    289.4 mW          280.6 mW
+   Setup at ss by sign-off       +0.10, +0.05  +0.076, +0.025    -0.043, -0.171
+   Clock-pin slew at tt          150 ps        114 ps            372, 431 ps
+   Hold buffers                  2%            0.56%, 0.58%      0.34%, 0.35%
+   Moved by the ECO              10%           0.0023%           4 of 186,649
+   Overflow, first and repaired  R10's         5, 8              11, 10
+   ============================  ============  ================  ================
+
+6 Open
+======
+
+R11 and its ECO fail sign-off on the clock-pin slews at tt, the slews at
+the legs' first split cells and setup at ss, and the ECO on one write
+strobe's port skew; each is listed with its figure in the pending list.
+All of them sit on the legs' branches: a leg's registers stand in short
+rows along six SRAM edges, so a median cut gives leaves and first splits
+with long wires, and a leg's clock path shares only the root with the
+corner's. R12a to R12c cut slow leaves in two and changed the legs'
+splits and branch point; they took the slews down to 63 pins at best but
+broke setup or port skew, and none was kept. A leg tree cut by SRAM
+(one leaf row for each bank's capture registers) and fed from a point of
+the corner's trunk, with its own delay matched at the root, is the next
+step. The mean arrival target of 2.5 ns is not reachable with this
+structure: a ``clkinv_8`` at ss takes 0.25 to 0.45 ns per level on the
+nets of a 1.6 mm quadrant, and ten levels are needed to fan out to
+10,000 registers at 20 a leaf.
