@@ -158,15 +158,31 @@ if {$step eq "detail"} {
     # scan_en is a constant in both modes, so the passes above read no slew
     # on its tree, where sign-off read 0.92 ns on eleven pins (R6). A last
     # pass frees the port and mends limits alone, with the same setup aim
-    # below any slack and no hold repair.
+    # below any slack and no hold repair. Paths from the freed port are
+    # false for that pass: timed, they read -0.89 ns, and the repair undid
+    # every round whose buffers made them later (R13f).
     foreach mode {func shift} {
         set_mode $mode
         unset_case_analysis [get_ports scan_en]
+        set_false_path -from [get_ports scan_en]
     }
     set_scene [lindex $scenes 0]
     repair_routed $rc_rules_max $route_hold_pass_setup $route_hold_margin $layers -skip_hold
+
+    # Rerouting behind that pass can lead a net of the tree round a crowded
+    # channel again (R13e: 0.94 ns on a net of 1.8 mm, where the straight way
+    # is 0.7 mm), so the pass runs again while the extracted wires read a
+    # slew over the limit
+    for {set pass 1} {$pass < $route_scan_passes} {incr pass} {
+        extract_parasitics -ext_model_file $rc_rules_max
+        set over [sta::max_slew_violation_count]
+        utl::info FLW 59 "Pins over the slew limit after pass $pass: $over."
+        if {$over == 0} { break }
+        repair_routed $rc_rules_max $route_hold_pass_setup $route_hold_margin $layers -skip_hold
+    }
     foreach {mode value} {func 0 shift 1} {
         set_mode $mode
+        unset_path_exceptions -from [get_ports scan_en]
         set_case_analysis $value [get_ports scan_en]
     }
     set_scene [lindex $scenes 0]

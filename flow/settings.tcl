@@ -216,9 +216,10 @@ set cts_macro_sizes            {1 2 4 6 8}
 set cts_delay_buffer           sky130_fd_sc_hd__clkbuf_2
 set cts_setup_margin           0.0
 
-# The scan_en tree is repaired once, on placed wires, so it keeps 40% of
-# the slew limit for what routing adds (a quarter left 0.7502 ns)
-set cts_scan_slew_margin       40
+# The scan_en tree is repaired once, on placed wires, so it keeps half of
+# the slew limit for what routing adds (a quarter left 0.7502 ns, and 40%
+# left 0.8165 ns on layout R13a)
+set cts_scan_slew_margin       50
 set cts_hold_margin            0.05
 set cts_hold_dont_use          {*clkdlybuf*}
 
@@ -260,6 +261,7 @@ set route_hold_pass_setup      -1.0
 # Routed repair holds slews below the constraints' 0.75 ns, since sign-off's
 # extraction read three pins up to 0.81 ns that the flow's read below it
 set route_max_transition       0.68
+set route_scan_passes          3
 
 # Routed timing takes the kit's extraction rules, the largest with the slow
 # corner and the smallest with the fast one. Estimates on global routes and
