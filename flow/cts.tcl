@@ -49,6 +49,16 @@ proc input_of {inst} {
     return NULL
 }
 
+proc sinks_of {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc output_net {cell} {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
 if {$step eq "tree"} {
 
     # -----------------------------------------------------------------------
@@ -185,9 +195,12 @@ if {$step eq "tree"} {
     }
 
     # -----------------------------------------------------------------------
-    # Sinks by quadrant of the L
+    # Sinks of the corner and of each leg's SRAMs
     # -----------------------------------------------------------------------
 
+    # A register in a leg belongs to the SRAM along whose south edge it
+    # stands, where the SRAM's data leave it, unless the corner's quadrant
+    # is nearer than any such edge. Other registers belong to the corner.
     set port_net [[$block findBTerm clk_core] getNet]
     set core [$block getCoreArea]
     set x0 [$core xMin]
@@ -197,12 +210,30 @@ if {$step eq "tree"} {
     set quarter_x [um $fp_quarter_x]
     set quarter_y [um $fp_quarter_y]
     set boxes [dict create \
-        corner    [list $x0 $y0 $quarter_x $quarter_y] \
         west_leg  [list $x0 $quarter_y $quarter_x $y1] \
         south_leg [list $quarter_x $y0 $x1 $quarter_y]]
 
+    proc inside {x y box} {
+        lassign $box bx0 by0 bx1 by1
+        expr {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1}
+    }
+
+    set banks [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict for {leg box} $boxes {
+            if {[inside $x $y $box]} {
+                dict lappend banks $leg $inst
+            }
+        }
+    }
+
     set gates {}
-    set sinks [dict create]
+    set corner_sinks {}
+    set bank_sinks [dict create]
     foreach iterm [$port_net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         if {[string match $cts_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
@@ -210,23 +241,33 @@ if {$step eq "tree"} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
-        dict for {quadrant box} $boxes {
-            lassign $box qx0 qy0 qx1 qy1
-            if {$x >= $qx0 && $x < $qx1 && $y >= $qy0 && $y < $qy1} {
-                dict lappend sinks $quadrant $iterm
-                break
+        set owner ""
+        dict for {leg box} $boxes {
+            if {![inside $x $y $box]} { continue }
+            set corner_distance [expr {max($x0 - $x, 0, $x - $quarter_x) + max($y0 - $y, 0, $y - $quarter_y)}]
+            foreach bank [dict get $banks $leg] {
+                set edge [$bank getBBox]
+                set distance [expr {max([$edge xMin] - $x, 0, $x - [$edge xMax]) + abs($y - [$edge yMin])}]
+                if {$distance < $corner_distance} {
+                    set owner $bank
+                    set corner_distance $distance
+                }
             }
+        }
+        if {$owner eq ""} {
+            lappend corner_sinks $iterm
+        } else {
+            dict lappend bank_sinks $owner $iterm
         }
     }
 
     # -----------------------------------------------------------------------
-    # Root and quadrant trees
+    # Root, corner and legs
     # -----------------------------------------------------------------------
 
-    # One inverter by the pin drives a trunk for each quadrant of the L and
-    # one for the clock gates. The corner's trunk is short and its splits
-    # many, each leg's trunk long and its splits few, so that every
-    # register sees the same number of cells.
+    # One inverter by the pin drives the corner's trunk and the clock gates'
+    # trunk. The end of the corner's trunk drives the corner's first splits
+    # and each leg's trunk.
     set tree_cells {}
     set leaf_nets {}
     set leaf_branch [dict create]
@@ -237,17 +278,70 @@ if {$step eq "tree"} {
     set root_x [expr {[$port_box xMax] + [um $fp_core_margin_x]}]
     set root_y [$port_box yMin]
     set root_net [tree_cell clock_root $cts_inverter $port_net $root_x $root_y]
-    foreach {quadrant cells splits} $cts_quadrants {
-        lassign [centre_of [dict get $sinks $quadrant]] centre_x centre_y
-        set net [trunk clock_${quadrant}_trunk $root_net $root_x $root_y $centre_x $centre_y \
-                     $cells [expr {1 + $cells + [llength $splits]}]]
-        set branch $quadrant
-        set owner $quadrant
-        dict set branch_trunks $quadrant [lrange $tree_cells end-[expr {$cells - 1}] end]
-        subtree clock_$quadrant [dict get $sinks $quadrant] $net $splits
-        if {$quadrant eq "corner"} {
-            set depth [expr {1 + $cells + [llength $splits]}]
+
+    set depth [expr {1 + $cts_corner_trunk + [llength $cts_corner_splits]}]
+    lassign [centre_of $corner_sinks] centre_x centre_y
+    set corner_net [trunk clock_corner_trunk $root_net $root_x $root_y $centre_x $centre_y \
+                        $cts_corner_trunk $depth]
+    set branch corner
+    set owner corner
+    dict set branch_trunks corner [lrange $tree_cells end-[expr {$cts_corner_trunk - 1}] end]
+    lassign [[lindex $tree_cells end] getLocation] tap_x tap_y
+    subtree clock_corner $corner_sinks $corner_net $cts_corner_splits
+
+    # A leg: its trunk to the middle of its capture registers, a cell for
+    # each row of SRAMs, one for each SRAM and its leaves
+    foreach {leg tap cells} $cts_legs {
+        set rows [dict create]
+        set sinks {}
+        foreach bank [dict get $banks $leg] {
+            if {![dict exists $bank_sinks $bank]} { continue }
+            dict lappend rows [[$bank getBBox] yMin] $bank
+            lappend sinks {*}[dict get $bank_sinks $bank]
         }
+        lassign [centre_of $sinks] centre_x centre_y
+
+        # The leg starts from the end of the corner's trunk, or from the
+        # corner's first split cell nearest the leg's middle
+        set from_net $corner_net
+        lassign [list $tap_x $tap_y] from_x from_y
+        set above [expr {1 + $cts_corner_trunk}]
+        if {$tap eq "split"} {
+            set best ""
+            foreach iterm [sinks_of $corner_net] {
+                set cell [$iterm getInst]
+                if {![regexp {^clock_corner_\d+$} [$cell getName]]} { continue }
+                lassign [$cell getLocation] x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $cell $x $y]
+                }
+            }
+            lassign $best distance cell from_x from_y
+            set from_net [output_net $cell]
+            incr above
+        }
+        set leg_net [trunk clock_${leg}_trunk $from_net $from_x $from_y $centre_x $centre_y \
+                         $cells [expr {$above + $cells + 3}]]
+        set branch $leg
+        set owner $leg
+        dict set branch_trunks $leg [lrange $tree_cells end-[expr {$cells - 1}] end]
+        set row_index 0
+        foreach row [lsort -integer [dict keys $rows]] {
+            set row_sinks [concat {*}[lmap bank [dict get $rows $row] {dict get $bank_sinks $bank}]]
+            set row_net [tree_cell clock_${leg}_$row_index $cts_inverter $leg_net {*}[centre_of $row_sinks]]
+            set bank_index 0
+            foreach bank [dict get $rows $row] {
+                set name clock_${leg}_${row_index}_$bank_index
+                set sinks_here [dict get $bank_sinks $bank]
+                set bank_net [tree_cell $name $cts_inverter $row_net {*}[centre_of $sinks_here]]
+                subtree $name $sinks_here $bank_net [list $cts_bank_leaves]
+                incr bank_index
+            }
+            incr row_index
+        }
+        utl::info FLW 79 [format "%s: %d registers by %d SRAMs in %d rows." \
+            $leg [llength $sinks] [llength [dict get $banks $leg]] [dict size $rows]]
     }
 
     # -----------------------------------------------------------------------
@@ -255,9 +349,10 @@ if {$step eq "tree"} {
     # -----------------------------------------------------------------------
 
     # Each gate stands at the middle of its registers with a subtree of two
-    # levels below it. A trunk from the root reaches the gates in as many
-    # cells as bring them level with the ungated registers, a gate counting
-    # as two.
+    # levels below it, or four for a gate of many registers. A trunk from
+    # the root reaches the gates in as many cells as bring a gate of two
+    # levels level with the ungated registers, a gate counting as two; a
+    # deeper gate takes an earlier point of that trunk.
     set gate_subtree 2
     set gate_trunk [expr {$depth - 1 - 2 - $gate_subtree}]
     set registers_of [dict create]
@@ -287,11 +382,23 @@ if {$step eq "tree"} {
         while {$first * $second < $leaves} {
             set second [expr {2 * $second}]
         }
+        set splits [list $first $second]
+
+        # A gate of many registers gets two levels more, split in two, so
+        # that no net of its subtree drives more than a few cells over its
+        # registers' whole spread; it then takes an earlier tap
+        if {$leaves > $cts_gate_deep_leaves} {
+            set last 2
+            while {8 * $last < $leaves} {
+                set last [expr {2 * $last}]
+            }
+            set splits [list 2 2 2 $last]
+        }
         foreach load $registers {
             $load disconnect
         }
         set owner $iterm
-        subtree [$cell getName]_clock $registers $gate_net [list $first $second]
+        subtree [$cell getName]_clock $registers $gate_net $splits
     }
     utl::info FLW 69 "Clock gates behind $gate_trunk trunk cells, by their registers: [llength $gates]."
 
@@ -304,20 +411,20 @@ if {$step eq "tree"} {
     # Balance
     # -----------------------------------------------------------------------
 
-    # The clock gates' registers are brought level with the corner's by
-    # smaller cells on the gates' trunk, nearest the root first. Within
-    # each branch the early leaves then get smaller cells, toward the
-    # branch's upper arrivals (the corner's for the gates), as far as the
-    # slew at their registers allows. The legs are left as built: their
-    # long trunks read 0.4 ns later against the corner on placed wires
-    # than once routed on met3 and met4.
+    # The clock gates' and the legs' registers are brought level with the
+    # corner's by smaller cells on their trunks, nearest the root first.
+    # Within each branch the early leaves then get smaller cells, toward
+    # the corner's upper arrivals, as far as the slew at their registers
+    # allows.
+    # Placed wires are estimated by the extraction rules of the slow
+    # corner: on R11's tree they read the legs 0.47 and 0.61 ns later than
+    # the corner by the platform's layer values, 0.16 ns earlier and
+    # 0.08 ns later by the rules, and 0.02 and 0.22 ns later once routed
+    set_extraction_rules_file $rc_rules_max
     set ::clock_tree_built 1
     read_constraints
     estimate_parasitics -placement
 
-    proc sinks_of {net} {
-        lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
-    }
 
     proc leaf_arrival {net {count 0}} {
         set sinks [sinks_of $net]
@@ -355,11 +462,54 @@ if {$step eq "tree"} {
         regsub {_\d+$} [[$cell getMaster] getName] {}
     }
 
-    proc output_net {cell} {
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+
+    # A leaf whose registers stand too far apart for its cell to keep their
+    # slew within the bound is cut in two at the median, and the second
+    # half gets a cell of its own from the same net
+    set cuts 0
+    set parent_cuts 0
+    set waiting $leaf_nets
+    for {set round 1} {$round <= $cts_cut_rounds && [llength $waiting] > 0} {incr round} {
+        set judged $waiting
+        set waiting {}
+        foreach net $judged {
+            set sinks [sinks_of $net]
+            set branch [dict get $leaf_branch $net]
+            if {$branch eq "gates" || [llength $sinks] < 2 || [slowest_sink_slew $net] <= $cts_leaf_slew} { continue }
+            set cell [[driver_of $net] getInst]
+            lassign [cut $sinks 2] first second
+            set owner $branch
+            incr cuts
+            set new_net [tree_cell [$cell getName]_cut$cuts $cts_inverter [[input_of $cell] getNet] \
+                             {*}[centre_of $second]]
+            foreach iterm $second {
+                $iterm connect $new_net
+            }
+            $cell setLocation {*}[clear_of_macros {*}[centre_of $first]]
+            lappend leaf_nets $new_net
+            dict set leaf_branch $new_net $branch
+            dict lappend owner_leaves $owner $new_net
+            lappend waiting $net $new_net
+
+            # The cell above, once it drives more than its share, is cut
+            # in two the same way from the net above it
+            set parent_net [[input_of $cell] getNet]
+            set loads [sinks_of $parent_net]
+            if {[llength $loads] > $cts_cut_parent_loads} {
+                set parent [[driver_of $parent_net] getInst]
+                lassign [cut $loads 2] first second
+                incr parent_cuts
+                set new_parent_net [tree_cell [$parent getName]_cut$cuts $cts_inverter \
+                                        [[input_of $parent] getNet] {*}[centre_of $second]]
+                foreach iterm $second {
+                    $iterm connect $new_parent_net
+                }
+                $parent setLocation {*}[clear_of_macros {*}[centre_of $first]]
+            }
         }
+        estimate_parasitics -placement
     }
+    utl::info FLW 78 "Leaves cut in two for slew: $cuts, and the cells above them: $parent_cuts."
 
     # Each gate first takes the point of the gates' trunk, after an even
     # number of inverters, that brings its own registers nearest the
@@ -390,34 +540,44 @@ if {$step eq "tree"} {
         }
         $iterm connect [lindex $best 0]
     }
-    set before [branch_arrival gates]
-    foreach cell [dict get $branch_trunks gates] {
-        if {$target - [branch_arrival gates] < $cts_balance_step} { break }
-        set family [family_of $cell]
-        set best ""
-        foreach size $cts_balance_sizes {
-            replace_cell [$cell getName] ${family}_$size
-            set arrival [branch_arrival gates]
-            set slew [get_property [sta::db_to_sta_pin [lindex [sinks_of [output_net $cell]] 0]] slew_max]
-            if {$slew > $cts_trunk_slew || $arrival > $target + $cts_balance_step} { continue }
-            if {$best eq "" || $arrival > [lindex $best 1]} {
-                set best [list $size $arrival]
+    # A branch's trunk cells, nearest the root first, take smaller cells
+    # while the branch's registers arrive ahead of the target
+    proc slow_trunk {branch target} {
+        foreach cell [dict get $::branch_trunks $branch] {
+            if {$target - [branch_arrival $branch] < $::cts_balance_step} { break }
+            set family [family_of $cell]
+            set best ""
+            foreach size $::cts_balance_sizes {
+                replace_cell [$cell getName] ${family}_$size
+                set arrival [branch_arrival $branch]
+                set slew [get_property [sta::db_to_sta_pin [lindex [sinks_of [output_net $cell]] 0]] slew_max]
+                if {$slew > $::cts_trunk_slew || $arrival > $target + $::cts_balance_step} { continue }
+                if {$best eq "" || $arrival > [lindex $best 1]} {
+                    set best [list $size $arrival]
+                }
             }
+            if {$best eq ""} {
+                set best [list [lindex $::cts_balance_sizes 0] 0]
+            }
+            replace_cell [$cell getName] ${family}_[lindex $best 0]
         }
-        replace_cell [$cell getName] ${family}_[lindex $best 0]
     }
-    utl::info FLW 75 [format "Clock gates' registers at %.3f ns, then %.3f ns, against %.3f ns." \
-        $before [branch_arrival gates] $target]
+    foreach branch [concat gates [lmap {leg tap cells} $cts_legs {set leg}]] {
+        set before [branch_arrival $branch]
+        slow_trunk $branch [expr {$branch eq "gates" ? $target : $target - $cts_leg_allowance}]
+        utl::info FLW 75 [format "Registers of %-10s at %.3f ns, then %.3f ns, against %.3f ns." \
+            $branch $before [branch_arrival $branch] $target]
+    }
 
     set resized 0
     foreach branch [dict keys $branch_trunks] {
         set nets [branch_leaves $branch]
-        if {$branch ne "gates"} {
+        if {$branch eq "corner"} {
             set arrivals [lsort -real [lmap net $nets {leaf_arrival $net}]]
             set target [lindex $arrivals [expr {int($cts_leaf_target_share * ([llength $arrivals] - 1))}]]
-            dict set leaf_targets $branch $target
+            set corner_target $target
         } else {
-            set target [dict get $leaf_targets corner]
+            set target $corner_target
         }
         foreach net $nets {
             set cell [[driver_of $net] getInst]

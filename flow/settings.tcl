@@ -171,32 +171,59 @@ set scenes [list \
 set cts_max_skew               0.15
 
 # The clk_core tree is built of clock inverters, with a clock buffer
-# wherever a branch would otherwise invert. Each quadrant of
-# the L has a trunk of that many cells from the root to the middle of its
-# sinks, and below it the sinks are cut at their medians into 2 or 4 parts
-# a level. The corner's trunk is short and its splits many, each leg's
-# trunk long and its splits few, so that every register sees the same
-# number of cells.
+# wherever a branch would otherwise invert. The corner of the L has a trunk
+# of that many cells from the root to the middle of its registers, and
+# below it the registers are cut at their medians into 2 or 4 parts a
+# level. Each leg branches off the end of the corner's trunk ("trunk") or
+# off the corner's first split cell nearest it ("split"), so that its clock
+# paths share the root and that trunk with the corner's: a trunk of that
+# many cells to the middle of the leg, then a cell for each row of SRAMs,
+# one for each SRAM's capture registers along its south edge, and that
+# many leaves along the edge. Fed from the split, the south leg reached its
+# registers 0.52 ns after the corner's (R13c), and with a trunk of three
+# cells, the first a clock buffer, later than with four (R13b).
 set cts_inverter               sky130_fd_sc_hd__clkinv_8
 set cts_buffer                 sky130_fd_sc_hd__clkbuf_8
-#   quadrant   trunk  splits
-set cts_quadrants {
-    corner     2      {2 2 2 2 2 4 4}
-    west_leg   3      {4 4}
-    south_leg  3      {4 4}
+set cts_corner_trunk           2
+set cts_corner_splits          {2 2 2 2 2 4 4}
+#   leg        from    trunk
+set cts_legs {
+    west_leg   trunk   4
+    south_leg  trunk   4
 }
+set cts_bank_leaves            2
+
+# Clock gates, and the leaves of a gate's registers at most that many
+# registers each. A gate of more leaves than cts_gate_deep_leaves gets four
+# split levels below it in place of two: with two, its 406 registers hung
+# on four cells of eight leaves each, whose leaves read up to 154 ps at tt
+# (R13e), and with eight cells of four, the gate's own net read 0.80 ns at
+# ss (R13d).
 set cts_gate_master            sky130_fd_sc_hd__sdlclkp_4
 set cts_leaf_sinks             20
+set cts_gate_deep_leaves       16
 
 # Balance: cells tried on trunks and leaves, largest first, the step to
 # which branches are brought level, and the slews at ss that they may not
-# pass. A leaf's 0.24 ns at ss keeps its registers within sign-off's
-# 150 ps at tt.
+# pass on placed wires. A leaf over cts_leaf_slew with clkinv_8 is cut in
+# two, for that many rounds, and a cell above such leaves that then drives
+# more than cts_cut_parent_loads is cut in two as well. At 0.24 ns corner
+# leaves of 18 and 19 registers reached 180 ps at tt once routed (R11); at
+# 0.21 and 0.19, one leaf of outlying registers kept 157 and 171 ps (R13e,
+# R13h); three rounds of cuts hung 15 leaves on one cell, whose net read
+# 0.88 ns at ss (R13i).
 set cts_balance_sizes          {8 4 2 1}
 set cts_balance_step           0.05
 set cts_leaf_target_share      0.80
 set cts_trunk_slew             0.60
-set cts_leaf_slew              0.24
+set cts_leaf_slew              0.19
+set cts_cut_rounds             1
+set cts_cut_parent_loads       5
+
+# The legs' trunks are slowed toward the corner's registers less this
+# allowance: on R13a's tree the placed estimate read the legs 0.22 and
+# 0.35 ns earlier against the corner than extraction of the routed layout
+set cts_leg_allowance          0.30
 set cts_trunk_spacing          *2
 set cts_gate_pattern           *dlclkp*
 set cts_fabric_buffers         {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
