@@ -210,14 +210,16 @@ set cts_gate_deep_leaves       16
 # more than cts_cut_parent_loads is cut in two as well. At 0.24 ns corner
 # leaves of 18 and 19 registers reached 180 ps at tt once routed (R11); at
 # 0.21 and 0.19, one leaf of outlying registers kept 157 and 171 ps (R13e,
-# R13h); three rounds of cuts hung 15 leaves on one cell, whose net read
-# 0.88 ns at ss (R13i).
+# R13h). Three rounds of cuts without the cells above hung 15 leaves on one
+# cell, whose net read 0.88 ns at ss (R13i); with them, one round left that
+# leaf at 142 ps and 152 ps under the released kit (R13l), and a second
+# round cut it again (R13n).
 set cts_balance_sizes          {8 4 2 1}
 set cts_balance_step           0.05
 set cts_leaf_target_share      0.80
 set cts_trunk_slew             0.60
 set cts_leaf_slew              0.19
-set cts_cut_rounds             1
+set cts_cut_rounds             2
 set cts_cut_parent_loads       5
 
 # The legs' trunks are slowed toward the corner's registers less this
