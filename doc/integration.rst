@@ -32,7 +32,7 @@ its ``clk_core`` tree is the layout tool's, described in the clk_core tree
 record, section 1.
 
 Every figure below comes from the ``make signoff`` run of commit 987eec0
-(Sign-off runs of olearia_warp, section 2). Figures of the frozen block
+(Sign-off runs of olearia_warp, section 3). Figures of the frozen block
 under the installed kit come from its whole sign-off of R10, and figures
 of the block as delivered from the whole sign-off of the ECO under the
 released kit and the block's own checks on it. Both gave SIGNOFF PASS. The

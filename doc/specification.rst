@@ -699,38 +699,62 @@ supply pins and to the straps above. Taps stand every 14 um in every row.
 Both clock ports enter on the west edge. The ``clk_core`` tree is built by
 the layout scripts from the floorplan, of ``clkinv_8`` clock inverters, so
 that the kit release changes nothing in it. A root inverter beside the pin
-drives a trunk for each quadrant of the L and one for the clock gates.
-Below its trunk, each quadrant's registers are cut at their medians into 2
-or 4 parts a level, with a cell at the middle of each part. The table
-gives the branches.
+drives two trunks: one into the middle of the corner's registers and one
+for the clock gates. The end of the corner's trunk drives the corner's
+first split and each leg's trunk, so that a leg's clock paths share the
+root and the corner's trunk with the corner's, and the derate acts only
+on the levels below. The table gives the branches.
 
 .. table:: Branches of the clk_core tree
 
-   ==========  ===========  =====================  ======  =============
-   Branch      Trunk cells  Splits                 Leaves  Cells to a
-                                                           register
-   ==========  ===========  =====================  ======  =============
-   Corner      2            2, 2, 2, 2, 2, 4, 4    512     10
-   West leg    3            4, 4                   16      6
-   South leg   3            4, 4                   16      6
-   Gates       5            2 levels below each    \-      9 with the
-                            gate                           gate
-   ==========  ===========  =====================  ======  =============
+   ==========  ============  ============================  ======  ==========
+   Branch      Trunk cells   Below the trunk               Leaves  Cells to a
+                                                                   register
+   ==========  ============  ============================  ======  ==========
+   Corner      2             splits 2, 2, 2, 2, 2, 4, 4    512     10
+   West leg    4, from the   a cell for each row of        12      10
+               corner's      SRAMs, one for each SRAM,
+               trunk         two leaves along its edge
+   South leg   4, from the   the same                      12      10
+               corner's
+               trunk
+   Gates       5             2 levels below each gate, 4   \-      9 or 11
+                             for a gate of over 16 leaves          with the
+                                                                   gate
+   ==========  ============  ============================  ======  ==========
+
+The repair behind the tree then puts a clock buffer after five of the
+gates, on nets that the tree does not hold, so that the registers of the
+largest gate see twelve cells.
 
 The corner holds nine tenths of the registers, so its splits are many and
-its trunk short, while each leg's registers sit by its SRAMs at the end of
-a long trunk. A corner leaf drives about 19 registers and a leg leaf 12 to
-14. On placed wires a ``clkinv_8`` keeps a corner leaf's slew within
-0.24 ns at ss, but the legs' leaves, strung along the SRAM edges, reach
-350 ps at tt once routed, over sign-off's 150 ps (clk_core tree record,
-section 4). Each clock gate
-(``sdlclkp_4``) stands at the middle of its registers and takes the point
-of the gates' trunk that brings them level with the corner's. Early leaves
-then get smaller cells, toward the upper fifth of their branch's arrivals,
-within that slew. The nets above the leaves take twice the spacing on
-met3 and met4. The SRAM clock pins join the tree once it stands, each
-through a cell of its own beside the driver of the nearest leaf, sized so
-that the macro is clocked with the registers that capture its read data.
+its trunk short; below its trunk its registers are cut at their medians,
+along the longer side, with a cell at the middle of each part, and a leaf
+drives about 19 registers. A leg's registers stand in short rows along the
+south edges of its SRAMs, where the read data leave them, so a leg is cut
+by SRAM and not by median: a register in a leg belongs to the SRAM along
+whose south edge it stands, unless the corner's quadrant is nearer, and
+each SRAM's registers, about 33, take two leaves.
+
+Clock-pin slew is held by the leaves: a leaf whose registers read more
+than 0.19 ns at ss on placed wires with ``clkinv_8`` is cut in two at the
+median, the second half taking a cell of its own from the same net, and a
+cell that then drives more than five is cut in two the same way from the
+net above it; two rounds of this add 46 cells, 35 of them leaves. A clock gate (``sdlclkp_4``) stands at the middle of its
+registers; the one gate of 406 registers takes four split levels below
+it (2, 2, 2, 4), since two levels left nets of eight leaves over its whole
+spread. Each gate takes the point of the gates' trunk that brings its
+registers level with the corner's, and the gates' trunk cells are then
+made smaller toward the corner's arrival. Early leaves of every branch get
+smaller cells toward the upper fifth of the corner's arrivals, within the
+same slew. The legs' trunks would be slowed toward the corner's arrival
+less 0.30 ns, the amount by which the placed estimate reads them early
+against extraction, but as built they arrive later than that. Placed wires
+are estimated by the slow corner's extraction rules throughout the tree
+stage. The nets above the leaves take twice the spacing on met3 and met4.
+The SRAM clock pins join the tree once it stands, each through a cell of
+its own beside the driver of the nearest leaf, sized so that the macro is
+clocked with the registers that capture its read data.
 
 The short ``clk_fabric`` tree is the layout tool's, of clock buffers, and
 is delayed at its root to the mean arrival of ``clk_core``, because in

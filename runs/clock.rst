@@ -128,44 +128,64 @@ is 289.4 mW, so the clock network took 11.8%.
 2 The designed tree
 ===================
 
-The tree stage (``flow/cts.tcl``) now builds clk_core itself from the
+The tree stage (``flow/cts.tcl``) builds clk_core itself from the
 floorplan, and the tree builder keeps only the 100-register clk_fabric
 tree. The structure is set in ``flow/settings.tcl`` and derived in the
-specification, section 11.5.
+specification, section 11.5. As the scripts build it now (layout R13n):
 
-- A ``clkinv_8`` root stands by the west-edge pin and drives four trunks.
-- The corner's trunk has two cells to the middle of its registers, and
-  each leg's trunk three. Below its trunk, each quadrant's registers are
-  cut at their medians, along the longer side, into 2 or 4 parts a level:
-  seven levels in the corner (2, 2, 2, 2, 2, 4, 4: 512 leaves of about 19
-  registers) and two in each leg (4, 4: 16 leaves of 12 to 14). A cell
-  stands at the middle of each part, and every register of the corner and
-  the legs sees ten or six cells.
+- A ``clkinv_8`` root stands by the west-edge pin and drives two trunks:
+  the corner's, of two cells to the middle of its registers, and the clock
+  gates', of five.
+- Below its trunk the corner's registers are cut at their medians, along
+  the longer side, into 2 or 4 parts a level: seven levels (2, 2, 2, 2, 2,
+  4, 4), 512 leaves of about 19 registers, a cell at the middle of each
+  part.
+- The end of the corner's trunk also drives each leg's trunk of four
+  cells, so that a leg shares the root and the corner's trunk with the
+  corner. A register in a leg belongs to the SRAM along whose south edge
+  it stands, unless the corner's quadrant is nearer; below its trunk a leg
+  has a cell for each row of SRAMs, one for each SRAM and two leaves along
+  the SRAM's edge. Every register of the corner and the legs sees ten
+  cells.
 - Each clock gate, sized up to ``sdlclkp_4``, moves to the middle of its
-  registers with two split levels below it, and takes the point of a
-  five-cell gates' trunk that brings its registers nearest the corner's.
-- The gates' trunk cells are then made smaller toward the corner's
-  arrival, and each leaf's cell toward the upper fifth of its branch's
-  leaves (the corner's for the gates), as far as the slew at its
-  registers stays within 0.24 ns at ss, which keeps sign-off's 150 ps at
-  tt.
+  registers with two split levels below it, or four (2, 2, 2, 4) for the
+  gate of 406 registers, and takes the point of the gates' trunk that
+  brings its registers nearest the corner's. The gates' trunk cells are
+  then made smaller toward the corner's arrival.
+- A leaf whose registers read over 0.19 ns at ss on placed wires with a
+  ``clkinv_8`` is cut in two at the median, and a cell left driving more
+  than five is cut in two the same way, for two rounds. Each leaf's cell
+  is then made smaller toward the upper fifth of the corner's arrivals as
+  far as that slew allows.
+- Placed wires are estimated by the slow corner's extraction rules
+  throughout the stage.
 - Nets above the leaves take twice the spacing on met3 and met4.
 - The SRAM clock pins hang on the tree as before: a cell beside the
   nearest leaf's driver, sized to the leaf's registers, and the routing
   stage's buffer under the pin.
 
-Only ``clkinv`` and ``clkbuf`` cells of drive 8 and below stand in the tree
-as built. Repair on the SRAM pins' own nets later adds 24 ``buf_4`` under
-the pins and seven small data buffers and inverters, all cells that the
-kit release keeps.
+Layout R11 (section 4) had a trunk for each quadrant from the root, three
+cells to each leg, and two median splits of four in each leg; the legs
+shared only the root with the corner.
+
+The tree as built holds only ``clkinv`` and ``clkbuf`` cells of drive 8
+and below. Repair behind the tree adds cells on clock nets that the tree
+does not hold: ``buf_4`` under the 24 SRAM pins, five ``clkbuf_8`` on the
+output nets of clock gates and three ``inv_1``, all cells that the kit
+release keeps.
 
 3 Runs
 ======
 
-Each attempt was judged at the tree stage with ``make clock-report`` and
-routed only when its tree stage looked sound. Figures at the tree stage
-come from placed wires, which read the legs' long trunks about 0.4 ns
-later against the corner than routed wires do.
+Each attempt of R11a to R12c was judged at the tree stage with ``make
+clock-report`` and routed only when its tree stage looked sound. Figures
+at the tree stage come from placed wires, which by the platform's layer
+values read R11's legs 0.47 and 0.61 ns later than the corner, against
+0.02 and 0.22 ns once routed; by the slow extraction rules they read them
+0.16 ns earlier and 0.08 ns later. From R13a on the tree stage estimates by
+those rules, and every attempt was routed and judged by sign-off's slack,
+clocks and electrical checks run alone on the routed layout, since the
+misses of R11 were routed slews.
 
 .. table:: Attempts at the clk_core tree
 
@@ -203,6 +223,37 @@ later against the corner than routed wires do.
                                                                 AXI port registers 0.602 ns
    R12c   R12a, legs and gates off the corner's    GDS          setup -1.101 ns, hold buffers 2.86%
           first trunk cell
+   R13a   legs off the end of the corner's trunk,  GDS          setup +0.094 ns; legs 0.25 and 0.37 ns
+          four trunk cells, then a cell per row,                after the corner; 44 clock pins over
+          per SRAM and two leaves along its edge;               150 ps (163 ps); one scan_en pin
+          placed wires by the extraction rules                  0.817 ns
+   R13b   R13a, south trunk of three, the first a  GDS          setup +0.158 ns; cut gated leaves left
+          clock buffer; leaves over 0.21 ns cut                 their parents' nets at 0.914 ns; 16
+                                                                clock pins over (170 ps)
+   R13c   R13b, south leg off the corner's east    GDS          south leg 0.52 ns after the corner
+          split
+   R13d   R13c, south trunk of four, no cuts       GDS          setup +0.184 ns; the gate's eight
+          below gates, gates driving eight cells                cells read 0.80 ns at ss
+   R13e   R13d, gates driving four cells           GDS          setup +0.124 ns; 35 clock pins over
+                                                                (157 ps); scan_en 0.988 ns
+   R13f   R13e, routed scan_en pass repeated       GDS          repair rounds undone by timed scan_en
+                                                                paths
+   R13g   R13d, the gate's cells half way to it,   GDS          gated leaves within 150 ps; gate's
+          leaves over 0.19 ns cut                               cells 0.74 ns at ss on routed wires
+   R13h   R13e, leaves over 0.19 ns cut, scan_en   GDS          setup +0.203 ns, electrical passes;
+          pass repeated                                         35 clock pins over (171 ps)
+   R13i   R13g, three rounds of cuts               GDS          15 leaves on one cell, 0.88 ns at ss
+   R13j   R13h, corner split 4, 8 at the last      GDS          setup +0.097 ns; 12 pins over 0.75 ns
+          levels, the largest gate four levels                  at ss, 5 clock pins over (180 ps)
+          deep, scan_en paths false for its pass
+   R13k   R13j with the corner's splits of R13h    GDS          setup +0.103 ns; 10 clock pins over
+                                                                (173 ps) on one leaf
+   R13l   R13k, a cell that cut leaves leave       GDS          slack, clocks and electrical pass:
+          driving more than five cut too                        setup +0.130 ns, hold +0.102 ns
+   R13m   R13l, leaves over 0.17 ns cut            GDS          slack, clocks and electrical pass:
+                                                                setup +0.088 ns
+   R13n   R13l, two rounds of cuts                 GDS          slack, clocks and electrical pass:
+                                                                setup +0.079 ns, hold +0.099 ns
    =====  =======================================  ===========  =======================================
 
 Slews at tt in R12a to R12c are the flow's own reading on wires extracted
@@ -280,49 +331,144 @@ mean arrival at ss in func mode, over its 0.300 ns limit. Sign-off, which
 holds a block with macros to 0.5 ns, passed its port-skew items with a
 worst of 0.434 ns (``u_fill.wr_csb_n[7]``, a write strobe by its bank).
 
-5 Targets before and after
+5 Layout R13n
+=============
+
+``make clock-report-routed`` on the finished R13n of the clean-checkout run
+of commit b0dd2c0 gives the arrivals below, as in sections 1 and 4. The
+regions go by where a sink stands, so the corner's registers that stand
+in the south leg's quadrant, by bank 8, count there.
+
+.. table:: clk_core arrivals of R13n by region (ns)
+
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Region          Sinks   Mean   Min    P10    P90    Max    Levels  Most
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Corner          10,353  3.382  2.719  3.243  3.550  4.086  10.1    12
+   Ungated corner  9,541   3.370  3.211  3.245  3.523  3.868  10.0    10
+   Gated           812     3.523  2.719  2.978  3.970  4.086  10.7    12
+   West leg        191     3.402  3.327  3.329  3.442  3.488  10.0    10
+   South leg       218     3.611  3.518  3.540  3.851  3.865  10.0    10
+   SRAM pins       24      3.725  3.584  3.598  3.809  4.004  11.0    11
+   All             10,786  3.388  2.719  3.243  3.578  4.086  10.1    12
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+
+The tree holds 1,005 cells (872 ``clkinv_8``, 77 ``clkinv_4``, 7
+``clkinv_2``, 15 clock gates, and on nets that the tree does not hold 26
+``buf_4``, 5 ``clkbuf_8`` and 3 ``inv_1``) on 194,488 um of wire. A
+register in the middle of the spread
+(``u_lane[3].u_step.u_axis[2].pixel_acc[6]``, 3.353 ns) sees ten cells:
+the root and the corner's trunk on 465, 449 and 1,191 um, six splits on
+nets of 210 to 613 um, and its leaf on 211 um.
+
+The legs now arrive with the corner: the west leg 0.02 ns and the south
+leg 0.23 ns after the corner's mean, against 0.02 and 0.22 ns on
+R11, but with a spread of 0.16 and 0.35 ns in place of 0.55 and 0.61 ns,
+and their clock paths share the root and the corner's trunk, 1.16 ns of
+the 3.4, with the corner's. The spread over the registers grew from
+0.748 ns on R11 to 1.367 ns, at the clock gates' registers: the gate of
+406 registers took the last point of the gates' trunk, and the repair
+behind the tree then put a ``clkbuf_8`` after it (``wire98254``, 0.50 ns),
+so its registers arrive up to 4.086 ns, and the earliest gated registers
+arrive at 2.719 ns.
+
+.. table:: clk_core network power of R13n at tt
+
+   ====================  ======  =======
+   Part                  Count   mW
+   ====================  ======  =======
+   Tree cells            990     9.35
+   Clock wires           1,003   9.88
+   Register clock pins   10,762  6.71
+   SRAM clock pins       24      0.06
+   Clock gates           15      0.07
+   Total                         26.06
+   ====================  ======  =======
+
+The network draws 24% less than R10's and 5% more than R11's: more cells
+stay ``clkinv_8``, since the leaves may not be made as small within the
+bound of 0.19 ns, and the cuts add 46 cells, while the wires draw
+9% less than R11's. The whole sign-off power of R13n is 281.0 mW, against
+289.4 mW for R10.
+
+Global routing of R13n ends 14 tracks over the adjusted capacity on its
+first route, against R10's 5 and R11's 11, and detailed routing starts
+from routes 13 tracks over in memory. The routed repair's own rerouting
+rounds logged 31 to 33 tracks.
+
+The sign-off command passed R13n on every check. Its ECO (E9) under the
+released kit misses setup at ss by 0.031 ns on one endpoint, from
+``u_bank[9].u_port.pixel[1]`` in the south leg to an interpolator, and
+passes every other check (SIGNOFF OPEN, the miss listed); its clock-pin
+slew at tt is 140 ps, its port-register skew 0.406 ns, and it moved no
+instance.
+
+6 Targets before and after
 ==========================
 
-The table sets the tree's targets against R10 and R11 and their ECOs (E7
-and E8), from the clean-checkout runs of commits 987eec0 and 8617c4a.
-Arrivals, levels and skew over the registers come from the routed clock
-report, power of the network from the clock power script, and the rest
+The table sets the tree's targets against R10, R11 and R13n and their
+ECOs (E7, E8 and E9), from the clean-checkout runs of commits 987eec0,
+8617c4a and b0dd2c0. Arrivals, levels and skew over the registers come
+from the routed clock report, power of the network from the clock power
+script, port-register skew from the own check and sign-off, and the rest
 from sign-off.
 
 .. table:: Targets of the clk_core tree
 
-   ============================  ============  ================  ================
-   Target                        Aim           R10, E7           R11, E8
-   ============================  ============  ================  ================
-   Mean arrival, ss, derate      2.5 ns        5.068 ns          3.554 ns
-   Cells from pin to a sink      12            26                11
-   Skew over the registers, ss   0.40 ns       0.598 ns          0.748 ns
-   Port-register skew, own       0.200 ns      0.280 ns          0.339 ns
-   Port-register skew, sign-off  0.200 ns      0.282 ns          0.434, 0.523 ns
-   Network power, tt             -20%          34.10 mW          24.87 mW (-27%)
-   Power by sign-off             < 289.4 mW    289.4 mW          280.6 mW
-   Setup at ss by sign-off       +0.10, +0.05  +0.076, +0.025    -0.043, -0.171
-   Clock-pin slew at tt          150 ps        114 ps            372, 431 ps
-   Hold buffers                  2%            0.56%, 0.58%      0.34%, 0.35%
-   Moved by the ECO              10%           0.0023%           4 of 186,649
-   Overflow, first and repaired  R10's         5, 8              11, 10
-   ============================  ============  ================  ================
+   ============================  ============  ==============  ==============  ==============
+   Target                        Aim           R10, E7         R11, E8         R13n, E9
+   ============================  ============  ==============  ==============  ==============
+   Mean arrival, ss, derate      2.5 ns        5.068 ns        3.554 ns        3.388 ns
+   Cells from pin to a sink      12            26              11              12
+   Skew over the registers, ss   0.40 ns       0.598 ns        0.748 ns        1.367 ns
+   Port-register skew, own       0.200 ns      0.280 ns        0.339 ns        0.372 ns
+   Port-register skew, sign-off  0.200 ns      0.282 ns        0.434, 0.523    0.389, 0.406
+   Network power, tt             -20%          34.10 mW        24.87 mW        26.06 mW
+                                                               (-27%)          (-24%)
+   Power by sign-off             < 289.4 mW    289.4 mW        280.6 mW        281.0 mW
+   Setup at ss by sign-off       +0.10, +0.05  +0.076,         -0.043,         +0.079,
+                                               +0.025          -0.171          -0.031
+   Clock-pin slew at tt          150 ps        114 ps          372, 431 ps     126, 140 ps
+   Hold buffers                  2%            0.56%, 0.58%    0.34%, 0.35%    1.25%, 1.25%
+   Moved by the ECO              10%           0.0023%         4 of 186,649    0 of 138,133
+   Overflow, first route         R10's         5               11              14
+   Sign-off                      PASS both     PASS, PASS      FAIL, FAIL      PASS, OPEN
+   ============================  ============  ==============  ==============  ==============
 
-6 Open
+Port-register skew by sign-off is given for func mode, where the bound is
+0.5 ns: on R13n its worst is ``u_fill.wr_csb_n[7]``, a write strobe on a
+corner leaf by bank 6, 0.389 ns after the mean at ss. In shift mode,
+bound 1.2 ns, sign-off reads 0.687 ns at an early gated register
+(``u_regs.pending_src_stride[5]``), and the own check reads the reset
+interface 0.697 ns from the mean against 0.800, at the registers of the
+largest clock gate.
+
+7 Open
 ======
 
-R11 and its ECO fail sign-off on the clock-pin slews at tt, the slews at
-the legs' first split cells and setup at ss, and the ECO on one write
-strobe's port skew; each is listed with its figure in the pending list.
-All of them sit on the legs' branches: a leg's registers stand in short
-rows along six SRAM edges, so a median cut gives leaves and first splits
-with long wires, and a leg's clock path shares only the root with the
-corner's. R12a to R12c cut slow leaves in two and changed the legs'
-splits and branch point; they took the slews down to 63 pins at best but
-broke setup or port skew, and none was kept. A leg tree cut by SRAM
-(one leaf row for each bank's capture registers) and fed from a point of
-the corner's trunk, with its own delay matched at the root, is the next
-step. The mean arrival target of 2.5 ns is not reachable with this
-structure: a ``clkinv_8`` at ss takes 0.25 to 0.45 ns per level on the
-nets of a 1.6 mm quadrant, and ten levels are needed to fan out to
-10,000 registers at 20 a leaf.
+R13n passes the whole sign-off; its ECO (E9) misses setup at ss by
+0.031 ns on one endpoint, from a capture register of bank 9 in the south
+leg (``u_bank[9].u_port.pixel[1]``) to an interpolator, which stands in
+the pending list. The south leg's registers arrive 0.23 ns after the
+corner's mean, as on R11: its trunk runs 1.9 mm from the end of the
+corner's trunk, against 1.35 mm for the west leg, and a trunk of three
+cells (R13b) or a feed from the corner's east split (R13c) made it later.
+
+Of the section 4 targets, R13n meets the cells from the pin (12), the
+network power (24% below R10) and the block's power (281.0 mW), and it
+misses the mean arrival (3.388 against 2.5 ns), the skew over the
+registers (1.367 against 0.40 ns), the port-register skew (0.372 ns own,
+0.389 ns by sign-off, against 0.200), setup (+0.079 ns on the frozen
+block against +0.10, -0.031 ns after the ECO against +0.05) and the
+overflow (14 tracks against R10's 5). The skew over the registers grew
+from R11's at the clock gates' registers: the largest gate's subtree of
+four levels took the last point of the gates' trunk, and the repair
+behind the tree put a ``clkbuf_8`` after it, 0.50 ns, on a net that the
+tree does not hold; holding the gates' output nets as built is the next
+step there. The own port-skew check fails at the write strobes by bank 6,
+on a corner leaf at the corner's east edge whose registers are few and
+far apart (0.37 ns after the mean). The mean arrival of 2.5 ns is not
+reachable with this structure: a ``clkinv_8`` at ss takes 0.25 to 0.50 ns
+per level on the nets of a 1.6 mm quadrant, and ten levels are needed to
+fan out to 10,000 registers at about 19 a leaf. Each miss stands in the
+pending list or in the README with its figure.

@@ -53,7 +53,7 @@ The frozen layout was checked unchanged under the released kit with
 ``make eco-check`` pointed at its folder by ``ECO_START``, ``ECO_LAYOUT``
 and ``ECO_SYN`` (sign-off ``--only slack,electrical,antenna``, 8.5 minutes
 at ``-j 4``). The table sets it
-against the whole sign-off run of R5 under the installed kit (section 3 of
+against the whole sign-off run of R5 under the installed kit (section 5 of
 the sign-off runs record).
 
 .. table:: R5 under the installed and the released kit
@@ -233,7 +233,7 @@ by ``make signoff``. Its ECO runs with E5's settings. The figures below are
 the flow's and sign-off's on the ECO made from the same commit in the
 working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
 ``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
-sign-off of the ECO is in the sign-off runs record, section 2.
+sign-off of the ECO is in the sign-off runs record, section 3.
 
 .. table:: ECO of R9 under the released kit
 
@@ -330,7 +330,7 @@ the committed ones. Its figures:
    ====================================  ========================================
 
 The whole sign-off of this ECO, from a clean checkout, is in the sign-off
-runs record, section 2: SIGNOFF PASS.
+runs record, section 3: SIGNOFF PASS.
 
 The step leaves out registers that a port reaches in functional mode, but
 it reads no scan-shift path. In shift, ``rst_core_n`` reaches 2,677

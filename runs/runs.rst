@@ -88,6 +88,35 @@ timing stand in the notes.
                                                                                           and splits 2, 4, 4, leaves cut
    R12c  GDS             -1.101       -393.5     +0.050    17        0     1,169,519      R12a, legs and gates off the
                                                                                           corner's first trunk cell
+   R13a  GDS             +0.126       0          +0.088    8         0     1,174,597      legs off the corner's trunk, cut
+                                                                                          by SRAM; sign-off setup
+                                                                                          +0.094 ns, 44 clock pins over
+   R13b  GDS             \-           \-         \-        \-        \-    \-             R13a, south trunk of three,
+                                                                                          leaves cut; sign-off setup
+                                                                                          +0.158 ns, 49 slew pins over
+   R13c  GDS             +0.108       0          +0.088    20        0     1,166,644      R13b, south leg off the
+                                                                                          corner's east split
+   R13d  GDS             \-           \-         \-        \-        \-    \-             R13c, gates driving eight cells;
+                                                                                          sign-off setup +0.184 ns
+   R13e  GDS             +0.107       0          +0.082    10        0     1,160,557      R13d, gates driving four cells;
+                                                                                          sign-off setup +0.124 ns
+   R13f  GDS             \-           \-         \-        \-        0     \-             R13e, routed scan_en pass
+                                                                                          repeated
+   R13g  GDS             \-           \-         \-        \-        \-    \-             R13d, the gate's cells half way,
+                                                                                          leaves over 0.19 ns cut
+   R13h  GDS             +0.110       0          +0.084    7         0     1,173,018      R13e, leaves over 0.19 ns cut;
+                                                                                          sign-off setup +0.203 ns
+   R13i  GDS             \-           \-         \-        \-        \-    \-             R13g, three rounds of cuts
+   R13j  GDS             +0.112       0          +0.088    9         0     1,175,287      R13h, corner split 4, 8, deep
+                                                                                          subtree for the largest gate
+   R13k  GDS             +0.106       0          +0.080    19        0     1,172,342      R13j with R13h's corner splits
+   R13l  GDS             +0.111       0          +0.083    8         0     1,168,028      R13k, cells above cut leaves
+                                                                                          cut; sign-off slack, clocks and
+                                                                                          electrical pass
+   R13m  GDS             +0.109       0          +0.099    9         0     1,185,945      R13l, leaves over 0.17 ns cut;
+                                                                                          sign-off setup +0.088 ns, clocks
+                                                                                          and electrical pass
+   R13n  GDS             +0.115       0          +0.095    14        0     1,168,075      R13l, two rounds of cuts
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
@@ -97,7 +126,11 @@ timing stand in the notes.
                                                                                           record, section 7
    E8    GDS             -0.113       -1.18      +0.082    \-        0     \-             kit-release ECO of R11; sign-off
                                                                                           setup -0.171 ns, SIGNOFF FAIL;
-                                                                                          sign-off record, section 1
+                                                                                          sign-off record, section 2
+   E9    GDS             -0.116       -2.52      +0.097    \-        0     \-             kit-release ECO of R13n;
+                                                                                          sign-off setup -0.031 ns,
+                                                                                          SIGNOFF OPEN; sign-off record,
+                                                                                          section 1
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -119,7 +152,7 @@ and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
 E7 is the ECO of R10 with late captures, at four threads, with the same
 readings; its record is ``eco.rst``, section 7, and its whole sign-off
-``signoff.rst``, section 2.
+``signoff.rst``, section 3.
 
 R11a to R11i start from R10's placement and change the clock tree and the
 stages after it; their record is ``clock.rst``. R11a to R11c stopped at
@@ -127,3 +160,12 @@ the tree stage. R11 is the layout that the scripts now build. R12a to
 R12c start from R11's scripts and aim at its clock-pin slews. E8 is the
 ECO of R11, with E7's scripts and the late-capture step's port-register
 test extended to both modes and every input.
+
+R13a to R13n start from R11's placement and change the clock tree and the
+routed scan_en repair; their record is ``clock.rst``, section 3. They ran
+at eight threads, two of them at a time, some beside sign-off runs; the
+flow's figures of R13b, R13d, R13f, R13g and R13i were not kept, and their
+notes give what was read from them. Sign-off figures in the notes come
+from sign-off's slack, clocks and electrical checks run alone on each
+layout (``signoff run --only``). R13n is the layout that the scripts now
+build, and E9 its ECO with E8's scripts.

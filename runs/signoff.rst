@@ -6,7 +6,115 @@
 Sign-off runs of olearia_warp
 ================================
 
-1 Clean-checkout run of layout R11 and its ECO
+1 Clean-checkout run of layout R13n and its ECO
+===============================================
+
+``make signoff`` ran from a clean clone of commit b0dd2c0 with an empty
+build folder, at eight threads for the flow and eight cores for each
+sign-off, and took 121 minutes of wall time. It rebuilt the block to
+layout R13n, whose ``clk_core`` tree is the flow's own as the scripts now
+build it (clk_core tree record, section 2); its final DEF was identical to
+that of the development run R13n. The run went on through every step: the
+whole sign-off of R13n, the clock reports, the own checks and their
+failing cases, the kit release, the ECO (E9), its whole sign-off, the own
+checks of the ECO and the hand-off views. The make run ended in an error,
+because the ECO's sign-off is open and the own port-skew check failed on
+both layouts. The frozen block's verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  coverage     3 of 3 items passed, 176 s
+    PASS  crossings    5 of 5 items passed, 242 s
+    PASS  equiv        6 of 6 items passed, 291 s
+    PASS  placement    4 of 4 items passed, 300 s
+    PASS  antenna      1 of 1 items passed, 416 s
+    PASS  gatesim      24 of 24 items passed, 587 s
+    PASS  grid         7 of 7 items passed, 594 s
+    PASS  parasitics   3 of 3 items passed, 690 s
+    PASS  electrical   19 of 19 items passed, 692 s
+    PASS  slack        48 of 48 items passed, 705 s
+    PASS  macros       7 of 7 items passed, 706 s
+    PASS  corners      12 of 12 items passed, 718 s
+    PASS  mutants      2 of 2 items passed, 735 s
+    PASS  power        4 of 4 items passed, 837 s
+    PASS  clocks       13 of 13 items passed, 940 s
+    PASS  exceptions   3 of 3 items passed, 940 s
+    PASS  constrained  19 of 19 items passed, 940 s
+    PASS  sdc          21 of 21 items passed, 940 s
+    PASS  ir           2 of 2 items passed, 973 s
+    PASS  rtl          7 of 7 items passed, 1037 s
+    PASS  routing      6 of 6 items passed, 1290 s
+    PASS  lvs          10 of 10 items passed, 1573 s
+    PASS  drc          3 of 3 items passed, 2678 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       186 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO's verdict lines, under the released kit::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  bench        16 of 16 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 81 s
+    PASS  crossings    5 of 5 items passed, 254 s
+    PASS  coverage     3 of 3 items passed, 277 s
+    PASS  placement    4 of 4 items passed, 347 s
+    PASS  equiv        6 of 6 items passed, 365 s
+    PASS  antenna      1 of 1 items passed, 470 s
+    PASS  grid         7 of 7 items passed, 494 s
+    PASS  macros       7 of 7 items passed, 633 s
+    PASS  gatesim      24 of 24 items passed, 640 s
+    PASS  parasitics   3 of 3 items passed, 693 s
+    PASS  electrical   19 of 19 items passed, 694 s
+    OPEN  slack        47 of 48 items passed, 698 s
+            fail setup/func/ss_100C_1v60: -0.031319 ns (at least 0), u_bank[9].u_port.pixel[1]$_...
+    PASS  corners      17 of 17 items passed, 706 s
+    PASS  frozen       5 of 5 items passed, 760 s
+    PASS  mutants      2 of 2 items passed, 856 s
+    PASS  power        4 of 4 items passed, 900 s
+    PASS  exceptions   3 of 3 items passed, 1006 s
+    PASS  constrained  19 of 19 items passed, 1006 s
+    PASS  clocks       13 of 13 items passed, 1006 s
+    PASS  sdc          21 of 21 items passed, 1006 s
+    PASS  ir           2 of 2 items passed, 1060 s
+    PASS  rtl          7 of 7 items passed, 1194 s
+    PASS  routing      6 of 6 items passed, 1272 s
+    PASS  lvs          10 of 10 items passed, 1678 s
+    PASS  drc          3 of 3 items passed, 2829 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       187 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN olearia_warp_eco (not signed off): 29 passed; open: slack; not applicable: rebuilt,
+
+R13n is the first designed tree that passes the whole sign-off: slews at
+the legs' leaves and first splits, setup and the clock-pin slews at tt,
+which failed on R11, all pass (setup +0.079 ns, hold +0.099 ns, clock-pin
+slew 126 ps, port-register skew 0.389 ns in func mode). Under the released
+kit the ECO misses setup at ss by 0.031 ns on one endpoint, from
+``u_bank[9].u_port.pixel[1]``, a capture register of the south leg, to
+``u_blend[1].u_interp.sums[13]``; the miss is listed in
+``signoff/pending``, so its verdict is OPEN. The ECO took 64 cells,
+resized 2 and moved none of the frozen instances, left no banned cell
+(``make checks-eco``: 138,133 of 138,133 frozen cells in place), and its
+netlist was proved equivalent to the RTL. The own checks passed on scan
+shift, resets and the hold-buffer share (1.25% on R13n and after the ECO)
+and failed on port skew (AXI 0.372 ns on R13n and 0.384 ns after the ECO,
+against 0.300), which ``signoff/pending`` lists. The pending rows on the
+ECO were written before the run from the ECO of the development layout
+R13l; the run's ECO setup miss matched its row, and the row now gives the
+run's figure.
+
+2 Clean-checkout run of layout R11 and its ECO
 ==============================================
 
 ``make signoff`` ran from a clean clone of commit 8617c4a with an empty
@@ -122,7 +230,7 @@ passed on scan shift, resets and the hold-buffer share (0.34% on R11,
 0.398 ns after the ECO, against 0.300). Each miss stands in
 ``signoff/pending``.
 
-2 Clean-checkout run of layout R10 and its ECO
+3 Clean-checkout run of layout R10 and its ECO
 ===============================================
 
 ``make signoff`` ran from a clean clone of commit 987eec0 with an empty
@@ -244,7 +352,7 @@ The one item still in ``signoff/pending`` is the project's own
 ``route_overflow`` (global-routing overflow), which no sign-off check
 judges; sign-off's routing check passed.
 
-3 Clean-checkout runs of R8 and R9
+4 Clean-checkout runs of R8 and R9
 ==================================
 
 ``make signoff`` ran twice from a clean clone of the repository with an
@@ -364,7 +472,7 @@ ECO passed in the same run's working tree before it (ECO record, section
 
 
 
-4 Whole run on R5
+5 Whole run on R5
 =================
 
 The whole sign-off, ``signoff run signoff/olearia_warp.toml -j 8 --record``,
@@ -433,7 +541,7 @@ of 6 items). The other two are open and stand in ``signoff/pending``:
 
 The hit-latency goal fails as before (15 cycles against 14) and is listed.
 
-5 Earlier runs
+6 Earlier runs
 ==============
 
 The table gives the runs that led to R5, with what each found and the fix
@@ -441,28 +549,28 @@ that followed.
 
 .. table:: Sign-off runs before R5
 
-   ======  ==========================  ================================================  ====================================================
-   Layout  Run                         Found                                           Fix
-   ======  ==========================  ================================================  ====================================================
-   R2      --only slack, electrical,   recovery at ss -0.163 ns from ``rst_core_n`` to  reset port buffers rebuilt behind the tree; a second
-           clocks                      ``u_out`` (19 buffers over 2 mm); hold in shift  routed repair mends hold on the smallest extraction
+   ======  ==========================  =================================================  =====================================================
+   Layout  Run                         Found                                              Fix
+   ======  ==========================  =================================================  =====================================================
+   R2      --only slack, electrical,   recovery at ss -0.163 ns from ``rst_core_n`` to    reset port buffers rebuilt behind the tree; a second
+           clocks                      ``u_out`` (19 buffers over 2 mm); hold in shift    routed repair mends hold on the smallest extraction
                                        mode at ff -0.019 ns on AHB inputs; electrical
                                        and clocks passed
-   R2      --only sdc, constrained,    antenna: ``din0[17]`` of bank 0, ratio 3,620;    none: R3 had no antenna violation
+   R2      --only sdc, constrained,    antenna: ``din0[17]`` of bank 0, ratio 3,620;      none: R3 had no antenna violation
            exceptions, macros, grid,   the rest passed, routing in 40 minutes
            routing, antenna
-   R3      whole, 87 minutes           the routed netlist named a buffer and its net    distinct names (R4); and2_0 padded; routed slews held
-                                       alike, so rtl, structure, equiv, crossings,      to 0.68 ns and the scan_en tree built with 40%
-                                       gatesim, power, ir and parasitics could not      margin (R5)
+   R3      whole, 87 minutes           the routed netlist named a buffer and its net      distinct names (R4); and2_0 padded; routed slews held
+                                       alike, so rtl, structure, equiv, crossings,        to 0.68 ns and the scan_en tree built with 40%
+                                       gatesim, power, ir and parasitics could not        margin (R5)
                                        read it; npc.2 at 7 places, each an and2_0
                                        right of an o21ai; 3 slews up to 0.81 ns;
                                        slack, routing, LVS, antenna passed
-   ======  ==========================  ================================================  ====================================================
+   ======  ==========================  =================================================  =====================================================
 
 The R3 run on a layout with the naming fault is kept in this record only;
 its figures were not recorded in ``runs/signoff.csv``.
 
-6 Review findings R8 to R10
+7 Review findings R8 to R10
 ===========================
 
 The runs below cover the last three findings of the design review. Timing
@@ -489,7 +597,7 @@ R5.
                                                             passed on R5
    =======  ==============================================  =========================================================
 
-7 Not run
+8 Not run
 =========
 
 The DRC deck's density rules were not checked, and the SRAMs were checked
