@@ -301,12 +301,18 @@ if {$step eq "tree"} {
         }
         lassign [centre_of $sinks] centre_x centre_y
 
-        # The leg starts from the end of the corner's trunk, or from the
-        # corner's first split cell nearest the leg's middle
+        # The leg starts from the end of the corner's trunk ("trunk"), from
+        # the output of one of its cells ("trunk1" for the first), or from
+        # the corner's first split cell nearest the leg's middle
         set from_net $corner_net
         lassign [list $tap_x $tap_y] from_x from_y
         set above [expr {1 + $cts_corner_trunk}]
-        if {$tap eq "split"} {
+        if {[regexp {^trunk(\d+)$} $tap -> index]} {
+            set cell [lindex [dict get $branch_trunks corner] [expr {$index - 1}]]
+            set from_net [output_net $cell]
+            lassign [$cell getLocation] from_x from_y
+            set above [expr {1 + $index}]
+        } elseif {$tap eq "split"} {
             set best ""
             foreach iterm [sinks_of $corner_net] {
                 set cell [$iterm getInst]
@@ -351,11 +357,17 @@ if {$step eq "tree"} {
     # Each gate stands at the middle of its registers with a subtree of two
     # levels below it, or four for a gate of many registers. A trunk from
     # the root reaches the gates in as many cells as bring a gate of two
-    # levels level with the ungated registers, a gate counting as two; a
-    # deeper gate takes an earlier point of that trunk.
+    # levels level with the ungated registers, a gate counting as two, and
+    # each gate takes the point of it that suits its subtree. A gate of four
+    # levels has a trunk of its own from the root (cts_deep_gate_trunk
+    # cells): on the shared trunk it took the last point before the trunk
+    # was slowed for the small gates, and its registers arrived 0.63 and
+    # 0.81 ns after the mean (R14d, R14f).
     set gate_subtree 2
     set gate_trunk [expr {$depth - 1 - 2 - $gate_subtree}]
     set registers_of [dict create]
+    set tapped_gates {}
+    set deep_gates {}
     foreach iterm $gates {
         set cell [$iterm getInst]
         $cell swapMaster [[ord::get_db] findMaster $cts_gate_master]
@@ -364,17 +376,34 @@ if {$step eq "tree"} {
         dict set registers_of $iterm $registers
         $cell setLocation {*}[clear_of_macros {*}[centre_of $registers]]
         $cell setPlacementStatus PLACED
+        if {ceil([llength $registers] / double($cts_leaf_sinks)) > $cts_gate_deep_leaves} {
+            lappend deep_gates $iterm
+        } else {
+            lappend tapped_gates $iterm
+        }
     }
-    lassign [centre_of $gates] centre_x centre_y
+    lassign [centre_of $tapped_gates] centre_x centre_y
     set gate_feed [trunk clock_gates_trunk $root_net $root_x $root_y $centre_x $centre_y \
                        $gate_trunk [expr {1 + $gate_trunk}]]
-    set branch gates
     dict set branch_trunks gates [lrange $tree_cells end-[expr {$gate_trunk - 1}] end]
+    if {[llength $deep_gates] > 0} {
+        lassign [centre_of $deep_gates] centre_x centre_y
+        # the root, the trunk and the four levels below the gate
+        set deep_feed [trunk clock_deep_gates_trunk $root_net $root_x $root_y $centre_x $centre_y \
+                           $cts_deep_gate_trunk [expr {1 + $cts_deep_gate_trunk + 4}]]
+        dict set branch_trunks deep_gates [lrange $tree_cells end-[expr {$cts_deep_gate_trunk - 1}] end]
+    }
     foreach iterm $gates {
         set cell [$iterm getInst]
-        $iterm connect $gate_feed
+        if {$iterm in $deep_gates} {
+            set branch deep_gates
+            $iterm connect $deep_feed
+        } else {
+            set branch gates
+            $iterm connect $gate_feed
+        }
         set gate_net [[$cell findITerm GCLK] getNet]
-        dict set tree_levels $gate_net [expr {[dict get $tree_levels $gate_feed] + 1}]
+        dict set tree_levels $gate_net [expr {[dict get $tree_levels [$iterm getNet]] + 1}]
         set registers [dict get $registers_of $iterm]
         set leaves [expr {int(ceil([llength $registers] / double($cts_leaf_sinks)))}]
         set first [expr {$leaves <= 1 ? 1 : $leaves <= 4 ? 2 : 4}]
@@ -400,7 +429,7 @@ if {$step eq "tree"} {
         set owner $iterm
         subtree [$cell getName]_clock $registers $gate_net $splits
     }
-    utl::info FLW 69 "Clock gates behind $gate_trunk trunk cells, by their registers: [llength $gates]."
+    utl::info FLW 69 "Clock gates behind $gate_trunk trunk cells, by their registers: [llength $tapped_gates]; on a trunk of their own: [llength $deep_gates]."
 
     if {[llength [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} {
         utl::error FLW 67 "clk_core drives sinks of its own after the tree is built."
@@ -475,7 +504,7 @@ if {$step eq "tree"} {
         foreach net $judged {
             set sinks [sinks_of $net]
             set branch [dict get $leaf_branch $net]
-            if {$branch eq "gates" || [llength $sinks] < 2 || [slowest_sink_slew $net] <= $cts_leaf_slew} { continue }
+            if {$branch in {gates deep_gates} || [llength $sinks] < 2 || [slowest_sink_slew $net] <= $cts_leaf_slew} { continue }
             set cell [[driver_of $net] getInst]
             lassign [cut $sinks 2] first second
             set owner $branch
@@ -511,39 +540,203 @@ if {$step eq "tree"} {
     }
     utl::info FLW 78 "Leaves cut in two for slew: $cuts, and the cells above them: $parent_cuts."
 
-    # Each gate first takes the point of the gates' trunk, after an even
-    # number of inverters, that brings its own registers nearest the
-    # corner's, since a gate of 400 registers has a slower subtree than
-    # one of 30
-    set target [branch_arrival corner]
-    set gate_trunk_cells [dict get $branch_trunks gates]
-    set taps {}
-    set inverters 1
-    foreach cell $gate_trunk_cells {
-        if {[string match *inv* [[$cell getMaster] getName]]} {
-            incr inverters
-        }
-        if {$inverters % 2 == 0} {
-            lappend taps [output_net $cell]
-        }
-    }
+    # A clock gate drives the first cells of its subtree over half its
+    # registers' spread. Where its output reads a slew over cts_gate_slew,
+    # the repair behind the tree put a buffer after the gate, which the
+    # gate's tap chosen below did not count (R13n: seven gates, and the
+    # 406 registers of the largest 0.5 ns late). Such a gate gets its
+    # buffer here, beside it.
+    set gate_buffers 0
     foreach iterm $gates {
-        set gate_net [[[$iterm getInst] findITerm GCLK] getNet]
-        set leaves [dict get $owner_leaves $iterm]
-        set best ""
-        foreach tap $taps {
-            $iterm connect $tap
-            set arrival [expr {[tcl::mathop::+ {*}[lmap net $leaves {leaf_arrival $net 1}]] / [llength $leaves]}]
-            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $tap $arrival]
+        set cell [$iterm getInst]
+        set gate_net [[$cell findITerm GCLK] getNet]
+        if {[slowest_sink_slew $gate_net] <= $cts_gate_slew} { continue }
+        set loads [sinks_of $gate_net]
+        set net [tree_cell [$cell getName]_clock_buffer $cts_buffer $gate_net {*}[$cell getLocation]]
+        foreach load $loads {
+            $load connect $net
+        }
+        incr gate_buffers
+    }
+    estimate_parasitics -placement
+    utl::info FLW 85 "Clock gates given a buffer at their output: $gate_buffers."
+
+    # The corner's subtrees hold equal numbers of registers, so one over
+    # sparse registers has longer nets and arrives late, and no cell of
+    # the families is faster than the one it has. The early subtrees are
+    # slowed toward the late ones: at each level of cts_subtree_levels, a
+    # corner cell whose leaves arrive ahead of the target takes the size
+    # that brings them nearest it, while the slew at the cells it drives
+    # stays within cts_subtree_slew. The target is the point at
+    # cts_subtree_target_share of the first level's subtrees.
+    set is_tree_cell [dict create]
+    foreach cell $tree_cells {
+        dict set is_tree_cell [$cell getName] 1
+    }
+    proc leaves_below {net} {
+        set found {}
+        foreach iterm [sinks_of $net] {
+            set inst [$iterm getInst]
+            if {![dict exists $::is_tree_cell [$inst getName]]} {
+                return [list $net]
+            }
+            lappend found {*}[leaves_below [output_net $inst]]
+        }
+        return $found
+    }
+    proc subtree_arrival {cell} {
+        set values [lmap net [leaves_below [output_net $cell]] {leaf_arrival $net 1}]
+        expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }
+    proc corner_cells {level} {
+        set found {}
+        foreach cell $::tree_cells {
+            if {[regexp "^clock_corner(_\\d+){$level}(_cut\\d+)?\$" [$cell getName]]} {
+                lappend found $cell
             }
         }
-        $iterm connect [lindex $best 0]
+        return $found
     }
+    set first_level [corner_cells [lindex $cts_subtree_levels 0]]
+    set arrivals [lsort -real [lmap cell $first_level {subtree_arrival $cell}]]
+    set subtree_target [lindex $arrivals [expr {int($cts_subtree_target_share * ([llength $arrivals] - 1))}]]
+    utl::info FLW 83 [format "Corner subtrees of level %d: %.3f to %.3f ns, toward %.3f ns." \
+        [lindex $cts_subtree_levels 0] [lindex $arrivals 0] [lindex $arrivals end] $subtree_target]
+    # A cell whose leaves arrive ahead of the target takes the size that
+    # brings them nearest it; returns 1 when it was made smaller
+    proc slow_cell {cell target} {
+        if {$target - [subtree_arrival $cell] < $::cts_balance_step} { return 0 }
+        set family [family_of $cell]
+        set best ""
+        foreach size $::cts_balance_sizes {
+            replace_cell [$cell getName] ${family}_$size
+            set arrival [subtree_arrival $cell]
+            if {[slowest_sink_slew [output_net $cell]] > $::cts_subtree_slew ||
+                $arrival > $target + $::cts_balance_step} { continue }
+            if {$best eq "" || $arrival > [lindex $best 1]} {
+                set best [list $size $arrival]
+            }
+        }
+        if {$best eq ""} {
+            set best [list [lindex $::cts_balance_sizes 0] 0]
+        }
+        replace_cell [$cell getName] ${family}_[lindex $best 0]
+        expr {[lindex $best 0] != [lindex $::cts_balance_sizes 0]}
+    }
+    set slowed 0
+    foreach level $cts_subtree_levels {
+        foreach cell [corner_cells $level] {
+            incr slowed [slow_cell $cell $subtree_target]
+        }
+    }
+    set arrivals [lsort -real [lmap cell $first_level {subtree_arrival $cell}]]
+    utl::info FLW 84 [format "Corner cells given smaller cells: %d; subtrees of level %d then %.3f to %.3f ns." \
+        $slowed [lindex $cts_subtree_levels 0] [lindex $arrivals 0] [lindex $arrivals end]]
+
+    # A corner register on a path from or to a port whose clock arrives
+    # more than cts_port_late after the corner's mean is hung on the
+    # nearest corner leaf, within cts_port_reach, whose registers arrive
+    # within cts_port_window of that mean, since the port budgets count
+    # from the mean (R13n: the write strobes u_fill.wr_csb_n[6] and [7],
+    # 0.37 ns late on the subtree at the corner's east edge, the only port
+    # registers over 0.15 ns late or early once routed)
+    set port_cells [dict create]
+    set ports [get_ports $cts_port_patterns]
+    set inputs  [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
+    set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] {
+        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled] {
+        if {[get_property $pin is_port]} { continue }
+        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+    set corner_mean [branch_arrival corner]
+    set near_mean {}
+    foreach net [branch_leaves corner] {
+        if {abs([leaf_arrival $net 1] - $corner_mean) <= $cts_port_window} {
+            lappend near_mean $net
+        }
+    }
+    set moves {}
+    foreach net [branch_leaves corner] {
+        foreach iterm [sinks_of $net] {
+            set inst [$iterm getInst]
+            if {![dict exists $port_cells [$inst getName]]} { continue }
+            set late [expr {[clock_arrival [sta::db_to_sta_pin $iterm] clk_core func_slow] - $corner_mean}]
+            if {$late <= $cts_port_late} { continue }
+            lassign [$inst getLocation] x y
+            set best ""
+            foreach leaf $near_mean {
+                lassign [[[driver_of $leaf] getInst] getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $leaf]
+                }
+            }
+            if {$best eq "" || [lindex $best 0] > [um $cts_port_reach]} {
+                utl::warn FLW 86 [format "Port register %s %.3f ns late, with no leaf near the mean within reach." \
+                    [$inst getName] $late]
+                continue
+            }
+            lappend moves [list $iterm [lindex $best 1]]
+            utl::info FLW 87 [format "Port register %s %.3f ns late, hung on %s %.0f um away." [$inst getName] \
+                $late [[[driver_of [lindex $best 1]] getInst] getName] [dbu [lindex $best 0]]]
+        }
+    }
+    foreach move $moves {
+        [lindex $move 0] connect [lindex $move 1]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 88 "Port registers hung on leaves nearer the mean: [llength $moves] of [dict size $port_cells]."
+
+    # Each gate takes the point of the gates' trunk, after an even number
+    # of inverters, that brings its own registers nearest the corner's,
+    # since a gate of 400 registers has a slower subtree than one of 30
+    proc choose_taps {target} {
+        set taps {}
+        set inverters 1
+        foreach cell [dict get $::branch_trunks gates] {
+            if {[string match *inv* [[$cell getMaster] getName]]} {
+                incr inverters
+            }
+            if {$inverters % 2 == 0} {
+                lappend taps [output_net $cell]
+            }
+        }
+        # The last tap first: an earlier one serves only while the gate's
+        # clock pin keeps the trunk's slew
+        foreach iterm $::tapped_gates {
+            set leaves [dict get $::owner_leaves $iterm]
+            set best ""
+            foreach tap [lreverse $taps] {
+                $iterm connect $tap
+                set arrival [expr {[tcl::mathop::+ {*}[lmap net $leaves {leaf_arrival $net 1}]] / [llength $leaves]}]
+                if {$best ne "" && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $::cts_trunk_slew} {
+                    continue
+                }
+                if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $tap $arrival]
+                }
+            }
+            $iterm connect [lindex $best 0]
+        }
+    }
+    set target [branch_arrival corner]
+    choose_taps $target
     # A branch's trunk cells, nearest the root first, take smaller cells
-    # while the branch's registers arrive ahead of the target
+    # while the branch's registers arrive ahead of the target. The gates'
+    # trunk is taken from its far end, so that its earlier taps keep their
+    # cells, and each gate then chooses its tap again: the largest gate
+    # had taken the last tap before the trunk's first four cells were made
+    # smaller, and its registers arrived 0.63 ns after the mean (R14d); that
+    # gate now has a trunk of its own.
     proc slow_trunk {branch target} {
-        foreach cell [dict get $::branch_trunks $branch] {
+        set cells [dict get $::branch_trunks $branch]
+        if {$branch eq "gates"} {
+            set cells [lreverse $cells]
+        }
+        foreach cell $cells {
             if {$target - [branch_arrival $branch] < $::cts_balance_step} { break }
             set family [family_of $cell]
             set best ""
@@ -562,12 +755,47 @@ if {$step eq "tree"} {
             replace_cell [$cell getName] ${family}_[lindex $best 0]
         }
     }
-    foreach branch [concat gates [lmap {leg tap cells} $cts_legs {set leg}]] {
+    foreach branch [concat gates [expr {[llength $deep_gates] > 0 ? "deep_gates" : ""}] \
+                        [lmap {leg tap cells} $cts_legs {set leg}]] {
         set before [branch_arrival $branch]
         slow_trunk $branch [expr {$branch eq "gates" ? $target : $target - $cts_leg_allowance}]
         utl::info FLW 75 [format "Registers of %-10s at %.3f ns, then %.3f ns, against %.3f ns." \
             $branch $before [branch_arrival $branch] $target]
     }
+    choose_taps $target
+    utl::info FLW 92 [format "Registers of gates with their taps chosen again at %.3f ns." [branch_arrival gates]]
+
+    # The gates share one trunk, so a gate of few registers still arrives
+    # early (R14b: the registers of the small gates 0.72 ns before the
+    # mean, those of the largest 0.65 ns after it). The top levels of
+    # each gate's subtree above its leaves are slowed toward the corner's
+    # registers as the corner's subtrees were.
+    set is_leaf_net [dict create]
+    foreach net $leaf_nets {
+        dict set is_leaf_net $net 1
+    }
+    set gate_slowed 0
+    foreach iterm $gates {
+        set nets [list [[[$iterm getInst] findITerm GCLK] getNet]]
+        for {set level 1} {$level <= $cts_gate_balance_levels} {incr level} {
+            set cells {}
+            foreach net $nets {
+                foreach load [sinks_of $net] {
+                    set cell [$load getInst]
+                    if {[dict exists $is_tree_cell [$cell getName]] &&
+                        ![dict exists $is_leaf_net [output_net $cell]]} {
+                        lappend cells $cell
+                    }
+                }
+            }
+            set nets [lmap cell $cells {output_net $cell}]
+            foreach cell $cells {
+                incr gate_slowed [slow_cell $cell $target]
+            }
+        }
+    }
+    utl::info FLW 89 [format "Cells of the gates' subtrees given smaller cells: %d; gates' registers then at %.3f ns." \
+        $gate_slowed [branch_arrival gates]]
 
     set resized 0
     foreach branch [dict keys $branch_trunks] {

@@ -181,15 +181,24 @@ set cts_max_skew               0.15
 # one for each SRAM's capture registers along its south edge, and that
 # many leaves along the edge. Fed from the split, the south leg reached its
 # registers 0.52 ns after the corner's (R13c), and with a trunk of three
-# cells, the first a clock buffer, later than with four (R13b).
+# cells, the first a clock buffer, later than with four (R13b). With four
+# cells the south leg's registers arrived 0.23 ns after the corner's once
+# routed (R13n), with two 0.12 ns after (R14b), but the end of the corner's
+# trunk, driving half the leg's way, then read 0.78 ns of slew at ss under
+# the released kit, over the limit of 0.75. With each leg's first cell
+# beside the tap, the corner's registers came 0.4 ns earlier and the south
+# leg's 0.48 ns after them at the tree stage, and setup missed by 0.64 ns
+# on the paths from the south leg's SRAM ports into the blend units (R14c).
+# The legs now start after the corner's first trunk cell ("trunk1"),
+# halfway from the pin, with an odd number of cells.
 set cts_inverter               sky130_fd_sc_hd__clkinv_8
 set cts_buffer                 sky130_fd_sc_hd__clkbuf_8
 set cts_corner_trunk           2
 set cts_corner_splits          {2 2 2 2 2 4 4}
 #   leg        from    trunk
 set cts_legs {
-    west_leg   trunk   4
-    south_leg  trunk   4
+    west_leg   trunk1  3
+    south_leg  trunk1  5
 }
 set cts_bank_leaves            2
 
@@ -202,6 +211,12 @@ set cts_bank_leaves            2
 set cts_gate_master            sky130_fd_sc_hd__sdlclkp_4
 set cts_leaf_sinks             20
 set cts_gate_deep_leaves       16
+set cts_deep_gate_trunk        3
+
+# A gate whose output reads a slew over this at ss on placed wires gets a
+# clock buffer beside it; the repair behind the tree buffers nets over half
+# the limit of 0.75 ns
+set cts_gate_slew              0.30
 
 # Balance: cells tried on trunks and leaves, largest first, the step to
 # which branches are brought level, and the slews at ss that they may not
@@ -213,14 +228,33 @@ set cts_gate_deep_leaves       16
 # R13h). Three rounds of cuts without the cells above hung 15 leaves on one
 # cell, whose net read 0.88 ns at ss (R13i); with them, one round left that
 # leaf at 142 ps and 152 ps under the released kit (R13l), and a second
-# round cut it again (R13n).
+# round cut it again (R13n). A leg's trunk cell made smaller at a placed
+# slew of 0.60 ns read 0.65 ns routed and 0.79 ns under the released kit
+# (R14b), so trunks keep 0.50.
 set cts_balance_sizes          {8 4 2 1}
 set cts_balance_step           0.05
 set cts_leaf_target_share      0.80
-set cts_trunk_slew             0.60
+set cts_trunk_slew             0.50
 set cts_leaf_slew              0.19
 set cts_cut_rounds             2
 set cts_cut_parent_loads       5
+
+# Corner subtrees: levels whose cells are slowed toward the late ones, the
+# share of the first level's subtrees that sets the target, and the slew
+# at ss that the cells they drive may see on placed wires. On R13n's
+# routed layout the 32 subtrees of level 5 arrived from 3.24 to 3.76 ns
+# at ss, the latest over the sparse registers at the corner's east edge.
+set cts_subtree_levels         {5 6}
+set cts_subtree_target_share   0.90
+set cts_subtree_slew           0.45
+set cts_gate_balance_levels    3
+
+# Port registers later than this after the corner's mean on placed wires
+# move to a leaf within the window of the mean and within reach (um)
+set cts_port_late              0.20
+set cts_port_window            0.10
+set cts_port_reach             300
+set cts_port_patterns          {axi_* pix_* sync_* ahb_* rst_core_n rst_fabric_n scan_in* scan_out*}
 
 # The legs' trunks are slowed toward the corner's registers less this
 # allowance: on R13a's tree the placed estimate read the legs 0.22 and
