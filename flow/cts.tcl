@@ -231,9 +231,26 @@ if {$step eq "tree"} {
         }
     }
 
+    # Registers on paths from or to the ports, whose clock the port budgets
+    # count from the mean arrival
+    set port_cells [dict create]
+    set ports [get_ports $cts_port_patterns]
+    set inputs  [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
+    set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] {
+        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled] {
+        if {[get_property $pin is_port]} { continue }
+        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+
+    # A leg's port registers take a branch of their own, which is brought
+    # to the corner's arrival, while the leg's other registers lead it
     set gates {}
     set corner_sinks {}
     set bank_sinks [dict create]
+    set leg_port_sinks [dict create]
     foreach iterm [$port_net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         if {[string match $cts_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
@@ -250,12 +267,15 @@ if {$step eq "tree"} {
                 set distance [expr {max([$edge xMin] - $x, 0, $x - [$edge xMax]) + abs($y - [$edge yMin])}]
                 if {$distance < $corner_distance} {
                     set owner $bank
+                    set owner_leg $leg
                     set corner_distance $distance
                 }
             }
         }
         if {$owner eq ""} {
             lappend corner_sinks $iterm
+        } elseif {[dict exists $port_cells [[$iterm getInst] getName]]} {
+            dict lappend leg_port_sinks $owner_leg $iterm
         } else {
             dict lappend bank_sinks $owner $iterm
         }
@@ -348,6 +368,20 @@ if {$step eq "tree"} {
         }
         utl::info FLW 79 [format "%s: %d registers by %d SRAMs in %d rows." \
             $leg [llength $sinks] [llength [dict get $banks $leg]] [dict size $rows]]
+
+        # The leg's port registers: a trunk from the same tap and one level
+        # of leaves
+        if {[dict exists $leg_port_sinks $leg]} {
+            set port_sinks [dict get $leg_port_sinks $leg]
+            lassign [centre_of $port_sinks] centre_x centre_y
+            set port_feed [trunk clock_${leg}_ports_trunk $from_net $from_x $from_y $centre_x $centre_y \
+                               $cts_leg_port_trunk [expr {$above + $cts_leg_port_trunk + 1}]]
+            set branch ${leg}_ports
+            set owner ${leg}_ports
+            dict set branch_trunks ${leg}_ports [lrange $tree_cells end-[expr {$cts_leg_port_trunk - 1}] end]
+            subtree clock_${leg}_ports $port_sinks $port_feed [list $cts_leg_port_leaves]
+            utl::info FLW 93 [format "%s: %d port registers on a branch of their own." $leg [llength $port_sinks]]
+        }
     }
 
     # -----------------------------------------------------------------------
@@ -633,24 +667,15 @@ if {$step eq "tree"} {
     utl::info FLW 84 [format "Corner cells given smaller cells: %d; subtrees of level %d then %.3f to %.3f ns." \
         $slowed [lindex $cts_subtree_levels 0] [lindex $arrivals 0] [lindex $arrivals end]]
 
-    # A corner register on a path from or to a port whose clock arrives
-    # more than cts_port_late after the corner's mean is hung on the
-    # nearest corner leaf, within cts_port_reach, whose registers arrive
-    # within cts_port_window of that mean, since the port budgets count
-    # from the mean (R13n: the write strobes u_fill.wr_csb_n[6] and [7],
-    # 0.37 ns late on the subtree at the corner's east edge, the only port
-    # registers over 0.15 ns late or early once routed)
-    set port_cells [dict create]
-    set ports [get_ports $cts_port_patterns]
-    set inputs  [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
-    set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
-    foreach pin [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] {
-        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-    }
-    foreach pin [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled] {
-        if {[get_property $pin is_port]} { continue }
-        dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-    }
+    # A register of the corner or a leg on a path from or to a port whose
+    # clock arrives more than cts_port_late before or after the corner's
+    # mean is hung on the nearest corner leaf, within cts_port_reach, whose
+    # registers arrive within cts_port_window of that mean, since the port
+    # budgets count from the mean (R13n: the write strobes
+    # u_fill.wr_csb_n[6] and [7], 0.37 ns late on the subtree at the
+    # corner's east edge, the only port registers over 0.15 ns late or
+    # early once routed; R14h: u_fill.wr_csb_n[1] by bank 1 on the west
+    # leg, 0.34 ns early once the leg led the corner)
     set corner_mean [branch_arrival corner]
     set near_mean {}
     foreach net [branch_leaves corner] {
@@ -658,30 +683,39 @@ if {$step eq "tree"} {
             lappend near_mean $net
         }
     }
+    # A leg's port registers are judged as the leg will arrive once routed
+    # and balanced: its placed arrival plus the estimate's bias, against
+    # the corner's mean less the legs' lead
     set moves {}
-    foreach net [branch_leaves corner] {
-        foreach iterm [sinks_of $net] {
-            set inst [$iterm getInst]
-            if {![dict exists $port_cells [$inst getName]]} { continue }
-            set late [expr {[clock_arrival [sta::db_to_sta_pin $iterm] clk_core func_slow] - $corner_mean}]
-            if {$late <= $cts_port_late} { continue }
-            lassign [$inst getLocation] x y
-            set best ""
-            foreach leaf $near_mean {
-                lassign [[[driver_of $leaf] getInst] getLocation] leaf_x leaf_y
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $leaf]
+    foreach branch [concat corner [lmap {leg tap cells} $cts_legs {set leg}]] {
+        foreach net [branch_leaves $branch] {
+            foreach iterm [sinks_of $net] {
+                set inst [$iterm getInst]
+                if {![dict exists $port_cells [$inst getName]]} { continue }
+                set arrival [clock_arrival [sta::db_to_sta_pin $iterm] clk_core func_slow]
+                if {$branch ne "corner"} {
+                    set arrival [expr {max($arrival + $cts_leg_estimate_bias, $corner_mean - $cts_leg_lead)}]
                 }
+                set late [expr {$arrival - $corner_mean}]
+                if {abs($late) <= $cts_port_late} { continue }
+                lassign [$inst getLocation] x y
+                set best ""
+                foreach leaf $near_mean {
+                    lassign [[[driver_of $leaf] getInst] getLocation] leaf_x leaf_y
+                    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $leaf]
+                    }
+                }
+                if {$best eq "" || [lindex $best 0] > [um $cts_port_reach]} {
+                    utl::warn FLW 86 [format "Port register %s %+.3f ns from the mean, with no leaf near it within reach." \
+                        [$inst getName] $late]
+                    continue
+                }
+                lappend moves [list $iterm [lindex $best 1]]
+                utl::info FLW 87 [format "Port register %s %+.3f ns from the mean, hung on %s %.0f um away." [$inst getName] \
+                    $late [[[driver_of [lindex $best 1]] getInst] getName] [dbu [lindex $best 0]]]
             }
-            if {$best eq "" || [lindex $best 0] > [um $cts_port_reach]} {
-                utl::warn FLW 86 [format "Port register %s %.3f ns late, with no leaf near the mean within reach." \
-                    [$inst getName] $late]
-                continue
-            }
-            lappend moves [list $iterm [lindex $best 1]]
-            utl::info FLW 87 [format "Port register %s %.3f ns late, hung on %s %.0f um away." [$inst getName] \
-                $late [[[driver_of [lindex $best 1]] getInst] getName] [dbu [lindex $best 0]]]
         }
     }
     foreach move $moves {
@@ -755,10 +789,18 @@ if {$step eq "tree"} {
             replace_cell [$cell getName] ${family}_[lindex $best 0]
         }
     }
-    foreach branch [concat gates [expr {[llength $deep_gates] > 0 ? "deep_gates" : ""}] \
-                        [lmap {leg tap cells} $cts_legs {set leg}]] {
+    # A leg's port branch is slowed toward the corner's arrival less only the
+    # estimate's bias
+    foreach branch [dict keys $branch_trunks] {
+        if {$branch eq "corner"} { continue }
         set before [branch_arrival $branch]
-        slow_trunk $branch [expr {$branch eq "gates" ? $target : $target - $cts_leg_allowance}]
+        if {$branch in {gates deep_gates}} {
+            slow_trunk $branch $target
+        } elseif {[string match *_ports $branch]} {
+            slow_trunk $branch [expr {$target - $cts_leg_estimate_bias}]
+        } else {
+            slow_trunk $branch [expr {$target - $cts_leg_estimate_bias - $cts_leg_lead}]
+        }
         utl::info FLW 75 [format "Registers of %-10s at %.3f ns, then %.3f ns, against %.3f ns." \
             $branch $before [branch_arrival $branch] $target]
     }

@@ -230,11 +230,12 @@ set cts_gate_slew              0.30
 # leaf at 142 ps and 152 ps under the released kit (R13l), and a second
 # round cut it again (R13n). A leg's trunk cell made smaller at a placed
 # slew of 0.60 ns read 0.65 ns routed and 0.79 ns under the released kit
-# (R14b), so trunks keep 0.50.
+# (R14b), and a clkinv_2 on 300 um of the west port branch's trunk at 0.50
+# read 0.754 ns routed (R14j), so trunks keep 0.40.
 set cts_balance_sizes          {8 4 2 1}
 set cts_balance_step           0.05
 set cts_leaf_target_share      0.80
-set cts_trunk_slew             0.50
+set cts_trunk_slew             0.40
 set cts_leaf_slew              0.19
 set cts_cut_rounds             2
 set cts_cut_parent_loads       5
@@ -256,10 +257,28 @@ set cts_port_window            0.10
 set cts_port_reach             300
 set cts_port_patterns          {axi_* pix_* sync_* ahb_* rst_core_n rst_fabric_n scan_in* scan_out*}
 
-# The legs' trunks are slowed toward the corner's registers less this
-# allowance: on R13a's tree the placed estimate read the legs 0.22 and
-# 0.35 ns earlier against the corner than extraction of the routed layout
-set cts_leg_allowance          0.30
+# The legs' trunks are slowed toward the corner's registers less an
+# estimate bias and a lead: on R13a's tree the placed estimate read the
+# legs 0.22 and 0.35 ns earlier against the corner than extraction of the
+# routed layout, and the legs lead the corner by cts_leg_lead more. Under
+# the released kit the paths into the legs' SRAMs and capture registers
+# keep over 2.0 ns of setup, while those from the capture registers to the
+# interpolators miss (ECO of R14g: -0.052 ns from banks 2 and 4 of the
+# west leg, whose trunk had been made smaller, arrived about 0.4 ns later
+# than on the frozen layout). With a lead of 0.40 ns the ECO's setup read
+# +0.042 ns (R14h) and -0.028 ns (R14i) on the same paths. A leg's port
+# registers (the SRAM write strobes) take a branch of their own from the
+# same tap, of that many trunk cells (odd) and leaves, slowed toward the
+# corner less only the bias: in the west leg they stood 0.338 ns before
+# the mean with a lead of 0.40 (R14h). With three trunk cells the branch
+# read 1.0 ns ahead of its target on placed wires and could be slowed only
+# to 0.74 ns ahead within the trunks' slew; with five, to 0.08 ns ahead at
+# a slew of 0.50 ns (R14j) and 0.51 ns ahead at 0.40 ns, and the write
+# strobes then stood 0.566 ns before the mean (R14k).
+set cts_leg_estimate_bias      0.30
+set cts_leg_lead               0.60
+set cts_leg_port_trunk         7
+set cts_leg_port_leaves        2
 set cts_trunk_spacing          *2
 set cts_gate_pattern           *dlclkp*
 set cts_fabric_buffers         {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
