@@ -17,28 +17,27 @@ and sends four pixels a cycle on a valid/ready stream. Its function, ports and
 registers are given in the block specification (Olearia-WARP perspective-warp
 engine) and the interface specification (Olearia-WARP interface).
 
-The frozen layout is run R10, the 11-cycle hit path with its review fixes,
-built with the flow of the closure runs (Closure runs of olearia_warp,
-sections 2 to 5 and 8), and with scan chain 7 stitched so that no
-synchronizer's first stage drives a lockup latch (section 6). The block
-goes to the chip as R10 after the kit-release ECO, closed on the released
-kit (section 10). This is release 1.0, built by commit 987eec0.
-``make signoff`` at that commit builds all of it from a clean checkout: R10
-and its whole sign-off, the block's own checks, the ECO, the ECO's whole
-sign-off and own checks, and last the hand-off views of the ECO'd layout.
-Later commits build layout R11 with a clock tree of the flow's own, which
-is not signed off and not released; these notes hold for release 1.0, and
-its ``clk_core`` tree is the layout tool's, described in the clk_core tree
-record, section 1.
+The frozen layout is run R14l, the 11-cycle hit path with its review
+fixes, placed as R10 and built with a ``clk_core`` tree that the layout
+scripts design from the floorplan (specification, section 11.5; clk_core
+tree record, sections 2 and 6). The block goes to the chip as R14l after
+the kit-release ECO, closed on the released kit (section 10). This is
+release 1.1, built by commit 833f769. ``make signoff`` at that commit
+builds all of it from a clean checkout: R14l and its whole sign-off, the
+block's own checks, the ECO, the ECO's whole sign-off and own checks, and
+last the hand-off views of the ECO'd layout. Release 1.0, the ECO of
+layout R10 with the layout tool's tree, was built by commit 987eec0;
+these notes hold for release 1.1, and the figures of 1.0 that changed are
+given beside the new ones where the chip may have used them.
 
-Every figure below comes from the ``make signoff`` run of commit 987eec0
-(Sign-off runs of olearia_warp, section 3). Figures of the frozen block
-under the installed kit come from its whole sign-off of R10, and figures
+Every figure below comes from the ``make signoff`` run of commit 833f769
+(Sign-off runs of olearia_warp, section 1). Figures of the frozen block
+under the installed kit come from its whole sign-off of R14l, and figures
 of the block as delivered from the whole sign-off of the ECO under the
 released kit and the block's own checks on it. Both gave SIGNOFF PASS. The
-ECO keeps the outline, the pins and their order and the macros of R10, and
-its frozen check passed on all five items, so the layout figures of R10
-hold for the block as delivered.
+ECO keeps the outline, the pins and their order and the macros of R14l,
+which are R10's, and its frozen check passed on all five items, so the
+layout figures of R14l hold for the block as delivered.
 
 The table lists the hand-off views, which ``make views`` writes from the
 ECO's routed database with the released kit (section 10).
@@ -187,35 +186,39 @@ times as much as one fed at both (section 8).
 ----------
 
 The block has two clocks, asynchronous to each other (specification,
-section 2.1). The table gives the clock arrival at the port registers of
-the block as delivered, as the ECO's whole sign-off read it in functional
-mode with the released kit and the block's constraints, where each clock
-port is driven by a ``sky130_fd_sc_hd__buf_4``: the mean over the port
-registers and the earliest of them (547 on ``clk_core``, 81 on
-``clk_fabric``). The chip's tree must allow for these arrivals.
+section 2.1). The table gives the mean clock arrival over the registers
+of the block as delivered, as the ECO's whole sign-off read it in
+functional mode with the released kit and the block's constraints, where
+each clock port is driven by a ``sky130_fd_sc_hd__buf_4``; port budgets
+count from these means (section 5). The chip's tree must allow for these
+arrivals. Release 1.0 read 5.160, 2.771 and 1.799 ns for ``clk_core`` at
+its port registers.
 
-.. table:: Clock arrival at the port registers after the ECO (ns, earliest and mean)
+.. table:: Mean clock arrival over the registers after the ECO (ns)
 
-   ================  ======  =============  =================  =================  =================
-   Port              Period  Uncertainty    At ss              At tt              At ff
+   ================  ======  =============  ==========  ==========  ==========
+   Port              Period  Uncertainty    At ss       At tt       At ff
                              (setup, hold)
-   ================  ======  =============  =================  =================  =================
-   ``clk_core``      9.52    0.286, 0.05    4.879, 5.160       2.625, 2.771       1.717, 1.799
+   ================  ======  =============  ==========  ==========  ==========
+   ``clk_core``      9.52    0.286, 0.05    3.643       1.978       1.306
                      ns      ns
-   ``clk_fabric``    20 ns   0.6, 0.05 ns   5.049, 5.066       2.712, 2.720       1.784, 1.790
-   ================  ======  =============  =================  =================  =================
+   ``clk_fabric``    20 ns   0.6, 0.05 ns   3.553       1.924       1.266
+   ================  ======  =============  ==========  ==========  ==========
 
 The ``clk_fabric`` tree is delayed at its root to the mean arrival of
 ``clk_core`` (specification, section 11.5), so that one tester clock can
 drive both ports in scan shift. Under the installed kit the whole sign-off
-of R10 read the mean ``clk_core`` arrival at ss 0.24 ns earlier
-(4.920 ns). The ECO put a ``clkbuf_4`` in front of the clock pins of 140
-registers on crossbar, projection and tag paths (74 buffers), which
-delays their clock by about 0.2 ns at ss (Kit-release ECO of the
-olearia_warp layout, section 7), and none of them is a port register in
-functional mode. The hand-off timing models carry the insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from 4.38 ns at
-ss, 2.36 ns at tt and 1.54 ns at ff at their smallest input slew.
+of R14l read the mean ``clk_core`` arrival at ss at 3.448 ns. Around the
+mean, the ``clk_core`` registers of the west leg, which capture its SRAMs'
+read data, are clocked about 0.6 ns early by design (clk_core tree record,
+section 6), and the ECO put a ``clkbuf_4`` in front of the clock pins of
+176 registers on crossbar, projection, tag and interpolator paths (81
+buffers), which delays their clock by about 0.2 ns at ss; none of these
+is a port register in functional mode. The hand-off timing models carry
+the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, from 2.59 ns at ss, 1.42 ns at tt and
+0.92 ns at ff at their smallest input slew (``clk_core``, rising, the
+smaller arc; release 1.0: 4.38, 2.36 and 1.54 ns).
 
 4.2 Resets
 ----------
@@ -242,9 +245,9 @@ the ECO's whole sign-off chose at the slow and the fast corner.
    ==============  =============================================  ===============================================
    Clock           ss_100C_1v60                                   ff_n40C_1v95
    ==============  =============================================  ===============================================
-   ``clk_core``    ``u_lane[1].u_step.u_axis[2].pixel_acc[8]``    ``u_regs.act_border[25]$_DFF_PP0_``
-   ``clk_fabric``  ``u_cdc.held_wdata[1]$_DFFE_PP_``              ``u_ahb.read_data[7]$_DFFE_PN0P_``
-   ``clk_shift``   ``u_lane[3].u_step.u_axis[2].line_acc[4]``     ``u_lane[0].u_recip.seed_v[13]$_DFFE_PP_``
+   ``clk_core``    ``u_tags.tag_age[9]$_DFFE_PP1P_``              ``u_tags.tag_age[32]$_DFFE_PP0P_``
+   ``clk_fabric``  ``u_ahb.read_data[6]$_DFFE_PN0P_``             ``u_cdc.held_addr[9]$_DFFE_PP_``
+   ``clk_shift``   ``u_tags.tag_valid[369]$_DFF_PP0_``            ``u_lane[1].u_step.u_axis[1].line_acc[23]$_DFFE_PP_``
    ==============  =============================================  ===============================================
 
 The chip's side of each path therefore has the given delay after the clock
@@ -252,11 +255,8 @@ edge as it arrives inside the block, which is the port clock plus the
 arrival at the reference register, close to the mean of section 4.1. The
 block's own port-skew check found every port register of the ECO'd block
 within the limit of its interface in both modes at both corners under the
-released kit, the closest to its limit at 0.281 ns of 0.300 ns (``axi_*``,
-func, ss). In scan shift, where ``rst_core_n`` reaches 2,677 registers
-directly, ``u_tags.reserved[2]`` stands 0.586 ns after the mean against
-0.800 ns: it is one of the ECO's late captures, which the ECO chose by
-their functional-mode paths only. The table gives the functional-mode
+released kit, the closest to its limit at 0.570 ns of 0.800 ns (the reset interface in
+shift, ss) and the AXI registers in functional mode at 0.114 ns of 0.300 ns. The table gives the functional-mode
 budgets.
 
 .. table:: Budgets in functional mode
@@ -306,7 +306,7 @@ hold check, since the clocks have no fixed phase.
 
 Scan chain 7 enters and leaves the ``clk_fabric`` flops after flops that
 are not the first stage of a synchronizer, so every first stage drives its
-second stage alone. The whole sign-off of R10 passed its crossing check on
+second stage alone. The whole sign-off of R14l passed its crossing check on
 all five items.
 
 7 Test
@@ -330,9 +330,10 @@ In ``scan_mode`` the reset ports replace the synchronized resets, so the
 tester holds both resets released while it shifts. The scan pins stand
 together near the southwest corner, and each chain runs as a loop from its
 pins through one wedge of the L and back (specification, section 2.2). The
-chains of R10 are listed below, as the layout stitched them.
+chains of R14l, as the layout stitched them, are those of R10 and are
+listed below.
 
-.. table:: Scan chains of R10
+.. table:: Scan chains of R14l
 
    =========  =====================================================  =======
    Chain      Cells in shift order                                   Length
@@ -351,18 +352,19 @@ low and adds no shift cycle. The scan chain list gives each chain cell by
 cell in shift order, and ``make check-views`` finds every one of its cells
 in the hand-off netlist. The block's own shift simulation on the ECO'd
 netlist passed: every ``scan_out`` gave back a 128-bit pattern after
-exactly its chain's length, and so did the same simulation on R10.
+exactly its chain's length, and so did the same simulation on R14l.
 
 8 Power and IR drop
 ===================
 
-The whole sign-off of the ECO puts the block as delivered at 295.0 mW in
-its IR analysis under the released kit (289.4 mW for R10 under the
-installed kit), about 164 mA on each rail at 1.8 V. Of that, 177 mW are
-the standard cells at the activity of the testbench's workload run, and
-118 mW the twelve SRAMs, each taken at the 5.8 mW of its typical-only view
-plus the 4 mW a macro that the block's sign-off limits set. Its static IR
-drop was 0.88 mV, 0.049% of the supply, on each rail. That analysis feeds
+The whole sign-off of the ECO puts the block as delivered at 286.1 mW in
+its IR analysis under the released kit (280.4 mW for R14l under the
+installed kit; release 1.0: 295.0 and 289.4 mW), about 159 mA on each rail
+at 1.8 V. Of that, 168 mW are the standard cells at the activity of the
+testbench's workload run, and 118 mW the twelve SRAMs, each taken at the
+5.8 mW of its typical-only view plus the 4 mW a macro that the block's
+sign-off limits set. Its static IR drop was 0.88 mV, 0.049% of the supply,
+on each rail. That analysis feeds
 the block over the whole of every met5 pin shape from an ideal supply, so
 it shows the block's own grid below met5 and no resistance along the
 straps.
@@ -374,7 +376,8 @@ from its 27.2 um band. A long strap of one rail then carries 1.78 mA over
 3,229 um of met5 at 0.0285 ohm per square (57.5 ohm), and fed at both ends
 it drops I R / 8, 12.8 mV or 0.71% of 1.8 V. A short strap of the west leg
 drops a quarter of that. Fed at one end only, a long strap would drop 2.9%.
-This estimate was not checked by an analysis, and it rests on R10's 289 mW.
+This estimate was not checked by an analysis, and it rests on release
+1.0's 289 mW; the power of release 1.1 is within 3% of it.
 
 The block's sign-off limits hold static IR drop to 3% of the supply on each
 rail, and in the chip that budget is shared, since the drops of the levels
@@ -385,26 +388,24 @@ grid must therefore hold every strap end to within 2% of the supply.
 9 Timing views and estimates
 ============================
 
-The whole sign-off of R10 passed setup and hold in both modes at every
+The whole sign-off of R14l passed setup and hold in both modes at every
 corner with the installed kit, and the whole sign-off of the ECO did so
 with the released kit. The table gives the worst slack of both runs in
-functional mode. Hold is the worst of both modes, which gave the same
-figure in each run.
+functional mode.
 
 .. table:: Worst slack in functional mode (ns)
 
    ==============  ==============  ==============  ==============  ==============
-   Corner          Setup, R10      Setup, ECO      Hold, R10       Hold, ECO
+   Corner          Setup, R14l     Setup, ECO      Hold, R14l      Hold, ECO
                    installed kit   released kit    installed kit   released kit
    ==============  ==============  ==============  ==============  ==============
-   ss_100C_1v60    +0.076          +0.025          +0.499          +0.494
-   tt_025C_1v80    +2.233          +2.130          +0.212          +0.212
-   ff_n40C_1v95    +2.992          +2.932          +0.110          +0.107
+   ss_100C_1v60    +0.114          +0.009          +0.442          +0.433
+   tt_025C_1v80    +2.301          +2.238          +0.214          +0.190
+   ff_n40C_1v95    +3.083          +3.026          +0.106          +0.090
    ==============  ==============  ==============  ==============  ==============
 
-In scan shift the setup slack is +15.506 ns or more in R10 and +15.684 ns
-or more after the ECO. Recovery at ss after the ECO is +0.173 ns (from
-``rst_core_n`` to ``u_out.output_eol``).
+In scan shift the setup slack is +16.271 ns or more on R14l and
++16.231 ns or more after the ECO.
 
 The views of the block as delivered are written last in ``make signoff``,
 from the ECO'd layout with the released kit, each timing model in a session
@@ -417,9 +418,9 @@ shows.
    ==============  ========  ========
    Corner          Setup     Hold
    ==============  ========  ========
-   ss_100C_1v60    +0.080    +0.530
-   tt_025C_1v80    +2.281    +0.224
-   ff_n40C_1v95    +3.024    +0.103
+   ss_100C_1v60    +0.089    +0.455
+   tt_025C_1v80    +2.338    +0.206
+   ff_n40C_1v95    +3.115    +0.094
    ==============  ========  ========
 
 The SRAMs have typical Liberty views only, which the block uses at every
@@ -438,7 +439,7 @@ that the chip uses depends on them.
 10 Kit release
 ==============
 
-R10 is closed on the installed sky130A kit, as the table shows.
+R14l is closed on the installed sky130A kit, as the table shows.
 
 .. table:: Installed kit
 
@@ -458,20 +459,21 @@ makes it at build time from the installed kit above. It bans every
 (18 cells), and raises met1 to met3 capacitance by 15%, area and coupling
 alike, in the technology LEF, the layer RC and the three sets of extraction
 rules (Kit-release ECO of the olearia_warp layout, section 1). The ECO
-repairs R10 under that kit, and its views are written with ``VIEWS_KIT`` at
+repairs R14l under that kit, and its views are written with ``VIEWS_KIT`` at
 the released kit, which then supplies the cells, the layer RC and the
 extraction rules. The chip must time and extract the block with the
 released kit, or with views written again from a layout closed on another
-release. Outline, pins and pin order stay as they are in R10, and ``make
+release. Outline, pins and pin order stay as they are in R10 and R14l, and ``make
 check-pin-order`` holds the ECO's DEF to the same list.
 
-The ECO of R10 added 131 cells (74 of them the clock buffers of the late
-captures), resized 9 and moved 3 of the 187,745 frozen instances, and
-removed none. Its sign-off read 0.0023% of the instances moved or removed,
+The ECO of R14l added 88 cells (81 of them the clock buffers of the late
+captures, in front of 176 registers), resized 25 and moved 5 of the
+192,509 frozen instances, and removed none (release 1.0: 131, 9 and 3 of
+187,745). Its sign-off read 0.0037% of the instances moved or removed,
 against the 10% that the ECO may move. The block's own checks on the
 ECO'd layout found no banned cell in its netlist, GDS or DEF, proved its
 netlist equal to the RTL with ``scan_en`` held low, and read its hold
-buffers at 0.58% of the cell area.
+buffers at 1.01% of the cell area.
 
 11 Known limits
 ===============
@@ -479,7 +481,7 @@ buffers at 0.58% of the cell area.
 A source wider than 384 pixels does not keep two tile rows in the cache, so
 a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
 91 Hz at 1920 x 1200 (specification, section 10). The testbench run
-``r4_wide`` in the whole sign-off of R10 measured 200.9 Mpixel/s. That
+``r4_wide`` in the whole sign-off of R14l measured 200.9 Mpixel/s. That
 covers a 60 Hz panel but not 120 Hz.
 
 The sign-off command passed the frozen block and the block as delivered
@@ -492,9 +494,8 @@ list of open items.
    ==========================  ==============================================  ======================
    Item                        Figure                                          Run
    ==========================  ==============================================  ======================
-   Global-routing overflow     5 tracks on 5 edges at the first global         R10
-                               route and 8 on 8 once the repairs on global
-                               routes are routed again, each edge with
-                               free tracks; no detailed-routing violation
-                               and a clean DRC
+   Global-routing overflow     11 tracks at the first global route and 15      R14l
+                               in memory when detailed routing starts (R10:
+                               5 and 8); no detailed-routing violation and a
+                               clean DRC
    ==========================  ==============================================  ======================

@@ -699,11 +699,12 @@ supply pins and to the straps above. Taps stand every 14 um in every row.
 Both clock ports enter on the west edge. The ``clk_core`` tree is built by
 the layout scripts from the floorplan, of ``clkinv_8`` clock inverters, so
 that the kit release changes nothing in it. A root inverter beside the pin
-drives two trunks: one into the middle of the corner's registers and one
-for the clock gates. The end of the corner's trunk drives the corner's
-first split and each leg's trunk, so that a leg's clock paths share the
-root and the corner's trunk with the corner's, and the derate acts only
-on the levels below. The table gives the branches.
+drives three trunks: one into the middle of the corner's registers, one
+for the clock gates and one for the gate of 406 registers. The output of
+the corner's first trunk cell, halfway from the pin, drives the corner's
+second trunk cell and each leg's trunk, so that a leg's clock paths share
+the root and that cell with the corner's, and the derate acts only on the
+levels below. The table gives the branches.
 
 .. table:: Branches of the clk_core tree
 
@@ -712,20 +713,24 @@ on the levels below. The table gives the branches.
                                                                    register
    ==========  ============  ============================  ======  ==========
    Corner      2             splits 2, 2, 2, 2, 2, 4, 4    512     10
-   West leg    4, from the   a cell for each row of        12      10
+   West leg    3, after the  a cell for each row of        12      8
                corner's      SRAMs, one for each SRAM,
-               trunk         two leaves along its edge
-   South leg   4, from the   the same                      12      10
+               first         two leaves along its edge
+   South leg   5, after the  the same                      12      10
                corner's
-               trunk
-   Gates       5             2 levels below each gate, 4   \-      9 or 11
-                             for a gate of over 16 leaves          with the
+               first
+   Gates       5             2 levels below each gate      \-      at most 10
+                                                                   with the
+                                                                   gate
+   West ports  7, after the  one level of two leaves       2       10
+               corner's
+               first
+   Large gate  3             4 levels below the gate       \-      10 with the
                                                                    gate
    ==========  ============  ============================  ======  ==========
 
-The repair behind the tree then puts a clock buffer after five of the
-gates, on nets that the tree does not hold, so that the registers of the
-largest gate see twelve cells.
+A gate whose output would read over 0.30 ns of slew at ss gets a clock
+buffer beside it at the tree stage, counted in the table's last column.
 
 The corner holds nine tenths of the registers, so its splits are many and
 its trunk short; below its trunk its registers are cut at their medians,
@@ -740,21 +745,38 @@ Clock-pin slew is held by the leaves: a leaf whose registers read more
 than 0.19 ns at ss on placed wires with ``clkinv_8`` is cut in two at the
 median, the second half taking a cell of its own from the same net, and a
 cell that then drives more than five is cut in two the same way from the
-net above it; two rounds of this add 46 cells, 35 of them leaves. A clock gate (``sdlclkp_4``) stands at the middle of its
-registers; the one gate of 406 registers takes four split levels below
-it (2, 2, 2, 4), since two levels left nets of eight leaves over its whole
-spread. Each gate takes the point of the gates' trunk that brings its
-registers level with the corner's, and the gates' trunk cells are then
-made smaller toward the corner's arrival. Early leaves of every branch get
-smaller cells toward the upper fifth of the corner's arrivals, within the
-same slew. The legs' trunks would be slowed toward the corner's arrival
-less 0.30 ns, the amount by which the placed estimate reads them early
-against extraction, but as built they arrive later than that. Placed wires
-are estimated by the slow corner's extraction rules throughout the tree
-stage. The nets above the leaves take twice the spacing on met3 and met4.
-The SRAM clock pins join the tree once it stands, each through a cell of
-its own beside the driver of the nearest leaf, sized so that the macro is
-clocked with the registers that capture its read data.
+net above it, for two rounds.
+
+The tree is then balanced on placed wires, only by making cells smaller,
+since no allowed cell is faster than ``clkinv_8``. The corner's subtrees
+hold equal numbers of registers, so those over sparse registers arrive
+late; the cells of levels 5 and 6 above the early ones are made smaller
+toward the 90% point of the 32 subtrees of level 5, while the slew that
+they drive stays within 0.45 ns. Port budgets count from the mean, so a
+port register of the corner more than 0.20 ns before or after the corner's
+mean moves to the nearest corner leaf within 300 um whose registers arrive
+within 0.10 ns of the mean, and a leg's port registers (the west leg's six
+SRAM write strobes) take a branch of their own from the leg's tap, which
+is brought to the corner's arrival. Each clock gate (``sdlclkp_4``) stands
+at the middle of its registers; a gate of over 16 leaves takes four split
+levels below it (2, 2, 2, 4) and its own trunk, and each other gate takes
+the point of the gates' trunk that brings its registers level with the
+corner's. The trunks of the gates are made smaller toward the corner's
+arrival, the shared one from its far end, after which the gates take their
+points again, and the top levels of each gate's subtree are slowed like
+the corner's. The legs' trunks would be slowed toward the corner's arrival
+less 0.90 ns: 0.30 ns by which the placed estimate reads them early
+against extraction, and 0.60 ns by which they lead the corner, because
+under the released kit the paths from the legs' capture registers to the
+interpolators are the block's most critical and those into the legs keep
+over 2 ns. Trunk cells keep 0.40 ns of slew at ss on placed wires. Early
+leaves of every branch get smaller cells toward the upper fifth of the
+corner's arrivals, within their slew bound. Placed wires are estimated by
+the slow corner's extraction rules throughout the tree stage. The nets
+above the leaves take twice the spacing on met3 and met4. The SRAM clock
+pins join the tree once it stands, each through a cell of its own beside
+the driver of the nearest leaf, sized so that the macro is clocked with
+the registers that capture its read data.
 
 The short ``clk_fabric`` tree is the layout tool's, of clock buffers, and
 is delayed at its root to the mean arrival of ``clk_core``, because in

@@ -131,32 +131,54 @@ is 289.4 mW, so the clock network took 11.8%.
 The tree stage (``flow/cts.tcl``) builds clk_core itself from the
 floorplan, and the tree builder keeps only the 100-register clk_fabric
 tree. The structure is set in ``flow/settings.tcl`` and derived in the
-specification, section 11.5. As the scripts build it now (layout R13n):
+specification, section 11.5. As the scripts build it now (layout R14l):
 
-- A ``clkinv_8`` root stands by the west-edge pin and drives two trunks:
-  the corner's, of two cells to the middle of its registers, and the clock
-  gates', of five.
+- A ``clkinv_8`` root stands by the west-edge pin and drives three
+  trunks: the corner's, of two cells to the middle of its registers, the
+  clock gates', of five, and one of three cells to the gate of 406
+  registers.
 - Below its trunk the corner's registers are cut at their medians, along
   the longer side, into 2 or 4 parts a level: seven levels (2, 2, 2, 2, 2,
   4, 4), 512 leaves of about 19 registers, a cell at the middle of each
   part.
-- The end of the corner's trunk also drives each leg's trunk of four
-  cells, so that a leg shares the root and the corner's trunk with the
+- The output of the corner's first trunk cell, halfway from the pin,
+  also drives each leg's trunk, three cells to the west leg and five to
+  the south leg, so that a leg shares the root and that cell with the
   corner. A register in a leg belongs to the SRAM along whose south edge
   it stands, unless the corner's quadrant is nearer; below its trunk a leg
   has a cell for each row of SRAMs, one for each SRAM and two leaves along
-  the SRAM's edge. Every register of the corner and the legs sees ten
-  cells.
+  the SRAM's edge. Every register of the corner and the south leg sees ten
+  cells, of the west leg eight.
 - Each clock gate, sized up to ``sdlclkp_4``, moves to the middle of its
   registers with two split levels below it, or four (2, 2, 2, 4) for the
-  gate of 406 registers, and takes the point of the gates' trunk that
-  brings its registers nearest the corner's. The gates' trunk cells are
-  then made smaller toward the corner's arrival.
+  gate of 406 registers. A gate whose output reads over 0.30 ns at ss gets
+  a ``clkbuf_8`` beside it. Each other gate takes the point of the gates'
+  trunk that brings its registers nearest the corner's; the trunk's cells
+  are then made smaller from its far end toward the corner's arrival and
+  the points chosen again.
 - A leaf whose registers read over 0.19 ns at ss on placed wires with a
   ``clkinv_8`` is cut in two at the median, and a cell left driving more
-  than five is cut in two the same way, for two rounds. Each leaf's cell
-  is then made smaller toward the upper fifth of the corner's arrivals as
-  far as that slew allows.
+  than five is cut in two the same way, for two rounds.
+- The corner's cells of levels 5 and 6 whose registers arrive ahead of
+  the 90% point of the 32 subtrees of level 5 take smaller cells while
+  the slew at the cells they drive stays within 0.45 ns; the top three
+  levels of each gate's subtree above its leaves are slowed the same way
+  toward the corner's mean, and so are the gates' trunks, within
+  0.40 ns. The legs' trunks are slowed only toward 0.90 ns before the
+  corner's mean on placed wires: 0.30 ns of estimate bias and a lead of
+  0.60 ns, since under the released kit the paths from the legs' capture
+  registers to the interpolators are the most critical and those into the
+  legs keep over 2 ns.
+- A port register of the corner (paths from or to the AXI, pixel, sync,
+  AHB, reset and scan ports) more than 0.20 ns before or after the
+  corner's mean moves to the nearest corner leaf, within 300 um, whose
+  registers arrive within 0.10 ns of the mean: on R14l the write strobes
+  ``u_fill.wr_csb_n[6]`` and ``[7]``. The west leg's six port registers
+  (its SRAMs' write strobes) take a branch of their own from the leg's
+  tap, seven trunk cells and two leaves, slowed toward the corner's mean
+  less the estimate's bias.
+- Each leaf's cell is then made smaller toward the upper fifth of the
+  corner's arrivals as far as its slew bound allows.
 - Placed wires are estimated by the slow corner's extraction rules
   throughout the stage.
 - Nets above the leaves take twice the spacing on met3 and met4.
@@ -164,15 +186,20 @@ specification, section 11.5. As the scripts build it now (layout R13n):
   nearest leaf's driver, sized to the leaf's registers, and the routing
   stage's buffer under the pin.
 
+Layout R13n (section 5) fed both legs from the end of the corner's trunk,
+gave the largest gate a point of the shared gates' trunk and balanced
+only the legs' and gates' trunks and the leaves.
+
 Layout R11 (section 4) had a trunk for each quadrant from the root, three
 cells to each leg, and two median splits of four in each leg; the legs
 shared only the root with the corner.
 
 The tree as built holds only ``clkinv`` and ``clkbuf`` cells of drive 8
 and below. Repair behind the tree adds cells on clock nets that the tree
-does not hold: ``buf_4`` under the 24 SRAM pins, five ``clkbuf_8`` on the
-output nets of clock gates and three ``inv_1``, all cells that the kit
-release keeps.
+does not hold: ``buf_4`` under the 24 SRAM pins and three ``inv_1``, all
+cells that the kit release keeps; on R13n it also put five ``clkbuf_8``
+on the output nets of clock gates, which the tree stage now places
+itself.
 
 3 Runs
 ======
@@ -254,6 +281,41 @@ misses of R11 were routed slews.
                                                                 setup +0.088 ns
    R13n   R13l, two rounds of cuts                 GDS          slack, clocks and electrical pass:
                                                                 setup +0.079 ns, hold +0.099 ns
+   R14a   R13n, early corner subtrees of levels    GDS          AXI 0.317 ns own; the south trunk's
+          5 and 6 slowed, south trunk of two                    950 um stub slowed the corner
+   R14b   R14a, gates buffered at the tree stage   GDS          setup +0.183 ns, AXI 0.291 ns; gated
+                                                                registers 2.91 to 4.27 ns; ECO: slew
+                                                                0.79 ns at the south trunk, recovery
+                                                                -0.018 ns
+   R14c   R14b, each leg's first cell beside the   tree stage   corner 0.4 ns earlier, south leg
+          tap, port registers moved                             0.48 ns after it; setup -0.643 ns
+                                                                after the tree's repair
+   R14d   R14b, port registers moved, top levels   GDS          setup +0.148 ns, AXI 0.091 ns, reset
+          of the gates' subtrees slowed                         interface in shift 0.627 ns; ECO
+                                                                slew 0.80 ns at the south trunk
+   R14e   R14d, gates' trunk slowed from its far   GDS          largest gate's registers up to
+          end, taps chosen again                                4.60 ns
+   R14f   R14e, legs after the corner's first      GDS          setup +0.102 ns, south leg level with
+          trunk cell, trunks kept to 0.50 ns                    the corner; reset interface in shift
+                                                                0.807 ns; ECO setup -0.026 ns
+   R14g   R14f, the largest gate on a trunk of     GDS          slack, clocks and electrical pass:
+          three cells from the root                             setup +0.105 ns, hold +0.092 ns;
+                                                                skew 0.657 ns, own port skew 0.172
+                                                                and 0.384 ns; ECO setup -0.052 ns
+                                                                from banks 2 and 4 of the west leg
+   R14h   R14g, legs lead the corner by 0.40 ns    GDS          setup +0.111 ns, ECO setup
+                                                                +0.042 ns; west leg 0.37 ns early,
+                                                                write strobes of banks 0 and 1
+                                                                0.338 ns early
+   R14i   R14h, the legs' port registers moved     GDS          setup +0.090 ns, AXI 0.289 ns own;
+          to corner leaves as well                              write strobes of banks 2 to 5 out of
+                                                                reach; ECO setup -0.028 ns
+   R14j   R14g, legs lead by 0.60 ns, the west     GDS          ECO setup +0.047 ns, own port skew
+          leg's port registers on a branch of                   0.172 ns; slew 0.754 ns at ss on
+          their own (five trunk cells)                          the branch's trunk (0.796 ns under
+                                                                the released kit)
+   R14k   R14j, trunks kept to 0.40 ns             GDS          the port branch 0.566 ns early
+   R14l   R14k, port branch of seven trunk cells   GDS          section 6
    =====  =======================================  ===========  =======================================
 
 Slews at tt in R12a to R12c are the flow's own reading on wires extracted
@@ -403,72 +465,159 @@ passes every other check (SIGNOFF OPEN, the miss listed); its clock-pin
 slew at tt is 140 ps, its port-register skew 0.406 ns, and it moved no
 instance.
 
-6 Targets before and after
+6 Layout R14l
+=============
+
+``make clock-report-routed`` on the finished R14l of the clean-checkout
+run of commit 833f769 gives the arrivals below, as in sections 1, 4 and 5;
+the regions go by where a sink stands.
+
+.. table:: clk_core arrivals of R14l by region (ns)
+
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Region          Sinks   Mean   Min    P10    P90    Max    Levels  Most
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Corner          10,353  3.507  2.970  3.401  3.613  3.931  10.0    10
+   Ungated corner  9,541   3.523  3.333  3.434  3.601  3.931  10.0    10
+   Gated           812     3.323  2.970  3.003  3.698  3.820  10.0    10
+   West leg        191     2.931  2.869  2.873  2.952  3.648  8.1     10
+   South leg       218     3.544  3.436  3.444  3.913  3.928  10.0    10
+   SRAM pins       24      3.602  3.047  3.117  3.881  4.032  10.4    11
+   All             10,786  3.498  2.869  3.392  3.614  4.032  10.0    11
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+
+The tree holds 1,026 cells (827 ``clkinv_8``, 119 ``clkinv_4``, 21
+``clkinv_2``, 5 ``clkinv_1``, 11 ``clkbuf_4`` and 2 ``clkbuf_8`` behind
+the clock gates, 15 clock gates, and on nets that the tree does not hold
+24 ``buf_4`` and 2 ``inv_1``) on 197,483 um of wire. A register in the
+middle of the spread (``u_tags.skid_y0[37]``, 3.518 ns) sees ten cells:
+the root and the corner's trunk on 494, 1,013 and 745 um, six splits on
+nets of 162 to 782 um, and its leaf on 155 um.
+
+The ungated corner's 9,541 registers span 0.599 ns (0.657 on R13n), with
+the sparse subtree at the corner's east edge still the latest. The west
+leg leads the corner's mean by 0.58 ns, as the tree now intends, and its
+six write strobes, on their own branch, stand within 0.15 ns of the mean
+(the leg's latest sinks, 3.648 ns); the south leg arrives 0.04 ns after
+the corner. The gated registers reach from 2.970 to 3.820 ns: the largest
+gate's trunk, slowed toward the corner within 0.40 ns of slew, leaves its
+registers early, and the small gates' registers stand by the mean. The
+spread over all registers, 1.062 ns, is the west leg's lead and the
+largest gate's early registers; without the west leg it is 0.961 ns.
+
+.. table:: clk_core network power of R14l at tt
+
+   ====================  ======  =======
+   Part                  Count   mW
+   ====================  ======  =======
+   Tree cells            1,011   9.19
+   Clock wires           1,024   10.04
+   Register clock pins   10,762  6.71
+   SRAM clock pins       24      0.06
+   Clock gates           15      0.07
+   Total                         26.06
+   ====================  ======  =======
+
+The network draws 24% less than R10's, as R13n's did: the balance makes
+more cells smaller (145 clock inverters below drive 8, against 84 on
+R13n), and the tree holds 21 cells more than R13n's, among them the west
+port branch, the gates' buffers and the large gate's trunk. The
+whole sign-off power of R14l is 280.4 mW, against 289.4 mW for R10 and
+281.0 mW for R13n.
+
+Global routing of R14l ends 11 tracks over the adjusted capacity on its
+first route, against R10's 5 and R13n's 14, and detailed routing starts
+from routes 15 tracks over in memory (R13n: 13; the clean run of R10
+logged 12 to 13).
+
+The sign-off command passed R14l and its ECO (E17) on every check
+(Sign-off runs of olearia_warp, section 1): setup +0.114 and +0.009 ns,
+hold +0.106 and +0.090 ns, clock-pin slew at tt 131 and 139 ps,
+port-register skew in func mode 0.209 and 0.161 ns. The ECO put 81 clock
+buffers in front of 176 registers, added 88 cells in all, resized 25 and
+moved 5 of the 192,509 frozen instances.
+
+7 Targets before and after
 ==========================
 
-The table sets the tree's targets against R10, R11 and R13n and their
-ECOs (E7, E8 and E9), from the clean-checkout runs of commits 987eec0,
-8617c4a and b0dd2c0. Arrivals, levels and skew over the registers come
-from the routed clock report, power of the network from the clock power
-script, port-register skew from the own check and sign-off, and the rest
-from sign-off.
+The table sets the tree's targets against R10, R13n and R14l and their
+ECOs (E7, E9 and E17), from the clean-checkout runs of commits 987eec0,
+b0dd2c0 and 833f769; R11 and E8 are in section 4. Arrivals, levels and
+skew over the registers come from the routed clock report, power of the
+network from the clock power script, port-register skew from the own
+check and sign-off, and the rest from sign-off.
 
 .. table:: Targets of the clk_core tree
 
    ============================  ============  ==============  ==============  ==============
-   Target                        Aim           R10, E7         R11, E8         R13n, E9
+   Target                        Aim           R10, E7         R13n, E9        R14l, E17
    ============================  ============  ==============  ==============  ==============
-   Mean arrival, ss, derate      2.5 ns        5.068 ns        3.554 ns        3.388 ns
-   Cells from pin to a sink      12            26              11              12
-   Skew over the registers, ss   0.40 ns       0.598 ns        0.748 ns        1.367 ns
-   Port-register skew, own       0.200 ns      0.280 ns        0.339 ns        0.372 ns
-   Port-register skew, sign-off  0.200 ns      0.282 ns        0.434, 0.523    0.389, 0.406
-   Network power, tt             -20%          34.10 mW        24.87 mW        26.06 mW
-                                                               (-27%)          (-24%)
-   Power by sign-off             < 289.4 mW    289.4 mW        280.6 mW        281.0 mW
-   Setup at ss by sign-off       +0.10, +0.05  +0.076,         -0.043,         +0.079,
-                                               +0.025          -0.171          -0.031
-   Clock-pin slew at tt          150 ps        114 ps          372, 431 ps     126, 140 ps
-   Hold buffers                  2%            0.56%, 0.58%    0.34%, 0.35%    1.25%, 1.25%
-   Moved by the ECO              10%           0.0023%         4 of 186,649    0 of 138,133
-   Overflow, first route         R10's         5               11              14
-   Sign-off                      PASS both     PASS, PASS      FAIL, FAIL      PASS, OPEN
+   Mean arrival, ss, derate      2.5 ns        5.068 ns        3.388 ns        3.498 ns
+   Cells from pin to a sink      12            26              12              11
+   Skew over the registers, ss   0.40 ns       0.598 ns        1.367 ns        1.062 ns
+   Port-register skew, own       0.200 ns      0.280 ns        0.372 ns        0.150 ns func,
+                                                                               0.530 ns shift
+   Port-register skew, sign-off  0.200 ns      0.282 ns        0.389, 0.406    0.209, 0.161
+                                                                               func
+   Network power, tt             -20%          34.10 mW        26.06 mW        26.06 mW
+                                                               (-24%)          (-24%)
+   Power by sign-off             < 289.4 mW    289.4 mW        281.0 mW        280.4 mW
+   Setup at ss by sign-off       +0.10, +0.05  +0.076,         +0.079,         +0.114,
+                                               +0.025          -0.031          +0.009
+   Clock-pin slew at tt          150 ps        114 ps          126, 140 ps     131, 139 ps
+   Hold buffers                  2%            0.56%, 0.58%    1.25%, 1.25%    1.01%, 1.01%
+   Moved by the ECO              10%           0.0023%         0 of 138,133    5 of 192,509
+   Overflow, first route         R10's         5               14              11
+   Sign-off                      PASS both     PASS, PASS      PASS, OPEN      PASS, PASS
    ============================  ============  ==============  ==============  ==============
 
-Port-register skew by sign-off is given for func mode, where the bound is
-0.5 ns: on R13n its worst is ``u_fill.wr_csb_n[7]``, a write strobe on a
-corner leaf by bank 6, 0.389 ns after the mean at ss. In shift mode,
-bound 1.2 ns, sign-off reads 0.687 ns at an early gated register
-(``u_regs.pending_src_stride[5]``), and the own check reads the reset
-interface 0.697 ns from the mean against 0.800, at the registers of the
-largest clock gate.
+Port-register skew by sign-off is given for func mode at ss, where the
+bound is 0.5 ns: on R14l its worst is ``u_fill.wr_csb_n[4]``, a write
+strobe of the west leg on its own branch, 0.209 ns after the mean. In
+shift mode, bound 1.2 ns, sign-off reads 0.543 ns (0.586 ns after the
+ECO) at an early register of the largest clock gate
+(``u_regs.act_panel_height[7]``), and the own check reads the reset
+interface 0.530 ns from the mean against 0.800.
 
-7 Open
+8 Open
 ======
 
-R13n passes the whole sign-off; its ECO (E9) misses setup at ss by
-0.031 ns on one endpoint, from a capture register of bank 9 in the south
-leg (``u_bank[9].u_port.pixel[1]``) to an interpolator, which stands in
-the pending list. The south leg's registers arrive 0.23 ns after the
-corner's mean, as on R11: its trunk runs 1.9 mm from the end of the
-corner's trunk, against 1.35 mm for the west leg, and a trunk of three
-cells (R13b) or a feed from the corner's east split (R13c) made it later.
+R14l and its ECO (E17) pass the whole sign-off, and every own check passes
+on both (Sign-off runs of olearia_warp, section 1). Of the section 4
+targets, R14l meets the cells from the pin (11), setup on the frozen
+block (+0.114 ns against +0.10) and the clock network's power (26.06 mW, 24% below R10's) and the block's
+power (280.4 mW against 289.4 mW). It misses these, each
+after at least three attempts:
 
-Of the section 4 targets, R13n meets the cells from the pin (12), the
-network power (24% below R10) and the block's power (281.0 mW), and it
-misses the mean arrival (3.388 against 2.5 ns), the skew over the
-registers (1.367 against 0.40 ns), the port-register skew (0.372 ns own,
-0.389 ns by sign-off, against 0.200), setup (+0.079 ns on the frozen
-block against +0.10, -0.031 ns after the ECO against +0.05) and the
-overflow (14 tracks against R10's 5). The skew over the registers grew
-from R11's at the clock gates' registers: the largest gate's subtree of
-four levels took the last point of the gates' trunk, and the repair
-behind the tree put a ``clkbuf_8`` after it, 0.50 ns, on a net that the
-tree does not hold; holding the gates' output nets as built is the next
-step there. The own port-skew check fails at the write strobes by bank 6,
-on a corner leaf at the corner's east edge whose registers are few and
-far apart (0.37 ns after the mean). The mean arrival of 2.5 ns is not
-reachable with this structure: a ``clkinv_8`` at ss takes 0.25 to 0.50 ns
-per level on the nets of a 1.6 mm quadrant, and ten levels are needed to
-fan out to 10,000 registers at about 19 a leaf. Each miss stands in the
-pending list or in the README with its figure.
+- Mean arrival, 2.5 ns: 3.554 ns (R11), 3.388 ns (R13n, the best),
+  3.498 ns (R14l); R14c fed each leg from beside the tap, which brought
+  the corner 0.4 ns earlier at the tree stage but left the south leg
+  0.48 ns behind it and setup 0.643 ns short. A ``clkinv_8``, the fastest
+  cell that the kit release keeps, takes 0.2 to 0.5 ns a level at ss on
+  the nets of a 1.6 mm quadrant, and ten levels fan out to 10,000
+  registers at about 19 a leaf.
+- Skew over the registers, 0.40 ns: 0.748 ns (R11), 1.367 ns (R13n),
+  0.657 ns (R14g, the best), 1.062 ns (R14l). Subtrees over sparse
+  registers arrive late and no allowed cell is faster, so balance comes
+  only by slowing the others (R14a, R14g); R14l then sets the west leg
+  0.6 ns ahead on purpose, since the paths from its capture registers are
+  the ECO's most critical (R14g's ECO missed setup by 0.052 ns there,
+  R14h's and R14i's read +0.042 and -0.028 ns with a lead of 0.4 ns).
+- Port-register skew of 0.200 ns in every interface, mode and corner: in
+  functional mode R14l reads 0.150 ns by the own check, and sign-off
+  0.209 ns on the frozen block and 0.161 ns after the ECO, at the west
+  leg's write strobes on their own branch (R13n: 0.372 and 0.389 ns; R14d:
+  0.091 ns own). In shift, where ``rst_core_n`` reaches 2,677 registers,
+  the reset interface reads 0.530 ns (R14l), 0.384 ns (R14g, the best)
+  and 0.697 ns (R13n), at the largest clock gate's registers, whose own
+  trunk can be slowed only within its slew bound.
+- Setup after the ECO, +0.05 ns: +0.009 ns (E17), +0.047 ns (E16, the
+  best, whose layout broke the slew limit), +0.042 ns (E14); the ECO's
+  own repair gained nothing that sign-off reads (E13a, E13b).
+- Global-routing overflow no worse than R10's 5 tracks: 11 on R14l's first
+  route, 5 on R14g's and 14 on R13n's, 15 in memory when detailed routing
+  starts; runs R6a to R6l tried blockages, layer shares, routability-driven
+  placement and a lower density.
+
+Each miss stands in ``signoff/pending`` or in the README
+with its figure.

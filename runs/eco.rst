@@ -53,7 +53,7 @@ The frozen layout was checked unchanged under the released kit with
 ``make eco-check`` pointed at its folder by ``ECO_START``, ``ECO_LAYOUT``
 and ``ECO_SYN`` (sign-off ``--only slack,electrical,antenna``, 8.5 minutes
 at ``-j 4``). The table sets it
-against the whole sign-off run of R5 under the installed kit (section 5 of
+against the whole sign-off run of R5 under the installed kit (section 6 of
 the sign-off runs record).
 
 .. table:: R5 under the installed and the released kit
@@ -233,7 +233,7 @@ by ``make signoff``. Its ECO runs with E5's settings. The figures below are
 the flow's and sign-off's on the ECO made from the same commit in the
 working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
 ``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
-sign-off of the ECO is in the sign-off runs record, section 3.
+sign-off of the ECO is in the sign-off runs record, section 4.
 
 .. table:: ECO of R9 under the released kit
 
@@ -330,7 +330,7 @@ the committed ones. Its figures:
    ====================================  ========================================
 
 The whole sign-off of this ECO, from a clean checkout, is in the sign-off
-runs record, section 3: SIGNOFF PASS.
+runs record, section 4: SIGNOFF PASS.
 
 The step leaves out registers that a port reaches in functional mode, but
 it reads no scan-shift path. In shift, ``rst_core_n`` reaches 2,677
@@ -340,7 +340,59 @@ own port-skew check (limit 0.800 ns for that interface in shift, passed)
 and 0.550 ns in sign-off's clocks check (at most 1.2 ns, passed), where
 R10 read 0.28 ns. Both still pass, with less margin than before.
 
-8 Not run
+8 ECOs of the R14 layouts
+=========================
+
+Each layout of the R14 tree that was routed and passed its own sign-off
+subset got the ECO of ``eco/`` under the released kit, judged by
+sign-off's slack, clocks and electrical checks run alone (``signoff run
+--only``) at four threads.
+
+.. table:: ECOs of the R14 layouts
+
+   =====  ======  ================================================================
+   ECO    Layout  Result
+   =====  ======  ================================================================
+   E10    R14b    setup passes; slew 0.79 ns at ss at the south leg's trunk, over
+                  0.75 (a trunk cell made ``clkinv_4`` drove half the leg's way);
+                  recovery -0.018 ns from ``rst_core_n`` to ``u_out``
+   E11    R14d    setup passes; slew 0.80 ns at the south leg's trunk
+   E12    R14f    setup -0.026 ns, from bank 4 of the west leg to
+                  ``u_blend[3].u_interp.sums[93]``
+   E13    R14g    setup -0.052 ns on 4 endpoints, all from banks 2 and 4 of the
+                  west leg to the interpolators; the flow read these ends
+                  0.05 ns worse and one 0.024 ns better than sign-off
+   E13a   R14g    E13 with setup repaired to +0.03 ns in place of -0.12 ns: the
+                  routed round took back every size-up as gaining less than its
+                  area; -0.052 ns
+   E13b   R14g    E13a with 20% of area worth 1% of the period: 30 cells sized
+                  up, -0.052 ns
+   E14    R14h    setup +0.042 ns, hold +0.091 ns: the west leg now leads the
+                  corner by 0.37 ns
+   E15    R14i    setup -0.028 ns on 3 endpoints, from bank 2 of the west leg to
+                  ``u_blend[0].u_interp.sums[57]``: the same lead as R14h, and
+                  0.07 ns less on these paths after placement and routing
+                  changed around the moved write strobes
+   E16    R14j    setup +0.047 ns with the west leg 0.60 ns ahead; slew 0.796 ns
+                  at ss on the trunk of the west port branch, as on R14j
+   E17    R14l    the block as released (1.1): setup +0.009 ns, hold +0.090 ns;
+                  165 registers behind 72 late-capture buffers, then 11 behind 9
+                  on routed wires; 88 cells added, 25 resized and 5 moved of
+                  192,509 frozen instances; whole sign-off in the sign-off runs
+                  record, section 1
+   =====  ======  ================================================================
+
+Under the released kit the paths from the legs' capture registers to the
+interpolators cross up to 2 mm of the die and are the block's most
+critical, while the paths into the legs' SRAMs and capture registers keep
+more than 2.0 ns (a scratch timing of E13's routed layout, not committed).
+On R14g the west leg's trunk had been made smaller toward the corner's
+arrival, and under the released kit its capture registers were clocked
+about 0.4 ns later than on the frozen layout, so the fix went into the
+tree (the legs' lead, R14h) and the ECO's settings stayed as they were:
+E13a and E13b changed nothing that sign-off reads.
+
+9 Not run
 =========
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The

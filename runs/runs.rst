@@ -117,6 +117,39 @@ timing stand in the notes.
                                                                                           sign-off setup +0.088 ns, clocks
                                                                                           and electrical pass
    R13n  GDS             +0.115       0          +0.095    14        0     1,168,075      R13l, two rounds of cuts
+   R14a  GDS             +0.109       0          +0.104    9         0     1,172,098      R13n, corner subtrees of levels 5
+                                                                                          and 6 slowed toward the late
+                                                                                          ones, south trunk of two
+   R14b  GDS             +0.108       0          +0.107    10        0     1,182,163      R14a, clock gates buffered at the
+                                                                                          tree stage; sign-off setup
+                                                                                          +0.183 ns, ECO's slew 0.79 ns
+   R14c  clock tree      -0.643       -18.00     \-        \-        \-    \-             R14b, legs' first cells beside the
+                                                                                          tap; south leg 0.48 ns late
+   R14d  GDS             +0.107       0          +0.102    17        0     1,161,594      R14b, port registers moved, gates'
+                                                                                          subtrees slowed; sign-off setup
+                                                                                          +0.148 ns
+   R14e  GDS             +0.110       0          +0.114    8         0     1,177,682      R14d, gates' trunk slowed from its
+                                                                                          far end, taps chosen again
+   R14f  GDS             +0.108       0          +0.104    6         0     1,161,189      R14e, legs after the corner's first
+                                                                                          trunk cell; sign-off setup
+                                                                                          +0.102 ns
+   R14g  GDS             +0.112       0          +0.102    5         0     1,155,677      R14f, largest gate on a trunk of
+                                                                                          its own; sign-off setup
+                                                                                          +0.105 ns, hold +0.092 ns
+   R14h  GDS             +0.109       0          +0.105    8         0     1,149,959      R14g, legs lead the corner by
+                                                                                          0.40 ns; sign-off setup
+                                                                                          +0.111 ns; ECO setup +0.042 ns
+   R14i  GDS             +0.115       0          +0.105    11        0     1,149,992      R14h, the legs' port registers
+                                                                                          moved too; sign-off setup
+                                                                                          +0.090 ns; ECO setup -0.028 ns
+   R14j  GDS             +0.110       0          +0.105    11        0     1,160,742      R14g, legs lead by 0.60 ns, west
+                                                                                          port registers on a branch of
+                                                                                          their own; slew 0.754 ns
+   R14k  GDS             +0.133       0          +0.104    6         0     1,172,259      R14j, trunks kept to 0.40 ns;
+                                                                                          write strobes 0.566 ns early
+   R14l  GDS             +0.105       0          +0.098    11        0     1,164,601      R14k, port branch of seven trunk
+                                                                                          cells; the layout that the
+                                                                                          scripts build
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
@@ -126,11 +159,14 @@ timing stand in the notes.
                                                                                           record, section 7
    E8    GDS             -0.113       -1.18      +0.082    \-        0     \-             kit-release ECO of R11; sign-off
                                                                                           setup -0.171 ns, SIGNOFF FAIL;
-                                                                                          sign-off record, section 2
+                                                                                          sign-off record, section 3
    E9    GDS             -0.116       -2.52      +0.097    \-        0     \-             kit-release ECO of R13n;
                                                                                           sign-off setup -0.031 ns,
                                                                                           SIGNOFF OPEN; sign-off record,
-                                                                                          section 1
+                                                                                          section 2
+   E17   GDS             -0.142       -1.19      +0.098    \-        0     \-             kit-release ECO of R14l; sign-off
+                                                                                          setup +0.009 ns, SIGNOFF PASS;
+                                                                                          sign-off record, section 1
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -152,7 +188,7 @@ and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
 E7 is the ECO of R10 with late captures, at four threads, with the same
 readings; its record is ``eco.rst``, section 7, and its whole sign-off
-``signoff.rst``, section 3.
+``signoff.rst``, section 4.
 
 R11a to R11i start from R10's placement and change the clock tree and the
 stages after it; their record is ``clock.rst``. R11a to R11c stopped at
@@ -167,5 +203,12 @@ at eight threads, two of them at a time, some beside sign-off runs; the
 flow's figures of R13b, R13d, R13f, R13g and R13i were not kept, and their
 notes give what was read from them. Sign-off figures in the notes come
 from sign-off's slack, clocks and electrical checks run alone on each
-layout (``signoff run --only``). R13n is the layout that the scripts now
-build, and E9 its ECO with E8's scripts.
+layout (``signoff run --only``). R13n is the layout that the scripts then
+built, and E9 its ECO with E8's scripts.
+
+R14a to R14l start from R13n's placement and change the clock tree stage
+only; their record is ``clock.rst``, section 3, and their ECOs (E10 to
+E16) are in ``eco.rst``, section 8. They ran at eight threads, up to two
+at a time beside sign-off subsets of four threads. R14c stopped after the
+tree's repair. R14l is the layout that the scripts now build, and E17
+its ECO with E9's scripts; E10 to E16 are the ECOs of R14b to R14j.

@@ -172,19 +172,19 @@ olearia_warp,bench_wneg_hit_latency_cycles,13
 olearia_warp,bench_wneg_miss_count,167
 olearia_warp,bench_wneg_split_count,169
 olearia_warp,bench_wneg_sustained_pct,2.71
-olearia_warp,cell_area_um2,1.16824e+06
+olearia_warp,cell_area_um2,1.16479e+06
 olearia_warp,core_area_um2,1.04171e+07
 olearia_warp,die_area_um2,1.05531e+07
 olearia_warp,excepted_endpoints,160
 olearia_warp,exceptions,8
-olearia_warp,hold_slack_ns,0.098652
+olearia_warp,hold_slack_ns,0.105844
 olearia_warp,max_delays_ns,9.52
 olearia_warp,period_ns,9.52
-olearia_warp,power_mw,280.986
-olearia_warp,setup_slack_ns,0.078706
+olearia_warp,power_mw,280.389
+olearia_warp,setup_slack_ns,0.113665
 olearia_warp,synth_cells,94518
 olearia_warp,timed_endpoints,62978
-olearia_warp,wire_length_um,6.41255e+06
+olearia_warp,wire_length_um,6.40711e+06
 olearia_warp_eco,bench_ahb_wait_cycles,5
 olearia_warp_eco,bench_ahb_wait_cycles_max,5
 olearia_warp_eco,bench_ahb_write_ns,139
@@ -358,17 +358,17 @@ olearia_warp_eco,bench_wneg_hit_latency_cycles,13
 olearia_warp_eco,bench_wneg_miss_count,167
 olearia_warp_eco,bench_wneg_split_count,169
 olearia_warp_eco,bench_wneg_sustained_pct,2.71
-olearia_warp_eco,cell_area_um2,1.16871e+06
+olearia_warp_eco,cell_area_um2,1.16548e+06
 olearia_warp_eco,core_area_um2,1.04171e+07
 olearia_warp_eco,die_area_um2,1.05531e+07
-olearia_warp_eco,eco_moved_pct,0
+olearia_warp_eco,eco_moved_pct,0.00365297
 olearia_warp_eco,excepted_endpoints,160
 olearia_warp_eco,exceptions,8
-olearia_warp_eco,hold_slack_ns,0.092698
+olearia_warp_eco,hold_slack_ns,0.089824
 olearia_warp_eco,max_delays_ns,9.52
 olearia_warp_eco,period_ns,9.52
-olearia_warp_eco,power_mw,286.541
-olearia_warp_eco,setup_slack_ns,-0.031319
+olearia_warp_eco,power_mw,286.121
+olearia_warp_eco,setup_slack_ns,0.00925
 olearia_warp_eco,synth_cells,94518
 olearia_warp_eco,timed_endpoints,62978
-olearia_warp_eco,wire_length_um,6.41363e+06
+olearia_warp_eco,wire_length_um,6.40902e+06

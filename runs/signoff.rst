@@ -6,7 +6,114 @@
 Sign-off runs of olearia_warp
 ================================
 
-1 Clean-checkout run of layout R13n and its ECO
+1 Clean-checkout run of layout R14l and its ECO: release 1.1
+============================================================
+
+``make signoff`` ran from a clean clone of commit 833f769 with an empty
+build folder, at eight threads for the flow and eight cores for each
+sign-off, and took 108 minutes of wall time. It rebuilt the block to
+layout R14l, whose ``clk_core`` tree is the flow's own as the scripts now
+build it (clk_core tree record, section 2); its final DEF was identical to
+that of the development run R14l. The run went on through every step: the
+whole sign-off of R14l, the clock reports, the own checks and their
+failing cases, the kit release, the ECO (E17), its whole sign-off, the own
+checks of the ECO and the hand-off views. The make run ended without an error. The clone stood
+outside the project's folder, so the lock check found no locked copies
+and read as not applicable; run from the project's folder, whose locked
+files are this commit's, ``signoff run --only lock`` passed for both
+configurations (3 of 3 and 2 of 2 items). The verdict lines below leave
+out each run's N/A line for the lock check, which names the folder where
+the locked copies were looked for. The frozen block's verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  coverage     3 of 3 items passed, 259 s
+    PASS  placement    4 of 4 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  grid         7 of 7 items passed, 276 s
+    PASS  crossings    5 of 5 items passed, 334 s
+    PASS  antenna      1 of 1 items passed, 441 s
+    PASS  macros       7 of 7 items passed, 531 s
+    PASS  gatesim      24 of 24 items passed, 541 s
+    PASS  parasitics   3 of 3 items passed, 617 s
+    PASS  electrical   19 of 19 items passed, 619 s
+    PASS  slack        48 of 48 items passed, 630 s
+    PASS  corners      12 of 12 items passed, 642 s
+    PASS  mutants      2 of 2 items passed, 679 s
+    PASS  power        4 of 4 items passed, 770 s
+    PASS  clocks       13 of 13 items passed, 901 s
+    PASS  exceptions   3 of 3 items passed, 901 s
+    PASS  constrained  19 of 19 items passed, 901 s
+    PASS  sdc          21 of 21 items passed, 902 s
+    PASS  rtl          7 of 7 items passed, 934 s
+    PASS  ir           2 of 2 items passed, 946 s
+    PASS  routing      6 of 6 items passed, 1278 s
+    PASS  lvs          10 of 10 items passed, 1467 s
+    PASS  drc          3 of 3 items passed, 2498 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       186 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, rec
+
+The ECO's verdict lines, under the released kit::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 249 s
+    PASS  crossings    5 of 5 items passed, 303 s
+    PASS  coverage     3 of 3 items passed, 349 s
+    PASS  equiv        6 of 6 items passed, 354 s
+    PASS  placement    4 of 4 items passed, 508 s
+    PASS  parasitics   3 of 3 items passed, 578 s
+    PASS  electrical   19 of 19 items passed, 578 s
+    PASS  slack        48 of 48 items passed, 603 s
+    PASS  corners      17 of 17 items passed, 612 s
+    PASS  grid         7 of 7 items passed, 621 s
+    PASS  gatesim      24 of 24 items passed, 653 s
+    PASS  macros       7 of 7 items passed, 660 s
+    PASS  mutants      2 of 2 items passed, 679 s
+    PASS  frozen       5 of 5 items passed, 707 s
+    PASS  power        4 of 4 items passed, 823 s
+    PASS  exceptions   3 of 3 items passed, 841 s
+    PASS  constrained  19 of 19 items passed, 842 s
+    PASS  clocks       13 of 13 items passed, 842 s
+    PASS  sdc          21 of 21 items passed, 846 s
+    PASS  ir           2 of 2 items passed, 962 s
+    PASS  rtl          7 of 7 items passed, 1078 s
+    PASS  routing      6 of 6 items passed, 1264 s
+    PASS  lvs          10 of 10 items passed, 1560 s
+    PASS  drc          3 of 3 items passed, 2467 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       187 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+R14l and its ECO are release 1.1. Sign-off read setup at ss +0.114 ns on
+R14l and +0.009 ns after the ECO, hold +0.106 and +0.090 ns, clock-pin
+slew at tt 131 and 139 ps, port-register skew 0.209 and 0.161 ns in func
+mode at ss (0.543 and 0.586 ns in shift, bound 1.2 ns), power 280.4 and
+286.1 mW, and static IR drop 0.049% on each rail. The ECO put 81 clock
+buffers in front of 176 registers, added 88 cells in all, resized 25 and
+moved 5 of the 192,509 frozen instances (0.0037%), and left no banned cell
+(``make checks-eco``). The own checks passed on both layouts: scan shift,
+resets, hold buffers (1.01% of the cell area on both) and port skew
+(0.150 and 0.114 ns on the AXI registers in func mode, 0.530 and 0.570 ns
+on the reset interface in shift, against 0.300 and 0.800 ns), and so did
+their failing cases. The ECO's final DEF was identical to that of the
+development run's ECO of R14l. ``make clock-report-routed`` and ``make
+clock-power`` in this run gave the figures of the clk_core tree record,
+section 6, and ``make views`` wrote and checked the hand-off views.
+
+2 Clean-checkout run of layout R13n and its ECO
 ===============================================
 
 ``make signoff`` ran from a clean clone of commit b0dd2c0 with an empty
@@ -114,7 +221,7 @@ ECO were written before the run from the ECO of the development layout
 R13l; the run's ECO setup miss matched its row, and the row now gives the
 run's figure.
 
-2 Clean-checkout run of layout R11 and its ECO
+3 Clean-checkout run of layout R11 and its ECO
 ==============================================
 
 ``make signoff`` ran from a clean clone of commit 8617c4a with an empty
@@ -230,8 +337,8 @@ passed on scan shift, resets and the hold-buffer share (0.34% on R11,
 0.398 ns after the ECO, against 0.300). Each miss stands in
 ``signoff/pending``.
 
-3 Clean-checkout run of layout R10 and its ECO
-===============================================
+4 Clean-checkout run of layout R10 and its ECO
+==============================================
 
 ``make signoff`` ran from a clean clone of commit 987eec0 with an empty
 build folder, at eight threads for the flow and eight cores for each
@@ -352,7 +459,7 @@ The one item still in ``signoff/pending`` is the project's own
 ``route_overflow`` (global-routing overflow), which no sign-off check
 judges; sign-off's routing check passed.
 
-4 Clean-checkout runs of R8 and R9
+5 Clean-checkout runs of R8 and R9
 ==================================
 
 ``make signoff`` ran twice from a clean clone of the repository with an
@@ -472,7 +579,7 @@ ECO passed in the same run's working tree before it (ECO record, section
 
 
 
-5 Whole run on R5
+6 Whole run on R5
 =================
 
 The whole sign-off, ``signoff run signoff/olearia_warp.toml -j 8 --record``,
@@ -541,7 +648,7 @@ of 6 items). The other two are open and stand in ``signoff/pending``:
 
 The hit-latency goal fails as before (15 cycles against 14) and is listed.
 
-6 Earlier runs
+7 Earlier runs
 ==============
 
 The table gives the runs that led to R5, with what each found and the fix
@@ -570,7 +677,7 @@ that followed.
 The R3 run on a layout with the naming fault is kept in this record only;
 its figures were not recorded in ``runs/signoff.csv``.
 
-7 Review findings R8 to R10
+8 Review findings R8 to R10
 ===========================
 
 The runs below cover the last three findings of the design review. Timing
@@ -597,7 +704,7 @@ R5.
                                                             passed on R5
    =======  ==============================================  =========================================================
 
-8 Not run
+9 Not run
 =========
 
 The DRC deck's density rules were not checked, and the SRAMs were checked
