@@ -494,6 +494,32 @@ middle of the spread (``u_tags.skid_y0[37]``, 3.518 ns) sees ten cells:
 the root and the corner's trunk on 494, 1,013 and 745 um, six splits on
 nets of 162 to 782 um, and its leaf on 155 um.
 
+.. table:: Deepest clk_core path of R14l at ss, late, on extracted wires
+
+   =====  ===================================  =========  ======  =======  =======
+   Level  Cell                                 Master     Fanout  Wire um  At ns
+   =====  ===================================  =========  ======  =======  =======
+   1      ``clock_root``                       clkinv_8   3       494      0.366
+   2      ``clock_corner_trunk_1``             clkinv_8   4       1,013    0.852
+   3      ``clock_west_leg_ports_trunk_1``     clkinv_4   1       251      1.222
+   4      ``clock_west_leg_ports_trunk_2``     clkinv_4   1       248      1.459
+   5      ``clock_west_leg_ports_trunk_3``     clkinv_2   1       220      1.767
+   6      ``clock_west_leg_ports_trunk_4``     clkinv_4   1       393      2.079
+   7      ``clock_west_leg_ports_trunk_5``     clkinv_2   1       268      2.584
+   8      ``clock_west_leg_ports_trunk_6``     clkinv_8   1       230      2.896
+   9      ``clock_west_leg_ports_trunk_7``     clkinv_8   8       998      3.350
+   10     ``macro_clock_buffer_14``            clkinv_8   2       563      3.721
+   11     ``sram_input_buffer_466100517``      buf_4      1       57       4.031
+   sink   ``u_bank[5].u_sram.u_macro/clk0``                                4.032
+   =====  ===================================  =========  ======  =======  =======
+
+The deepest and latest sink is the clock pin of bank 5's SRAM, which hangs
+on the west port branch, whose driver was the nearest to it when the SRAM
+pins joined the tree; that SRAM is clocked about 0.6 ns after the capture
+registers of its read data on the west leg's leaves. Its paths pass
+sign-off at every corner, but it is not what the tree intends, and the
+SRAM pins should hang only on the leaves of their own bank.
+
 The ungated corner's 9,541 registers span 0.599 ns (0.657 on R13n), with
 the sparse subtree at the corner's east edge still the latest. The west
 leg leads the corner's mean by 0.58 ns, as the tree now intends, and its
@@ -619,5 +645,9 @@ after at least three attempts:
   starts; runs R6a to R6l tried blockages, layer shares, routability-driven
   placement and a lower density.
 
-Each miss stands in ``signoff/pending`` or in the README
-with its figure.
+One weakness found in reading the routed tree is not a target: the
+clock pin of bank 5's SRAM hangs on the west port branch, about 0.6 ns
+after the registers that capture its read data (section 6). Sign-off
+passes its paths; the SRAM pins' step should take only their own bank's
+leaves. Each miss stands in ``signoff/pending`` or in the README with its
+figure.
