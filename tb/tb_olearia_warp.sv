@@ -1543,6 +1543,7 @@ module tb_olearia_warp;
 
         check_restart();
         check_tail_walk();
+        check_sync_meetings();
     endtask
 
     // The lanes of tail_walk are all in the border, so its only reads are the
@@ -1701,6 +1702,509 @@ module tb_olearia_warp;
         $display("restart: %0d reads, %0d differ from the frame started from idle", reads, different);
         reg_write(REG_PREFETCH, 32'h8);
         u_memory.latency = 48;
+    endtask
+
+    // =======================================================================
+    // frames: requests that meet in one core cycle
+    // =======================================================================
+
+    localparam logic [31:0] STATUS_FLAGS = STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_AXI_ERROR |
+                                           STATUS_UNDERFLOW | STATUS_OVERRUN;
+
+    logic [31:0] underflow_base  = 32'd0;
+    int          last_offset     = -1;
+    int          access_cycles   = -1;
+    real         access_lag_ns   = -1.0;
+    real         core_edge_ns    = 0.0;
+    real         fabric_lag_ns   = 0.0;
+
+    // Phase of each clk_fabric edge after the last clk_core edge
+    always @(posedge clk_core) begin
+        core_edge_ns = $realtime;
+    end
+
+    always @(posedge clk_fabric) begin
+        fabric_lag_ns = $realtime - core_edge_ns;
+    end
+
+    // Sync inputs high in exactly the core cycle given
+    task automatic drive_syncs(input logic frame, input logic line, input logic [63:0] at,
+                               input string label);
+        if (cycle >= at) begin
+            fail($sformatf("%s: sync inputs due in cycle %0d, already in cycle %0d", label, at, cycle));
+            return;
+        end
+        while (cycle < at) begin
+            core_slot();
+        end
+        sync_frame = frame;
+        sync_line  = line;
+        core_slot();
+        sync_frame = 1'b0;
+        sync_line  = 1'b0;
+    endtask
+
+    // The held group leaves in the cycle after the one given, and the next
+    // one waits again
+    task automatic release_one_group(input logic [63:0] at, input string label);
+        if (cycle >= at) begin
+            fail($sformatf("%s: release due in cycle %0d, already in cycle %0d", label, at, cycle));
+            return;
+        end
+        while (cycle < at) begin
+            core_slot();
+        end
+        u_sink.ready_hold = 1'b0;
+        core_slot();
+        u_sink.ready_hold = 1'b1;
+    endtask
+
+    task automatic wait_frames_done(input int count);
+        while (u_sink.frames_done < count) begin
+            core_slot();
+        end
+    endtask
+
+    // Returns once the sink has seen the first offer
+    task automatic wait_offered();
+        while (!pix_valid) begin
+            core_slot();
+        end
+        core_slot();
+    endtask
+
+    task automatic wait_lines(input int lines);
+        while (u_sink.position < lines * case_panel_width) begin
+            core_slot();
+        end
+    endtask
+
+    // pix_ready held once the given number of lines of the frame have left
+    task automatic hold_after_lines(input int lines);
+        wait_lines(lines);
+        u_sink.ready_hold = 1'b1;
+    endtask
+
+    // STATUS flags, and the underflows counted since the last look
+    task automatic expect_flags(input string label, input logic [31:0] flags, input int underflows);
+        logic [31:0] status;
+        logic [31:0] count;
+        reg_read(REG_STATUS, status);
+        reg_read(REG_UNDERFLOW_COUNT, count);
+        $display("meeting %s: STATUS 0x%08x, UNDERFLOW_COUNT %0d (+%0d)", label, status, count,
+                 count - underflow_base);
+        check((status & STATUS_FLAGS) == flags,
+              $sformatf("%s: STATUS 0x%08x, expected 0x%08x", label, status & STATUS_FLAGS, flags));
+        check(count - underflow_base == 32'(underflows),
+              $sformatf("%s: UNDERFLOW_COUNT up by %0d, expected %0d", label, count - underflow_base,
+                        underflows));
+        underflow_base = count;
+    endtask
+
+    // Idle block with the case's set committed and the STATUS flags cleared
+    task automatic meeting_setup(input string name, input int frames);
+        load_case(name);
+        program_case();
+        reg_write(REG_STATUS, STATUS_AXI_ERROR | STATUS_UNDERFLOW | STATUS_OVERRUN);
+        reg_read(REG_UNDERFLOW_COUNT, underflow_base);
+        for (int frame = 0; frame < frames; frame++) begin
+            u_sink.expect_frame(0);
+        end
+    endtask
+
+    // Every expected frame leaves, no other follows, and the flags stay
+    task automatic meeting_finish(input string label, input logic [31:0] flags);
+        int groups_after;
+        u_sink.ready_hold = 1'b0;
+        wait_frames(u_sink.frames_done + u_sink.frames_waiting(), case_timeout());
+        groups_after = u_sink.groups;
+        core_cycles(200);
+        check(u_sink.groups == groups_after, $sformatf("%s: a frame more than expected", label));
+        expect_flags({label, ", at the end"}, flags, 0);
+    endtask
+
+    // The clocks come back to the same phase every 119 fabric cycles (250
+    // core cycles), and an access started at one phase is performed the same
+    // number of core cycles after its start. The first call takes the phase.
+    task automatic aligned_slot(output logic [63:0] start);
+        int waited;
+        repeat (8) begin
+            fabric_slot();
+        end
+        if (access_lag_ns < 0.0) begin
+            access_lag_ns = fabric_lag_ns;
+        end
+        waited = 0;
+        while ((fabric_lag_ns > access_lag_ns + 0.005 || fabric_lag_ns < access_lag_ns - 0.005) &&
+               waited < 600) begin
+            fabric_slot();
+            waited = waited + 1;
+        end
+        check(waited < 600, "no clk_fabric edge at the phase of the calibrated access");
+        start = cycle;
+    endtask
+
+    // A frame that waits only for ENABLE starts in the cycle after the write
+    // that sets it and offers its first group 13 cycles later, which gives
+    // the core cycle of the write.
+    task automatic calibrate_access();
+        logic [63:0] start;
+        meeting_setup("border_single", 1);
+        reg_write(REG_CTRL, CTRL_COMMIT);
+        sync_pulse();
+        expect_flags("calibration, sync_frame with ENABLE clear", STATUS_FRAME_PENDING, 0);
+        aligned_slot(start);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        wait_frames(u_sink.frames_done + 1, case_timeout());
+        access_cycles = int'(u_sink.first_valid_cycle - start) - 14;
+        $display("meetings: an access started at the calibrated phase is performed %0d core cycles later",
+                 access_cycles);
+        check(access_cycles >= 3 && access_cycles <= 40,
+              $sformatf("calibration: access performed %0d core cycles after its start", access_cycles));
+        if (access_cycles < 3) begin
+            access_cycles = 3;
+        end
+        meeting_finish("calibration", 32'h0);
+    endtask
+
+    // From idle, the last group of border_only leaves this many cycles after
+    // its sync_frame
+    task automatic measure_last_group();
+        meeting_setup("border_only", 1);
+        sync_pulse();
+        wait_frames(u_sink.frames_done + 1, case_timeout());
+        last_offset = int'(u_sink.last_group_cycle - sync_cycle);
+        $display("meetings: border_only from idle, last group %0d cycles after sync_frame", last_offset);
+        check(u_sink.first_valid_cycle - sync_cycle == 64'd14,
+              $sformatf("border_only: first group %0d cycles after sync_frame, expected 14",
+                        u_sink.first_valid_cycle - sync_cycle));
+    endtask
+
+    // sync_frame and sync_line together, 4 cycles after the frame's
+    // sync_frame: the sync_line is the old frame's first, line 0 has not
+    // left. The next frame's first sync_line comes after its own line 0.
+    task automatic check_pair_before();
+        meeting_setup("border_only", 2);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        drive_syncs(1'b1, 1'b1, sync_cycle + 64'd4, "pair_before");
+        expect_flags("pair_before", STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_UNDERFLOW, 1);
+        reg_write(REG_STATUS, STATUS_UNDERFLOW);
+        u_sink.ready_hold = 1'b0;
+        wait_frames_done(u_sink.frames_done + 1);
+        hold_after_lines(1);
+        line_pulse();
+        expect_flags("pair_before, next frame's first sync_line after its line 0", STATUS_BUSY, 0);
+        meeting_finish("pair_before", 32'h0);
+    endtask
+
+    // The pair as the old frame's second sync_line, after line 1 has left.
+    // The next frame's first sync_line comes before its own line 0 leaves.
+    task automatic check_pair_after();
+        int first_done;
+        meeting_setup("border_only", 2);
+        first_done = u_sink.frames_done + 1;
+        sync_pulse();
+        wait_lines(1);
+        line_pulse();
+        hold_after_lines(2);
+        drive_syncs(1'b1, 1'b1, cycle + 64'd1, "pair_after");
+        expect_flags("pair_after", STATUS_BUSY | STATUS_FRAME_PENDING, 0);
+        u_sink.ready_hold = 1'b0;
+        wait_frames_done(first_done);
+        u_sink.ready_hold = 1'b1;
+        wait_offered();
+        line_pulse();
+        expect_flags("pair_after, next frame's first sync_line before its line 0",
+                     STATUS_BUSY | STATUS_UNDERFLOW, 1);
+        meeting_finish("pair_after", STATUS_UNDERFLOW);
+    endtask
+
+    // The pair as the old frame's sync_line after its last panel line
+    task automatic check_pair_past_height();
+        meeting_setup("border_only", 2);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        for (int line = 0; line < case_panel_height; line++) begin
+            line_pulse();
+        end
+        drive_syncs(1'b1, 1'b1, cycle + 64'd1, "pair_past_height");
+        expect_flags("pair_past_height", STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_UNDERFLOW,
+                     case_panel_height);
+        meeting_finish("pair_past_height", STATUS_UNDERFLOW);
+    endtask
+
+    // The pair with ENABLE clear, while a frame waits for ENABLE
+    task automatic check_pair_enable_clear();
+        meeting_setup("border_only", 1);
+        reg_write(REG_CTRL, CTRL_COMMIT);
+        sync_pulse();
+        drive_syncs(1'b1, 1'b1, cycle + 64'd2, "pair_enable_clear");
+        expect_flags("pair_enable_clear", STATUS_FRAME_PENDING, 0);
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        meeting_finish("pair_enable_clear", 32'h0);
+    endtask
+
+    // The pair while the old frame still waits to start: its first
+    // sync_line underflows, and the sync_frame is merged into it
+    task automatic check_pair_waiting();
+        meeting_setup("border_only", 2);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        sync_pulse();
+        drive_syncs(1'b1, 1'b1, cycle + 64'd1, "pair_waiting");
+        expect_flags("pair_waiting",
+                     STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_UNDERFLOW | STATUS_OVERRUN, 1);
+        meeting_finish("pair_waiting", STATUS_UNDERFLOW | STATUS_OVERRUN);
+    endtask
+
+    // The old frame's second sync_line, with or without a sync_frame, checked
+    // offset cycles after the core performs a write of 1 to UNDERFLOW. The
+    // first sync_line has already set UNDERFLOW.
+    task automatic check_pair_status_write(input int offset, input logic frame);
+        logic [63:0] start;
+        logic [31:0] flags;
+        string       label;
+        label = $sformatf("%s_status_write %0d", frame ? "pair" : "line", offset);
+        meeting_setup("border_only", frame ? 2 : 1);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        line_pulse();
+        aligned_slot(start);
+        fork
+            reg_write(REG_STATUS, STATUS_UNDERFLOW);
+            drive_syncs(frame, 1'b1, start + 64'(access_cycles + offset - 1), label);
+        join
+        flags = (offset >= 0) ? STATUS_UNDERFLOW : 32'h0;
+        expect_flags(label, STATUS_BUSY | (frame ? STATUS_FRAME_PENDING : 32'h0) | flags, 2);
+        meeting_finish(label, flags);
+    endtask
+
+    // A new sync_frame sampled offset cycles after a pending frame starts.
+    // From idle the lead frame's last group leaves in cycle L, so the
+    // pending frame starts in L + 1 and offers its first group in L + 14.
+    task automatic check_start_sync_frame(input int offset);
+        logic [63:0] lead;
+        logic [63:0] last;
+        int          first_done;
+        string       label;
+        label = $sformatf("start_sync_frame %0d", offset);
+        meeting_setup("border_only", (offset > 0) ? 3 : 2);
+        first_done = u_sink.frames_done + 1;
+        sync_pulse();
+        lead = sync_cycle;
+        last = lead + 64'(last_offset);
+        drive_syncs(1'b1, 1'b0, lead + 64'd5, label);
+        drive_syncs(1'b1, 1'b0, last + 64'(offset), label);
+        wait_frames_done(first_done);
+        u_sink.ready_hold = 1'b1;
+        check(u_sink.last_group_cycle == last,
+              $sformatf("%s: lead frame left in cycle %0d, from idle %0d", label,
+                        u_sink.last_group_cycle - lead, last_offset));
+        wait_offered();
+        check(u_sink.first_valid_cycle == last + 64'd14,
+              $sformatf("%s: pending frame's first group %0d cycles after the lead frame's last", label,
+                        u_sink.first_valid_cycle - last));
+        if (offset <= 0) begin
+            expect_flags(label, STATUS_BUSY | STATUS_OVERRUN, 0);
+            meeting_finish(label, STATUS_OVERRUN);
+        end else begin
+            expect_flags(label, STATUS_BUSY | STATUS_FRAME_PENDING, 0);
+            meeting_finish(label, 32'h0);
+        end
+    endtask
+
+    // A sync_line checked in the cycle in which a pending frame starts is
+    // that frame's first, and the next one checks line 1
+    task automatic check_start_sync_line();
+        logic [63:0] lead;
+        logic [63:0] last;
+        int          first_done;
+        meeting_setup("border_only", 2);
+        first_done = u_sink.frames_done + 1;
+        sync_pulse();
+        lead = sync_cycle;
+        last = lead + 64'(last_offset);
+        drive_syncs(1'b1, 1'b0, lead + 64'd5, "start_sync_line");
+        drive_syncs(1'b0, 1'b1, last, "start_sync_line");
+        wait_frames_done(first_done);
+        check(u_sink.last_group_cycle == last,
+              $sformatf("start_sync_line: lead frame left in cycle %0d, from idle %0d",
+                        u_sink.last_group_cycle - lead, last_offset));
+        hold_after_lines(1);
+        check(u_sink.first_valid_cycle == last + 64'd14,
+              $sformatf("start_sync_line: pending frame's first group %0d cycles after the lead frame's last",
+                        u_sink.first_valid_cycle - last));
+        line_pulse();
+        expect_flags("start_sync_line", STATUS_BUSY | STATUS_UNDERFLOW, 2);
+        meeting_finish("start_sync_line", STATUS_UNDERFLOW);
+    endtask
+
+    // A further sync_frame sampled offset cycles after the core performs a
+    // write of 1 to OVERRUN, which an earlier one has set
+    task automatic check_status_write_overrun(input int offset);
+        logic [63:0] start;
+        logic [31:0] flags;
+        string       label;
+        label = $sformatf("overrun_status_write %0d", offset);
+        meeting_setup("border_single", 2);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        sync_pulse();
+        sync_pulse();
+        aligned_slot(start);
+        fork
+            reg_write(REG_STATUS, STATUS_OVERRUN);
+            drive_syncs(1'b1, 1'b0, start + 64'(access_cycles + offset - 1), label);
+        join
+        flags = (offset >= 0) ? STATUS_OVERRUN : 32'h0;
+        expect_flags(label, STATUS_BUSY | STATUS_FRAME_PENDING | flags, 0);
+        meeting_finish(label, flags);
+    endtask
+
+    // A write of ones to STATUS performed in the cycle in which a pending
+    // frame starts
+    task automatic check_status_write_start();
+        logic [63:0] start;
+        logic [63:0] write_cycle;
+        int          first_done;
+        meeting_setup("border_single", 2);
+        first_done = u_sink.frames_done + 1;
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        sync_pulse();
+        sync_pulse();
+        line_pulse();
+        wait_offered();
+        aligned_slot(start);
+        write_cycle = start + 64'(access_cycles);
+        fork
+            reg_write(REG_STATUS, 32'hFFFF_FFFF);
+            release_one_group(write_cycle - 64'd2, "status_write_start");
+        join
+        wait_frames_done(first_done);
+        check(u_sink.last_group_cycle == write_cycle - 64'd1,
+              $sformatf("status_write_start: lead frame left %0d cycles after the write",
+                        $signed(u_sink.last_group_cycle - write_cycle)));
+        wait_offered();
+        check(u_sink.first_valid_cycle == write_cycle + 64'd13,
+              $sformatf("status_write_start: pending frame's first group %0d cycles after the write",
+                        $signed(u_sink.first_valid_cycle - write_cycle)));
+        expect_flags("status_write_start", STATUS_BUSY, 1);
+        meeting_finish("status_write_start", 32'h0);
+    endtask
+
+    // A write that clears ENABLE, performed offset cycles before a pending
+    // frame would start
+    task automatic check_enable_start(input int offset);
+        logic [63:0] start;
+        logic [63:0] write_cycle;
+        int          first_done;
+        string       label;
+        label = $sformatf("enable_start %0d", offset);
+        meeting_setup("border_single", 2);
+        first_done = u_sink.frames_done + 1;
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        sync_pulse();
+        wait_offered();
+        aligned_slot(start);
+        write_cycle = start + 64'(access_cycles);
+        fork
+            reg_write(REG_CTRL, 32'h0);
+            release_one_group(write_cycle - 64'd2 + 64'(offset), label);
+        join
+        wait_frames_done(first_done);
+        reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, {label, ": CTRL after the write"});
+        if (offset <= 0) begin
+            wait_offered();
+            check(u_sink.first_valid_cycle == write_cycle + 64'd13,
+                  $sformatf("%s: pending frame's first group %0d cycles after the write", label,
+                            $signed(u_sink.first_valid_cycle - write_cycle)));
+            expect_flags(label, STATUS_BUSY, 0);
+        end else begin
+            core_cycles(30);
+            check(!pix_valid, $sformatf("%s: a frame started with ENABLE clear", label));
+            expect_flags(label, STATUS_FRAME_PENDING, 0);
+            reg_write(REG_CTRL, CTRL_ENABLE);
+        end
+        meeting_finish(label, 32'h0);
+    endtask
+
+    // A read of UNDERFLOW_COUNT performed in the cycle of an underflow, or
+    // in the cycle after it
+    task automatic check_read_count(input int offset);
+        logic [63:0] start;
+        logic [31:0] count;
+        string       label;
+        label = $sformatf("count_read %0d", offset);
+        meeting_setup("border_only", 1);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        aligned_slot(start);
+        fork
+            reg_read(REG_UNDERFLOW_COUNT, count);
+            drive_syncs(1'b0, 1'b1, start + 64'(access_cycles + offset - 1), label);
+        join
+        check(count - underflow_base == ((offset < 0) ? 32'd1 : 32'd0),
+              $sformatf("%s: read UNDERFLOW_COUNT up by %0d, expected %0d", label, count - underflow_base,
+                        (offset < 0) ? 1 : 0));
+        expect_flags(label, STATUS_BUSY | STATUS_UNDERFLOW, 1);
+        meeting_finish(label, STATUS_UNDERFLOW);
+    endtask
+
+    // A write to UNDERFLOW_COUNT performed in the cycle of an underflow
+    task automatic check_write_count();
+        logic [63:0] start;
+        meeting_setup("border_only", 1);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        aligned_slot(start);
+        fork
+            reg_write(REG_UNDERFLOW_COUNT, 32'h0);
+            drive_syncs(1'b0, 1'b1, start + 64'(access_cycles - 1), "count_write");
+        join
+        expect_flags("count_write", STATUS_BUSY | STATUS_UNDERFLOW, 1);
+        meeting_finish("count_write", STATUS_UNDERFLOW);
+    endtask
+
+    task automatic check_sync_meetings();
+        calibrate_access();
+        measure_last_group();
+
+        // sync_frame and sync_line in one cycle
+        check_pair_before();
+        check_pair_after();
+        check_pair_past_height();
+        check_pair_enable_clear();
+        check_pair_waiting();
+
+        // Against a STATUS write
+        for (int offset = -1; offset <= 1; offset++) begin
+            check_pair_status_write(offset, 1'b1);
+        end
+        for (int offset = -1; offset <= 0; offset++) begin
+            check_pair_status_write(offset, 1'b0);
+        end
+        for (int offset = -1; offset <= 0; offset++) begin
+            check_status_write_overrun(offset);
+        end
+
+        // Against a pending frame's start
+        for (int offset = -1; offset <= 1; offset++) begin
+            check_start_sync_frame(offset);
+        end
+        check_start_sync_line();
+        check_status_write_start();
+        for (int offset = 0; offset <= 1; offset++) begin
+            check_enable_start(offset);
+        end
+
+        // UNDERFLOW_COUNT read or written in the cycle of an underflow
+        for (int offset = -1; offset <= 0; offset++) begin
+            check_read_count(offset);
+        end
+        check_write_count();
     endtask
 
     // =======================================================================
