@@ -1779,6 +1779,15 @@ module tb_olearia_warp;
         end
     endtask
 
+    // The lead frame's prefetch walk reads about 80 cycles after its start,
+    // and a pending frame starts only once the fill unit is idle, so a
+    // release timed to the cycle waits for those reads
+    task automatic wait_reads_done();
+        while (cycle < sync_cycle + 64'd300 || u_memory.outstanding != 0) begin
+            core_slot();
+        end
+    endtask
+
     // pix_ready held once the given number of lines of the frame have left
     task automatic hold_after_lines(input int lines);
         wait_lines(lines);
@@ -1946,15 +1955,25 @@ module tb_olearia_warp;
     endtask
 
     // The pair while the old frame still waits to start: its first
-    // sync_line underflows, and the sync_frame is merged into it
+    // sync_line underflows, and the sync_frame is merged into it. Sync lines
+    // then count from the merged sync_frame, so the next one is the first
+    // and finds line 0 gone.
     task automatic check_pair_waiting();
+        int first_done;
         meeting_setup("border_only", 2);
+        first_done = u_sink.frames_done + 1;
         u_sink.ready_hold = 1'b1;
         sync_pulse();
         sync_pulse();
         drive_syncs(1'b1, 1'b1, cycle + 64'd1, "pair_waiting");
         expect_flags("pair_waiting",
                      STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_UNDERFLOW | STATUS_OVERRUN, 1);
+        u_sink.ready_hold = 1'b0;
+        wait_frames_done(first_done);
+        hold_after_lines(1);
+        line_pulse();
+        expect_flags("pair_waiting, first sync_line after the merged sync_frame",
+                     STATUS_BUSY | STATUS_UNDERFLOW | STATUS_OVERRUN, 0);
         meeting_finish("pair_waiting", STATUS_UNDERFLOW | STATUS_OVERRUN);
     endtask
 
@@ -1983,6 +2002,8 @@ module tb_olearia_warp;
     // A new sync_frame sampled offset cycles after a pending frame starts.
     // From idle the lead frame's last group leaves in cycle L, so the
     // pending frame starts in L + 1 and offers its first group in L + 14.
+    // A sync_line after that frame's line 0 is the first after the new
+    // sync_frame, of a frame that has started or still waits.
     task automatic check_start_sync_frame(input int offset);
         logic [63:0] lead;
         logic [63:0] last;
@@ -1997,20 +2018,24 @@ module tb_olearia_warp;
         drive_syncs(1'b1, 1'b0, lead + 64'd5, label);
         drive_syncs(1'b1, 1'b0, last + 64'(offset), label);
         wait_frames_done(first_done);
-        u_sink.ready_hold = 1'b1;
         check(u_sink.last_group_cycle == last,
               $sformatf("%s: lead frame left in cycle %0d, from idle %0d", label,
                         u_sink.last_group_cycle - lead, last_offset));
-        wait_offered();
+        hold_after_lines(1);
         check(u_sink.first_valid_cycle == last + 64'd14,
               $sformatf("%s: pending frame's first group %0d cycles after the lead frame's last", label,
                         u_sink.first_valid_cycle - last));
         if (offset <= 0) begin
             expect_flags(label, STATUS_BUSY | STATUS_OVERRUN, 0);
+            line_pulse();
+            expect_flags({label, ", first sync_line after its line 0"}, STATUS_BUSY | STATUS_OVERRUN, 0);
             meeting_finish(label, STATUS_OVERRUN);
         end else begin
             expect_flags(label, STATUS_BUSY | STATUS_FRAME_PENDING, 0);
-            meeting_finish(label, 32'h0);
+            line_pulse();
+            expect_flags({label, ", first sync_line of the waiting frame"},
+                         STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_UNDERFLOW, 1);
+            meeting_finish(label, STATUS_UNDERFLOW);
         end
     endtask
 
@@ -2075,7 +2100,7 @@ module tb_olearia_warp;
         sync_pulse();
         sync_pulse();
         line_pulse();
-        wait_offered();
+        wait_reads_done();
         aligned_slot(start);
         write_cycle = start + 64'(access_cycles);
         fork
@@ -2107,7 +2132,7 @@ module tb_olearia_warp;
         u_sink.ready_hold = 1'b1;
         sync_pulse();
         sync_pulse();
-        wait_offered();
+        wait_reads_done();
         aligned_slot(start);
         write_cycle = start + 64'(access_cycles);
         fork
@@ -2129,6 +2154,27 @@ module tb_olearia_warp;
             reg_write(REG_CTRL, CTRL_ENABLE);
         end
         meeting_finish(label, 32'h0);
+    endtask
+
+    // A write that clears ENABLE, performed in the cycle in which the
+    // running frame's first sync_line is checked or the cycle before. The
+    // frame goes on with ENABLE clear.
+    task automatic check_enable_line(input int offset);
+        logic [63:0] start;
+        logic [31:0] flags;
+        string       label;
+        label = $sformatf("enable_line %0d", offset);
+        meeting_setup("border_only", 1);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        aligned_slot(start);
+        fork
+            reg_write(REG_CTRL, 32'h0);
+            drive_syncs(1'b0, 1'b1, start + 64'(access_cycles + offset - 1), label);
+        join
+        flags = (offset <= 0) ? STATUS_UNDERFLOW : 32'h0;
+        expect_flags(label, STATUS_BUSY | flags, (offset <= 0) ? 1 : 0);
+        meeting_finish(label, flags);
     endtask
 
     // A read of UNDERFLOW_COUNT performed in the cycle of an underflow, or
@@ -2198,6 +2244,9 @@ module tb_olearia_warp;
         check_status_write_start();
         for (int offset = 0; offset <= 1; offset++) begin
             check_enable_start(offset);
+        end
+        for (int offset = 0; offset <= 1; offset++) begin
+            check_enable_line(offset);
         end
 
         // UNDERFLOW_COUNT read or written in the cycle of an underflow
