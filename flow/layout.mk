@@ -82,7 +82,9 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/17_fill.odb ;
 # Clock latency by region, levels and the deepest path, at the tree stage
 # on placed wires and on the finished layout on extracted ones
 CLOCK_REPORT_TREE := $(PNR_DIR)/reports/clock_tree_placed.txt
-CLOCK_REPORT      := $(PNR_DIR)/reports/clock_tree.txt
+CLOCK_SOURCE_DIR  ?= $(PNR_DIR)
+CLOCK_STAGE       ?= 17_fill
+CLOCK_REPORT      := $(CLOCK_SOURCE_DIR)/reports/clock_tree.txt
 clock-report: $(CLOCK_REPORT_TREE)
 clock-report-routed: $(CLOCK_REPORT)
 
@@ -94,24 +96,24 @@ $(CLOCK_REPORT_TREE): $(PNR_DIR)/13_cts_tree.odb scripts/report_clock_tree.tcl
 	sed -n '/^clk_core at/,$$p' $(PNR_DIR)/clock_report_placed.log > $@
 	@cat $@
 
-$(CLOCK_REPORT): $(PNR_DIR)/17_fill.odb scripts/report_clock_tree.tcl
+$(CLOCK_REPORT): $(CLOCK_SOURCE_DIR)/$(CLOCK_STAGE).odb scripts/report_clock_tree.tcl
 	@mkdir -p $(@D)
-	CLOCK_REPORT_STAGE=17_fill CLOCK_REPORT_DIR=$(PNR_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) \
-	    -exit scripts/report_clock_tree.tcl > $(PNR_DIR)/clock_report.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/clock_report.log; exit 1; }
-	sed -n '/^clk_core at/,$$p' $(PNR_DIR)/clock_report.log > $@
+	CLOCK_REPORT_STAGE=$(CLOCK_STAGE) CLOCK_REPORT_DIR=$(CLOCK_SOURCE_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) \
+	    -exit scripts/report_clock_tree.tcl > $(CLOCK_SOURCE_DIR)/clock_report.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_SOURCE_DIR)/clock_report.log; exit 1; }
+	sed -n '/^clk_core at/,$$p' $(CLOCK_SOURCE_DIR)/clock_report.log > $@
 	@cat $@
 
 # Power of the clk_core network at tt, at the activity that the sign-off
 # run's workload recorded on the finished layout
-CLOCK_POWER          := $(PNR_DIR)/reports/clock_power.txt
+CLOCK_POWER          := $(CLOCK_SOURCE_DIR)/reports/clock_power.txt
 CLOCK_POWER_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
-clock-power: $(PNR_DIR)/17_fill.odb scripts/report_clock_power.tcl
-	@mkdir -p $(PNR_DIR)/reports
-	CLOCK_POWER_DB=$(PNR_DIR)/17_fill.odb CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+clock-power: $(CLOCK_SOURCE_DIR)/$(CLOCK_STAGE).odb scripts/report_clock_power.tcl
+	@mkdir -p $(CLOCK_SOURCE_DIR)/reports
+	CLOCK_POWER_DB=$(CLOCK_SOURCE_DIR)/$(CLOCK_STAGE).odb CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
 	    $(PNR_TOOL) -threads $(PNR_THREADS) -exit scripts/report_clock_power.tcl \
-	    > $(PNR_DIR)/clock_power.log 2>&1 || { tail -n 20 $(PNR_DIR)/clock_power.log; exit 1; }
-	sed -n '/^clk_core network/,$$p' $(PNR_DIR)/clock_power.log > $(CLOCK_POWER)
+	    > $(CLOCK_SOURCE_DIR)/clock_power.log 2>&1 || { tail -n 20 $(CLOCK_SOURCE_DIR)/clock_power.log; exit 1; }
+	sed -n '/^clk_core network/,$$p' $(CLOCK_SOURCE_DIR)/clock_power.log > $(CLOCK_POWER)
 	@cat $(CLOCK_POWER)
 
 floorplan: $(PNR_DIR)/05_pdn.odb

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [vars]
 eco    = "build/eco"
-frozen = "build/pnr"
+frozen = "build/patch"
 syn    = "build/syn"
 kit    = "build/kit_release"
 
@@ -48,10 +48,10 @@ rcx  = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 # Frozen layout
 # ---------------------------------------------------------------------------
 
-# Nothing is excepted: buffers, diodes and new sizes leave the logic as it
-# was, and neither the placement nor the clock tree is kept, so removed
-# cells and added flops have nothing to break. The goal below bounds the
-# moved cells.
+# The start is the patched frozen layout. Nothing is excepted: buffers,
+# diodes and new sizes leave the logic as it was, and neither the placement
+# nor the clock tree is kept, so removed cells and added flops have nothing
+# to break. The goal below bounds the moved cells.
 [frozen]
 start  = "$frozen/olearia_warp.final.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline"]
