@@ -131,7 +131,9 @@ synchronizes with two flops, and the data phase ends. The AHB slave drives
 ``ahb_hreadyout`` low for the wait states: five for an isolated access, and
 about eight fabric cycles an access back to back. Request and acknowledge
 return to low, a four-phase handshake, before the next access starts. The
-first access after a fabric reset has eight wait states.
+first access after a fabric reset has eight wait states. A write takes
+effect at the end of the core cycle in which the core performs it, and a
+read returns the register as it stood at the start of that cycle.
 
 While the core domain is in reset, as seen through a synchronizer, an access
 ends with the two-cycle ERROR response. An access that was waiting when the
@@ -139,8 +141,7 @@ core reset arrived ends in the same way, unless its acknowledge was already
 on its way: the core had then performed it, and it ends OKAY (a read returns
 the value from before the reset, which the reset then clears). After the
 core reset ends, accesses are answered with ERROR until the fabric sees the
-core running, two or three fabric cycles later. A status bit that is set by
-an event in the cycle of a write that clears it stays set.
+core running, two or three fabric cycles later.
 
 4 Ordering rules
 ================
@@ -172,14 +173,75 @@ valid row, because a row is read only after it is valid, and a valid row is
 written again only after its slot has been re-assigned (specification,
 section 5.5).
 
-4.4 sync_frame during a frame
------------------------------
+4.4 Frame and line syncs
+------------------------
 
-A ``sync_frame`` that arrives while a frame runs is held pending and starts
-the next frame after the running frame's last group has left. A second one
-while the first is pending sets ``STATUS.OVERRUN`` and is merged.
+Each sync input is sampled at the end of the core cycle in which it is high
+and acts in the next cycle. A ``sync_frame`` that arrives while a frame runs
+is held pending and starts the next frame after the running frame's last
+group has left. A second one while the first is pending is merged into it
+and sets ``STATUS.OVERRUN`` if ``CTRL.ENABLE`` is set.
 
-4.5 Reset during a transfer
+Every ``sync_line`` belongs to the frame of the last ``sync_frame`` before
+it, and one in the same cycle as a ``sync_frame`` belongs to the frame
+before. The k-th ``sync_line`` of a frame requires line k - 1 of that frame
+to have left, its last group taken on ``pix_data`` no later than the cycle
+in which the ``sync_line`` is high. If it has not, ``STATUS.UNDERFLOW`` is
+set and ``UNDERFLOW_COUNT`` counts one. A frame that has not started has
+left no line, so each of its sync_lines underflows. A ``sync_line`` with k
+above the panel height, or one while ``CTRL.ENABLE`` is clear, is counted
+but not checked. The sync_lines of a merged frame are counted from the last
+``sync_frame`` merged into it. The panel height is that of the active set,
+so for a frame that still waits to start it is the previous frame's.
+
+4.5 Requests in one core cycle
+------------------------------
+
+The table gives the outcome when two requests act on one register, counter
+or frame in the same core cycle. Sync inputs act in the cycle that section
+4.4 gives, and a register access in the cycle in which the core performs it
+(section 3). Each outcome is checked by the cases named, in the testbench
+run ``frames`` unless another run is given.
+
+.. table:: Requests in one core cycle
+
+   ==================================  ============================================  ========================
+   Requests                            Outcome                                       Cases
+   ==================================  ============================================  ========================
+   ``sync_frame`` and ``sync_line``    the ``sync_line`` is checked for the frame    ``pair_before``,
+                                       before, and the new frame's count leaves it   ``pair_after``,
+                                       out                                           ``pair_past_height``,
+                                                                                     ``pair_enable_clear``,
+                                                                                     ``pair_waiting``
+   ``sync_frame`` and the start of a   the frame starts, the new ``sync_frame`` is   ``start_sync_frame``
+   pending frame                       merged into it and sets OVERRUN, so no
+                                       frame stays pending
+   ``sync_line`` and the start of a    the ``sync_line`` is the starting frame's,    ``start_sync_line``
+   pending frame                       and underflows
+   A STATUS flag set by its event      the flag stays set, and the underflow is      ``pair_status_write``,
+   and cleared by a write of 1         counted                                       ``line_status_write``,
+                                                                                     ``overrun_status_write``
+   A STATUS write and the start of a   the frame starts, BUSY and FRAME_PENDING      ``status_write_start``
+   pending frame                       follow the start, and the write clears only
+                                       the flags that it names
+   A ``CTRL`` write and the start of   the start takes ENABLE as it was before the   ``enable_start``,
+   a pending frame                     write, so clearing it does not stop that      run ``r6_commit``
+                                       frame, and COMMIT is ordered as in
+                                       section 4.1
+   A ``CTRL`` write and an underflow   the check takes ENABLE as it was before the   ``enable_line``
+   check                               write
+   An underflow and a read of          the read returns the count before the         ``count_read``
+   ``UNDERFLOW_COUNT``                 underflow
+   An underflow and a write to         the write is ignored and the underflow is     ``count_write``
+   ``UNDERFLOW_COUNT``                 counted
+   ==================================  ============================================  ========================
+
+The per-frame counters, ``FRAME_COUNT`` and ``FRAME_CYCLES`` never meet a
+frame start. A frame starts only in a cycle after the previous frame's last
+group has left and while the fill unit is idle, so no miss, split, hit
+latency or frame end can fall in the cycle that clears or restarts them.
+
+4.6 Reset during a transfer
 ---------------------------
 
 A core reset ends any AXI burst in progress: no new address is issued,
