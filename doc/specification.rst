@@ -570,9 +570,19 @@ it. ``sync_line`` paces nothing: the k-th ``sync_line`` after a frame's
 ``sync_frame`` checks that line k - 1 has left completely, counting a line
 that left in the same cycle, and if not it sets ``STATUS.UNDERFLOW`` and
 counts in ``UNDERFLOW_COUNT``. A ``sync_line`` in the cycle of a
-``sync_frame`` belongs to the old frame. Lines past the panel height are not
-checked, nothing is checked while ``CTRL.ENABLE`` is clear, and a frame that
-is still waiting to start underflows at its first ``sync_line``.
+``sync_frame`` belongs to the old frame. It is checked against that frame's
+count and lines and is not counted for the new one. Lines past the panel
+height are not checked, nothing is checked while ``CTRL.ENABLE`` is clear,
+and a frame that is still waiting to start underflows at its first
+``sync_line``.
+
+Both sync inputs are sampled at the end of the cycle in which they are
+high, so a ``sync_line`` in cycle n is checked in cycle n + 1, the cycle in
+which a ``sync_frame`` of cycle n starts the frame of an idle block. A frame
+that waits only for ``CTRL.ENABLE`` starts in the cycle after the write
+that sets it, and clearing ENABLE stops no frame that has started. The
+interface specification (section 4.5) gives the outcome of requests that
+meet in one cycle.
 
 10 Throughput
 =============
