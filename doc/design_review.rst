@@ -140,3 +140,31 @@ RTL with the fault, as the testbench notes record. L4's age check failed on
 the RTL before the fix (142 against 255). The placed figure of L1 is not
 in this document. It is given in the run record of layout R7, which was
 still running when the review was closed.
+
+5 Findings on release 1.1
+=========================
+
+Directed cases of the frame and line syncs, written from the block
+specification (section 9), led to two findings on release 1.1. The table
+gives each with its outcome in release 1.2. The cases are those of the
+testbench run ``frames``, named as in the testbench notes.
+
+.. table:: Findings on release 1.1
+
+   ====  ==============================================  ========  =================================================  ==========================
+   Row   Failing case                                    Severity  Fix or reason for none                             Cover
+   ====  ==============================================  ========  =================================================  ==========================
+   U1    ``border_only`` (64 x 4), ``STATUS`` cleared:   moderate  RTL: the underflow check takes every sampled       ``pair_before``,
+         ``sync_frame`` in cycle n, ``sync_frame`` and             ``sync_line``, so one beside a ``sync_frame`` is   ``pair_waiting`` and
+         ``sync_line`` together in n + 4, before line 0            checked against the old frame's count and lines,   ``pair_status_write``,
+         has left, read ``STATUS`` 0x00000003 and                  and the new frame's count still leaves it out      which failed on release
+         ``UNDERFLOW_COUNT`` 0, where section 9 gives              (section 9)                                        1.1 (run record of the
+         UNDERFLOW and a count of 1                                                                                   underflow check)
+   U2    The interface document names                    low       None in the RTL. The interface specification       the cases of its
+         ``STATUS.UNDERFLOW`` and ``UNDERFLOW_COUNT``              gives the underflow rule and the outcome of each   section 4.5, each passing
+         without the rule that sets them, and gives no             meeting as the RTL has it (sections 4.4 and 4.5),  on release 1.2
+         outcome where two requests meet in one cycle,             all within the block specification
+         such as a ``sync_frame`` sampled in the cycle
+         in which a pending frame starts (merged, with
+         OVERRUN, no frame left pending)
+   ====  ==============================================  ========  =================================================  ==========================
