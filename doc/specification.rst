@@ -805,3 +805,11 @@ which sizes the outline from that area, drew the box 10.12 um narrower and
 10.88 um lower (layout R9); the ECO keeps R9's outline. The floorplan
 now takes R9's outline as fixed figures (a notch of 1,624.72 x
 1,623.84 um), so that a later change to the RTL no longer moves it.
+
+Release 1.2 changes one line of ``warp_seq``, the underflow check of a
+``sync_line`` that meets a ``sync_frame`` (section 9), which a failing
+directed case called for. The change is made by a functional ECO in the
+routed frozen layout of release 1.1, not by a new layout. The frozen
+layout is built from the RTL with the change taken back
+(``eco/underflow.patch``), and the change is then wired into it, so that
+outline, pins, macros, placement and clock tree stay as they are.

@@ -233,7 +233,7 @@ by ``make signoff``. Its ECO runs with E5's settings. The figures below are
 the flow's and sign-off's on the ECO made from the same commit in the
 working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
 ``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
-sign-off of the ECO is in the sign-off runs record, section 4.
+sign-off of the ECO is in the sign-off runs record, section 5.
 
 .. table:: ECO of R9 under the released kit
 
@@ -330,7 +330,7 @@ the committed ones. Its figures:
    ====================================  ========================================
 
 The whole sign-off of this ECO, from a clean checkout, is in the sign-off
-runs record, section 4: SIGNOFF PASS.
+runs record, section 5: SIGNOFF PASS.
 
 The step leaves out registers that a port reaches in functional mode, but
 it reads no scan-shift path. In shift, ``rst_core_n`` reaches 2,677
@@ -392,11 +392,16 @@ about 0.4 ns later than on the frozen layout, so the fix went into the
 tree (the legs' lead, R14h) and the ECO's settings stayed as they were:
 E13a and E13b changed nothing that sign-off reads.
 
+E18 is the same ECO, with E17's scripts and settings, on F1, the layout
+of release 1.2, which is R14l with the underflow fix patched in by one
+rewired gate input (underflow record, sections 5 and 7). It made as many
+changes as E17 and read the same sign-off figures to 0.1 ps of setup.
+
 9 Not run
 =========
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The
-ECOs of R9 and R10 had their whole sign-off in ``make signoff`` (sign-off
-runs record, sections 2 and 1). E6 was judged by the sign-off subset of
+ECOs of R9, R10, R14l (E17) and F1 (E18) had their whole sign-off in
+``make signoff`` (sign-off runs record, sections 6, 5, 2 and 1). E6 was judged by the sign-off subset of
 section 7 only. Paths that touch the SRAMs rest on their
 typical-only views and are estimates.

@@ -159,12 +159,23 @@ timing stand in the notes.
                                                                                           record, section 7
    E8    GDS             -0.113       -1.18      +0.082    \-        0     \-             kit-release ECO of R11; sign-off
                                                                                           setup -0.171 ns, SIGNOFF FAIL;
-                                                                                          sign-off record, section 3
+                                                                                          sign-off record, section 4
    E9    GDS             -0.116       -2.52      +0.097    \-        0     \-             kit-release ECO of R13n;
                                                                                           sign-off setup -0.031 ns,
                                                                                           SIGNOFF OPEN; sign-off record,
                                                                                           section 2
    E17   GDS             -0.142       -1.19      +0.098    \-        0     \-             kit-release ECO of R14l; sign-off
+                                                                                          setup +0.009 ns, SIGNOFF PASS;
+                                                                                          sign-off record, section 3
+   F1a   GDS             -1.077       -6.56      +0.098    \-        0     1,164,604      underflow fix on R14l built from
+                                                                                          the new cone's gates (trial, 4
+                                                                                          cells added, 2 rewired, 5
+                                                                                          removed); not kept
+   F1    GDS             +0.105       0          +0.098    \-        0     1,164,601      underflow fix on R14l by one
+                                                                                          rewired gate input; sign-off
+                                                                                          setup +0.114 ns, SIGNOFF PASS;
+                                                                                          underflow record
+   E18   GDS             -0.149       -1.20      +0.098    \-        0     \-             kit-release ECO of F1; sign-off
                                                                                           setup +0.009 ns, SIGNOFF PASS;
                                                                                           sign-off record, section 1
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
@@ -188,7 +199,7 @@ and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
 E7 is the ECO of R10 with late captures, at four threads, with the same
 readings; its record is ``eco.rst``, section 7, and its whole sign-off
-``signoff.rst``, section 4.
+``signoff.rst``, section 5.
 
 R11a to R11i start from R10's placement and change the clock tree and the
 stages after it; their record is ``clock.rst``. R11a to R11c stopped at
@@ -212,3 +223,11 @@ E16) are in ``eco.rst``, section 8. They ran at eight threads, up to two
 at a time beside sign-off subsets of four threads. R14c stopped after the
 tree's repair. R14l is the layout that the scripts now build, and E17
 its ECO with E9's scripts; E10 to E16 are the ECOs of R14b to R14j.
+
+F1a and F1 start from R14l's routed database, rebuilt from the RTL of
+release 1.1, and patch the underflow fix of release 1.2 into it
+(underflow record, sections 3 and 4). F1 ran at eight threads and F1a at
+four, and both routed globally only the nets that they changed, so they
+have no overflow figure of their own. F1a took the fix as gates of the new synthesis and
+was run once to see that path work. F1 is the patch that the scripts
+build, and E18 its kit-release ECO with E17's scripts.

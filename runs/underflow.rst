@@ -157,13 +157,159 @@ the release 1.1 RTL, which the same run fails (section 1). The mutant of
 seed 96 is caught only by a new case, since no earlier check sends a
 ``sync_line`` past the panel height while line k - 1 is still in the block.
 
-4 Not checked
+4 Base
+======
+
+The patch starts from R14l, the frozen layout of release 1.1, rebuilt by
+the flow. Its RTL is the present RTL with ``eco/underflow.patch`` taken
+back, which ``make base-rtl`` does on a copy under ``build/base_rtl``;
+``make base-synth`` synthesizes that copy into ``build/base_syn``, and the
+layout stages build ``build/pnr`` from it as before. The base is
+rebuilt from a committed patch rather than from a committed netlist of
+record because the project commits no netlists or layouts, and because
+the patch is the RTL change itself, which the ECO then has to match. It
+needs only the checkout, not its history. ``make check-base`` holds the rebuilt DEF to the sum of release 1.1's
+(``eco/base_def.md5``, from the clean-checkout run of commit 833f769),
+and ``make check-base-test`` fails a copy with one cell moved.
+
+The copy of the 1.1 RTL synthesized to release 1.1's netlist byte for byte
+in a development run, and the rebuilt DEF had release 1.1's sum
+(2cf16ef3ddf19babf6deb3bae11e8819) in the development run and in the
+clean-checkout run of release 1.2.
+
+5 Patch
+=======
+
+``make patch`` runs three steps. First ``eco/patch.py`` reads the routed netlist
+of R14l and the netlist of the new RTL, and simulates both on 1,024
+patterns, biased so that wide conjunctions such as a counter's carry are
+seen true, from the registers, macro outputs and ports, which keep their
+names in both. With ``scan_en`` held low, and scan pins and ``scan_out``
+left out, it compares the next state of every register and macro input
+and every output port. It then looks for the smallest edit: first one
+input of a gate that serves only the changed endpoints taking a net that
+the layout already has, within 200 um; else the new netlist's gates from
+the nearest point that mends every changed endpoint, on gates that the
+edit leaves unread where one of the same kind is there. The edit list is
+checked by the equivalence proof that follows, not by the simulation.
+
+Of 20,175 endpoints, 33 changed: ``u_regs.underflow`` and the 32 bits of
+``u_regs.underflow_count``. R14l builds the check as an ``o2111ai`` gate,
+``u_regs._0896_``, whose inputs are the top bits of the line count and
+panel height, the sampled ``sync_line``, ``ENABLE`` and, on D1, the
+inverted sampled ``sync_frame``. Of 930,298 rewires tried, the first that
+mends all 33 moves D1 to ``net33054``, the ``ENABLE`` net that already
+drives C1 of the same gate, which drops the ``sync_frame`` term and
+leaves the rest of the function as it was.
+
+.. code-block:: text
+
+   Endpoints compared: 20175, changed: 33
+   Candidate points: 67 in the routed netlist, 57 in the new one
+   Rewire trials: 930298 on 120 gates
+   Rewire: u_regs._0896_/D1 from _06812_ to net33054 (0.0 um away)
+     connect u_regs._0896_ D1 net33054
+
+The layout stage ``eco/functional.tcl`` finds the gate and the net by
+name in R14l's database, makes the connection, takes the wires off the
+nets whose pins changed, and routes them again from an incremental global
+route. ``eco/functional_finish.tcl`` fills, writes the final DEF, netlist
+and GDS, and extracts. ``make patch-changes`` lists the change against
+R14l by instance and net name (``scripts/list_changes.py``).
+
+.. code-block:: text
+
+   Kind  Change                   Name        Patch
+   net   pins changed, rerouted   _06812_     yes
+   net   pins changed, rerouted   net33054    yes
+   net   rerouted                 net5846     no
+   fill cells changed                  0
+   cells outside the patch             0
+   nets outside the patch              1
+
+The patch adds, removes, resizes and moves no cell. ``_06812_`` loses one
+pin and ``net33054`` gains one. ``net5846``, the sampled ``sync_line`` into
+B1 of the same gate, was routed again by the router when it brought
+``net33054`` to D1 beside B1; it lies in the changed cone. The router
+reported no violation, and no antenna.
+
+F1a took the other path once, with rewires turned off: four new cells
+(``and4b_2``, ``maj3_1``, ``o221ai_1``, ``inv_1``), two unread gates
+rewired and five removed. Its netlist was proved equal to the new RTL as
+well, but setup at ss fell to -1.077 ns into ``u_regs.underflow_count[15]``.
+The new gates hang behind the old cone's comparator chain, two levels
+deeper than R14l's path, and the new ``o221ai_1`` stands far from the
+``o221ai_1`` that drives it, whose output wire then has a slew of 1.02 ns.
+A patch that needs new cells would need the routed repair behind it,
+which the stage does not run.
+
+6 Figures before and after
+==========================
+
+The patched block and its ECO were built and signed off by ``make
+signoff`` from a clean checkout of commit 2a0aec3 (Sign-off runs of
+olearia_warp, section 1), and R14l and its ECO E17 by the same command at
+commit 833f769 (section 2 of that record). The table compares their whole
+sign-off runs, the frozen blocks under the installed kit and the ECOs
+under the released kit.
+
+.. table:: Release 1.1 against release 1.2
+
+   ============================  ===============  ===============  ===============  ===============
+   Figure                        R14l             F1               E17              E18
+   ============================  ===============  ===============  ===============  ===============
+   Setup at ss (ns)              +0.113665        +0.113654        +0.009250        +0.009155
+   Hold at ff (ns)               +0.105844        +0.105844        +0.089824        +0.089824
+   Power (mW)                    280.389          280.389          286.121          286.121
+   Placed cells                  136,875          136,875          136,963          136,963
+   Wire length (um)              6,407,114        6,407,131        6,409,018        6,409,060
+   Vias                          1,066,987        1,066,992        1,068,016        1,068,011
+   Mean clk_core arrival at ss   3.448240         3.448171         3.642713         3.642621
+   (ns)
+   Port skew, sign-off (ns)      0.542749         0.542681         0.586142         0.586050
+   Frozen check                  \-               7 of 7, 3 nets   5 of 5           5 of 5
+                                                  rerouted
+   Verdict                       SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+   ============================  ===============  ===============  ===============  ===============
+
+No figure of the patched block moved by more than 0.1 ps of slack or
+0.001 mW of power against R14l, and none of E18 by more than 0.1 ps of
+slack against E17. The patched input left ``_06812_``, a net of nine
+loads, for ``net33054``, one of four, and the three nets routed again
+added 17.5 um of wire and five vias to the block, while the extraction
+read 0.025 pF less wire capacitance at ss. The synthesized netlist of the new RTL has 94,863
+cells against release 1.1's 94,518, because synthesis maps the whole RTL
+again, but only its function reaches the layout.
+
+7 Kit-release ECO
+=================
+
+E18 is the kit-release ECO of F1, with E17's scripts and settings as they
+are, started from the patched database. It made the same number of
+changes as E17: 88 cells added (81 of them late-capture clock buffers),
+25 resized and 5 moved of the 192,509 frozen instances. Against E17, by
+``scripts/list_changes.py`` on the two final DEFs, two late-capture
+buffers stand elsewhere, two cells took other sizes (``rebuffer2437``
+and ``u_blend[2].u_interp._5486_``), four clock nets of late captures
+hold other registers, and 218 nets are routed otherwise. The ECO's
+repair and routing start from the patched layout's extracted timing and
+wires, not R14l's, so their choices differ in these few places. The flow read setup -0.149 ns at ss under the released kit
+(E17: -0.142 ns), and sign-off read +0.009 ns, 0.1 ps below E17's, with
+hold, power and the other figures of section 6 as before. The own checks
+of the ECO read 2,467 hold buffers (1.01% of the cell area) and port skew
+of 0.114 ns on the AXI registers in func mode and 0.570 ns on the reset
+interface in shift, as E17's did, found no banned cell and proved the
+netlist equal to the new RTL. The timing models that ``make views`` wrote
+from E18 have the pins, arcs and tables of E17's, with values that differ
+by at most 8.4 ps at ss, 3.7 ps at tt and 2.6 ps at ff.
+
+8 Not checked
 =============
 
-The following was not run or has no case:
+The gate-level runs of sign-off passed with the new cases on both routed
+netlists in the clean-checkout run (section 6). The following was not run
+or has no case:
 
-- The gate-level runs of sign-off (gatesim) were not run on the new cases;
-  only the design, bench, mutant and coverage checks were.
 - An error beat that sets ``STATUS.AXI_ERROR`` in the cycle of a write that
   clears it. The outcome is the one of UNDERFLOW and OVERRUN, from the same
   logic, but no case times an error beat to the write's cycle.
