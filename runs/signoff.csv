@@ -181,10 +181,10 @@ olearia_warp,hold_slack_ns,0.105844
 olearia_warp,max_delays_ns,9.52
 olearia_warp,period_ns,9.52
 olearia_warp,power_mw,280.389
-olearia_warp,setup_slack_ns,0.113665
-olearia_warp,synth_cells,94518
+olearia_warp,setup_slack_ns,0.113654
+olearia_warp,synth_cells,94863
 olearia_warp,timed_endpoints,62978
-olearia_warp,wire_length_um,6.40711e+06
+olearia_warp,wire_length_um,6.40713e+06
 olearia_warp_eco,bench_ahb_wait_cycles,5
 olearia_warp_eco,bench_ahb_wait_cycles_max,5
 olearia_warp_eco,bench_ahb_write_ns,139
@@ -368,7 +368,7 @@ olearia_warp_eco,hold_slack_ns,0.089824
 olearia_warp_eco,max_delays_ns,9.52
 olearia_warp_eco,period_ns,9.52
 olearia_warp_eco,power_mw,286.121
-olearia_warp_eco,setup_slack_ns,0.00925
-olearia_warp_eco,synth_cells,94518
+olearia_warp_eco,setup_slack_ns,0.009155
+olearia_warp_eco,synth_cells,94863
 olearia_warp_eco,timed_endpoints,62978
-olearia_warp_eco,wire_length_um,6.40902e+06
+olearia_warp_eco,wire_length_um,6.40906e+06

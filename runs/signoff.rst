@@ -6,7 +6,120 @@
 Sign-off runs of olearia_warp
 ================================
 
-1 Clean-checkout run of layout R14l and its ECO: release 1.1
+1 Clean-checkout run of the patched R14l and its ECO: release 1.2
+=================================================================
+
+``make signoff`` ran from a clean clone of commit 2a0aec3 beside the
+locked files, with an empty build folder, at eight threads for the flow
+and eight cores for each sign-off, and took 124 minutes of wall time,
+beside mutant runs of four cores for part of it. It rebuilt R14l from
+release 1.1's RTL, and ``make check-base`` found its final DEF to have
+release 1.1's sum. It then synthesized the present RTL, patched it into
+R14l (F1: one gate input rewired, three nets routed again, as the
+underflow record gives) and went on through every step: the whole
+sign-off of the patched block, the clock reports, the own checks and
+their failing cases, the kit release, the ECO of the patched block
+(E18), its whole sign-off, the own checks of the ECO and the hand-off
+views. The make run ended without an error. The patched block's verdict
+lines, against the new RTL and with R14l as its frozen start::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  bench        16 of 16 items passed, 135 s
+    PASS  coverage     3 of 3 items passed, 278 s
+    PASS  crossings    5 of 5 items passed, 308 s
+    PASS  antenna      1 of 1 items passed, 343 s
+    PASS  equiv        6 of 6 items passed, 350 s
+    PASS  grid         7 of 7 items passed, 412 s
+    PASS  placement    4 of 4 items passed, 584 s
+    PASS  macros       7 of 7 items passed, 592 s
+    PASS  gatesim      24 of 24 items passed, 708 s
+    PASS  frozen       7 of 7 items passed, 720 s
+    PASS  parasitics   3 of 3 items passed, 778 s
+    PASS  electrical   19 of 19 items passed, 778 s
+    PASS  slack        48 of 48 items passed, 781 s
+    PASS  corners      12 of 12 items passed, 781 s
+    PASS  mutants      2 of 2 items passed, 922 s
+    PASS  power        4 of 4 items passed, 975 s
+    PASS  exceptions   3 of 3 items passed, 1097 s
+    PASS  constrained  19 of 19 items passed, 1098 s
+    PASS  clocks       13 of 13 items passed, 1098 s
+    PASS  sdc          21 of 21 items passed, 1098 s
+    PASS  ir           2 of 2 items passed, 1115 s
+    PASS  rtl          7 of 7 items passed, 1224 s
+    PASS  routing      6 of 6 items passed, 1647 s
+    PASS  lvs          10 of 10 items passed, 1823 s
+    PASS  drc          3 of 3 items passed, 2973 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       186 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's verdict lines, under the released kit, with the patched block as
+its frozen start::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  bench        16 of 16 items passed, 94 s
+    PASS  antenna      1 of 1 items passed, 268 s
+    PASS  crossings    5 of 5 items passed, 284 s
+    PASS  coverage     3 of 3 items passed, 300 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  grid         7 of 7 items passed, 365 s
+    PASS  macros       7 of 7 items passed, 550 s
+    PASS  gatesim      24 of 24 items passed, 596 s
+    PASS  placement    4 of 4 items passed, 623 s
+    PASS  parasitics   3 of 3 items passed, 670 s
+    PASS  electrical   19 of 19 items passed, 671 s
+    PASS  slack        48 of 48 items passed, 675 s
+    PASS  frozen       5 of 5 items passed, 681 s
+    PASS  corners      17 of 17 items passed, 681 s
+    PASS  mutants      2 of 2 items passed, 773 s
+    PASS  power        4 of 4 items passed, 794 s
+    PASS  exceptions   3 of 3 items passed, 882 s
+    PASS  constrained  19 of 19 items passed, 882 s
+    PASS  clocks       13 of 13 items passed, 882 s
+    PASS  sdc          21 of 21 items passed, 890 s
+    PASS  ir           2 of 2 items passed, 941 s
+    PASS  rtl          7 of 7 items passed, 1068 s
+    PASS  routing      6 of 6 items passed, 1362 s
+    PASS  lvs          10 of 10 items passed, 1545 s
+    PASS  drc          3 of 3 items passed, 2526 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       187 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS olearia_warp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The patched R14l and its ECO are release 1.2. The frozen check of the
+patched block passed on all seven items it keeps (ports, pins, pin order,
+outline, placement, clock tree and base layers) and counted no cell
+added, removed, resized or moved and three nets rerouted. Sign-off read
+setup at ss +0.114 ns on the patched block and +0.009 ns after the ECO,
+hold +0.106 and +0.090 ns, clock-pin slew at tt 131 and 139 ps,
+port-register skew 0.209 and 0.161 ns in func mode at ss (0.543 and
+0.586 ns in shift, bound 1.2 ns), power 280.4 and 286.1 mW, and static
+IR drop 0.049% on each rail, each as on release 1.1 (section 2) to the
+digits given. The ECO added 88 cells (81 late-capture clock buffers),
+resized 25 and moved 5 of the 192,509 frozen instances (0.0037%), and
+left no banned cell (``make checks-eco``). The own checks passed on both
+layouts: scan shift, resets, hold buffers (1.01% of the cell area on
+both, 2,461 and 2,467 cells) and port skew (0.150 and 0.114 ns on the AXI
+registers in func mode, 0.530 and 0.570 ns on the reset interface in
+shift, against 0.300 and 0.800 ns), and so did their failing cases. The
+equivalence check proved both routed netlists equal to the new RTL.
+``make clock-report-routed`` and ``make clock-power`` on the patched
+layout gave the figures of the clk_core tree record, section 6, and
+``make views`` wrote and checked the hand-off views of the ECO'd layout.
+
+2 Clean-checkout run of layout R14l and its ECO: release 1.1
 ============================================================
 
 ``make signoff`` ran from a clean clone of commit 833f769 with an empty
@@ -113,7 +226,7 @@ development run's ECO of R14l. ``make clock-report-routed`` and ``make
 clock-power`` in this run gave the figures of the clk_core tree record,
 section 6, and ``make views`` wrote and checked the hand-off views.
 
-2 Clean-checkout run of layout R13n and its ECO
+3 Clean-checkout run of layout R13n and its ECO
 ===============================================
 
 ``make signoff`` ran from a clean clone of commit b0dd2c0 with an empty
@@ -221,7 +334,7 @@ ECO were written before the run from the ECO of the development layout
 R13l; the run's ECO setup miss matched its row, and the row now gives the
 run's figure.
 
-3 Clean-checkout run of layout R11 and its ECO
+4 Clean-checkout run of layout R11 and its ECO
 ==============================================
 
 ``make signoff`` ran from a clean clone of commit 8617c4a with an empty
@@ -337,7 +450,7 @@ passed on scan shift, resets and the hold-buffer share (0.34% on R11,
 0.398 ns after the ECO, against 0.300). Each miss stands in
 ``signoff/pending``.
 
-4 Clean-checkout run of layout R10 and its ECO
+5 Clean-checkout run of layout R10 and its ECO
 ==============================================
 
 ``make signoff`` ran from a clean clone of commit 987eec0 with an empty
@@ -459,7 +572,7 @@ The one item still in ``signoff/pending`` is the project's own
 ``route_overflow`` (global-routing overflow), which no sign-off check
 judges; sign-off's routing check passed.
 
-5 Clean-checkout runs of R8 and R9
+6 Clean-checkout runs of R8 and R9
 ==================================
 
 ``make signoff`` ran twice from a clean clone of the repository with an
@@ -579,7 +692,7 @@ ECO passed in the same run's working tree before it (ECO record, section
 
 
 
-6 Whole run on R5
+7 Whole run on R5
 =================
 
 The whole sign-off, ``signoff run signoff/olearia_warp.toml -j 8 --record``,
@@ -648,7 +761,7 @@ of 6 items). The other two are open and stand in ``signoff/pending``:
 
 The hit-latency goal fails as before (15 cycles against 14) and is listed.
 
-7 Earlier runs
+8 Earlier runs
 ==============
 
 The table gives the runs that led to R5, with what each found and the fix
@@ -677,7 +790,7 @@ that followed.
 The R3 run on a layout with the naming fault is kept in this record only;
 its figures were not recorded in ``runs/signoff.csv``.
 
-8 Review findings R8 to R10
+9 Review findings R8 to R10
 ===========================
 
 The runs below cover the last three findings of the design review. Timing
@@ -704,8 +817,8 @@ R5.
                                                             passed on R5
    =======  ==============================================  =========================================================
 
-9 Not run
-=========
+10 Not run
+==========
 
 The DRC deck's density rules were not checked, and the SRAMs were checked
 as black boxes by DRC and LVS. SRAM paths, their power and the IR drop rest
