@@ -20,24 +20,30 @@ engine) and the interface specification (Olearia-WARP interface).
 The frozen layout is run R14l, the 11-cycle hit path with its review
 fixes, placed as R10 and built with a ``clk_core`` tree that the layout
 scripts design from the floorplan (specification, section 11.5; clk_core
-tree record, sections 2 and 6). The block goes to the chip as R14l after
-the kit-release ECO, closed on the released kit (section 10). This is
-release 1.1, built by commit 833f769. ``make signoff`` at that commit
-builds all of it from a clean checkout: R14l and its whole sign-off, the
-block's own checks, the ECO, the ECO's whole sign-off and own checks, and
-last the hand-off views of the ECO'd layout. Release 1.0, the ECO of
-layout R10 with the layout tool's tree, was built by commit 987eec0;
-these notes hold for release 1.1, and the figures of 1.0 that changed are
-given beside the new ones where the chip may have used them.
+tree record, sections 2 and 6). Release 1.2 changes one rule of the
+function (section 1.1) and patches it into R14l's routed database by a
+functional ECO (F1), which rewires one gate input. The block goes to the
+chip as the patched layout after the kit-release ECO (E18), closed on the
+released kit (section 10). This is release 1.2, built by commit 2a0aec3.
+``make signoff`` at that commit builds all of it from a clean checkout:
+R14l from release 1.1's RTL, held to release 1.1's DEF, the new RTL's
+synthesis and the patch, the patched block's whole sign-off, the block's
+own checks, the kit-release ECO, the ECO's whole sign-off and own checks,
+and last the hand-off views of the ECO'd layout. Release 1.1, the same
+block without the patch, was built by commit 833f769, and release 1.0 by
+commit 987eec0.
 
-Every figure below comes from the ``make signoff`` run of commit 833f769
+Every figure below comes from the ``make signoff`` run of commit 2a0aec3
 (Sign-off runs of olearia_warp, section 1). Figures of the frozen block
-under the installed kit come from its whole sign-off of R14l, and figures
-of the block as delivered from the whole sign-off of the ECO under the
-released kit and the block's own checks on it. Both gave SIGNOFF PASS. The
-ECO keeps the outline, the pins and their order and the macros of R14l,
-which are R10's, and its frozen check passed on all five items, so the
-layout figures of R14l hold for the block as delivered.
+under the installed kit come from its whole sign-off of the patched R14l,
+and figures of the block as delivered from the whole sign-off of the ECO
+under the released kit and the block's own checks on it. Both gave
+SIGNOFF PASS. The patch keeps R14l's outline, pins and their order,
+placement and clock tree, and the ECO keeps the outline, pins and their
+order and macros of the patched block, which are R10's; both frozen
+checks passed on every item, so the layout figures of R14l hold for the
+block as delivered. Where a figure of release 1.1 differs, it is given
+beside the new one.
 
 The table lists the hand-off views, which ``make views`` writes from the
 ECO's routed database with the released kit (section 10).
@@ -69,6 +75,45 @@ the hand-off constraints carry no ``set_driving_cell``, so that the chip's
 own drivers are counted once. ``make check-views`` reads every view back
 and ``make check-pin-order`` holds the abstract and the routed DEF to the
 pin order. Fill and tap cells are left out of both netlists.
+
+1.1 Changes in release 1.2
+--------------------------
+
+The k-th ``sync_line`` after a frame's ``sync_frame`` checks that line
+k - 1 has left, and one in the cycle of a ``sync_frame`` belongs to the old
+frame (specification, section 9). Release 1.1 left such a ``sync_line`` out
+of the new frame's count, as it must, but did not check it for the old
+frame either. Release 1.2 checks it, so that ``STATUS.UNDERFLOW`` is set
+and ``UNDERFLOW_COUNT`` counts one where line k - 1 of the old frame is
+still in the block. The interface specification, section 4.5, now gives
+the outcome of every pair of requests that meet in one core cycle. Chip
+software that reads the underflow flag or count sees more underflows than
+under release 1.1 only where the panel's syncs meet in one cycle.
+
+The netlist change is one connection. The table lists it, and every other
+difference of the routed layouts, by name.
+
+.. table:: Netlist and layout changes against release 1.1
+
+   ==============================  ==========================================================
+   Object                          Change
+   ==============================  ==========================================================
+   ``u_regs._0896_`` (o2111ai_1)   input D1 moved from ``_06812_`` (inverted sampled
+                                   ``sync_frame``) to ``net33054`` (``CTRL.ENABLE``)
+   ``_06812_``, ``net33054``       routed again for the moved pin
+   ``net5846``                     routed again beside the moved pin, same pins
+   ECO (E18 against E17)           the same 88 added, 25 resized and 5 moved cells in
+                                   count, of which two late-capture buffers stand
+                                   elsewhere and two cells take other sizes, and 218
+                                   nets routed otherwise
+   ==============================  ==========================================================
+
+No port, pin, pin shape, macro, clock-tree cell or placed cell of R14l
+changed, and no view changed in kind. The timing models' port arcs are
+those of release 1.1 within the figures of section 9, because the moved
+pin lies on a path from registers to registers. All views must be taken
+again from release 1.2, since the netlists, GDS and parasitics carry the
+patch.
 
 2 Outline
 =========
@@ -208,7 +253,7 @@ its port registers.
 The ``clk_fabric`` tree is delayed at its root to the mean arrival of
 ``clk_core`` (specification, section 11.5), so that one tester clock can
 drive both ports in scan shift. Under the installed kit the whole sign-off
-of R14l read the mean ``clk_core`` arrival at ss at 3.448 ns. Around the
+of the patched R14l read the mean ``clk_core`` arrival at ss at 3.448 ns. Around the
 mean, the ``clk_core`` registers of the west leg, which capture its SRAMs'
 read data, are clocked about 0.6 ns early by design (clk_core tree record,
 section 6), and the ECO put a ``clkbuf_4`` in front of the clock pins of
@@ -306,8 +351,8 @@ hold check, since the clocks have no fixed phase.
 
 Scan chain 7 enters and leaves the ``clk_fabric`` flops after flops that
 are not the first stage of a synchronizer, so every first stage drives its
-second stage alone. The whole sign-off of R14l passed its crossing check on
-all five items.
+second stage alone. The whole sign-off of the patched R14l passed its
+crossing check on all five items.
 
 7 Test
 ======
@@ -352,14 +397,16 @@ low and adds no shift cycle. The scan chain list gives each chain cell by
 cell in shift order, and ``make check-views`` finds every one of its cells
 in the hand-off netlist. The block's own shift simulation on the ECO'd
 netlist passed: every ``scan_out`` gave back a 128-bit pattern after
-exactly its chain's length, and so did the same simulation on R14l.
+exactly its chain's length, and so did the same simulation on the
+patched R14l.
 
 8 Power and IR drop
 ===================
 
 The whole sign-off of the ECO puts the block as delivered at 286.1 mW in
-its IR analysis under the released kit (280.4 mW for R14l under the
-installed kit; release 1.0: 295.0 and 289.4 mW), about 159 mA on each rail
+its IR analysis under the released kit (280.4 mW for the patched R14l
+under the installed kit, as for release 1.1; release 1.0: 295.0 and
+289.4 mW), about 159 mA on each rail
 at 1.8 V. Of that, 168 mW are the standard cells at the activity of the
 testbench's workload run, and 118 mW the twelve SRAMs, each taken at the
 5.8 mW of its typical-only view plus the 4 mW a macro that the block's
@@ -388,15 +435,16 @@ grid must therefore hold every strap end to within 2% of the supply.
 9 Timing views and estimates
 ============================
 
-The whole sign-off of R14l passed setup and hold in both modes at every
-corner with the installed kit, and the whole sign-off of the ECO did so
-with the released kit. The table gives the worst slack of both runs in
-functional mode.
+The whole sign-off of the patched R14l passed setup and hold in both
+modes at every corner with the installed kit, and the whole sign-off of
+the ECO did so with the released kit. The table gives the worst slack of
+both runs in functional mode. Each figure is release 1.1's to the digits
+given (the largest change is 0.1 ps).
 
 .. table:: Worst slack in functional mode (ns)
 
    ==============  ==============  ==============  ==============  ==============
-   Corner          Setup, R14l     Setup, ECO      Hold, R14l      Hold, ECO
+   Corner          Setup, F1       Setup, ECO      Hold, F1        Hold, ECO
                    installed kit   released kit    installed kit   released kit
    ==============  ==============  ==============  ==============  ==============
    ss_100C_1v60    +0.114          +0.009          +0.442          +0.433
@@ -404,21 +452,26 @@ functional mode.
    ff_n40C_1v95    +3.083          +3.026          +0.106          +0.090
    ==============  ==============  ==============  ==============  ==============
 
-In scan shift the setup slack is +16.271 ns or more on R14l and
-+16.231 ns or more after the ECO.
+In scan shift the setup slack is +16.271 ns or more on the patched R14l
+and +16.231 ns or more after the ECO.
 
 The views of the block as delivered are written last in ``make signoff``,
 from the ECO'd layout with the released kit, each timing model in a session
 that holds its corner alone. Each session reads the worst slack of its own
 corner with its own parasitics and the hand-off constraints, as the table
-shows.
+shows. Setup at ss reads 8 ps less than in release 1.1's session
+(+0.089 ns), and the models' values differ from release 1.1's by at most
+8.4 ps at ss, 3.7 ps at tt and 2.6 ps at ff, with the same pins, arcs and
+tables. The ECO of the patched block routed 218 nets otherwise than
+release 1.1's ECO (section 1.1), and the port paths read these few
+picoseconds more or less.
 
 .. table:: Worst slack in the timing-model sessions (ns)
 
    ==============  ========  ========
    Corner          Setup     Hold
    ==============  ========  ========
-   ss_100C_1v60    +0.089    +0.455
+   ss_100C_1v60    +0.081    +0.455
    tt_025C_1v80    +2.338    +0.206
    ff_n40C_1v95    +3.115    +0.094
    ==============  ========  ========
@@ -439,7 +492,8 @@ that the chip uses depends on them.
 10 Kit release
 ==============
 
-R14l is closed on the installed sky130A kit, as the table shows.
+R14l and its patch are closed on the installed sky130A kit, as the table
+shows.
 
 .. table:: Installed kit
 
@@ -459,21 +513,21 @@ makes it at build time from the installed kit above. It bans every
 (18 cells), and raises met1 to met3 capacitance by 15%, area and coupling
 alike, in the technology LEF, the layer RC and the three sets of extraction
 rules (Kit-release ECO of the olearia_warp layout, section 1). The ECO
-repairs R14l under that kit, and its views are written with ``VIEWS_KIT`` at
+repairs the patched R14l under that kit, and its views are written with ``VIEWS_KIT`` at
 the released kit, which then supplies the cells, the layer RC and the
 extraction rules. The chip must time and extract the block with the
 released kit, or with views written again from a layout closed on another
 release. Outline, pins and pin order stay as they are in R10 and R14l, and ``make
 check-pin-order`` holds the ECO's DEF to the same list.
 
-The ECO of R14l added 88 cells (81 of them the clock buffers of the late
-captures, in front of 176 registers), resized 25 and moved 5 of the
-192,509 frozen instances, and removed none (release 1.0: 131, 9 and 3 of
-187,745). Its sign-off read 0.0037% of the instances moved or removed,
+The ECO of the patched R14l added 88 cells (81 of them the clock buffers
+of the late captures, in front of 176 registers), resized 25 and moved 5
+of the 192,509 frozen instances, and removed none, as release 1.1's ECO
+did (release 1.0: 131, 9 and 3 of 187,745). Its sign-off read 0.0037% of the instances moved or removed,
 against the 10% that the ECO may move. The block's own checks on the
 ECO'd layout found no banned cell in its netlist, GDS or DEF, proved its
-netlist equal to the RTL with ``scan_en`` held low, and read its hold
-buffers at 1.01% of the cell area.
+netlist equal to the RTL of release 1.2 with ``scan_en`` held low, and
+read its hold buffers at 1.01% of the cell area.
 
 11 Known limits
 ===============
@@ -481,13 +535,15 @@ buffers at 1.01% of the cell area.
 A source wider than 384 pixels does not keep two tile rows in the cache, so
 a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
 91 Hz at 1920 x 1200 (specification, section 10). The testbench run
-``r4_wide`` in the whole sign-off of R14l measured 200.9 Mpixel/s. That
+``r4_wide`` in the whole sign-off of the patched R14l measured
+200.9 Mpixel/s. That
 covers a 60 Hz panel but not 120 Hz.
 
 The sign-off command passed the frozen block and the block as delivered
 (SIGNOFF PASS for both), and the block's own checks passed. One target
 that the command does not judge is missed, and it stands in the block's
-list of open items.
+list of open items. The table also gives the points of release 1.2's
+function that no test settles.
 
 .. table:: Open items
 
@@ -498,4 +554,11 @@ list of open items.
                                in memory when detailed routing starts (R10:
                                5 and 8); no detailed-routing violation and a
                                clean DRC
+   Panel height of a waiting   a frame still waiting to start is checked       underflow record,
+   frame                       against the active set's panel height, the      section 8
+                               previous frame's; the specification does not
+                               fix it and no case uses two heights
+   Clearing writes             no case times an AXI error beat, or an          underflow record,
+                               OVERRUN against a write clearing ENABLE, to     section 8
+                               the cycle of a write that clears its flag
    ==========================  ==============================================  ======================
