@@ -118,6 +118,9 @@ equivalence check proved both routed netlists equal to the new RTL.
 ``make clock-report-routed`` and ``make clock-power`` on the patched
 layout gave the figures of the clk_core tree record, section 6, and
 ``make views`` wrote and checked the hand-off views of the ECO'd layout.
+The layout picture (``runs/routed.png``), which ``make final`` draws from
+the frozen DEF, came out identical to release 1.1's, and at its scale
+the three rerouted nets would not show.
 
 2 Clean-checkout run of layout R14l and its ECO: release 1.1
 ============================================================
