@@ -286,6 +286,21 @@ def case_list():
         "wneg": True,
     })
 
+    # leading one of W from bit 0 to bit 27, every inside lane on one source point
+    step_y = -(5 << 22) + 1
+    coef = {
+        "A": 25 << 24, "B": 100 * step_y, "C": -500 << 16,
+        "D": 25 << 23, "E": 50 * step_y, "F": -250 << 16,
+        "G": 1 << 22, "H": step_y, "I": -5 << 16,
+    }
+    cases.append({
+        "name": "w_leads",
+        "description": "U = 100 W and V = 50 W, W from y to 2^27.4 raw with its leading one at bits 0 to 27",
+        "kind": 0,
+        "frames": [(registers(0x00600000, 1280, (320, 200), (64, 16), 0x2AAAAAAA, coef), 3)],
+        "notes": ["map W = (x - 20 - 5y) / 4 + y 2^-24, so W is y raw units at x = 20 + 5y, in every lane"],
+    })
+
     # commit
     set_p = registers(0x00500000, 1280, (320, 200), (64, 16), 0x15555555,
                       quad_map(64, 16, [(100.2, 50.4), (170.6, 45.1), (168.9, 80.3), (98.7, 77.7)]))

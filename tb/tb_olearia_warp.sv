@@ -111,6 +111,7 @@ module tb_olearia_warp;
 
     logic         sync_frame = 1'b0;
     logic         sync_line  = 1'b0;
+    logic         scan_mode  = 1'b0;
     logic [7:0]   scan_out;
 
     logic [63:0]  cycle = 64'd0;
@@ -152,7 +153,7 @@ module tb_olearia_warp;
         .sync_frame    (sync_frame),
         .sync_line     (sync_line),
         .scan_en       (1'b0),
-        .scan_mode     (1'b0),
+        .scan_mode     (scan_mode),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
     );
@@ -1051,6 +1052,12 @@ module tb_olearia_warp;
         run_frame(0, cycles);
         frame_report("wneg", cycles, percent, hit);
 
+        // Every leading-one position of W from 0 to 27 on inside lanes
+        load_case("w_leads");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("w_leads", cycles, percent, hit);
+
         // Right to left, every group within two tile columns
         load_case("mirror");
         program_case();
@@ -1293,6 +1300,30 @@ module tb_olearia_warp;
 
         sweep_fabric_reset();
         sweep_core_reset();
+        check_scan_mode_resets();
+    endtask
+
+    // With scan_mode set and scan_en clear the block runs on its clocks, and
+    // the reset ports take the place of the synchronized resets
+    task automatic check_scan_mode_resets();
+        logic [31:0] data;
+        int          attempts;
+        scan_mode = 1'b1;
+        core_cycles(4);
+        reg_write(REG_COEF_A, 32'h1357_9BDF);
+        reg_expect(REG_COEF_A, 32'hFFFF_FFFF, 32'h1357_9BDF, "scan_mode: write and read back");
+        assert_core_reset();
+        release_core_reset();
+        reg_read_retry(REG_CTRL, data, attempts);
+        check_core_reset_values("scan_mode: after a core reset");
+        reg_write(REG_COEF_B, 32'h2468_ACE0);
+        assert_fabric_reset();
+        release_fabric_reset();
+        reg_expect(REG_COEF_B, 32'hFFFF_FFFF, 32'h2468_ACE0, "scan_mode: core register after a fabric reset");
+        reg_write(REG_COEF_B, 32'h0);
+        scan_mode = 1'b0;
+        core_cycles(4);
+        reg_expect(REG_COEF_B, 32'hFFFF_FFFF, 32'h0, "scan_mode cleared: write and read back");
     endtask
 
     // Duration of an undisturbed write, from its address phase to its last edge
@@ -1322,6 +1353,7 @@ module tb_olearia_warp;
         logic        taken;
         logic        was_taken;
         logic        finished;
+        logic [31:0] ctrl_kept;
         real         span;
         real         start;
 
@@ -1330,6 +1362,10 @@ module tb_olearia_warp;
         dropped   = 0;
         landed    = 0;
         was_taken = 1'b0;
+
+        // A dropped write must change no register, CTRL at address 0 included
+        reg_read(REG_CTRL, ctrl_kept);
+        reg_write(REG_CTRL, 32'h0);
         for (int step = 0; step <= steps; step++) begin
             reg_write(REG_COEF_A, OLD);
             fabric_slot();
@@ -1365,9 +1401,12 @@ module tb_olearia_warp;
             end else begin
                 dropped = dropped + 1;
             end
+            reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0,
+                       $sformatf("fabric reset %0.1f ns into a write to COEF_A: CTRL", fabric_reset_time - start));
             reg_write(REG_COEF_A, 32'h0F0F_0000 + 32'(step));
             reg_expect(REG_COEF_A, 32'hFFFF_FFFF, 32'h0F0F_0000 + 32'(step), "write after a fabric reset");
         end
+        reg_write(REG_CTRL, ctrl_kept);
         $display("fabric reset sweep: %0d steps of %0.2f ns, %0d writes dropped, %0d landed",
                  steps + 1, period_ns, dropped, landed);
         check(dropped > 0 && landed > 0, "fabric reset sweep did not cover both outcomes");
@@ -2214,6 +2253,46 @@ module tb_olearia_warp;
         meeting_finish("count_write", STATUS_UNDERFLOW);
     endtask
 
+    // A write to one word of the pending set, performed in the cycle in
+    // which a pending frame starts with COMMIT set. The copy takes the word
+    // as it was before the write, and the write lands in the pending set.
+    task automatic check_pending_write_start(input int word);
+        logic [63:0] start;
+        logic [63:0] write_cycle;
+        logic [31:0] mask;
+        logic [31:0] written;
+        logic [11:0] address;
+        int          first_done;
+        string       label;
+        label   = $sformatf("pending_write_start %0d", word);
+        mask    = (word == 0) ? 32'hFFFF_FFF0 : (word == 1) ? 32'h0000_FFF0 :
+                  (word == 2 || word == 3) ? 32'h0FFF_0FFF : (word == 4) ? 32'h3FFF_FFFF : 32'hFFFF_FFFF;
+        address = REG_SRC_BASE + 12'(4 * word);
+        meeting_setup("border_single", 2);
+        written    = case_words[word] ^ mask;
+        first_done = u_sink.frames_done + 1;
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        sync_pulse();
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        wait_reads_done();
+        aligned_slot(start);
+        write_cycle = start + 64'(access_cycles);
+        fork
+            reg_write(address, written);
+            release_one_group(write_cycle - 64'd2, label);
+        join
+        wait_frames_done(first_done);
+        wait_offered();
+        check(u_sink.first_valid_cycle == write_cycle + 64'd13,
+              $sformatf("%s: pending frame's first group %0d cycles after the write", label,
+                        $signed(u_sink.first_valid_cycle - write_cycle)));
+        reg_expect(REG_ACTIVE + address, mask, case_words[word], {label, ": active word after the start"});
+        reg_expect(address, mask, written, {label, ": pending word after the write"});
+        reg_expect(REG_CTRL, 32'hFFFF_FFFF, CTRL_ENABLE, {label, ": CTRL after the start and the write"});
+        meeting_finish(label, 32'h0);
+    endtask
+
     task automatic check_sync_meetings();
         calibrate_access();
         measure_last_group();
@@ -2254,6 +2333,11 @@ module tb_olearia_warp;
             check_read_count(offset);
         end
         check_write_count();
+
+        // A pending-set write against the start that copies the set
+        for (int word = 0; word < 14; word++) begin
+            check_pending_write_start(word);
+        end
     endtask
 
     // =======================================================================
