@@ -1,0 +1,140 @@
+# ---------------------------------------------------------------------------
+# power.mk  Power study of the released block
+# ---------------------------------------------------------------------------
+
+.PHONY: power-study power-trace power-split power-timing power-idle power-candidates \
+        power-test
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+# The patched layout and the sign-off run of the release. Both can point
+# at another build, e.g. POWER_PATCH_DIR=/path/to/build/patch.
+POWER_PATCH_DIR   ?= $(PATCH_DIR)
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_DIR         ?= $(BUILD)/power
+POWER_THREADS     := 4
+
+POWER_DEF      = $(POWER_PATCH_DIR)/$(TOP).final.def
+POWER_NETLIST  = $(POWER_PATCH_DIR)/$(TOP).final.v
+POWER_SPEF_TT  = $(POWER_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef
+POWER_SPEF_SS  = $(POWER_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+POWER_ACTIVITY = $(POWER_SIGNOFF_DIR)/activity/activity.tcl
+POWER_LIMITS   = signoff/$(TOP).limits.toml
+POWER_TOTAL    = $(shell python3 -c 'import json; print(json.load(open("$(POWER_SIGNOFF_DIR)/report.json"))["figures"]["power_mw"])')
+
+POWER_TRACE_DIR  = $(POWER_DIR)/trace
+POWER_REPORTS    = $(POWER_DIR)/reports
+POWER_SPANS     := workload enable_clear enable_idle
+POWER_TB_FILES  := tb/warp_axi_memory.sv tb/warp_ahb_master.sv tb/warp_stream_sink.sv tb/tb_olearia_warp.sv
+
+POWER_OPENROAD = openroad -no_splash -no_init -threads $(POWER_THREADS) -exit
+
+power-study: power-trace power-split power-timing power-idle power-candidates
+
+# ---------------------------------------------------------------------------
+# Trace of the workload
+# ---------------------------------------------------------------------------
+
+# The bench's workload case under a top of its own that records, in every
+# core cycle, the register groups that took a new value
+power-trace: $(POWER_TRACE_DIR)/registers.tsv
+
+$(POWER_TRACE_DIR)/power_monitor.svh: $(POWER_NETLIST) power/monitor.py power/netlist.py
+	@mkdir -p $(@D)
+	python3 power/monitor.py $(POWER_NETLIST) $@ $(POWER_TRACE_DIR)/groups.tsv
+
+$(POWER_TRACE_DIR)/trace.txt: $(POWER_TRACE_DIR)/power_monitor.svh power/trace.sv $(POWER_TB_FILES) $(RTL_FILES)
+	$(SIM_CHECK) power_trace -I$(POWER_TRACE_DIR) power/trace.sv $(POWER_TB_FILES) $(RTL_FILES) \
+	    $(KIT_MODELS) +test=workload +trace=$@.new > $(POWER_TRACE_DIR)/sim.log 2>&1 \
+	    || { grep -v ' Reading \| Writing ' $(POWER_TRACE_DIR)/sim.log | tail -n 20; exit 1; }
+	@sed -i '/ Reading \| Writing /d' $(POWER_TRACE_DIR)/sim.log
+	@grep -q '^BENCH PASS' $(POWER_TRACE_DIR)/sim.log || { tail -n 20 $(POWER_TRACE_DIR)/sim.log; exit 1; }
+	mv $@.new $@
+
+$(POWER_TRACE_DIR)/registers.tsv: $(POWER_TRACE_DIR)/trace.txt power/count.py
+	python3 power/count.py $(POWER_TRACE_DIR)/groups.tsv $< $(POWER_TRACE_DIR)
+
+# ---------------------------------------------------------------------------
+# Power at tt by unit and kind
+# ---------------------------------------------------------------------------
+
+# Sign-off's corner, parasitics and workload activity on the released
+# layout; the parts must come to sign-off's total
+power-split: $(POWER_REPORTS)/workload/summary.txt
+
+$(POWER_DIR)/workload/instances.tsv: $(POWER_DEF) $(POWER_ACTIVITY) power/split.tcl $(MACRO_LEF)
+	@mkdir -p $(@D)
+	POWER_OUT=$(@D) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF_TT) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_COMPLETE=1 $(POWER_OPENROAD) power/split.tcl > $(@D)/split.log 2>&1 \
+	    || { tail -n 20 $(@D)/split.log; exit 1; }
+	@grep -q '^POWER FINISHED' $(@D)/split.log || { tail -n 20 $(@D)/split.log; exit 1; }
+
+$(POWER_REPORTS)/workload/summary.txt: $(POWER_DIR)/workload/instances.tsv power/report.py
+	python3 power/report.py $(POWER_DIR)/workload $(POWER_NETLIST) $(POWER_LIMITS) $(@D) \
+	    --signoff-mw $(POWER_TOTAL)
+
+# The count on made-up traces, and the sum check against a total 5% off
+# sign-off's, which must fail
+power-test: $(POWER_DIR)/workload/instances.tsv
+	python3 power/test_count.py
+	@if python3 power/report.py $(POWER_DIR)/workload $(POWER_NETLIST) $(POWER_LIMITS) \
+	        $(POWER_DIR)/test_sum --signoff-mw $$(python3 -c 'print($(POWER_TOTAL) * 1.05)') \
+	        > $(POWER_DIR)/test_sum.log 2>&1; then \
+	    echo "FAIL power-test: a total 5% off sign-off's passed the sum check"; exit 1; \
+	else echo "PASS power-test: a total 5% off sign-off's failed the sum check"; fi
+
+# ---------------------------------------------------------------------------
+# Timing at ss
+# ---------------------------------------------------------------------------
+
+# Clock arrivals at every register and its leaf driver, and the slack of
+# every enable, on sign-off's extracted wires
+power-timing: $(POWER_DIR)/timing/registers_ss.tsv
+
+$(POWER_DIR)/timing/registers_ss.tsv: $(POWER_DEF) power/gate_timing.tcl $(MACRO_LEF)
+	@mkdir -p $(@D)
+	POWER_OUT=$(@D) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF_SS) \
+	    $(POWER_OPENROAD) power/gate_timing.tcl > $(@D)/timing.log 2>&1 \
+	    || { tail -n 20 $(@D)/timing.log; exit 1; }
+	@grep -q '^TIMING FINISHED' $(@D)/timing.log || { tail -n 20 $(@D)/timing.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Idle power from trace spans
+# ---------------------------------------------------------------------------
+
+# Register toggles of a span of the RTL trace on the netlist's registers;
+# the rest of the logic takes the activity that the power engine
+# propagates from them. The whole workload mapped this way is set beside
+# sign-off's gate-level figure.
+power-idle: $(foreach span,$(POWER_SPANS),$(POWER_REPORTS)/mapped_$(span)/summary.txt)
+
+.PRECIOUS: $(POWER_DIR)/mapped_%/activity.tsv $(POWER_DIR)/mapped_%/instances.tsv
+
+$(POWER_DIR)/mapped_%/activity.tsv: $(POWER_TRACE_DIR)/registers.tsv $(POWER_DIR)/workload/instances.tsv power/map.py
+	@mkdir -p $(@D)
+	python3 power/map.py $(POWER_TRACE_DIR)/rates_$*.tsv $(POWER_NETLIST) $(POWER_DIR)/workload/network.tsv \
+	    $(POWER_ACTIVITY) $@ $(if $(filter workload,$*),--workload-ports)
+
+$(POWER_DIR)/mapped_%/instances.tsv: $(POWER_DIR)/mapped_%/activity.tsv power/split.tcl
+	POWER_OUT=$(@D) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF_TT) POWER_ACTIVITY=$< \
+	    POWER_COMPLETE=0 $(POWER_OPENROAD) power/split.tcl > $(@D)/split.log 2>&1 \
+	    || { tail -n 20 $(@D)/split.log; exit 1; }
+	@grep -q '^POWER FINISHED' $(@D)/split.log || { tail -n 20 $(@D)/split.log; exit 1; }
+
+$(POWER_REPORTS)/mapped_%/summary.txt: $(POWER_DIR)/mapped_%/instances.tsv power/report.py
+	python3 power/report.py $(POWER_DIR)/mapped_$* $(POWER_NETLIST) $(POWER_LIMITS) $(@D)
+
+# ---------------------------------------------------------------------------
+# Candidates for power recovery
+# ---------------------------------------------------------------------------
+
+power-candidates: $(POWER_REPORTS)/candidates.txt
+
+$(POWER_REPORTS)/candidates.txt: $(POWER_REPORTS)/workload/summary.txt $(POWER_DIR)/timing/registers_ss.tsv \
+        $(POWER_TRACE_DIR)/registers.tsv power/candidates.py \
+        $(foreach span,$(POWER_SPANS),$(POWER_REPORTS)/mapped_$(span)/summary.txt)
+	python3 power/candidates.py $(POWER_DIR) $(POWER_ACTIVITY) $(POWER_NETLIST) > $@.new
+	mv $@.new $@
+	@cat $@
