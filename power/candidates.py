@@ -176,7 +176,7 @@ def main():
     # Synchronizer and reset-release stages keep a free-running clock, so
     # that a crossing keeps its full cycles
     candidates = []
-    by_source = defaultdict(lambda: [0.0, 0])
+    by_source = defaultdict(lambda: [0.0, 0, 0])
     for group, cells_of_group in members.items():
         if re.search(r"(_sync|_reset)\.stage\d$", group):
             continue
@@ -218,6 +218,7 @@ def main():
             gates_added += count
             by_source["DE" if enable else "change"][0] += gate_saving_w
             by_source["DE" if enable else "change"][1] += count
+            by_source["DE" if enable else "change"][2] += len(cells_of_gate)
             for cell in cells_of_gate:
                 row = timing.get(cell)
                 if not enable or not row or "NA" in (row["enable_slack_ns"], row["leaf_arrival_ns"]):
@@ -254,8 +255,9 @@ def main():
     negative = [candidate for candidate in positive if candidate[9] and candidate[9][0] < 0]
     print(f"groups whose enable would miss the gate's earlier clock: {len(negative)}")
     print(f"gates per enable: one per {int(round(leaf_fanout))} registers (mean registers per leaf clock net)")
-    for source, (saving_w, count) in sorted(by_source.items()):
-        print(f"open share from {source}: {1e3 * saving_w:.2f} mW with {count} gates")
+    for source, (saving_w, count, gated_registers) in sorted(by_source.items()):
+        print(f"open share from {source}: {1e3 * saving_w:.2f} mW with {count} gates "
+              f"before {gated_registers} registers")
 
     by_unit = defaultdict(lambda: [0.0, 0])
     for candidate in positive:

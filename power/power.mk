@@ -61,12 +61,14 @@ $(POWER_TRACE_DIR)/registers.tsv: $(POWER_TRACE_DIR)/trace.txt power/count.py
 # ---------------------------------------------------------------------------
 
 # Sign-off's corner, parasitics and workload activity on the released
-# layout; the parts must come to sign-off's total
+# layout; the parts must come to sign-off's total. POWER_SRAM_LIB can name
+# another typical view of the SRAM to read in place of the kit's.
 power-split: $(POWER_REPORTS)/workload/summary.txt
 
 $(POWER_DIR)/workload/instances.tsv: $(POWER_DEF) $(POWER_ACTIVITY) power/split.tcl $(MACRO_LEF)
 	@mkdir -p $(@D)
 	POWER_OUT=$(@D) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF_TT) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    $(if $(POWER_SRAM_LIB),POWER_SRAM_LIB=$(POWER_SRAM_LIB)) \
 	    POWER_COMPLETE=1 $(POWER_OPENROAD) power/split.tcl > $(@D)/split.log 2>&1 \
 	    || { tail -n 20 $(@D)/split.log; exit 1; }
 	@grep -q '^POWER FINISHED' $(@D)/split.log || { tail -n 20 $(@D)/split.log; exit 1; }
