@@ -20,15 +20,16 @@ study is built into the design.
 Every figure below comes from the release's clean-checkout build, whose
 sign-off run is the one of the sign-off record, section 1: the patched
 layout (``build/patch``) and that run (``build/signoff/olearia_warp``).
-The study reads them and writes only under ``build/power``. Sign-off's power log names the corner that it read,
-and the study reads the same one: the kit's ``tt_025C_1v80`` cells, the
-SRAM's typical view, sign-off's extraction at that corner
-(``parasitics/tt_025C_1v80.spef``), the released DEF, and the activity
-of sign-off's gate-level run of the workload (``activity/activity.tcl``,
-54,161 core cycles, every one of 460,716 connected pins annotated). The
-power engine is OpenROAD's, as in sign-off, so the sums compare like with
-like. As sign-off's power run does, it defines no clock. Every pin keeps its
-recorded rate, so the 15 gated clocks are not taken at the full clock rate.
+The study reads them and writes only under ``build/power``. Sign-off's
+power log names the corner that it read, and the study reads the same one:
+the kit's ``tt_025C_1v80`` cells, the SRAM's typical view, sign-off's
+extraction at that corner (``parasitics/tt_025C_1v80.spef``), the released
+DEF, and the activity of sign-off's gate-level run of the workload
+(``activity/activity.tcl``, 54,161 core cycles, every one of 460,716
+connected pins annotated). The power engine is OpenROAD's, as in sign-off,
+so the sums compare like with like. As sign-off's power run does, it
+defines no clock. Every pin keeps its recorded rate, so the 15 gated
+clocks are not taken at the full clock rate.
 
 The study's own steps are these.
 
