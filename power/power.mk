@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: power-study power-trace power-split power-timing power-idle power-candidates \
-        power-test
+        power-test power-table
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -55,6 +55,10 @@ $(POWER_TRACE_DIR)/trace.txt: $(POWER_TRACE_DIR)/power_monitor.svh power/trace.s
 
 $(POWER_TRACE_DIR)/registers.tsv: $(POWER_TRACE_DIR)/trace.txt power/count.py
 	python3 power/count.py $(POWER_TRACE_DIR)/groups.tsv $< $(POWER_TRACE_DIR)
+
+# Every group's share, written into the run records
+power-table: $(POWER_TRACE_DIR)/trace.txt power/count.py
+	python3 power/count.py $(POWER_TRACE_DIR)/groups.tsv $< $(POWER_TRACE_DIR) --table runs/power_registers.txt
 
 # ---------------------------------------------------------------------------
 # Power at tt by unit and kind

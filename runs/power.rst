@@ -214,8 +214,9 @@ run (``FIGURE cycles 53120``, ``FIGURE sustained_pct 88.35``,
 The count leaves out the first 64 cycles, in which every register starts
 unknown, and counts 54,096.
 
-The share of registers by how often their group takes a new value is
-given below (``build/power/trace/registers.tsv``).
+Every group's share stands in ``power_registers.txt`` beside this record,
+which ``make power-table`` writes from the trace. The share of registers by
+how often their group takes a new value is given below.
 
 .. table:: Registers by share of cycles with a new value
 
@@ -496,6 +497,7 @@ in ``POWER_PATCH_DIR`` and ``POWER_SIGNOFF_DIR`` as in section 1.
                                     ``make power-split``       ``reports/workload/banks.tsv``
    Registers by share, groups       ``make power-trace``,      ``trace/registers.tsv``,
                                     ``make power-split``       ``reports/workload/groups.tsv``
+   Every group's share              ``make power-table``       ``runs/power_registers.txt``
    Clock gates of release 1.2       ``make power-candidates``  ``reports/candidates.txt``
    Power from trace spans           ``make power-idle``        ``reports/mapped_*/summary.txt``
    Candidates and their totals      ``make power-study``       ``reports/candidates.txt``
