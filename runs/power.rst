@@ -497,7 +497,7 @@ in ``POWER_PATCH_DIR`` and ``POWER_SIGNOFF_DIR`` as in section 1.
                                     ``make power-split``       ``reports/workload/banks.tsv``
    Registers by share, groups       ``make power-trace``,      ``trace/registers.tsv``,
                                     ``make power-split``       ``reports/workload/groups.tsv``
-   Every group's share              ``make power-table``       ``runs/power_registers.txt``
+   Every group's share              ``make power-table``       ``power_registers.txt`` in runs/
    Clock gates of release 1.2       ``make power-candidates``  ``reports/candidates.txt``
    Power from trace spans           ``make power-idle``        ``reports/mapped_*/summary.txt``
    Candidates and their totals      ``make power-study``       ``reports/candidates.txt``
