@@ -301,20 +301,21 @@ def main():
     # ------------------------------------------------------------------
     # Idle power
     # ------------------------------------------------------------------
-    section("Block power from trace spans mapped onto the netlist")
+    section("Block power with no frame: gate-level spans and RTL trace mapped onto the netlist")
     spans = {row["span"]: row for row in rows(os.path.join(folder, "trace", "spans.tsv"))}
-    for span in ("workload", "enable_clear", "enable_idle"):
-        with open(os.path.join(reports, f"mapped_{span}", "summary.txt")) as handle:
+    for run, span in (("gate", "enable_clear"), ("gate", "enable_idle"), ("mapped", "enable_clear"),
+                      ("mapped", "enable_idle"), ("mapped", "workload")):
+        with open(os.path.join(reports, f"{run}_{span}", "summary.txt")) as handle:
             text = handle.read()
         total = float(re.search(r"sum of the parts:\s+([0-9.]+)", text).group(1))
-        print(f"{span:14s} {spans[span]['cycles']:>6s} cycles  {total:8.2f} mW")
+        print(f"{run:6s} {span:14s} {spans[span]['cycles']:>6s} cycles  {total:8.2f} mW")
         for line in text.splitlines():
             if re.match(r"^(sram|clock_tree|clock_gates|register_clock|other_sequential|logic|leakage)\s", line):
                 print("    " + line)
 
-    section("Engine gate while no frame is active (span enable_idle)")
-    idle = Tree(os.path.join(folder, "mapped_enable_idle"))
-    units = units_table(os.path.join(reports, "mapped_enable_idle", "units.tsv"))
+    section("Engine gate while no frame is active (gate-level span enable_idle)")
+    idle = Tree(os.path.join(folder, "gate_enable_idle"))
+    units = units_table(os.path.join(reports, "gate_enable_idle", "units.tsv"))
     engine_registers = sum(row["register_clock"] for unit, row in units.items() if ENGINE.match(unit))
     engine_other = sum(row["other_sequential"] + row["logic"] for unit, row in units.items() if ENGINE.match(unit))
     sram = units.get("u_bank", {}).get("sram", 0.0)
@@ -327,7 +328,7 @@ def main():
 
     liberty_sram = sum(float(row["internal_mw"]) + float(row["switching_mw"]) + float(row["clock_pins_mw"])
                        for row in macro_power.values())
-    with open(os.path.join(reports, "mapped_enable_idle", "summary.txt")) as handle:
+    with open(os.path.join(reports, "gate_enable_idle", "summary.txt")) as handle:
         idle_mw = float(re.search(r"sum of the parts:\s+([0-9.]+)", handle.read()).group(1))
     print(f"idle power {idle_mw:.2f} mW; engine register clock pins {engine_registers:.2f} mW, "
           f"engine data and logic {engine_other:.2f} mW, SRAM {sram:.2f} mW of which "

@@ -107,16 +107,43 @@ $(POWER_DIR)/timing/registers_ss.tsv: $(POWER_DEF) power/gate_timing.tcl $(MACRO
 	@grep -q '^TIMING FINISHED' $(@D)/timing.log || { tail -n 20 $(@D)/timing.log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Idle power from trace spans
+# Power with no frame
 # ---------------------------------------------------------------------------
 
-# Register toggles of a span of the RTL trace on the netlist's registers;
-# the rest of the logic takes the activity that the power engine
-# propagates from them. The whole workload mapped this way is set beside
-# sign-off's gate-level figure.
-power-idle: $(foreach span,$(POWER_SPANS),$(POWER_REPORTS)/mapped_$(span)/summary.txt)
+# Two ways to the spans without a frame. The routed netlist runs the
+# workload in the simulator and dumps one span, which the power engine
+# reads as it stands. The RTL trace's register toggles are set on the
+# netlist's registers, and the engine propagates the rest; the whole
+# workload mapped this way is set beside sign-off's gate-level figure.
+POWER_IDLE_SPANS := enable_clear enable_idle
 
-.PRECIOUS: $(POWER_DIR)/mapped_%/activity.tsv $(POWER_DIR)/mapped_%/instances.tsv
+power-idle: $(foreach span,$(POWER_SPANS),$(POWER_REPORTS)/mapped_$(span)/summary.txt) \
+            $(foreach span,$(POWER_IDLE_SPANS),$(POWER_REPORTS)/gate_$(span)/summary.txt)
+
+.PRECIOUS: $(POWER_DIR)/mapped_%/activity.tsv $(POWER_DIR)/mapped_%/instances.tsv \
+           $(POWER_DIR)/gate/%.vcd $(POWER_DIR)/gate_%/instances.tsv
+
+$(POWER_DIR)/gate/%.vcd: $(POWER_TRACE_DIR)/registers.tsv $(POWER_NETLIST) power/gate_trace.sv $(POWER_TB_FILES)
+	@mkdir -p $(@D)
+	$(SIM_CHECK) power_gate_trace power/gate_trace.sv $(POWER_TB_FILES) $(POWER_NETLIST) $(KIT_MODELS) \
+	    +test=workload +vcd=$@.new \
+	    $$(awk -F'\t' '$$1 == "$*" { print "+first=" $$2, "+last=" $$3 }' $(POWER_TRACE_DIR)/spans.tsv) \
+	    > $(@D)/$*.log 2>&1 || { grep -v ' Reading \| Writing ' $(@D)/$*.log | tail -n 20; exit 1; }
+	@sed -i '/ Reading \| Writing /d' $(@D)/$*.log
+	@grep -q '^SPAN DUMPED' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@! grep -q '^CHECK FAIL' $(@D)/$*.log || { grep '^CHECK FAIL' $(@D)/$*.log | head; exit 1; }
+	mv $@.new $@
+
+$(POWER_DIR)/gate_%/instances.tsv: $(POWER_DIR)/gate/%.vcd power/split.tcl
+	@mkdir -p $(@D)
+	POWER_OUT=$(@D) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF_TT) POWER_VCD=$< \
+	    POWER_VCD_SCOPE=power_gate_trace/u_bench/dut \
+	    POWER_COMPLETE=0 $(POWER_OPENROAD) power/split.tcl > $(@D)/split.log 2>&1 \
+	    || { tail -n 20 $(@D)/split.log; exit 1; }
+	@grep -q '^POWER FINISHED' $(@D)/split.log || { tail -n 20 $(@D)/split.log; exit 1; }
+
+$(POWER_REPORTS)/gate_%/summary.txt: $(POWER_DIR)/gate_%/instances.tsv power/report.py
+	python3 power/report.py $(POWER_DIR)/gate_$* $(POWER_NETLIST) $(POWER_LIMITS) $(@D)
 
 $(POWER_DIR)/mapped_%/activity.tsv: $(POWER_TRACE_DIR)/registers.tsv $(POWER_DIR)/workload/instances.tsv power/map.py
 	@mkdir -p $(@D)
@@ -140,7 +167,8 @@ power-candidates: $(POWER_REPORTS)/candidates.txt
 
 $(POWER_REPORTS)/candidates.txt: $(POWER_REPORTS)/workload/summary.txt $(POWER_DIR)/timing/registers_ss.tsv \
         $(POWER_TRACE_DIR)/registers.tsv power/candidates.py \
-        $(foreach span,$(POWER_SPANS),$(POWER_REPORTS)/mapped_$(span)/summary.txt)
+        $(foreach span,$(POWER_SPANS),$(POWER_REPORTS)/mapped_$(span)/summary.txt) \
+        $(foreach span,$(POWER_IDLE_SPANS),$(POWER_REPORTS)/gate_$(span)/summary.txt)
 	python3 power/candidates.py $(POWER_DIR) $(POWER_ACTIVITY) $(POWER_NETLIST) > $@.new
 	mv $@.new $@
 	@cat $@

@@ -37,38 +37,48 @@ set_load 0.010 [all_outputs]
 # ===========================================================================
 
 # Either the sign-off run's annotation (transitions per second and duty of
-# every pin and port) or a table of the same figures mapped from a trace
-set file [open $::env(POWER_ACTIVITY)]
-while {[gets $file line] >= 0} {
-    if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> name rate duty]} {
-        set activity([string map {\\ {}} $name]) [list $rate $duty]
-    } elseif {[llength [set fields [split $line \t]]] == 3} {
-        lassign $fields name rate duty
-        set activity($name) [list $rate $duty]
-    }
-}
-close $file
-puts "ACTIVITY [array size activity] names from $::env(POWER_ACTIVITY)"
-
+# every pin and port), a table of the same figures mapped from a trace, or
+# a VCD of a simulated span
 set annotated 0
 set missing 0
-foreach pin [get_pins -hierarchical *] {
-    set name [string map {\\ {} / .} [get_full_name $pin]]
-    if {[info exists activity($name)]} {
-        sta::set_power_pin_activity $pin {*}$activity($name)
-        incr annotated
-    } elseif {[$pin net] ne "NULL" && ![$pin is_pwr_gnd]} {
-        incr missing
-        if {$missing <= 5} { puts "NO ACTIVITY $name" }
+if {[info exists ::env(POWER_VCD)]} {
+    # The reader wants the clocks, which go again once it has set every pin
+    create_clock -name clk_core -period 9.52 [get_ports clk_core]
+    create_clock -name clk_fabric -period 20.0 [get_ports clk_fabric]
+    read_vcd -scope $::env(POWER_VCD_SCOPE) $::env(POWER_VCD)
+    delete_clock [all_clocks]
+    report_activity_annotation
+} else {
+    set file [open $::env(POWER_ACTIVITY)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> name rate duty]} {
+            set activity([string map {\\ {}} $name]) [list $rate $duty]
+        } elseif {[llength [set fields [split $line \t]]] == 3} {
+            lassign $fields name rate duty
+            set activity($name) [list $rate $duty]
+        }
     }
-}
-foreach port [get_ports *] {
-    set name [string map {\\ {}} [get_full_name $port]]
-    if {[info exists activity($name)]} {
-        sta::set_power_input_port_activity $port {*}$activity($name)
+    close $file
+    puts "ACTIVITY [array size activity] names from $::env(POWER_ACTIVITY)"
+
+    foreach pin [get_pins -hierarchical *] {
+        set name [string map {\\ {} / .} [get_full_name $pin]]
+        if {[info exists activity($name)]} {
+            sta::set_power_pin_activity $pin {*}$activity($name)
+            incr annotated
+        } elseif {[$pin net] ne "NULL" && ![$pin is_pwr_gnd]} {
+            incr missing
+            if {$missing <= 5} { puts "NO ACTIVITY $name" }
+        }
     }
+    foreach port [get_ports *] {
+        set name [string map {\\ {}} [get_full_name $port]]
+        if {[info exists activity($name)]} {
+            sta::set_power_input_port_activity $port {*}$activity($name)
+        }
+    }
+    puts "ANNOTATED $annotated pins, $missing connected pins without a figure"
 }
-puts "ANNOTATED $annotated pins, $missing connected pins without a figure"
 
 # The sign-off annotation covers every pin, so a gap means that the
 # activity and the layout do not belong together
@@ -171,15 +181,18 @@ foreach port {clk_core clk_fabric} {
 # ===========================================================================
 
 # A register's internal power at its clock pin alone: the same register
-# with every other pin held still, each at its own duty
+# with every other pin held still, each at its own duty. The duties are
+# read before any is set, because each setting makes the engine propagate
+# again on the next reading.
+set still {}
 foreach inst $flops {
     foreach pin [get_pins -of_objects $inst] {
         if {[$pin is_pwr_gnd] || [get_property $pin lib_pin_name] eq "CLK"} { continue }
-        set name [string map {\\ {} / .} [get_full_name $pin]]
-        set duty 0.5
-        if {[info exists activity($name)]} { set duty [lindex $activity($name) 1] }
-        sta::set_power_pin_activity $pin 0.0 $duty
+        lappend still $pin [lindex [get_property $pin activity] 1]
     }
+}
+foreach {pin duty} $still {
+    sta::set_power_pin_activity $pin 0.0 $duty
 }
 set table [open $output/register_clock.tsv w]
 puts $table "instance\tclock_internal_w"
