@@ -45,8 +45,10 @@ The study's own steps are these.
                            per register group (``power/count.py``)
    ``make power-timing``   clock arrivals and enable slack at ss
                            (``power/gate_timing.tcl``)
-   ``make power-idle``     trace spans mapped onto the netlist
-                           (``power/map.py``) and their power
+   ``make power-idle``     spans without a frame, simulated on the routed
+                           netlist (``power/gate_trace.sv``) and mapped
+                           from the RTL trace (``power/map.py``), and
+                           their power
    ``make power-study``    all of the above and the candidates
                            (``power/candidates.py``)
    ``make power-test``     the count on made-up traces, and the sum check
@@ -302,36 +304,47 @@ cycle.
 The workload has two spans without a frame: cycles 64 to 277 with ENABLE
 clear, while the first case is programmed, and cycles 17,514 to 17,834
 with ENABLE set and no frame active, between the first and second frames.
-Both include bus accesses to the registers. For each span, and for the
-whole workload as a check, ``power/map.py`` sets each register's output to
-its group's toggle rate in the span, the clocks to their full rate, the
-other inputs and the SRAM outputs still (the workload's own rates for the
-check), and the power engine propagates the rest. This is the RTL trace
-mapped onto the netlist, not a gate-level simulation of the routed netlist.
+Both include bus accesses to the registers. Each span's power was found in
+two ways (``make power-idle``).
 
-The table gives the result (``make power-idle``,
-``build/power/reports/mapped_*/summary.txt``).
+- Gate-level simulation of the routed netlist. ``power/gate_trace.sv``
+  runs the workload case on the released netlist with the kit's cell and
+  SRAM models, dumps the span to a VCD from its first cycle and ends after
+  its last, and the power run reads that VCD (every one of 461,130 pins
+  annotated). The first frame took 17,229 cycles here as in the RTL run,
+  and no check failed up to the span's end.
+- The RTL trace mapped onto the netlist. ``power/map.py`` sets each
+  register's output to its group's toggle rate in the span, the clocks to
+  their full rate and the other inputs and SRAM outputs still, and the
+  power engine propagates the rest. The whole workload mapped the same way
+  (with the workload's own port and SRAM output rates) is the check.
 
-.. table:: Block power from trace spans mapped onto the netlist, tt (mW)
+The table gives the results (``build/power/reports/gate_*`` and
+``mapped_*``, ``summary.txt``).
 
-   ====================  ======  ======  ======  =====  =====  ======  ======
-   Span                  Cycles  SRAM    Tree    Reg.   Other  Logic   Total
-                                                 clock  seq.
-   ====================  ======  ======  ======  =====  =====  ======  ======
-   ENABLE clear          214     117.68  18.86   56.14  0.19   1.08    194.20
-   ENABLE set, no frame  321     117.68  18.86   56.14  0.19   1.09    194.20
-   Whole workload        54,096  117.68  18.85   56.13  34.80  358.25  585.97
-   ====================  ======  ======  ======  =====  =====  ======  ======
+.. table:: Block power with no frame, tt (mW)
 
-The check shows the mapping's limit. Propagated activity puts the workload's
-logic at 358 mW against 79.9 mW from sign-off's gate-level run, because the
-engine treats the inputs of each gate as independent. With no frame the
-registers hardly move, so the propagated logic is near 1 mW either way, and
-the clock, register-clock and SRAM parts do not depend on the propagation
-at all. The two idle figures are therefore sound to within a few mW.
-ENABLE stops no clock, so both spans draw the same. With no frame the
-block still draws 194.2 mW, 69% of its workload power, almost all of it in
-clocks and SRAM clock edges.
+   ========================  ======  ======  =====  =====  =====  ======  ======
+   Span and method           Cycles  SRAM    Tree   Reg.   Other  Logic   Total
+                                                    clock  seq.
+   ========================  ======  ======  =====  =====  =====  ======  ======
+   ENABLE clear, gate level  214     117.68  18.86  56.14  0.15   0.30    193.38
+   ENABLE set, no frame,     321     117.68  18.86  56.15  0.16   0.33    193.43
+   gate level
+   ENABLE clear, mapped      214     117.68  18.86  56.14  0.19   1.08    194.20
+   ENABLE set, no frame,     321     117.68  18.86  56.14  0.19   1.09    194.20
+   mapped
+   Whole workload, mapped    54,096  117.68  18.85  56.13  34.80  358.25  585.97
+   ========================  ======  ======  =====  =====  =====  ======  ======
+
+The two methods agree within 0.8 mW on both spans, since with no frame the
+registers hardly move and the clock, register-clock and SRAM parts do not
+depend on the data. On the whole workload the mapping puts logic at 358 mW
+against 79.9 mW from sign-off's gate-level run, because the engine treats
+the inputs of each gate as independent, so it is of use only where the
+registers hardly move. ENABLE stops no clock, so both spans draw the same.
+With no frame the block still draws 193.4 mW, 69% of its workload power,
+almost all of it in clocks and SRAM clock edges.
 
 8 Candidates for power recovery
 ===============================
@@ -424,18 +437,18 @@ The units that work only during a frame (lanes, tag unit, fill unit,
 prefetcher, bank ports, crossbar, interpolators and output) can stop while
 no frame is active and the fill unit is idle. The register file, the
 sequencer, the crossing and the bus slave stay clocked to take a
-``sync_frame`` or a bus access. In the span with ENABLE set and no frame,
-stopping the engine's 52.97 mW of register clock power and the tree cells
-that feed only the engine saves the amounts below.
+``sync_frame`` or a bus access. In the gate-level span with ENABLE set and
+no frame, stopping the engine's 52.97 mW of register clock power and the
+tree cells that feed only the engine saves the amounts below.
 
-.. table:: Engine gate, span with ENABLE set and no frame, tt
+.. table:: Engine gate, gate-level span with ENABLE set and no frame, tt
 
    ===================================  ==========  =====  =======  ========
    Gate stops                           Tree cells  Gates  Saves    Left
                                                            mW       mW
    ===================================  ==========  =====  =======  ========
-   engine registers and their tree      669         107    66.03    128.17
-   the same and the 24 SRAM clocks      759         59     138.23   55.97
+   engine registers and their tree      669         107    66.03    127.39
+   the same and the 24 SRAM clocks      759         59     138.23   55.20
    ===================================  ==========  =====  =======  ========
 
 The gates stand at the inputs of the highest tree cells that feed only the
@@ -467,8 +480,8 @@ macros.
                                             1.2
    =======================================  ==========  ==========
    Workload power, sign-off at tt           280.4 mW    230 mW
-   ENABLE set, no frame (mapped trace)      194.2 mW    60 mW
-   ENABLE clear (mapped trace)              194.2 mW    60 mW
+   ENABLE set, no frame (gate level)        193.4 mW    60 mW
+   ENABLE clear (gate level)                193.4 mW    60 mW
    Clock gates                              15          at most 650
    Registers behind gates in a frame        812         at least 5,500
    Setup and hold, sign-off limits          pass        pass
@@ -499,23 +512,26 @@ in ``POWER_PATCH_DIR`` and ``POWER_SIGNOFF_DIR`` as in section 1.
                                     ``make power-split``       ``reports/workload/groups.tsv``
    Every group's share              ``make power-table``       ``power_registers.txt`` in runs/
    Clock gates of release 1.2       ``make power-candidates``  ``reports/candidates.txt``
-   Power from trace spans           ``make power-idle``        ``reports/mapped_*/summary.txt``
+   Block power with no frame        ``make power-idle``        ``reports/gate_*/summary.txt``,
+                                                               ``reports/mapped_*/summary.txt``
    Candidates and their totals      ``make power-study``       ``reports/candidates.txt``
    ===============================  =========================  ===================================
 
-The power runs take about 5 minutes each at 4 threads, the timing run
-about 4, and the trace 15 seconds.
+The power and timing runs take 2 to 5 minutes each at 4 threads, the
+trace 15 seconds and each gate-level span about a minute.
 
 11 Unchecked items and weaknesses
 =================================
 
-- The idle figures come from the RTL trace mapped onto the netlist, not
-  from a gate-level simulation of the routed netlist. The mapping's logic
-  figure for the whole workload is 4.5 times sign-off's, so it is usable
-  only where the registers hardly move.
-- Both idle spans are short (214 and 321 cycles) and include bus accesses.
-  No longer idle run was made, since the testbench is not changed here and
-  its workload case has no longer gap.
+- The gate-level spans run without cell delays, like sign-off's activity
+  run, and from unknown register values; the frame figures before the spans
+  matched the RTL run's, and the rest of the workload was not run at gate
+  level. The mapped RTL trace puts the workload's logic at 4.5 times
+  sign-off's, so it serves only as a check on spans where registers hardly
+  move.
+- Both spans are short (214 and 321 cycles) and include bus accesses. No
+  longer idle run was made, since the testbench is not changed here and its
+  workload case has no longer gap.
 - Group-gate savings assume that a gate opens for its enable's duty in
   sign-off's activity and cut the leaf wires in proportion. The tree's
   rebuild, the gates' own wiring and the change of the registers from
