@@ -12,7 +12,7 @@
 # The patched layout and the sign-off run of the release. Both can point
 # at another build, e.g. POWER_PATCH_DIR=/path/to/build/patch.
 POWER_PATCH_DIR   ?= $(PATCH_DIR)
-POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 POWER_DIR         ?= $(BUILD)/power
 POWER_THREADS     := 4
 

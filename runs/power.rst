@@ -453,7 +453,7 @@ tree cells that feed only the engine saves the amounts below.
 
 The gates stand at the inputs of the highest tree cells that feed only the
 engine. A tree built for the gate would need far fewer. With ENABLE clear
-the figures are the same. In the workload, frames are active in 98.2% of
+the block draws 0.05 mW less, so the figures hold there too. In the workload, frames are active in 98.2% of
 cycles, so this gate saves little there (about 1.2 to 2.5 mW). It matters
 for a panel's blanking and for a disabled block. The 48 mW that the limits
 add to the macros stays in every figure.
