@@ -57,7 +57,7 @@ The study's own steps are these.
 
 The targets read the release through ``POWER_PATCH_DIR`` and
 ``POWER_SIGNOFF_DIR``, which default to ``build/patch`` and
-``build/signoff/olearia_warp``. The runs here pointed them at the release
+``build/signoff/olearia_warp`` as ``make signoff`` leaves them. The runs here pointed them at the release
 build::
 
    make power-study POWER_PATCH_DIR=/var/cache/olearia-rel15/patch \
