@@ -191,8 +191,10 @@ set and ``UNDERFLOW_COUNT`` counts one. A frame that has not started has
 left no line, so each of its sync_lines underflows. A ``sync_line`` with k
 above the panel height, or one while ``CTRL.ENABLE`` is clear, is counted
 but not checked. The sync_lines of a merged frame are counted from the last
-``sync_frame`` merged into it. The panel height is that of the active set,
-so for a frame that still waits to start it is the previous frame's.
+``sync_frame`` merged into it. The panel height is that of the set that
+the frame runs with. For a frame that still waits to start it is the
+pending set's height while ``CTRL.COMMIT`` is set, since that set will be
+copied at the start (section 4.1), and the active set's otherwise.
 
 4.5 Requests in one core cycle
 ------------------------------
@@ -220,7 +222,8 @@ run ``frames`` unless another run is given.
    pending frame                       and underflows
    A STATUS flag set by its event      the flag stays set, and the underflow is      ``pair_status_write``,
    and cleared by a write of 1         counted                                       ``line_status_write``,
-                                                                                     ``overrun_status_write``
+                                                                                     ``overrun_status_write``,
+                                                                                     ``error_status_write``
    A STATUS write and the start of a   the frame starts, BUSY and FRAME_PENDING      ``status_write_start``
    pending frame                       follow the start, and the write clears only
                                        the flags that it names
@@ -230,11 +233,27 @@ run ``frames`` unless another run is given.
                                        section 4.1
    A ``CTRL`` write and an underflow   the check takes ENABLE as it was before the   ``enable_line``
    check                               write
+   A ``CTRL`` write and a              OVERRUN takes ENABLE as it was before the     ``overrun_enable``
+   ``sync_frame`` merged into a        write, so a write that clears ENABLE in that
+   pending frame                       cycle still lets it set the flag
    An underflow and a read of          the read returns the count before the         ``count_read``
    ``UNDERFLOW_COUNT``                 underflow
    An underflow and a write to         the write is ignored and the underflow is     ``count_write``
    ``UNDERFLOW_COUNT``                 counted
+   A frame's last group leaving and a  the read returns the value before the frame   ``frame_end_read``
+   read of ``FRAME_COUNT`` or          end
+   ``FRAME_CYCLES``
+   A frame's last group leaving and a  the write is ignored and the frame is         ``frame_end_write``
+   write to ``FRAME_COUNT``            counted
+   A ``sync_line`` of a frame that     the check takes the panel height of the set   ``waiting_height``,
+   waits to start, with or without     that the frame will start with (section 4.4)  ``waiting_active_height``
+   ``COMMIT`` set
    ==================================  ============================================  ========================
+
+An error beat is taken in the cycle in which it is on the port and acts in
+the next one, like a sync input. The RTL of release 1.2 meets every row but
+the committed case of ``waiting_height``: it checks a waiting frame against
+the active set's height (design review, finding U3).
 
 The per-frame counters, ``FRAME_COUNT`` and ``FRAME_CYCLES`` never meet a
 frame start. A frame starts only in a cycle after the previous frame's last
@@ -250,3 +269,29 @@ memory must be discarded by the interconnect, which the AXI reset rules
 require. A core reset during a stream transfer drops ``pix_valid`` at once.
 A reset of either clock domain during a register access completes it whole
 or drops it whole (specification, section 2.3).
+
+4.7 Read responses
+------------------
+
+The block issues only normal reads, with ARLOCK tied to 0, so a correct
+interconnect answers each beat with OKAY, SLVERR or DECERR. The fill unit
+treats the beat alike whatever its response: its data is written to the
+banks as returned, and the row completes as usual. The table gives what
+each ``axi_rresp`` value does to ``STATUS.AXI_ERROR``.
+
+.. table:: Read responses
+
+   ===========  ======  =========================================  =======================
+   Response     Value   Effect                                     Run
+   ===========  ======  =========================================  =======================
+   OKAY         2'b00   none                                       every run
+   EXOKAY       2'b01   sets AXI_ERROR (a normal read answered as  ``backpressure``
+                        exclusive)
+   SLVERR       2'b10   sets AXI_ERROR                             ``backpressure``,
+                                                                   ``frames``
+   DECERR       2'b11   sets AXI_ERROR                             ``backpressure``
+   ===========  ======  =========================================  =======================
+
+The flag stays set until a write of 1 clears it (section 4.5). The pixels
+made from an erroneous beat are those of its returned data, so they may be
+wrong, and software that sees AXI_ERROR should treat the frame as damaged.

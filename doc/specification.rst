@@ -509,8 +509,9 @@ one row parity in the same cycle. Beat j of row r of a tile covers columns
 4j to 4j + 3. ``axi_rready`` is high outside reset. The unit keeps up to 18
 bursts outstanding, enough to stream one beat a cycle at a memory latency of
 48 cycles with bursts of three beats. Data returns in order, since every
-burst uses one ID. An error response (SLVERR or DECERR) sets
-``STATUS.AXI_ERROR``, and the beat is written as returned.
+burst uses one ID. Every response other than OKAY sets
+``STATUS.AXI_ERROR``, including EXOKAY, which a normal read should never
+receive. The beat is written as returned whatever its response.
 
 7 Prefetch
 ==========
@@ -574,7 +575,10 @@ counts in ``UNDERFLOW_COUNT``. A ``sync_line`` in the cycle of a
 count and lines and is not counted for the new one. Lines past the panel
 height are not checked, nothing is checked while ``CTRL.ENABLE`` is clear,
 and a frame that is still waiting to start underflows at its first
-``sync_line``.
+``sync_line``. The height is that of the set that the frame runs with, so
+a frame still waiting to start is checked against the pending set's
+height while ``CTRL.COMMIT`` is set and against the active set's
+otherwise.
 
 Both sync inputs are sampled at the end of the cycle in which they are
 high, so a ``sync_line`` in cycle n is checked in cycle n + 1, the cycle in
