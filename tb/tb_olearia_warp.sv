@@ -1472,6 +1472,26 @@ module tb_olearia_warp;
         reg_write(REG_STATUS, STATUS_AXI_ERROR);
         reg_expect(REG_STATUS, STATUS_AXI_ERROR, 32'h0, "AXI_ERROR after writing 1 to it");
         u_memory.error_on = 1'b0;
+        check_exokay();
+    endtask
+
+    // The block issues only normal reads, so EXOKAY is an interconnect fault,
+    // which sets AXI_ERROR like SLVERR and DECERR
+    task automatic check_exokay();
+        int cycles;
+        u_memory.reset_statistics();
+        u_memory.error_on   = 1'b1;
+        u_memory.error_low  = case_base;
+        u_memory.error_high = case_base + case_stride * 32'(case_src_height);
+        u_memory.error_resp = 2'b01;
+        run_frame(0, cycles);
+        check(u_memory.error_beats > 0, "no beat was answered with EXOKAY");
+        check(u_memory.error_beats == u_memory.beats,
+              $sformatf("%0d of %0d beats answered with EXOKAY", u_memory.error_beats, u_memory.beats));
+        reg_expect(REG_STATUS, STATUS_AXI_ERROR, STATUS_AXI_ERROR, "AXI_ERROR after EXOKAY");
+        reg_write(REG_STATUS, STATUS_AXI_ERROR);
+        reg_expect(REG_STATUS, STATUS_AXI_ERROR, 32'h0, "AXI_ERROR after writing 1 to it");
+        u_memory.error_on = 1'b0;
     endtask
 
     // =======================================================================
@@ -2254,6 +2274,226 @@ module tb_olearia_warp;
             check_read_count(offset);
         end
         check_write_count();
+        check_further_meetings();
+    endtask
+
+    // =======================================================================
+    // frames: error beats, OVERRUN, frame ends and waiting heights
+    // =======================================================================
+
+    int          open_faults      = 0;
+    logic [63:0] error_beat_cycle = 64'd0;
+    logic [31:0] waiting_words [0:63];
+
+    // Core cycle of the last beat taken with an error response
+    always @(posedge clk_core) begin
+        if (axi_rvalid && axi_rready && axi_rresp != 2'b00) begin
+            error_beat_cycle = cycle;
+        end
+    end
+
+    // A read address let go in cycle r is taken at the end of r + 1, and the
+    // memory puts its first beat on the port latency cycles later, or one
+    // cycle later at a latency of 0
+    task automatic release_read(input logic [63:0] beat_at, input string label);
+        logic [63:0] release_at;
+        release_at = beat_at - 64'((u_memory.latency > 0) ? u_memory.latency + 1 : 2);
+        if (cycle >= release_at) begin
+            fail($sformatf("%s: read release due in cycle %0d, already in cycle %0d", label, release_at, cycle));
+            return;
+        end
+        while (cycle < release_at) begin
+            core_slot();
+        end
+        u_memory.arready_pct = 100;
+    endtask
+
+    // The frame's first read address waits on axi_arready, and only its
+    // first beat is answered with SLVERR, in the cycle before it acts,
+    // offset cycles after the core performs a write of 1 to AXI_ERROR
+    task automatic check_error_status_write(input int offset);
+        logic [63:0] start;
+        logic [63:0] beat_at;
+        logic [31:0] flags;
+        int          waited;
+        string       label;
+        label = $sformatf("error_status_write %0d", offset);
+        meeting_setup("smooth", 1);
+        u_memory.reset_statistics();
+        u_memory.latency     = 1;
+        u_memory.arready_pct = 0;
+        u_sink.ready_hold    = 1'b1;
+        sync_pulse();
+        waited = 0;
+        while (!axi_arvalid && waited < 200) begin
+            core_slot();
+            waited = waited + 1;
+        end
+        check(axi_arvalid, $sformatf("%s: no read address 200 cycles after sync_frame", label));
+        u_memory.error_on   = 1'b1;
+        u_memory.error_low  = axi_araddr;
+        u_memory.error_high = axi_araddr + 32'd16;
+        u_memory.error_resp = 2'b10;
+        aligned_slot(start);
+        beat_at = start + 64'(access_cycles + offset - 1);
+        fork
+            reg_write(REG_STATUS, STATUS_AXI_ERROR);
+            release_read(beat_at, label);
+        join
+        check(u_memory.error_beats == 1 && error_beat_cycle == beat_at,
+              $sformatf("%s: %0d error beats, the last in cycle %0d, expected one in %0d", label,
+                        u_memory.error_beats, error_beat_cycle, beat_at));
+        flags = (offset >= 0) ? STATUS_AXI_ERROR : 32'h0;
+        expect_flags(label, STATUS_BUSY | flags, 0);
+        meeting_finish(label, flags);
+        check(u_memory.error_beats == 1,
+              $sformatf("%s: %0d beats answered with SLVERR, expected 1", label, u_memory.error_beats));
+        u_memory.error_on = 1'b0;
+        u_memory.latency  = 48;
+    endtask
+
+    // A further sync_frame sampled offset cycles after the core performs a
+    // write that clears ENABLE, while a frame runs and another is pending
+    task automatic check_overrun_enable(input int offset);
+        logic [63:0] start;
+        logic [31:0] flags;
+        string       label;
+        label = $sformatf("overrun_enable %0d", offset);
+        meeting_setup("border_single", 2);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        sync_pulse();
+        aligned_slot(start);
+        fork
+            reg_write(REG_CTRL, 32'h0);
+            drive_syncs(1'b1, 1'b0, start + 64'(access_cycles + offset - 1), label);
+        join
+        flags = (offset <= 0) ? STATUS_OVERRUN : 32'h0;
+        expect_flags(label, STATUS_BUSY | STATUS_FRAME_PENDING | flags, 0);
+        reg_write(REG_CTRL, CTRL_ENABLE);
+        meeting_finish(label, flags);
+    endtask
+
+    // A read of FRAME_COUNT or FRAME_CYCLES performed in the cycle in which
+    // the frame's last group leaves (offset 0), or in the cycle after it
+    // (offset -1)
+    task automatic check_frame_end_read(input logic [11:0] address, input int offset);
+        logic [63:0] start;
+        logic [63:0] read_cycle;
+        logic [31:0] old_value;
+        logic [31:0] value;
+        logic [31:0] new_value;
+        int          first_done;
+        int          cycles;
+        string       name;
+        string       label;
+        name  = (address == REG_FRAME_COUNT) ? "FRAME_COUNT" : "FRAME_CYCLES";
+        label = $sformatf("frame_end_read %s %0d", name, offset);
+        meeting_setup("border_single", 1);
+
+        // A short frame first, so that the held frame's length differs
+        run_frame(0, cycles);
+        reg_read(address, old_value);
+        first_done = u_sink.frames_done + 1;
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        wait_reads_done();
+        aligned_slot(start);
+        read_cycle = start + 64'(access_cycles);
+        fork
+            reg_read(address, value);
+            release_one_group(read_cycle + 64'(offset) - 64'd1, label);
+        join
+        wait_frames_done(first_done);
+        check(u_sink.last_group_cycle == read_cycle + 64'(offset),
+              $sformatf("%s: last group left %0d cycles after the read", label,
+                        $signed(u_sink.last_group_cycle - read_cycle)));
+        reg_read(address, new_value);
+        check(new_value != old_value, $sformatf("%s: 0x%08x before and after the frame", label, new_value));
+        check(value == ((offset >= 0) ? old_value : new_value),
+              $sformatf("%s: read 0x%08x, before the frame 0x%08x, after it 0x%08x", label, value, old_value,
+                        new_value));
+        meeting_finish(label, 32'h0);
+    endtask
+
+    // A write to FRAME_COUNT performed in the cycle in which the frame's last
+    // group leaves
+    task automatic check_frame_end_write();
+        logic [63:0] start;
+        logic [63:0] write_cycle;
+        logic [31:0] old_value;
+        int          first_done;
+        meeting_setup("border_single", 1);
+        reg_read(REG_FRAME_COUNT, old_value);
+        first_done = u_sink.frames_done + 1;
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        wait_reads_done();
+        aligned_slot(start);
+        write_cycle = start + 64'(access_cycles);
+        fork
+            reg_write(REG_FRAME_COUNT, 32'h0);
+            release_one_group(write_cycle - 64'd1, "frame_end_write");
+        join
+        wait_frames_done(first_done);
+        check(u_sink.last_group_cycle == write_cycle,
+              $sformatf("frame_end_write: last group left %0d cycles after the write",
+                        $signed(u_sink.last_group_cycle - write_cycle)));
+        reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, old_value + 32'd1, "frame_end_write");
+        meeting_finish("frame_end_write", 32'h0);
+    endtask
+
+    // The lead frame is held on its first group while a frame of a second
+    // set waits behind it, with that set committed or not. The waiting
+    // frame's sync_lines are checked against the panel height of the set it
+    // will start with, and its frame is then checked against that set.
+    task automatic check_waiting_height(input string lead, input string waiting, input logic commit,
+                                        input int lines, input int underflows);
+        string name;
+        string label;
+        name  = commit ? "waiting_height" : "waiting_active_height";
+        label = $sformatf("%s, %s then %s", name, lead, waiting);
+        meeting_setup(lead, 1);
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        $readmemh({"tests/cases/", waiting, ".cfg.hex"}, waiting_words);
+        for (int index = 0; index < 14; index++) begin
+            reg_write(REG_SRC_BASE + 12'(4 * index), waiting_words[index]);
+        end
+        if (commit) begin
+            reg_write(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+        end
+        sync_pulse();
+        for (int line = 0; line < lines; line++) begin
+            line_pulse();
+        end
+        expect_flags(label, STATUS_BUSY | STATUS_FRAME_PENDING | STATUS_UNDERFLOW, underflows);
+        u_sink.ready_hold = 1'b0;
+        wait_frames_done(u_sink.frames_done + 1);
+        load_case(commit ? waiting : lead);
+        u_sink.expect_frame(0);
+        meeting_finish(label, STATUS_UNDERFLOW);
+    endtask
+
+    task automatic check_further_meetings();
+        for (int offset = -1; offset <= 1; offset++) begin
+            check_error_status_write(offset);
+        end
+        for (int offset = -1; offset <= 1; offset++) begin
+            check_overrun_enable(offset);
+        end
+        for (int offset = -1; offset <= 0; offset++) begin
+            check_frame_end_read(REG_FRAME_COUNT, offset);
+            check_frame_end_read(REG_FRAME_CYCLES, offset);
+        end
+        check_frame_end_write();
+        check_waiting_height("border_single", "border_only", 1'b0, 5, 1);
+
+        // Listed miss, run only with +open_faults=1
+        if (open_faults != 0) begin
+            check_waiting_height("border_single", "border_only", 1'b1, 5, 4);
+            check_waiting_height("border_only", "border_single", 1'b1, 4, 1);
+        end
     endtask
 
     // =======================================================================
@@ -2593,6 +2833,7 @@ module tb_olearia_warp;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("patience=%d", patience));
+        void'($value$plusargs("open_faults=%d", open_faults));
         watchdog_cycles = watchdog_cycles * patience;
         random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
         if (random_state == 32'h0) begin
