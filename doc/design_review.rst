@@ -168,3 +168,33 @@ testbench run ``frames``, named as in the testbench notes.
          in which a pending frame starts (merged, with
          OVERRUN, no frame left pending)
    ====  ==============================================  ========  =================================================  ==========================
+
+6 Findings on release 1.2
+=========================
+
+Further directed cases, written from the block specification (sections 6
+and 9) for requests that can meet in one core cycle and for the panel
+height of a frame that waits to start, led to the findings below. The
+cases are those of the testbench run ``frames`` unless the table names
+another, as the testbench notes give them.
+
+.. table:: Findings on release 1.2
+
+   ====  ==============================================  ========  =================================================  ==========================
+   Row   Failing case                                    Severity  Fix or reason for none                             Cover
+   ====  ==============================================  ========  =================================================  ==========================
+   U3    ``border_single`` (panel height 1) held on its  moderate  Open. The waiting frame's check must take the      ``waiting_height``, run
+         group, a committed set of ``border_only``                 pending set's ``PANEL_SIZE`` height while          only with
+         (height 4) and its ``sync_frame`` pending,                ``CTRL.COMMIT`` is set: a 12-bit select between    ``+open_faults=1`` and
+         then five sync_lines: ``UNDERFLOW_COUNT``                 the pending and active heights, driven by COMMIT   failing on release 1.2;
+         rises by 1, where section 9 gives 4. With the             and the pending request, before the comparison in  ``waiting_active_height``
+         heights swapped it rises by 4 of 4 sync_lines,            ``warp_seq``. The select needs new cells, so it    passes
+         where 1 is right. The check takes the active              cannot be brought into the released layout by
+         set's height, which is the previous frame's               rewiring alone
+   U4    The interface document gives no outcome for an  low       None in the RTL. The interface specification       ``error_status_write``,
+         error beat against a write that clears                    states these outcomes as the RTL has them          ``overrun_enable``,
+         AXI_ERROR, OVERRUN against a write that clears            (sections 4.5 and 4.7)                             ``frame_end_read``,
+         ENABLE, a frame end against an access to                                                                     ``frame_end_write``, and
+         ``FRAME_COUNT`` or ``FRAME_CYCLES``, and no                                                                  the EXOKAY frame of run
+         effect of an EXOKAY response                                                                                 ``backpressure``
+   ====  ==============================================  ========  =================================================  ==========================
