@@ -2439,6 +2439,15 @@ module tb_olearia_warp;
         check_held_ready(200);
         check_held_ready(400);
         check_aged_entries(300);
+        check_single_group();
+        check_paced_offers(40, 30, 0, 1'b1);
+        for (int shift = 0; shift < 2; shift++) begin
+            check_paced_offers(228, 4, 0, 1'b0);
+            check_paced_offers(228, 4, 32, 1'b0);
+            check_single_group();
+        end
+        check_held_sweep(28, 44);
+        check_holds_after_waits(8);
     endtask
 
     // Group 13 of each line of line_stall misses while group 0 of the next
@@ -2580,6 +2589,200 @@ module tb_olearia_warp;
             core_cycles(20);
             run_frame(0, cycles);
         end
+    endtask
+
+    // A frame of one group offers it to an empty output 11 cycles after its
+    // step (specification 4.3 and 9), so that offer alone sets the register
+    task automatic check_single_group();
+        int          cycles;
+        logic [31:0] value;
+        load_case("border_single");
+        program_case();
+        core_cycles(20);
+        run_frame(0, cycles);
+        reg_read(REG_HIT_LATENCY_MAX, value);
+        check(value == 32'd11,
+              $sformatf("one-group frame: HIT_LATENCY_MAX %0d, expected 11", value));
+    endtask
+
+    // sync_frame sampled in a cycle with the given remainder modulo 64, so
+    // that two phases 32 apart give the frame's stamps opposite values of
+    // bit 5
+    task automatic sync_at_phase(input int phase);
+        while (int'(cycle % 64) != phase) begin
+            core_slot();
+        end
+        sync_pulse();
+    endtask
+
+    // pix_ready is held low from before a border_only frame and raised for
+    // one cycle at a time. Groups 1 to 8 step in cycles n + 4 to n + 11 of a
+    // sync_frame in cycle n, before the output buffer can fill, and each is
+    // first offered in the cycle after the group ahead of it is taken, from
+    // the entry it waited in. Between them they wait once in every entry.
+    // Their ages at that offer grow with the spacing, so the register
+    // follows each offer, and after group 8 it holds the largest of them.
+    task automatic check_paced_offers(input int first, input int spacing, input int phase,
+                                      input logic read_each);
+        int          target;
+        int          taken_before;
+        int          age;
+        int          expected;
+        logic [63:0] taken;
+        logic [31:0] value;
+        load_case("border_only");
+        program_case();
+        core_cycles(20);
+        u_sink.ready_hold = 1'b1;
+        u_sink.expect_frame(0);
+        target = u_sink.frames_done + 1;
+        sync_at_phase(phase);
+        expected = 11;
+        for (int group = 1; group <= 8; group++) begin
+            while (cycle < sync_cycle + 64'(first + (group - 1) * spacing)) begin
+                core_slot();
+            end
+            taken_before = u_sink.groups;
+            u_sink.ready_hold = 1'b0;
+            core_slot();
+            u_sink.ready_hold = 1'b1;
+            for (int slot = 0; slot < 4 && u_sink.groups == taken_before; slot++) begin
+                core_slot();
+            end
+            if (u_sink.groups != taken_before + 1) begin
+                fail($sformatf("paced offers: %0d groups taken for one pulse of pix_ready before group %0d",
+                               u_sink.groups - taken_before, group));
+                break;
+            end
+            taken = cycle - 64'd1;
+            check(pix_valid, $sformatf("paced offers: group %0d not offered after group %0d was taken",
+                                       group, group - 1));
+            age = int'(taken - sync_cycle) - 2 - group;
+            if (age > 255) begin
+                age = 255;
+            end
+            if (age > expected) begin
+                expected = age;
+            end
+            if (read_each || group == 8) begin
+                reg_read(REG_HIT_LATENCY_MAX, value);
+                check(value == 32'(expected),
+                      $sformatf("paced offers from cycle %0d, every %0d, phase %0d: HIT_LATENCY_MAX %0d after group %0d, expected %0d",
+                                first, spacing, phase, value, group, expected));
+            end
+        end
+        u_sink.ready_hold = 1'b0;
+        wait_frames(target, case_timeout());
+    endtask
+
+    // check_held_ready over a range of holds at two phases of the stamps,
+    // with the set programmed once. The groups held in the front end are
+    // written into the output buffer at an age that follows the hold, and
+    // must read their true age as the groups ahead of them do.
+    task automatic check_held_sweep(input int shortest, input int longest);
+        int          target;
+        int          taken_before;
+        int          age;
+        logic [63:0] taken;
+        logic [31:0] value;
+        load_case("border_only");
+        program_case();
+        for (int phase = 0; phase < 64; phase = phase + 32) begin
+            for (int hold = shortest; hold <= longest; hold++) begin
+                core_cycles(20);
+                u_sink.ready_hold = 1'b1;
+                u_sink.expect_frame(0);
+                target = u_sink.frames_done + 1;
+                taken_before = u_sink.groups;
+                sync_at_phase(phase);
+                while (cycle < sync_cycle + 64'(hold)) begin
+                    core_slot();
+                end
+                u_sink.ready_hold = 1'b0;
+                while (u_sink.groups == taken_before) begin
+                    core_slot();
+                end
+                taken = cycle - 64'd1;
+                wait_frames(target, case_timeout());
+                reg_read(REG_HIT_LATENCY_MAX, value);
+                age = int'(taken - sync_cycle) - 3;
+                if (age > 255) begin
+                    age = 255;
+                end
+                check(value == 32'(age),
+                      $sformatf("pix_ready held for %0d cycles at phase %0d: HIT_LATENCY_MAX %0d, expected %0d",
+                                hold, phase, value, age));
+            end
+        end
+    endtask
+
+    // line_stall without prefetch waits on a row twice a line, and the
+    // output runs empty during each wait. pix_ready is held low through every
+    // gap of 8 cycles or more and for a set number of cycles once pix_valid
+    // rises again, so the groups that waited in the front end are first
+    // offered from the output buffer, with the first groups stepped after
+    // the wait written behind them. Those that waited on a row are not
+    // measured (specification 4.3). The others have no split and leave 11
+    // cycles after their step plus the cycles they waited for pix_ready,
+    // which the gaps keep to one hold each.
+    task automatic check_holds_after_waits(input int hold);
+        int          target;
+        int          gap;
+        int          low;
+        int          longest;
+        int          waited;
+        logic        valid;
+        logic        ready;
+        logic [31:0] value;
+        load_case("line_stall");
+        program_case();
+        reg_write(REG_PREFETCH, 32'h0);
+        core_cycles(100);
+        u_sink.expect_frame(0);
+        target  = u_sink.frames_done + 1;
+        gap     = 0;
+        low     = 0;
+        longest = 0;
+        waited  = 0;
+        u_sink.ready_hold = 1'b1;
+        sync_pulse();
+        while (u_sink.frames_done < target && waited < case_timeout()) begin
+            @(posedge clk_core);
+            valid = pix_valid;
+            ready = pix_ready;
+            #(core_drive_ns);
+            waited = waited + 1;
+            if (!valid) begin
+                gap = gap + 1;
+                if (gap >= 8) begin
+                    u_sink.ready_hold = 1'b1;
+                    low = 0;
+                end
+            end else begin
+                gap = 0;
+                if (!ready) begin
+                    low = low + 1;
+                end
+                if (low > longest) begin
+                    longest = low;
+                end
+                if (low >= hold) begin
+                    u_sink.ready_hold = 1'b0;
+                end
+            end
+        end
+        u_sink.ready_hold = 1'b0;
+        wait_frames(target, case_timeout());
+        reg_read(REG_HIT_LATENCY_MAX, value);
+        $display("FIGURE line_stall_held_hit_latency_cycles %0d", value);
+        $display("FIGURE line_stall_held_ready_cycles %0d", longest);
+        check(longest >= hold,
+              $sformatf("line_stall held after waits: pix_ready held for %0d cycles at most, %0d wanted",
+                        longest, hold));
+        check(value >= 32'd11 && value <= 32'(11 + longest),
+              $sformatf("line_stall held after waits: HIT_LATENCY_MAX %0d, expected 11 to %0d",
+                        value, 11 + longest));
+        reg_write(REG_PREFETCH, 32'h8);
     endtask
 
     // =======================================================================
