@@ -405,6 +405,21 @@ def case_list():
                   "first step"],
     })
 
+    # groups 2 and 7 wait on rows of two tile rows, so that groups 2 to 13
+    # lose their hit flag and group 14 keeps it
+    coef = quantize(affine(-1, Fraction(1, 8), 0, Fraction(143117, 10000), Fraction(1, 40), 0))
+    cases.append({
+        "name": "stage_age",
+        "description": "Groups 2 and 7 wait on rows of two tile rows, the other groups on none",
+        "kind": 0,
+        "frames": [(registers(0x01500000, 256, (24, 24), (64, 1), 0x00FFC00F, coef), 1)],
+        "notes": ["map u = -1 + x / 8, v = 14.3117 + x / 40, 16 groups",
+                  "groups 0 and 1 lie left of the source and read nothing",
+                  "groups 2 to 6 read source rows 14 and 15 of tile row 1 only, and",
+                  "groups 7 to 15 read rows 15 and 16, so with PREFETCH at 0 group 2",
+                  "waits on tile row 1, group 7 on tile row 2, and the others on no row"],
+    })
+
     # smooth image
     source_corners = [(3.3, 4.1), (40.7, 2.9), (43.2, 24.6), (1.9, 27.3)]
     cases.append({

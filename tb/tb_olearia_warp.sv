@@ -2448,6 +2448,7 @@ module tb_olearia_warp;
         end
         check_held_sweep(28, 44);
         check_holds_after_waits(8);
+        check_front_end_age();
     endtask
 
     // Group 13 of each line of line_stall misses while group 0 of the next
@@ -2782,6 +2783,65 @@ module tb_olearia_warp;
         check(value >= 32'd11 && value <= 32'(11 + longest),
               $sformatf("line_stall held after waits: HIT_LATENCY_MAX %0d, expected 11 to %0d",
                         value, 11 + longest));
+        reg_write(REG_PREFETCH, 32'h8);
+    endtask
+
+    // Without prefetch, group 2 of stage_age waits on a row of tile row 1
+    // and group 7 on a row of tile row 2. Groups 2 to 13 stood at the tag
+    // stage or in the front end during one of those waits and lose their
+    // hit flag, and group 14, stepped after the second wait, keeps it
+    // (specification 4.3). Group 0 is taken early and group 1 then held at
+    // the ports, so that groups 1 to 8 fill the output buffer, group 9 waits
+    // at the tag stage and groups 10 to 14 in front-end stages 5 to 1. Group
+    // 14 is held there until it is far older than 255 cycles and is first
+    // offered once groups 1 to 13 have been taken one at a time, so the
+    // register must read 255. Two sync phases one cycle apart give its stamp
+    // either parity.
+    task automatic check_front_end_age();
+        int          target;
+        int          taken_before;
+        logic [63:0] last_beat;
+        logic [31:0] value;
+        load_case("stage_age");
+        program_case();
+        reg_write(REG_PREFETCH, 32'h0);
+        for (int phase = 0; phase < 2; phase++) begin
+            core_cycles(20);
+            u_sink.ready_hold = 1'b1;
+            u_sink.expect_frame(0);
+            target = u_sink.frames_done + 1;
+            taken_before = u_sink.groups;
+            trace_start();
+            sync_at_phase(phase);
+            release_one_group(sync_cycle + 64'd20, "stage_age, group 0");
+
+            // Both rows arrive within 350 cycles and group 14 steps soon
+            // after, so at cycle 700 it is older than 255 cycles
+            while (cycle < sync_cycle + 64'd700) begin
+                core_slot();
+            end
+            trace_on  = 1'b0;
+            last_beat = 64'd0;
+            foreach (trace_beat_cycle[index]) begin
+                last_beat = trace_beat_cycle[index];
+            end
+            check(trace_beat_cycle.size() > 0 && last_beat < sync_cycle + 64'd350,
+                  $sformatf("stage_age: %0d read beats, the last in cycle %0d of the frame",
+                            trace_beat_cycle.size(), last_beat - sync_cycle));
+            for (int group = 1; group <= 13; group++) begin
+                release_one_group(sync_cycle + 64'(700 + 4 * group), "stage_age");
+            end
+            core_cycles(2);
+            check(u_sink.groups == taken_before + 14 && pix_valid,
+                  $sformatf("stage_age: %0d groups taken, expected 14, pix_valid %0d",
+                            u_sink.groups - taken_before, pix_valid));
+            reg_read(REG_HIT_LATENCY_MAX, value);
+            check(value == 32'd255,
+                  $sformatf("stage_age, phase %0d: HIT_LATENCY_MAX %0d once group 14 is offered, expected 255",
+                            phase, value));
+            u_sink.ready_hold = 1'b0;
+            wait_frames(target, case_timeout());
+        end
         reg_write(REG_PREFETCH, 32'h8);
     endtask
 
