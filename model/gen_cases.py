@@ -440,6 +440,23 @@ def case_list():
             "notes": ["map u = x - 1000, v = y"],
             "border_only": True,
         })
+
+    # line starts exactly on the first column of tile column 1
+    coef = {
+        "A": 1 << 24, "B": 0x600, "C": 12 << 16,
+        "D": 0, "E": 1 << 24, "F": 81 << 14,
+        "G": 0, "H": 0x80, "I": 1 << 16,
+    }
+    cases.append({
+        "name": "start_exact",
+        "description": "Every line starts exactly on column 12, the first of tile column 1",
+        "kind": 0,
+        "frames": [(registers(0x01700000, 384, (96, 32), (64, 8), 0x0000FFFF, coef), 1)],
+        "notes": ["map U = 12 + x + 0x600 y / 2^24, V = 20.25 + y, W = 1 + 0x80 y / 2^24",
+                  "U = 12 W at x = 0 on every line, so each line's left end point is",
+                  "exactly column 12, and no window reaches tile column 0"],
+        "start_exact": True,
+    })
     return cases
 
 
@@ -664,6 +681,17 @@ def check_case(case, frames):
             faults.append("the panel does not read tile columns 27 and 28")
         if report["groups_split"] != 0:
             faults.append(f"{report['groups_split']} groups split")
+
+    if case.get("start_exact"):
+        regs = case["frames"][0][0]
+        inside = [t for t in traces if not t.border]
+        if len(inside) != len(traces) or min(t.x0 for t in inside) != 12:
+            faults.append("a lane lies outside the source or left of column 12")
+        for line in range(regs.panel_height):
+            u = (regs.coef["C"] << 8) + line * regs.coef["B"]
+            w = (regs.coef["I"] << 8) + line * regs.coef["H"]
+            if u != 12 * w:
+                faults.append(f"line {line} does not start exactly on column 12")
 
     if case.get("row_straddle"):
         regs = case["frames"][0][0]

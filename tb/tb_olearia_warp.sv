@@ -1112,6 +1112,30 @@ module tb_olearia_warp;
                             u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1],
                             case_panel_width / LANES));
         end
+
+        check_start_exact();
+    endtask
+
+    // U is exactly 12 W at the start of every line, so the divider puts each
+    // line's left end point on column 12 and the walk's windows start there.
+    // No window of the lanes or of the walk reaches tile column 0.
+    task automatic check_start_exact();
+        int cycles;
+        int column;
+        load_case("start_exact");
+        program_case();
+        trace_start();
+        run_frame(0, cycles);
+        core_cycles(200);
+        trace_on = 1'b0;
+        $display("FIGURE start_exact_reads %0d", trace_read_address.size());
+        check(trace_read_address.size() > 0, "start_exact: no read address was seen");
+        foreach (trace_read_address[index]) begin
+            column = int'((trace_read_address[index] - case_base) % case_stride) / 4;
+            check(column >= 12,
+                  $sformatf("start_exact: read 0x%08x from column %0d, in tile column 0", trace_read_address[index],
+                            column));
+        end
     endtask
 
     // =======================================================================
