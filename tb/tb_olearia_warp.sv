@@ -657,8 +657,10 @@ module tb_olearia_warp;
         for (int index = 0; index < 3; index++) begin
             load_case(names[index]);
             program_case();
+            trace_start();
             run_frame(0, cycles);
             frame_report(names[index], cycles, percent, hit);
+            check_frame_reads(names[index]);
 
             // Each frame is held to 14 and to the model's latency with every
             // tile resident, 11 plus its split cycles in seven groups
@@ -686,6 +688,29 @@ module tb_olearia_warp;
         $display("FIGURE cycles %0d", total);
         $display("FIGURE sustained_pct %0.2f", min_percent);
         $display("FIGURE hit_latency_cycles %0d", max_hit);
+    endtask
+
+    // Lines of a keystone frame move steadily down the source, so each row is
+    // read once
+    task automatic check_frame_reads(input string name);
+        logic [31:0] seen [logic [31:0]];
+        int          repeats;
+        int          once;
+        trace_on = 1'b0;
+        repeats  = 0;
+        foreach (trace_read_address[index]) begin
+            if (seen.exists(trace_read_address[index])) begin
+                repeats = repeats + 1;
+            end
+            seen[trace_read_address[index]] = 1;
+        end
+        once = case_figure("beats to read them once");
+        $display("FIGURE %s_beats %0d", name, trace_beat_cycle.size());
+        $display("FIGURE %s_repeated_reads %0d", name, repeats);
+        check(trace_beat_cycle.size() == once,
+              $sformatf("%s: %0d beats read, the model's rows read once take %0d",
+                        name, trace_beat_cycle.size(), once));
+        check(repeats == 0, $sformatf("%s: %0d tile rows read twice", name, repeats));
     endtask
 
     // =======================================================================
@@ -991,6 +1016,7 @@ module tb_olearia_warp;
             $display("FIGURE wide_line_mpix_per_s %0.1f",
                      real'(case_panel_width * (case_panel_height - 1)) / real'(steady) * 105.0);
         end
+        check_wide_rate(steady);
 
         // Tile row k + 2 takes the slots of tile row k. A tile is replaced only
         // after its last line, so no row is read twice, and once line 16 has
@@ -1002,6 +1028,18 @@ module tb_olearia_warp;
 
         wide_frame("slow384", misses, repeats);
         check(repeats == 0, $sformatf("slow384: %0d tile rows read twice", repeats));
+    endtask
+
+    // The 1920-wide rate covers a 60 Hz panel of 1920 x 1200 active pixels
+    task automatic check_wide_rate(input int steady);
+        real rate;
+        rate = 0.0;
+        if (steady > 0) begin
+            rate = real'(case_panel_width * (case_panel_height - 1)) / real'(steady) * 105.0;
+        end
+        check(case_panel_height > 1 && rate >= 1920.0 * 1200.0 * 60.0 / 1.0e6,
+              $sformatf("%s: lines after the first at %0.1f Mpixel/s, below the 138.2 of a 60 Hz panel",
+                        case_name, rate));
     endtask
 
     // =======================================================================
