@@ -329,6 +329,33 @@ def case_list():
         "notes": ["map u = x, v = y"],
     })
 
+    # far corner of the largest source, tile column and row numbers above 127
+    coef = quantize(affine(1537, Fraction(11, 10), 0, Fraction(4141, 4), 0, 2))
+    cases.append({
+        "name": "far_corner",
+        "description": "Step 1.1 near the lower right corner of a 1920 x 1200 source",
+        "kind": 0,
+        "frames": [(registers(0x02000000, 7680, (1920, 1200), (64, 4), 0x00000000, coef), 1)],
+        "notes": ["map u = 1537 + 1.1 x, v = 1035.25 + 2 y",
+                  "tile columns 128 to 133 and tile rows 129 and 130, so bit 7 of tx and",
+                  "of ty is set, and lane 2 reads across the edge of an odd tile column",
+                  "and in an odd tile row"],
+        "far_corner": True,
+    })
+
+    # lanes rising from the last row of a source of odd height
+    coef = quantize(affine(Fraction(5, 2), Fraction(1, 64), Fraction(1, 2), Fraction(42, 5), Fraction(-3, 10), 0))
+    cases.append({
+        "name": "bottom_rise",
+        "description": "Lanes rising 0.3 row a pixel from the last row of a source 9 rows high",
+        "kind": 0,
+        "frames": [(registers(0x01600000, 256, (64, 9), (4, 64), 0x00000000, coef), 1)],
+        "notes": ["map u = 2.5 + x / 64 + y / 2, v = 8.4 - 0.3 x",
+                  "lanes 0 and 1 read the last row 8 only, lanes 2 and 3 rows 7 and 8, all",
+                  "in one column pair, so that no group splits"],
+        "bottom_rise": True,
+    })
+
     # tile rows k and k + 2 in one slot, at tile columns 0 to 31
     coef = quantize(affine(0, 1, 0, 0, 0, 1))
     cases.append({
@@ -357,6 +384,18 @@ def case_list():
                   "a line takes 128 groups, and the lanes stay 24 groups in each tile column,",
                   "so the prefetch of tile row k + 2 meets tile row k still in use"],
         "slow384": True,
+    })
+
+    # the same at tile columns 15 to 20
+    coef = quantize(affine(Fraction(2881, 16), Fraction(1, 8), 0, Fraction(1, 4), 0, 1))
+    cases.append({
+        "name": "slow384_middle",
+        "description": "Source 384 pixels wide, tile columns 15 to 20 read at an eighth of a pixel a lane",
+        "kind": 0,
+        "frames": [(registers(0x01300000, 1536, (384, 64), (512, 56), 0x00000000, coef), 1)],
+        "notes": ["map u = 180.0625 + x / 8, v = 0.25 + y",
+                  "as slow384, on the slots of tile columns 15 to 20 in both slot-row parities"],
+        "slow384_middle": True,
     })
 
     # first inside lane of each line needs two absent tiles, one above the other
@@ -665,6 +704,14 @@ def check_case(case, frames):
         if report["groups_split"] != 0:
             faults.append(f"{report['groups_split']} groups split")
 
+    if case.get("slow384_middle"):
+        columns = {px // model.TILE_WIDTH for trace in traces if not trace.border
+                   for px, py in trace.pixels()}
+        if columns != set(range(15, 21)):
+            faults.append(f"the panel reads tile columns {sorted(columns)}, not 15 to 20")
+        if report["groups_split"] != 0:
+            faults.append(f"{report['groups_split']} groups split")
+
     if case.get("row_straddle"):
         regs = case["frames"][0][0]
         line_one = traces[regs.panel_width:regs.panel_width + model.LANES]
@@ -685,6 +732,21 @@ def check_case(case, frames):
             faults.append("the last pixel's window is not the lowest of the frame")
         if lowest + 8 >= regs.src_height:
             faults.append(f"row {lowest} leaves no rows below it in the source")
+
+    if case.get("far_corner"):
+        third = [trace for index, trace in enumerate(traces) if index % model.LANES == 2 and not trace.border]
+        if not any(lane.x0 % 24 == 23 and lane.x1 // model.TILE_WIDTH >= 128 for lane in third):
+            faults.append("lane 2 never reads across the edge of an odd tile column above 127")
+        if not any(lane.y0 >= 1024 and (lane.y0 // model.TILE_HEIGHT) % 2 == 1 for lane in third):
+            faults.append("lane 2 never starts its window in an odd tile row above 127")
+
+    if case.get("bottom_rise"):
+        rows = {(lane.y0, lane.y1) for index, lane in enumerate(traces) if index % model.LANES < 2}
+        rows_late = {(lane.y0, lane.y1) for index, lane in enumerate(traces) if index % model.LANES >= 2}
+        if rows != {(8, 8)} or rows_late != {(7, 8)}:
+            faults.append(f"lanes 0 and 1 on rows {sorted(rows)}, lanes 2 and 3 on rows {sorted(rows_late)}")
+        if report["groups_split"] != 0:
+            faults.append(f"{report['groups_split']} groups split")
 
     if case.get("border_only") and report["inside"] != 0:
         faults.append(f"{report['inside']} lanes inside the source")
