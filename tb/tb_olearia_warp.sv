@@ -1002,6 +1002,45 @@ module tb_olearia_warp;
 
         wide_frame("slow384", misses, repeats);
         check(repeats == 0, $sformatf("slow384: %0d tile rows read twice", repeats));
+
+        check_wide_rate();
+        check_wide_stalled();
+        check_slow_middle();
+    endtask
+
+    // Lines after the first of wide1920 must keep up with a 1920 x 1200
+    // panel at 60 Hz, 138.24 Mpixel/s of active pixels
+    task automatic check_wide_rate();
+        int  cycles;
+        int  steady;
+        real rate;
+        load_case("wide1920");
+        program_case();
+        run_frame(0, cycles);
+        steady = int'(u_sink.line_end_cycle[case_panel_height - 1] - u_sink.line_end_cycle[0]);
+        rate   = real'(case_panel_width * (case_panel_height - 1)) / real'(steady) * 105.0;
+        $display("FIGURE wide1920_line_rate_mpix_per_s %0.1f", rate);
+        check(steady > 0 && rate >= 138.24,
+              $sformatf("wide1920: lines after the first at %0.1f Mpixel/s, below the 138.24 of 60 Hz", rate));
+    endtask
+
+    // Groups wait in the skid register at tile columns up to 159
+    task automatic check_wide_stalled();
+        int cycles;
+        load_case("wide1920");
+        program_case();
+        u_sink.ready_pct = 55;
+        run_frame(0, cycles);
+        u_sink.ready_pct = 100;
+    endtask
+
+    // slow384 on tile columns 15 to 20, so that the slots of odd and even
+    // tile columns of both slot-row parities are each held by a line in use
+    task automatic check_slow_middle();
+        int misses;
+        int repeats;
+        wide_frame("slow384_middle", misses, repeats);
+        check(repeats == 0, $sformatf("slow384_middle: %0d tile rows read twice", repeats));
     endtask
 
     // =======================================================================
@@ -1078,6 +1117,7 @@ module tb_olearia_warp;
         core_cycles(200);
         u_memory.error_on = 1'b0;
         frame_report("walk_end", cycles, percent, hit);
+        check_walk_end_latency(hit);
         check(u_memory.error_beats == 0,
               $sformatf("walk_end: %0d beats read below the rows of the last line's windows",
                         u_memory.error_beats));
@@ -1112,6 +1152,46 @@ module tb_olearia_warp;
                             u_sink.line_end_cycle[line] - u_sink.line_end_cycle[line - 1],
                             case_panel_width / LANES));
         end
+
+        check_far_corner();
+        check_bottom_rise();
+    endtask
+
+    // Every group of walk_end splits on bank words, so a group that kept its
+    // hit flag left at least 12 cycles after its step, and at most the
+    // model's latency with every tile resident
+    task automatic check_walk_end_latency(input int hit);
+        int limit;
+        limit = case_figure("hit latency, tiles resident");
+        check(hit >= 12 && hit <= limit,
+              $sformatf("walk_end: HIT_LATENCY_MAX %0d, expected 12 to %0d (0: no hit group measured)",
+                        hit, limit));
+    endtask
+
+    // Tile columns and rows above 127, lane 2 across an odd tile column edge
+    task automatic check_far_corner();
+        int  cycles;
+        int  hit;
+        real percent;
+        load_case("far_corner");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("far_corner", cycles, percent, hit);
+    endtask
+
+    // No group of bottom_rise splits, so a group that kept its hit flag
+    // left 11 cycles after its step
+    task automatic check_bottom_rise();
+        int  cycles;
+        int  hit;
+        real percent;
+        load_case("bottom_rise");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("bottom_rise", cycles, percent, hit);
+        check(hit <= case_figure("hit latency, tiles resident"),
+              $sformatf("bottom_rise: HIT_LATENCY_MAX %0d with no split, above %0d", hit,
+                        case_figure("hit latency, tiles resident")));
     endtask
 
     // =======================================================================
