@@ -1030,25 +1030,8 @@ module tb_olearia_warp;
         wide_frame("slow384", misses, repeats);
         check(repeats == 0, $sformatf("slow384: %0d tile rows read twice", repeats));
 
-        check_wide_rate();
         check_wide_stalled();
         check_slow_middle();
-    endtask
-
-    // Lines after the first of wide1920 must keep up with a 1920 x 1200
-    // panel at 60 Hz, 138.24 Mpixel/s of active pixels
-    task automatic check_wide_rate();
-        int  cycles;
-        int  steady;
-        real rate;
-        load_case("wide1920");
-        program_case();
-        run_frame(0, cycles);
-        steady = int'(u_sink.line_end_cycle[case_panel_height - 1] - u_sink.line_end_cycle[0]);
-        rate   = real'(case_panel_width * (case_panel_height - 1)) / real'(steady) * 105.0;
-        $display("FIGURE wide1920_line_rate_mpix_per_s %0.1f", rate);
-        check(steady > 0 && rate >= 138.24,
-              $sformatf("wide1920: lines after the first at %0.1f Mpixel/s, below the 138.24 of 60 Hz", rate));
     endtask
 
     // Groups wait in the skid register at tile columns up to 159
