@@ -4,7 +4,7 @@
 
 .PHONY: checks checks-test check-scan check-scan-test check-reset check-reset-rtl \
         check-reset-netlist check-reset-test check-hold check-hold-test check-skew \
-        check-skew-test
+        check-skew-test check-open-faults check-open-faults-test
 
 CHECKS_DIR   ?= $(BUILD)/checks
 CHECKS_TESTS := $(CHECKS_DIR)/tests
@@ -182,3 +182,45 @@ check-skew-test:
 
 clean::
 	rm -rf $(CHECKS_DIR)
+
+# ---------------------------------------------------------------------------
+# Listed misses
+# ---------------------------------------------------------------------------
+
+# The cases of a known fault run beside the frames run and must fail on the
+# RTL with exactly their own checks, until the fault is fixed and its row
+# leaves signoff/pending
+OPEN_DIR       := $(BUILD)/open_faults
+OPEN_RTL_FILES ?= $(RTL_FILES)
+OPEN_LOG       ?= $(OPEN_DIR)/frames.log
+OPEN_TB_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+OPEN_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+OPEN_MISSES    := 'waiting_height, border_single then border_only: UNDERFLOW_COUNT up by 1, expected 4' \
+                  'waiting_height, border_only then border_single: UNDERFLOW_COUNT up by 4, expected 1'
+
+check-open-faults:
+	@mkdir -p $(dir $(OPEN_LOG))
+	@echo "$(SIM_CHECK) tb_olearia_warp ... +test=frames +open_faults=1 > $(OPEN_LOG)"
+	@$(SIM_CHECK) tb_olearia_warp $(OPEN_RTL_FILES) $(OPEN_TB_FILES) $(KIT_MODELS) \
+	    +test=frames +open_faults=1 +period_ns=$(OPEN_PERIOD) > $(OPEN_LOG) 2>&1; \
+	    grep -q '^bench: test frames,' $(OPEN_LOG) \
+	    || { echo "FAIL check-open-faults: the frames run did not reach its end"; exit 1; }
+	@if grep -q '^BENCH PASS' $(OPEN_LOG) && ! grep -q 'BENCH FAIL' $(OPEN_LOG); then \
+	    echo "FAIL check-open-faults: the listed misses passed, so the fault is gone"; exit 1; fi
+	@for miss in $(OPEN_MISSES); do \
+	    grep -qF "CHECK FAIL" $(OPEN_LOG) && grep -F "CHECK FAIL" $(OPEN_LOG) | grep -qF "$$miss" \
+	        || { echo "FAIL check-open-faults: no failed check '$$miss'"; exit 1; }; done
+	@failed=$$(grep -c "^CHECK FAIL" $(OPEN_LOG)); test "$$failed" -eq 2 \
+	    || { echo "FAIL check-open-faults: $$failed failed checks, the listed misses are 2"; exit 1; }
+	@echo "PASS check-open-faults: the listed misses of finding U3 fail as listed"
+
+# With the fix applied to a copy of the RTL the listed misses pass, which
+# the check must report
+check-open-faults-test:
+	rm -rf $(OPEN_DIR)/fixed
+	mkdir -p $(OPEN_DIR)/fixed
+	cp -r rtl $(OPEN_DIR)/fixed/
+	patch -s -d $(OPEN_DIR)/fixed -p1 < tests/cases/waiting_height_fix.patch
+	$(call expect_failure,$(CHECKS_MAKE) check-open-faults \
+	    OPEN_RTL_FILES="$(addprefix $(OPEN_DIR)/fixed/,$(RTL_FILES))" OPEN_LOG=$(OPEN_DIR)/fixed.log, \
+	    $(OPEN_DIR)/fixed.log,BENCH PASS)
