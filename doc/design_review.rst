@@ -174,7 +174,8 @@ testbench run ``frames``, named as in the testbench notes.
 
 Further directed cases, written from the block specification (sections 6
 and 9) for requests that can meet in one core cycle and for the panel
-height of a frame that waits to start, led to the findings below. The
+height of a frame that waits to start, and ten further draws of the mutant
+check, led to the findings below. The
 cases are those of the testbench run ``frames`` unless the table names
 another, as the testbench notes give them.
 
@@ -197,4 +198,16 @@ another, as the testbench notes give them.
          ENABLE, a frame end against an access to                                                                     ``frame_end_write``, and
          ``FRAME_COUNT`` or ``FRAME_CYCLES``, and no                                                                  the EXOKAY frame of run
          effect of an EXOKAY response                                                                                 ``backpressure``
+   U5    Draws of the mutant check with seeds 1 to 10    low       None in the RTL. The testbench checks the          runs ``frames``,
+         caught 22 to 29 of 30 mutants over all                    specification's figures more closely: pending-set  ``resets_len``,
+         modules. Survivors sat in the tag unit, the               writes in the start cycle, writes dropped by a     ``r4_wide``, ``r5_edges``,
+         prefetcher, the output buffer's latency marks,            fabric reset, ``scan_mode``, every leading-one     ``latency`` and
+         the register bridge, the scan bypass of the               position of W, the hit latency of paced and held   ``workload``; mutant
+         resets, the reciprocal and the clock gates of             groups, the 60 Hz line rate, reads once per        record
+         the pending set                                           frame, tile columns past 127 and exact line
+                                                                   starts
+   U6    Fourteen survivors of those draws change only   low       Open. No figure of the specification bounds the    listed in the testbench
+         which tiles are prefetched, when a slot is                prefetcher's reads or the split cycles that        notes, section 5
+         renewed or how many split cycles a group                  follow fills, so a bound needs the reference
+         takes, and the frames stay correct                        model to count them
    ====  ==============================================  ========  =================================================  ==========================
