@@ -34,7 +34,7 @@ block without the patch, was built by commit 833f769, and release 1.0 by
 commit 987eec0.
 
 Every figure below comes from the ``make signoff`` run of commit 2a0aec3
-(Sign-off runs of olearia_warp, section 1). Figures of the frozen block
+(Sign-off runs of olearia_warp, section 2). Figures of the frozen block
 under the installed kit come from its whole sign-off of the patched R14l,
 and figures of the block as delivered from the whole sign-off of the ECO
 under the released kit and the block's own checks on it. Both gave

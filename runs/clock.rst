@@ -557,7 +557,7 @@ from routes 15 tracks over in memory (R13n: 13; the clean run of R10
 logged 12 to 13).
 
 The sign-off command passed R14l and its ECO (E17) on every check
-(Sign-off runs of olearia_warp, section 2): setup +0.114 and +0.009 ns,
+(Sign-off runs of olearia_warp, section 3): setup +0.114 and +0.009 ns,
 hold +0.106 and +0.090 ns, clock-pin slew at tt 131 and 139 ps,
 port-register skew in func mode 0.209 and 0.161 ns. The ECO put 81 clock
 buffers in front of 176 registers, added 88 cells in all, resized 25 and
@@ -617,7 +617,7 @@ interface 0.530 ns from the mean against 0.800.
 ======
 
 R14l and its ECO (E17) pass the whole sign-off, and every own check passes
-on both (Sign-off runs of olearia_warp, section 2). Of the section 4
+on both (Sign-off runs of olearia_warp, section 3). Of the section 4
 targets, R14l meets the cells from the pin (11), setup on the frozen
 block (+0.114 ns against +0.10) and the clock network's power (26.06 mW, 24% below R10's) and the block's
 power (280.4 mW against 289.4 mW). It misses these, each

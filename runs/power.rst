@@ -18,7 +18,7 @@ function, the clock, the outline, the macros or the pins. Nothing of the
 study is built into the design.
 
 Every figure below comes from the release's clean-checkout build, whose
-sign-off run is the one of the sign-off record, section 1: the patched
+sign-off run is the one of the sign-off record, section 2: the patched
 layout (``build/patch``) and that run (``build/signoff/olearia_warp``).
 The study reads them and writes only under ``build/power``. Sign-off's
 power log names the corner that it read, and the study reads the same one:

@@ -10,6 +10,12 @@ olearia_warp,bench_border_only_hit_latency_cycles,11
 olearia_warp,bench_border_only_miss_count,0
 olearia_warp,bench_border_only_split_count,0
 olearia_warp,bench_border_only_sustained_pct,82.05
+olearia_warp,bench_bottom_rise_cycles,432
+olearia_warp,bench_bottom_rise_frame_cycles_register,430
+olearia_warp,bench_bottom_rise_hit_latency_cycles,11
+olearia_warp,bench_bottom_rise_miss_count,6
+olearia_warp,bench_bottom_rise_split_count,3
+olearia_warp,bench_bottom_rise_sustained_pct,14.81
 olearia_warp,bench_core_release_okay_ns,167.78
 olearia_warp,bench_cycles,53120
 olearia_warp,bench_edges_cycles,761
@@ -24,6 +30,12 @@ olearia_warp,bench_edges_stalled_miss_count,4
 olearia_warp,bench_edges_stalled_split_count,1
 olearia_warp,bench_edges_stalled_sustained_pct,41.63
 olearia_warp,bench_edges_sustained_pct,67.28
+olearia_warp,bench_far_corner_cycles,391
+olearia_warp,bench_far_corner_frame_cycles_register,389
+olearia_warp,bench_far_corner_hit_latency_cycles,0
+olearia_warp,bench_far_corner_miss_count,2
+olearia_warp,bench_far_corner_split_count,16
+olearia_warp,bench_far_corner_sustained_pct,16.37
 olearia_warp,bench_frames2_frame1_cycles,20159
 olearia_warp,bench_held_ready_200_cycles,265
 olearia_warp,bench_held_ready_200_frame_cycles_register,263
@@ -38,33 +50,41 @@ olearia_warp,bench_held_ready_400_miss_count,0
 olearia_warp,bench_held_ready_400_split_count,0
 olearia_warp,bench_held_ready_400_sustained_pct,13.76
 olearia_warp,bench_hit_latency_cycles,13
+olearia_warp,bench_keystone_h80_beats,16000
 olearia_warp,bench_keystone_h80_cycles,18110
 olearia_warp,bench_keystone_h80_frame_cycles_register,18108
 olearia_warp,bench_keystone_h80_hit_latency_cycles,13
 olearia_warp,bench_keystone_h80_hit_latency_limit,13
 olearia_warp,bench_keystone_h80_miss_count,5
+olearia_warp,bench_keystone_h80_repeated_reads,0
 olearia_warp,bench_keystone_h80_split_count,1442
 olearia_warp,bench_keystone_h80_split_cycles_in_7_groups,2
 olearia_warp,bench_keystone_h80_sustained_pct,88.35
+olearia_warp,bench_keystone_v80_beats,16000
 olearia_warp,bench_keystone_v80_cycles,17229
 olearia_warp,bench_keystone_v80_frame_cycles_register,17227
 olearia_warp,bench_keystone_v80_hit_latency_cycles,11
 olearia_warp,bench_keystone_v80_hit_latency_limit,11
 olearia_warp,bench_keystone_v80_miss_count,2
+olearia_warp,bench_keystone_v80_repeated_reads,0
 olearia_warp,bench_keystone_v80_split_count,297
 olearia_warp,bench_keystone_v80_split_cycles_in_7_groups,0
 olearia_warp,bench_keystone_v80_sustained_pct,92.87
+olearia_warp,bench_keystone_v90b_beats,16000
 olearia_warp,bench_keystone_v90b_cycles,17781
 olearia_warp,bench_keystone_v90b_frame_cycles_register,17779
 olearia_warp,bench_keystone_v90b_hit_latency_cycles,11
 olearia_warp,bench_keystone_v90b_hit_latency_limit,11
 olearia_warp,bench_keystone_v90b_miss_count,1
+olearia_warp,bench_keystone_v90b_repeated_reads,0
 olearia_warp,bench_keystone_v90b_split_count,471
 olearia_warp,bench_keystone_v90b_split_cycles_in_7_groups,0
 olearia_warp,bench_keystone_v90b_sustained_pct,89.98
 olearia_warp,bench_lanes,4
 olearia_warp,bench_line_stall_cycles,711
 olearia_warp,bench_line_stall_frame_cycles_register,709
+olearia_warp,bench_line_stall_held_hit_latency_cycles,20
+olearia_warp,bench_line_stall_held_ready_cycles,9
 olearia_warp,bench_line_stall_hit_latency_cycles,11
 olearia_warp,bench_line_stall_miss_count,9
 olearia_warp,bench_line_stall_split_count,0
@@ -100,6 +120,14 @@ olearia_warp,bench_row_straddle_sustained_pct,0.62
 olearia_warp,bench_slow384_cycles,7955
 olearia_warp,bench_slow384_frame_cycles_register,7953
 olearia_warp,bench_slow384_hit_latency_cycles,11
+olearia_warp,bench_slow384_middle_cycles,7955
+olearia_warp,bench_slow384_middle_frame_cycles_register,7953
+olearia_warp,bench_slow384_middle_hit_latency_cycles,11
+olearia_warp,bench_slow384_middle_miss_count,13
+olearia_warp,bench_slow384_middle_misses_after_line_16,10
+olearia_warp,bench_slow384_middle_repeated_reads,0
+olearia_warp,bench_slow384_middle_split_count,0
+olearia_warp,bench_slow384_middle_sustained_pct,90.11
 olearia_warp,bench_slow384_miss_count,13
 olearia_warp,bench_slow384_misses_after_line_16,10
 olearia_warp,bench_slow384_repeated_reads,0
@@ -136,6 +164,7 @@ olearia_warp,bench_split2b_hit_latency_cycles,12
 olearia_warp,bench_split2b_miss_count,2
 olearia_warp,bench_split2b_split_count,107
 olearia_warp,bench_split2b_sustained_pct,83.25
+olearia_warp,bench_start_exact_reads,55
 olearia_warp,bench_stride1280_cycles,2170
 olearia_warp,bench_stride1280_frame_cycles_register,2168
 olearia_warp,bench_stride1280_hit_latency_cycles,11
@@ -144,6 +173,12 @@ olearia_warp,bench_stride1280_split_count,35
 olearia_warp,bench_stride1280_sustained_pct,88.48
 olearia_warp,bench_sustained_pct,88.35
 olearia_warp,bench_tail_walk_first_read_cycles,99
+olearia_warp,bench_w_leads_cycles,332
+olearia_warp,bench_w_leads_frame_cycles_register,330
+olearia_warp,bench_w_leads_hit_latency_cycles,11
+olearia_warp,bench_w_leads_miss_count,1
+olearia_warp,bench_w_leads_split_count,1
+olearia_warp,bench_w_leads_sustained_pct,77.11
 olearia_warp,bench_walk_end_cycles,4290
 olearia_warp,bench_walk_end_frame_cycles_register,4288
 olearia_warp,bench_walk_end_hit_latency_cycles,25
@@ -196,6 +231,12 @@ olearia_warp_eco,bench_border_only_hit_latency_cycles,11
 olearia_warp_eco,bench_border_only_miss_count,0
 olearia_warp_eco,bench_border_only_split_count,0
 olearia_warp_eco,bench_border_only_sustained_pct,82.05
+olearia_warp_eco,bench_bottom_rise_cycles,432
+olearia_warp_eco,bench_bottom_rise_frame_cycles_register,430
+olearia_warp_eco,bench_bottom_rise_hit_latency_cycles,11
+olearia_warp_eco,bench_bottom_rise_miss_count,6
+olearia_warp_eco,bench_bottom_rise_split_count,3
+olearia_warp_eco,bench_bottom_rise_sustained_pct,14.81
 olearia_warp_eco,bench_core_release_okay_ns,167.78
 olearia_warp_eco,bench_cycles,53120
 olearia_warp_eco,bench_edges_cycles,761
@@ -210,6 +251,12 @@ olearia_warp_eco,bench_edges_stalled_miss_count,4
 olearia_warp_eco,bench_edges_stalled_split_count,1
 olearia_warp_eco,bench_edges_stalled_sustained_pct,41.63
 olearia_warp_eco,bench_edges_sustained_pct,67.28
+olearia_warp_eco,bench_far_corner_cycles,391
+olearia_warp_eco,bench_far_corner_frame_cycles_register,389
+olearia_warp_eco,bench_far_corner_hit_latency_cycles,0
+olearia_warp_eco,bench_far_corner_miss_count,2
+olearia_warp_eco,bench_far_corner_split_count,16
+olearia_warp_eco,bench_far_corner_sustained_pct,16.37
 olearia_warp_eco,bench_frames2_frame1_cycles,20159
 olearia_warp_eco,bench_held_ready_200_cycles,265
 olearia_warp_eco,bench_held_ready_200_frame_cycles_register,263
@@ -224,33 +271,41 @@ olearia_warp_eco,bench_held_ready_400_miss_count,0
 olearia_warp_eco,bench_held_ready_400_split_count,0
 olearia_warp_eco,bench_held_ready_400_sustained_pct,13.76
 olearia_warp_eco,bench_hit_latency_cycles,13
+olearia_warp_eco,bench_keystone_h80_beats,16000
 olearia_warp_eco,bench_keystone_h80_cycles,18110
 olearia_warp_eco,bench_keystone_h80_frame_cycles_register,18108
 olearia_warp_eco,bench_keystone_h80_hit_latency_cycles,13
 olearia_warp_eco,bench_keystone_h80_hit_latency_limit,13
 olearia_warp_eco,bench_keystone_h80_miss_count,5
+olearia_warp_eco,bench_keystone_h80_repeated_reads,0
 olearia_warp_eco,bench_keystone_h80_split_count,1442
 olearia_warp_eco,bench_keystone_h80_split_cycles_in_7_groups,2
 olearia_warp_eco,bench_keystone_h80_sustained_pct,88.35
+olearia_warp_eco,bench_keystone_v80_beats,16000
 olearia_warp_eco,bench_keystone_v80_cycles,17229
 olearia_warp_eco,bench_keystone_v80_frame_cycles_register,17227
 olearia_warp_eco,bench_keystone_v80_hit_latency_cycles,11
 olearia_warp_eco,bench_keystone_v80_hit_latency_limit,11
 olearia_warp_eco,bench_keystone_v80_miss_count,2
+olearia_warp_eco,bench_keystone_v80_repeated_reads,0
 olearia_warp_eco,bench_keystone_v80_split_count,297
 olearia_warp_eco,bench_keystone_v80_split_cycles_in_7_groups,0
 olearia_warp_eco,bench_keystone_v80_sustained_pct,92.87
+olearia_warp_eco,bench_keystone_v90b_beats,16000
 olearia_warp_eco,bench_keystone_v90b_cycles,17781
 olearia_warp_eco,bench_keystone_v90b_frame_cycles_register,17779
 olearia_warp_eco,bench_keystone_v90b_hit_latency_cycles,11
 olearia_warp_eco,bench_keystone_v90b_hit_latency_limit,11
 olearia_warp_eco,bench_keystone_v90b_miss_count,1
+olearia_warp_eco,bench_keystone_v90b_repeated_reads,0
 olearia_warp_eco,bench_keystone_v90b_split_count,471
 olearia_warp_eco,bench_keystone_v90b_split_cycles_in_7_groups,0
 olearia_warp_eco,bench_keystone_v90b_sustained_pct,89.98
 olearia_warp_eco,bench_lanes,4
 olearia_warp_eco,bench_line_stall_cycles,711
 olearia_warp_eco,bench_line_stall_frame_cycles_register,709
+olearia_warp_eco,bench_line_stall_held_hit_latency_cycles,20
+olearia_warp_eco,bench_line_stall_held_ready_cycles,9
 olearia_warp_eco,bench_line_stall_hit_latency_cycles,11
 olearia_warp_eco,bench_line_stall_miss_count,9
 olearia_warp_eco,bench_line_stall_split_count,0
@@ -286,6 +341,14 @@ olearia_warp_eco,bench_row_straddle_sustained_pct,0.62
 olearia_warp_eco,bench_slow384_cycles,7955
 olearia_warp_eco,bench_slow384_frame_cycles_register,7953
 olearia_warp_eco,bench_slow384_hit_latency_cycles,11
+olearia_warp_eco,bench_slow384_middle_cycles,7955
+olearia_warp_eco,bench_slow384_middle_frame_cycles_register,7953
+olearia_warp_eco,bench_slow384_middle_hit_latency_cycles,11
+olearia_warp_eco,bench_slow384_middle_miss_count,13
+olearia_warp_eco,bench_slow384_middle_misses_after_line_16,10
+olearia_warp_eco,bench_slow384_middle_repeated_reads,0
+olearia_warp_eco,bench_slow384_middle_split_count,0
+olearia_warp_eco,bench_slow384_middle_sustained_pct,90.11
 olearia_warp_eco,bench_slow384_miss_count,13
 olearia_warp_eco,bench_slow384_misses_after_line_16,10
 olearia_warp_eco,bench_slow384_repeated_reads,0
@@ -322,6 +385,7 @@ olearia_warp_eco,bench_split2b_hit_latency_cycles,12
 olearia_warp_eco,bench_split2b_miss_count,2
 olearia_warp_eco,bench_split2b_split_count,107
 olearia_warp_eco,bench_split2b_sustained_pct,83.25
+olearia_warp_eco,bench_start_exact_reads,55
 olearia_warp_eco,bench_stride1280_cycles,2170
 olearia_warp_eco,bench_stride1280_frame_cycles_register,2168
 olearia_warp_eco,bench_stride1280_hit_latency_cycles,11
@@ -330,6 +394,12 @@ olearia_warp_eco,bench_stride1280_split_count,35
 olearia_warp_eco,bench_stride1280_sustained_pct,88.48
 olearia_warp_eco,bench_sustained_pct,88.35
 olearia_warp_eco,bench_tail_walk_first_read_cycles,99
+olearia_warp_eco,bench_w_leads_cycles,332
+olearia_warp_eco,bench_w_leads_frame_cycles_register,330
+olearia_warp_eco,bench_w_leads_hit_latency_cycles,11
+olearia_warp_eco,bench_w_leads_miss_count,1
+olearia_warp_eco,bench_w_leads_split_count,1
+olearia_warp_eco,bench_w_leads_sustained_pct,77.11
 olearia_warp_eco,bench_walk_end_cycles,4290
 olearia_warp_eco,bench_walk_end_frame_cycles_register,4288
 olearia_warp_eco,bench_walk_end_hit_latency_cycles,25
