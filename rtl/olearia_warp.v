@@ -146,6 +146,8 @@ module olearia_warp #(
     wire [11:0] act_src_height;
     wire [11:0] act_panel_width;
     wire [11:0] act_panel_height;
+    wire        cfg_commit;
+    wire [11:0] pend_panel_height;
     wire [29:0] act_border;
     wire [31:0] act_coef_a;
     wire [31:0] act_coef_b;
@@ -198,6 +200,8 @@ module olearia_warp #(
         .act_src_height     (act_src_height),
         .act_panel_width    (act_panel_width),
         .act_panel_height   (act_panel_height),
+        .cfg_commit         (cfg_commit),
+        .pend_panel_height  (pend_panel_height),
         .act_border         (act_border),
         .act_coef_a         (act_coef_a),
         .act_coef_b         (act_coef_b),
@@ -234,38 +238,42 @@ module olearia_warp #(
 
     assign advance = ~stall;
 
-    warp_seq u_seq (
-        .clk              (clk_core),
-        .rst_port_n       (rst_core_n),
-        .rst_n            (core_rst_n),
-        .sync_frame       (sync_frame),
-        .sync_line        (sync_line),
-        .cfg_enable       (cfg_enable),
-        .act_panel_width  (act_panel_width),
-        .act_panel_height (act_panel_height),
-        .fill_idle        (fill_idle),
-        .ev_frame_left    (ev_frame_left),
-        .ev_line_left     (ev_line_left),
-        .advance          (advance),
-        .stall_miss       (stall_miss),
-        .frame_start      (frame_start),
-        .frame_busy       (frame_busy),
-        .frame_pending    (frame_pending),
-        .ev_overrun       (ev_overrun),
-        .ev_underflow     (ev_underflow),
-        .step             (step),
-        .step_line_first  (step_line_first),
-        .step_frame_first (step_frame_first),
-        .s5_valid         (s5_valid),
-        .s5_sof           (s5_sof),
-        .s5_eol           (s5_eol),
-        .s5_eof           (s5_eof),
-        .s5_stamp         (s5_stamp),
-        .s5_fresh         (s5_fresh),
-        .s5_aged          (s5_aged),
-        .s5_line          (s5_line),
-        .stamp_now        (stamp_now),
-        .stamp_ahead      (stamp_ahead)
+    warp_seq #(
+        .LANES (LANES)
+    ) u_seq (
+        .clk               (clk_core),
+        .rst_port_n        (rst_core_n),
+        .rst_n             (core_rst_n),
+        .sync_frame        (sync_frame),
+        .sync_line         (sync_line),
+        .cfg_enable        (cfg_enable),
+        .act_panel_width   (act_panel_width),
+        .act_panel_height  (act_panel_height),
+        .cfg_commit        (cfg_commit),
+        .pend_panel_height (pend_panel_height),
+        .fill_idle         (fill_idle),
+        .ev_frame_left     (ev_frame_left),
+        .ev_line_left      (ev_line_left),
+        .advance           (advance),
+        .stall_miss        (stall_miss),
+        .frame_start       (frame_start),
+        .frame_busy        (frame_busy),
+        .frame_pending     (frame_pending),
+        .ev_overrun        (ev_overrun),
+        .ev_underflow      (ev_underflow),
+        .step              (step),
+        .step_line_first   (step_line_first),
+        .step_frame_first  (step_frame_first),
+        .s5_valid          (s5_valid),
+        .s5_sof            (s5_sof),
+        .s5_eol            (s5_eol),
+        .s5_eof            (s5_eof),
+        .s5_stamp          (s5_stamp),
+        .s5_fresh          (s5_fresh),
+        .s5_aged           (s5_aged),
+        .s5_line           (s5_line),
+        .stamp_now         (stamp_now),
+        .stamp_ahead       (stamp_ahead)
     );
 
     // ========================================================================
@@ -606,6 +614,8 @@ module olearia_warp #(
         end
     endgenerate
 
+    wire [LANES*30-1:0] out_data;
+
     warp_out #(
         .LANES (LANES)
     ) u_out (
@@ -632,9 +642,18 @@ module olearia_warp #(
         .hitlat_cycles (hitlat_cycles),
         .pix_valid     (pix_valid),
         .pix_ready     (pix_ready),
-        .pix_data      (pix_data),
+        .pix_data      (out_data),
         .pix_sof       (pix_sof),
         .pix_eol       (pix_eol)
     );
+
+    // Unused lanes read zero
+    generate
+        if (LANES < 4) begin : u_pix_unused
+            assign pix_data = {{(120 - LANES*30){1'b0}}, out_data};
+        end else begin : u_pix_all
+            assign pix_data = out_data;
+        end
+    endgenerate
 
 endmodule

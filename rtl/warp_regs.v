@@ -27,6 +27,8 @@ module warp_regs (
 
     output wire        cfg_enable,
     output wire [3:0]  cfg_prefetch_lines,
+    output wire        cfg_commit,
+    output wire [11:0] pend_panel_height,
     output reg  [31:4] act_src_base,
     output reg  [15:4] act_src_stride,
     output reg  [11:0] act_src_width,
@@ -137,6 +139,7 @@ module warp_regs (
 
     assign cfg_enable         = enable;
     assign cfg_prefetch_lines = prefetch_lines;
+    assign cfg_commit         = commit;
 
     // ========================================================================
     // Status

@@ -2,7 +2,9 @@
 // warp_seq.v  Frame start, group stepping and sideband pipeline
 // ---------------------------------------------------------------------------
 
-module warp_seq (
+module warp_seq #(
+    parameter LANES = 4
+) (
     input  wire        clk,
     input  wire        rst_port_n,
     input  wire        rst_n,
@@ -12,6 +14,8 @@ module warp_seq (
     input  wire        cfg_enable,
     input  wire [11:0] act_panel_width,
     input  wire [11:0] act_panel_height,
+    input  wire        cfg_commit,
+    input  wire [11:0] pend_panel_height,
     input  wire        fill_idle,
     input  wire        ev_frame_left,
     input  wire        ev_line_left,
@@ -114,17 +118,19 @@ module warp_seq (
     reg         stepping;
     reg         at_frame_start;
     reg         at_line_start;
-    reg  [9:0]  group;
+    reg  [10:0] group;
     reg  [10:0] line;
 
-    wire [9:0]  group_next;
+    wire [10:0] group_next;
+    wire [12:0] group_end;
     wire [11:0] line_next;
     wire        last_of_line;
     wire        last_of_frame;
 
-    assign group_next    = group + 10'd1;
+    assign group_next    = group + 11'd1;
+    assign group_end     = group_next * LANES;
     assign line_next     = {1'b0, line} + 12'd1;
-    assign last_of_line  = ({group_next, 2'b00} == act_panel_width);
+    assign last_of_line  = (group_end == {1'b0, act_panel_width});
     assign last_of_frame = last_of_line & (line_next == act_panel_height);
 
     // The lanes select their next values by these levels alone, so that
@@ -154,18 +160,18 @@ module warp_seq (
         if (!rst_n) begin
             at_frame_start <= 1'b0;
             at_line_start  <= 1'b0;
-            group          <= 10'd0;
+            group          <= 11'd0;
             line           <= 11'd0;
         end else if (frame_start) begin
             at_frame_start <= 1'b1;
             at_line_start  <= 1'b1;
-            group          <= 10'd0;
+            group          <= 11'd0;
             line           <= 11'd0;
         end else if (step) begin
             at_frame_start <= 1'b0;
             at_line_start  <= last_of_line;
             if (last_of_line) begin
-                group <= 10'd0;
+                group <= 11'd0;
             end else begin
                 group <= group_next;
             end
@@ -263,11 +269,15 @@ module warp_seq (
     // its start, so a frame still waiting to start underflows at once.
     reg  [11:0] line_sync_count;
     reg  [11:0] lines_left;
+    wire [11:0] frame_height;
+
+    // A waiting frame with COMMIT set will start with the pending set.
+    assign frame_height = (frame_request & cfg_commit) ? pend_panel_height : act_panel_height;
 
     // A sync_line in the cycle of a sync_frame is checked for the old frame.
     assign ev_underflow = line_sync_seen
                         & cfg_enable
-                        & (line_sync_count < act_panel_height)
+                        & (line_sync_count < frame_height)
                         & (frame_request | (lines_left <= line_sync_count));
 
     always @(posedge clk or negedge rst_n) begin
