@@ -45,7 +45,7 @@ outputs launched on the rising edge of the clock in the table.
    ``ahb_hresp``       out  1      ``clk_fabric``  0 OKAY, 1 ERROR
    ``pix_valid``       out  1      ``clk_core``    group valid
    ``pix_ready``       in   1      ``clk_core``    group accepted
-   ``pix_data``        out  120    ``clk_core``    lane 0 in bits 29:0
+   ``pix_data``        out  120    ``clk_core``    lane L in bits 30L + 29:30L
    ``pix_sof``         out  1      ``clk_core``    first group of a frame
    ``pix_eol``         out  1      ``clk_core``    last group of a line
    ``sync_frame``      in   1      ``clk_core``    panel frame sync, one cycle
@@ -60,6 +60,8 @@ The AXI signals that a read-only master drives constant are not ports. The
 integration ties them as follows: ARID 0, ARLOCK 0, ARCACHE 4'b0011,
 ARPROT 3'b000, ARQOS 0. Each pixel is red, green and blue in 10 bits each,
 red in the high bits. Each 32-bit memory word holds one pixel in bits 29:0.
+A block built with ``LANES`` below 4 drives the ``pix_data`` bits above
+lane ``LANES`` - 1 to zero.
 
 2 Register map
 ==============
@@ -106,16 +108,22 @@ held in the core domain, so each access waits for the crossing (section 3).
    0x214    ``FRAME_CYCLES``       r       0      cycles of the last frame
    =======  =====================  ======  =====  ==============================
 
+Bits that the table does not name read 0 and ignore writes (for example
+``SRC_SIZE`` bits 15:12 and 31:28, ``PREFETCH`` 31:4, ``CTRL`` 31:2 and
+``HIT_LATENCY_MAX`` 31:8). ``STATUS.BUSY`` is set from the cycle after a
+frame starts through the cycle in which its last group leaves.
+
 The registers 0x010 to 0x044 form the pending set. Source and panel widths
 are multiples of 4 from 4 to 2048 and heights from 1 to 2048. Writing 1 to
 ``CTRL.COMMIT`` marks the pending set complete; writing 0 to it has no
 effect. A write to any register of the pending set clears ``COMMIT``, so
 only a set that was written whole and then committed is copied. The counters
 marked "this frame" are cleared at each frame start and hold their values
-after the frame ends. ``FRAME_CYCLES`` counts from the frame start to the
-cycle in which its last group leaves. ``SPLIT_COUNT`` counts the cycles in
-which a group that has already issued a part issues another part, including
-parts that follow a wait for a row that is still being filled. The cycles of
+after the frame ends. ``FRAME_CYCLES`` is the cycle in which the frame's
+last group leaves less the frame-start cycle, so a border-only frame of G
+groups reads G + 12 with ``pix_ready`` high. ``SPLIT_COUNT`` counts the
+cycles in which a group that has already issued a part issues another part,
+including parts that follow a wait for a row that is still being filled. The cycles of
 that wait are not counted. ``HIT_LATENCY_MAX`` holds the longest hit latency
 of the frame as the block specification defines it (section 4.3). An age of
 255 cycles or more reads 255.
@@ -128,12 +136,13 @@ the write data and the direction in registers that have no reset. It then
 raises a request that the core domain synchronizes with two flops. The core
 performs the access in one cycle and raises an acknowledge, which the fabric
 synchronizes with two flops, and the data phase ends. The AHB slave drives
-``ahb_hreadyout`` low for the wait states: five for an isolated access, and
-about eight fabric cycles an access back to back. Request and acknowledge
-return to low, a four-phase handshake, before the next access starts. The
-first access after a fabric reset has eight wait states. A write takes
-effect at the end of the core cycle in which the core performs it, and a
-read returns the register as it stood at the start of that cycle.
+``ahb_hreadyout`` low for the wait states. At the clock periods of the block
+specification (section 2.1) these are five for an isolated access, and about
+eight fabric cycles an access back to back. Request and acknowledge return
+to low, a four-phase handshake, before the next access starts. The first
+access after a fabric reset has eight wait states at those periods. A write
+takes effect at the end of the core cycle in which the core performs it, and
+a read returns the register as it stood at the start of that cycle.
 
 While the core domain is in reset, as seen through a synchronizer, an access
 ends with the two-cycle ERROR response. An access that was waiting when the
@@ -184,9 +193,11 @@ and sets ``STATUS.OVERRUN`` if ``CTRL.ENABLE`` is set.
 
 Every ``sync_line`` belongs to the frame of the last ``sync_frame`` before
 it, and one in the same cycle as a ``sync_frame`` belongs to the frame
-before. The k-th ``sync_line`` of a frame requires line k - 1 of that frame
-to have left, its last group taken on ``pix_data`` no later than the cycle
-in which the ``sync_line`` is high. If it has not, ``STATUS.UNDERFLOW`` is
+before. A ``sync_line`` before the first ``sync_frame`` after a core reset,
+or in the same cycle as it, belongs to no frame and is ignored. The k-th
+``sync_line`` of a frame requires line k - 1 of that frame to have left, its
+last group taken on ``pix_data`` no later than the cycle in which the
+``sync_line`` is high. If it has not, ``STATUS.UNDERFLOW`` is
 set and ``UNDERFLOW_COUNT`` counts one. A frame that has not started has
 left no line, so each of its sync_lines underflows. A ``sync_line`` with k
 above the panel height, or one while ``CTRL.ENABLE`` is clear, is counted
