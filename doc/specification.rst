@@ -22,7 +22,9 @@ The block is one flat level, ``olearia_warp``, in sky130hd with twelve
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The lane count is the Verilog
 parameter ``LANES``. The plan accepts 2 to 4 lanes; the block is built and
 verified at 4, which is the only value that this specification times and
-sizes.
+sizes. With ``LANES`` below 4 a group holds ``LANES`` adjacent pixels, a line
+is PW / ``LANES`` groups, and the panel width PW must be a multiple of
+``LANES``.
 
 The ports, the register map and the ordering rules are given in the
 interface specification (Olearia-WARP interface, sections 1 to 4).
@@ -33,7 +35,9 @@ interface specification (Olearia-WARP interface, sections 1 to 4).
 2.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. Either clock may run at its
+period in the table or slower, in any ratio to the other, and the reset
+length of section 2.3 then counts cycles of the slower clock.
 
 .. table:: Clocks
 
@@ -100,11 +104,12 @@ taken is completed in the core whole; one that it had not taken is dropped
 whole. The address and data that the fabric side holds for the core have no
 reset, so they stay stable until the core has sampled them.
 
-Each reset must be held for at least 4 cycles of ``clk_fabric`` (80 ns, 9
-cycles of ``clk_core``), with both clocks running. The longest leg that a
-reset clears is a two-flop synchronizer in the other domain followed by one
-cycle of the receiving handshake state, which takes 3 cycles of the slower
-clock, and one cycle is added for the unknown phase between the clocks.
+Each reset must be held for at least 4 cycles of the slower clock, with both
+clocks running (80 ns, or 9 cycles of ``clk_core``, at the periods of
+section 2.1). The longest leg that a reset clears is a two-flop synchronizer
+in the other domain followed by one cycle of the receiving handshake state,
+which takes 3 cycles of the slower clock, and one cycle is added for the
+unknown phase between the clocks.
 
 3 Arithmetic
 ============
@@ -152,15 +157,15 @@ the accumulators wrap.
 3.3 Stepping
 ------------
 
-Lane L (0 to 3) computes pixel x = 4g + L of group g. Each lane keeps a
-frame origin, a line accumulator and a pixel accumulator for each of U, V
-and W. The frame origin of U holds C + L A, and the others alike. The first
-group of a frame takes the frame origin, and the first group of any later
-line takes the line accumulator. When a group takes the first value of a
-line, the line accumulator is loaded with that value plus B. When any group
-takes its value, the pixel accumulator is loaded with that value plus 4A,
-and each later group of the line takes it. All additions are exact, so U, V
-and W carry no rounding error at any pixel.
+Lane L (0 to ``LANES`` - 1) computes pixel x = ``LANES`` g + L of group g.
+Each lane keeps a frame origin, a line accumulator and a pixel accumulator
+for each of U, V and W. The frame origin of U holds C + L A, and the others
+alike. The first group of a frame takes the frame origin, and the first
+group of any later line takes the line accumulator. When a group takes the
+first value of a line, the line accumulator is loaded with that value plus
+B. When any group takes its value, the pixel accumulator is loaded with that
+value plus ``LANES`` A, and each later group of the line takes it. All
+additions are exact, so U, V and W carry no rounding error at any pixel.
 
 The frame origin is loaded from the active set in every cycle and has no
 enable. A frame that starts in cycle n + 1 copies the pending set at the end
@@ -356,7 +361,9 @@ flagged group is first offered on ``pix_data``, its age is compared with the
 register ``HIT_LATENCY_MAX``, which keeps the largest value since the frame
 started. The register includes the cycles that groups waited for
 ``pix_ready``, so it is held to the 14-cycle bound only over a frame run
-with ``pix_ready`` high.
+with ``pix_ready`` high. A stall of S cycles on ``pix_ready`` adds S to the
+latency of every group in the block at that time, so one stall on a frame
+without splits reads 11 + S.
 
 5 Tile cache
 ============
@@ -528,11 +535,19 @@ below the 80 cycles that the lanes take for a 320-pixel line. The walk uses
 a power-of-two number of points with steps of at most 11 columns and 7 rows,
 so that it keeps ahead of the lanes, and at each point requests the rows of
 up to 2 x 2 tiles, skipping a request equal to either of the last two. A
-line whose end point has a W that is not positive is skipped, and so is a
-line that the lanes have already passed. The engine starts one cycle after
-the frame start, once the active set has been copied. The tag
-unit drops a prefetch whose rows are already valid or pending. The lanes
-never wait on the prefetcher, and its requests change no output pixel.
+line whose end point has a W that is not positive is skipped. The engine
+starts one cycle after the frame start, once the active set has been
+copied. The tag unit drops a prefetch whose rows are already valid or
+pending. The lanes never wait on the prefetcher, and its requests change no
+output pixel.
+
+A line is dropped, with the requests that the prefetcher still holds, once
+the lanes have passed it (the group at the tag stage is on a later line) or
+the frame's last group has left. Requests already handed to the tag unit
+and queued for the fill unit are still read. A frame that waits starts only
+when the fill unit is idle (section 9), so it may start up to one memory
+latency, plus the beats of the rows still queued, after the last group has
+left.
 
 8 Output
 ========
@@ -563,9 +578,9 @@ n + 1 and steps the first group in cycle n + 3, so a border-only frame shows
 its first group on ``pix_data`` in cycle n + 14.
 
 The lanes then step the panel lines one after another without gaps, each
-line PW / 4 groups wide. A ``sync_frame`` that arrives during a frame is
-kept pending until that frame's last group has left, and it then starts the
-next frame; further early ``sync_frame`` pulses while one is pending set
+line PW / ``LANES`` groups wide. A ``sync_frame`` that arrives during a frame
+is kept pending until that frame's last group has left, and it then starts
+the next frame; further early ``sync_frame`` pulses while one is pending set
 ``STATUS.OVERRUN`` (only while ``CTRL.ENABLE`` is set) and are merged into
 it. ``sync_line`` paces nothing: the k-th ``sync_line`` after a frame's
 ``sync_frame`` checks that line k - 1 has left completely, counting a line
