@@ -271,10 +271,10 @@ smaller arc; release 1.0: 4.38, 2.36 and 1.54 ns).
 ``rst_core_n`` is the AXI ARESETn and ``rst_fabric_n`` the AHB-Lite HRESETn.
 Each is asserted asynchronously and must be released synchronously to its
 own clock, with the port budget of its interface (section 5). Each reset
-must be held for at least 4 cycles of ``clk_fabric`` (80 ns, 9 cycles of
-``clk_core``) with both clocks running (specification, section 2.3). A reset
-of one domain alone is allowed, and what the other domain then does is
-given in the specification, section 2.3.
+must be held for at least 4 cycles of the slower clock (80 ns, 9 cycles of
+``clk_core``, at the block's periods) with both clocks running
+(specification, section 2.3). A reset of one domain alone is allowed, and
+what the other domain then does is given in the specification, section 2.3.
 
 5 Port budgets
 ==============
@@ -540,10 +540,11 @@ a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
 covers a 60 Hz panel but not 120 Hz.
 
 The sign-off command passed the frozen block and the block as delivered
-(SIGNOFF PASS for both), and the block's own checks passed. One target
-that the command does not judge is missed, and it stands in the block's
-list of open items. The table also gives the points of release 1.2's
-function that no test settles.
+(SIGNOFF PASS for both), and the block's own checks passed. Two targets of
+the function are missed by the design: the 120 Hz rate of a 1920-wide
+source, given above, and the hit latency of 14 cycles on maps whose groups
+split (specification, section 4.3). The table gives the one open item of
+the layout, a target that the command does not judge.
 
 .. table:: Open items
 
@@ -554,11 +555,4 @@ function that no test settles.
                                in memory when detailed routing starts (R10:
                                5 and 8); no detailed-routing violation and a
                                clean DRC
-   Panel height of a waiting   a frame still waiting to start is checked       underflow record,
-   frame                       against the active set's panel height, the      section 8
-                               previous frame's; the specification does not
-                               fix it and no case uses two heights
-   Clearing writes             no case times an AXI error beat, or an          underflow record,
-                               OVERRUN against a write clearing ENABLE, to     section 8
-                               the cycle of a write that clears its flag
    ==========================  ==============================================  ======================
