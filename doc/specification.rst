@@ -335,13 +335,16 @@ and the hit latency that follows.
 The vertical keystone frames have no split. On the horizontal keystone frame
 the lines fall by up to 0.08 row a pixel, and neighbouring lanes that
 straddle a source row split their group (section 5.3). Frames with more than
-three split cycles in seven groups are a limit of the design. Among the test
-cases these are maps far outside the keystone range of section 10, with
-source steps above 6 or lines that fall by 0.17 row a pixel. A second read
-of a bank in one cycle through the macro's read-write port would remove most
-of those splits, but it would double the read data at the corner of the L
-and would need the fill unit to hold AXI beats while a read takes the port,
-so it is not used.
+three split cycles in seven groups exceed the bound of 14 cycles, and they
+are a limit of the design. Groups split on every map with a source step
+above about 1.33 pixel, since a group splits whenever its four lanes span
+more than six source columns (section 5.3). With every tile resident, a
+keystone corrected by 80% on both axes (case ``keystone_hv80``, source step
+1.55) reads 18 cycles, and ``split2`` (source step 1.43) reads 15. A second
+read of a bank in one cycle through the macro's read-write port would remove
+most of those splits, but it would double the read data at the corner of the
+L and would need the fill unit to hold AXI beats while a read takes the
+port, so it is not used.
 
 The block measures its own hit latency. Each group carries the low 8 bits
 of a free-running cycle count from its stepping cycle and a hit flag, which
@@ -419,9 +422,9 @@ differs from a word of an earlier lane of the part in the same bank. Lanes
 that need the same word share it. The anchor always fits once its tiles are
 resident, so every group makes progress, whatever the direction and step of
 the map. A group splits when its lanes span more than six source columns,
-which needs a source step above 1.25 pixel, when its lanes reach beyond two
-tile columns, and on a sloping line where neighbouring lanes straddle a
-source row. At source steps below 2 neighbouring lanes share a column, and
+which needs a source step above about 1.33 pixel, when its lanes reach
+beyond two tile columns, and on a sloping line where neighbouring lanes
+straddle a source row. At source steps below 2 neighbouring lanes share a column, and
 across a row straddle they need two rows of one parity in that column, which
 are two words of one bank.
 
