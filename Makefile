@@ -65,10 +65,9 @@ $(SYN_NETLIST): $(SYN_DIR)/inputs.md5
 # Layout
 # ---------------------------------------------------------------------------
 
-# Floorplan and placement, then clock tree and routing, of the frozen
-# layout, which is built from the RTL of release 1.1 (eco/functional.mk)
+# Floorplan and placement, then clock tree and routing
 PNR_DIR     ?= $(BUILD)/pnr
-PNR_NETLIST ?= $(BUILD)/base_syn/$(TOP).synth.v
+PNR_NETLIST ?= $(SYN_NETLIST)
 -include flow/layout.mk
 
 # ---------------------------------------------------------------------------
@@ -82,12 +81,8 @@ PNR_NETLIST ?= $(BUILD)/base_syn/$(TOP).synth.v
 # ECO
 # ---------------------------------------------------------------------------
 
-# The kit release applied to the patched frozen layout: make eco, make eco-check
-ECO_START ?= $(BUILD)/patch/02_fill.odb
+# The kit release applied to the routed layout: make eco, make eco-check
 -include eco/eco.mk
-
-# The underflow fix patched into the routed frozen layout: make patch
--include eco/functional.mk
 
 # ---------------------------------------------------------------------------
 # Early sign-off
@@ -108,7 +103,7 @@ early: $(EARLY_INPUT) $(MACRO_LEF)
 # The last netlist: the layout's once it has one, else synthesis's. A layout
 # netlist carries scan, so scan_en is held low and scan_out, which scan
 # rewires, is taken off both sides.
-LAYOUT_NETLIST ?= $(PATCH_NETLIST)
+LAYOUT_NETLIST ?= $(FINAL_NETLIST)
 EQ_NETLIST     ?= $(if $(wildcard $(LAYOUT_NETLIST)),$(LAYOUT_NETLIST),$(SYN_NETLIST))
 EQ_DIR         := $(abspath $(realpath $(BUILD)))/eq
 EQ_STAGES      := $(SYN_DIR)/stages
@@ -203,12 +198,9 @@ ci-function: $(MACRO_LEF) check-model
 # The placed checks run beside the rest of the layout, and the routed
 # checks beside the equivalence check
 ci-flow: $(MACRO_LEF)
-	$(MAKE) base-synth
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) -j2 ci-placed final
-	$(MAKE) patch
-	$(MAKE) check-base
 	$(MAKE) -j2 check-layout eq
 
 ci-placed:
@@ -223,32 +215,25 @@ check-layout: $(MACRO_LEF)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The frozen layout rebuilt from release 1.1's RTL and held to its DEF,
-# the new RTL synthesized and patched into it, the whole sign-off and the
-# own checks of the patched block, then the kit release, its ECO on the
-# patched block with its whole sign-off and the own checks of the ECO, and
-# the hand-off views of the ECO'd block, each run to its end. Both runs
-# write their figures to runs/signoff.csv.
+# The RTL synthesized and laid out, the whole sign-off and the own checks
+# of the routed block, then the kit release, its ECO on the routed block
+# with its whole sign-off and the own checks of the ECO, and the hand-off
+# views of the ECO'd block, each run to its end. Both runs write their
+# figures to runs/signoff.csv.
 SIGNOFF_ECO_DIR := $(BUILD)/signoff/$(TOP)_eco
-PATCH_CHECKS     = CHECK_NETLIST=$(PATCH_NETLIST) CHECK_HOLD_DEF=$(PATCH_DEF) CHECK_SKEW_DB=$(PATCH_DB)
-PATCH_CLOCKS     = CLOCK_SOURCE_DIR=$(PATCH_DIR) CLOCK_STAGE=02_fill
+ROUTED_CHECKS = CHECK_NETLIST=$(FINAL_NETLIST) CHECK_HOLD_DEF=$(FINAL_DEF) CHECK_SKEW_DB=$(PNR_DIR)/17_fill.odb
 
 signoff: $(MACRO_LEF)
-	$(MAKE) base-synth
-	$(MAKE) final
 	$(MAKE) synth
-	$(MAKE) patch
+	$(MAKE) final
 	status=0; \
-	$(MAKE) check-base || status=1; \
-	$(MAKE) check-base-test || status=1; \
-	$(MAKE) patch-changes || status=1; \
 	$(MAKE) check-open-faults || status=1; \
 	$(MAKE) check-open-faults-test || status=1; \
 	signoff run signoff/$(TOP).toml -j 8 --record --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) clock-report-routed clock-power $(PATCH_CLOCKS) \
+	$(MAKE) clock-report-routed clock-power \
 	    CLOCK_POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl || status=1; \
-	$(MAKE) checks $(PATCH_CHECKS) || status=1; \
-	$(MAKE) checks-test $(PATCH_CHECKS) || status=1; \
+	$(MAKE) checks $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) checks-test $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) kit-release-test || status=1; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j 8 --record --out $(SIGNOFF_ECO_DIR) || status=1; \

@@ -9,15 +9,15 @@
 # Inputs
 # ---------------------------------------------------------------------------
 
-# The patched layout and the sign-off run of the release. Both can point
-# at another build, e.g. POWER_PATCH_DIR=/path/to/build/patch.
-POWER_PATCH_DIR   ?= $(PATCH_DIR)
+# The routed layout and the sign-off run of the release. Both can point
+# at another build, e.g. POWER_LAYOUT_DIR=/path/to/build/pnr.
+POWER_LAYOUT_DIR  ?= $(PNR_DIR)
 POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 POWER_DIR         ?= $(BUILD)/power
 POWER_THREADS     := 4
 
-POWER_DEF      = $(POWER_PATCH_DIR)/$(TOP).final.def
-POWER_NETLIST  = $(POWER_PATCH_DIR)/$(TOP).final.v
+POWER_DEF      = $(POWER_LAYOUT_DIR)/$(TOP).final.def
+POWER_NETLIST  = $(POWER_LAYOUT_DIR)/$(TOP).final.v
 POWER_SPEF_TT  = $(POWER_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef
 POWER_SPEF_SS  = $(POWER_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 POWER_ACTIVITY = $(POWER_SIGNOFF_DIR)/activity/activity.tcl

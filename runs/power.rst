@@ -55,10 +55,12 @@ The study's own steps are these.
                            seen to fail on a total 5% off sign-off's
    ======================  ==================================================
 
-The targets read the release through ``POWER_PATCH_DIR`` and
-``POWER_SIGNOFF_DIR``, which default to ``build/patch`` and
-``build/signoff/olearia_warp`` as ``make signoff`` leaves them. The runs here pointed them at the release
-build::
+The targets read the release through ``POWER_LAYOUT_DIR`` and
+``POWER_SIGNOFF_DIR``, which default to ``build/pnr`` and
+``build/signoff/olearia_warp`` as ``make signoff`` leaves them. The runs here
+were made at commit 7a990d4, whose ``make signoff`` left release 1.2's patched
+layout in ``build/patch`` and whose variable was ``POWER_PATCH_DIR``. They
+pointed it at the release build::
 
    make power-study POWER_PATCH_DIR=/var/cache/olearia-rel15/patch \
        POWER_SIGNOFF_DIR=/var/cache/olearia-rel15/signoff/olearia_warp
@@ -497,7 +499,7 @@ compare values.
 =========================
 
 Each table comes from the command and file below. The release build stands
-in ``POWER_PATCH_DIR`` and ``POWER_SIGNOFF_DIR`` as in section 1.
+in ``POWER_LAYOUT_DIR`` and ``POWER_SIGNOFF_DIR`` as in section 1.
 
 .. table:: Tables and their commands
 

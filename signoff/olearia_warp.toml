@@ -6,25 +6,12 @@ include = "signoff/olearia_warp.limits.toml"
 design  = "design.json"
 
 [vars]
-layout = "build/patch"
-frozen = "build/pnr"
+layout = "build/pnr"
 
 [files]
 synth = "build/syn/olearia_warp.synth.v"
 def   = "$layout/olearia_warp.final.def"
 gds   = "$layout/olearia_warp.final.gds"
-
-# ---------------------------------------------------------------------------
-# Frozen layout
-# ---------------------------------------------------------------------------
-
-# The layout of release 1.1 (R14l), with the underflow fix patched in by
-# rewiring. No cell is added, removed, resized or moved, and only the nets
-# whose pins changed, and the router's neighbours of them, are routed anew.
-[frozen]
-start  = "$frozen/olearia_warp.final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "the underflow fix is patched into the routed layout of release 1.1 in metal only, and its outline, pins, placement and clock tree stay"
 
 # ---------------------------------------------------------------------------
 # Modes

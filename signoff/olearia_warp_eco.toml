@@ -7,7 +7,7 @@ design  = "design.json"
 
 [vars]
 eco    = "build/eco"
-frozen = "build/patch"
+frozen = "build/pnr"
 syn    = "build/syn"
 kit    = "build/kit_release"
 
@@ -48,7 +48,7 @@ rcx  = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 # Frozen layout
 # ---------------------------------------------------------------------------
 
-# The start is the patched frozen layout. Nothing is excepted: buffers,
+# The start is the routed layout of the block. Nothing is excepted: buffers,
 # diodes and new sizes leave the logic as it was, and neither the placement
 # nor the clock tree is kept, so removed cells and added flops have nothing
 # to break. The goal below bounds the moved cells.
