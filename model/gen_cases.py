@@ -526,6 +526,18 @@ def case_list():
                   "exactly column 12, and no window reaches tile column 0"],
         "start_exact": True,
     })
+
+    # identity map for builds of fewer lanes
+    coef = quantize(affine(Fraction(1, 4), 1, 0, Fraction(1, 2), 0, 1))
+    for name, width, lanes in (("identity16", 16, "two"), ("identity24", 24, "three")):
+        cases.append({
+            "name": name,
+            "description": f"Identity map offset by (0.25, 0.5), {width} x 2 panel, 8 groups a line at {lanes} lanes",
+            "kind": 0,
+            "frames": [(registers(0x00010000, 256, (64, 16), (width, 2), 0x000003FF, coef), 1)],
+            "notes": ["map u = x + 0.25, v = y + 0.5",
+                      "the group figures below are those of four lanes"],
+        })
     return cases
 
 
