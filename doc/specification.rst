@@ -477,8 +477,12 @@ the first leave every 962.8 cycles, against the 960 cycles that the 960
 beats of their rows take at one beat a cycle, so the extra reads cost that
 case at most 0.3% of its rate. On a source up to 384 pixels wide, two tiles of one tile row never
 share a slot, so the clause never applies. A prefetch that finds the old
-tile still in use is dropped rather than held, so that one busy slot does
-not block the prefetches behind it.
+tile of another tile column still in use is dropped rather than held, so
+that one busy slot does not block the prefetches behind it. A prefetch for
+another tile row of the same tile column is held until the lanes leave the
+old tile. The prefetcher can run more lines ahead than the two tile rows
+that a column holds, most of all with fewer lanes, and a dropped row would
+cost a demand miss on each of its tiles.
 
 A read is issued only for rows that are valid, and it reaches the macro
 within 2 cycles of its tag check. A fill write reaches a macro at least 3

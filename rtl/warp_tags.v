@@ -745,11 +745,15 @@ module warp_tags #(
     wire        reassign   = request & ~same_tile;
     wire        protect    = request & (use_demand | ~same_tile);
 
-    // A prefetch for a slot whose other tile the current line reads cannot
-    // go before the line ends, so it is dropped rather than left to block
-    // the prefetches behind it
+    // A prefetch for a slot whose tile of another column the current line
+    // reads cannot go before the line ends, so it is dropped rather than
+    // left to block the prefetches behind it. One for the next tile row of
+    // the same column waits until the lanes leave the old row instead,
+    // because a prefetcher running lines ahead would otherwise drop that
+    // whole row and the lanes would wait for each tile of it.
     wire        in_use     = ~same_tile & ~|old_pending & (old_age == 2'd0) & ~finished;
-    wire        pf_drop    = (same_tile & ~|open_rows) | in_use;
+    wire        same_col   = (old_txh == ask_tx[7:5]);
+    wire        pf_drop    = (same_tile & ~|open_rows) | (in_use & ~same_col);
 
     assign pf_ready = pf_valid & ~use_demand & ~frame_start & (pf_drop | (wanted & req_free));
 
