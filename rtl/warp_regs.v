@@ -183,6 +183,8 @@ module warp_regs (
     reg [31:0] pending_coef_h;
     reg [31:0] pending_coef_i;
 
+    assign pend_panel_height = pending_panel_height;
+
     // One clock gate a register
     genvar word;
 
