@@ -6,8 +6,9 @@
 
 module tb_olearia_warp;
 
-    // The block is built at its default lane count, never overridden here
-    localparam int LANES = 4;
+    // Lane count of the block as built. The block is never overridden here,
+    // so a build of fewer lanes sets both defaults.
+    parameter int LANES = 4;
 
     localparam logic [11:0] REG_CTRL            = 12'h000;
     localparam logic [11:0] REG_STATUS          = 12'h004;
@@ -105,7 +106,7 @@ module tb_olearia_warp;
 
     logic                 pix_valid;
     logic                 pix_ready;
-    logic [30*LANES-1:0]  pix_data;
+    logic [119:0]         pix_data;
     logic                 pix_sof;
     logic                 pix_eol;
 
@@ -183,7 +184,7 @@ module tb_olearia_warp;
         .cycle     (cycle),
         .pix_valid (pix_valid),
         .pix_ready (pix_ready),
-        .pix_data  (pix_data),
+        .pix_data  (pix_data[30*LANES-1:0]),
         .pix_sof   (pix_sof),
         .pix_eol   (pix_eol)
     );
@@ -3294,6 +3295,82 @@ module tb_olearia_warp;
     endtask
 
     // =======================================================================
+    // lanes: builds of two and three lanes
+    // =======================================================================
+
+    int lanes_line_ends   = 0;
+    int lanes_high_groups = 0;
+
+    // Line ends, and groups with a bit above the last lane not low
+    always @(posedge clk_core) begin
+        if (rst_core_n && pix_valid && pix_ready) begin
+            if (pix_eol) begin
+                lanes_line_ends = lanes_line_ends + 1;
+            end
+            if ((pix_data >> (30 * LANES)) !== 120'd0) begin
+                lanes_high_groups = lanes_high_groups + 1;
+            end
+        end
+    end
+
+    task automatic test_lanes();
+        string       names [0:2];
+        string       identity;
+        int          groups_before;
+        int          ends_before;
+        int          cycles;
+        int          hit;
+        int          limit;
+        real         percent;
+        logic [31:0] frame_count;
+        $display("FIGURE lanes %0d", LANES);
+
+        // Identity map, every pixel and line end
+        identity = (LANES == 3) ? "identity24" : "identity16";
+        load_case(identity);
+        program_case();
+        groups_before = u_sink.groups;
+        ends_before   = lanes_line_ends;
+        run_frame(0, cycles);
+        reg_read(REG_FRAME_COUNT, frame_count);
+        $display("FIGURE %s_cycles %0d", identity, cycles);
+        $display("FIGURE %s_groups %0d", identity, u_sink.groups - groups_before);
+        $display("FIGURE %s_line_ends %0d", identity, lanes_line_ends - ends_before);
+        $display("FIGURE %s_frame_count %0d", identity, frame_count);
+        check(u_sink.groups - groups_before == case_panel_width * case_panel_height / LANES,
+              $sformatf("%s: %0d groups, expected %0d", identity, u_sink.groups - groups_before,
+                        case_panel_width * case_panel_height / LANES));
+        check(lanes_line_ends - ends_before == case_panel_height,
+              $sformatf("%s: %0d groups with pix_eol, expected %0d", identity,
+                        lanes_line_ends - ends_before, case_panel_height));
+        check(frame_count == 32'd1, $sformatf("%s: FRAME_COUNT %0d, expected 1", identity, frame_count));
+
+        // The keystone frames are 320 wide, a multiple of two and four lanes only
+        if (320 % LANES != 0) begin
+            $display("lanes: keystone frames not run, 320 is no multiple of %0d lanes", LANES);
+        end else begin
+            reg_expect(REG_PREFETCH, 32'hFFFF_FFFF, 32'h8, "lanes: PREFETCH at its reset value");
+            names = '{"keystone_v80", "keystone_h80", "keystone_v90b"};
+            for (int index = 0; index < 3; index++) begin
+                load_case(names[index]);
+                program_case();
+                run_frame(0, cycles);
+                frame_report(names[index], cycles, percent, hit);
+
+                // Three quarters of one pixel per lane per cycle, rounded up
+                limit = (4 * case_panel_width * case_panel_height + 3 * LANES - 1) / (3 * LANES);
+                $display("FIGURE %s_cycle_limit %0d", names[index], limit);
+                check(cycles <= limit, $sformatf("%s: %0d cycles, %0.2f%% of peak, at most %0d allowed",
+                                                 names[index], cycles, percent, limit));
+            end
+        end
+
+        $display("FIGURE lanes_high_groups %0d", lanes_high_groups);
+        check(lanes_high_groups == 0,
+              $sformatf("%0d groups with pix_data above lane %0d not low", lanes_high_groups, LANES - 1));
+    endtask
+
+    // =======================================================================
     // Run
     // =======================================================================
 
@@ -3355,6 +3432,7 @@ module tb_olearia_warp;
             "frames":       test_frames();
             "ahb_regs":     test_ahb_regs();
             "latency":      test_latency();
+            "lanes":        test_lanes();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         core_cycles(50);
