@@ -224,3 +224,84 @@ check-open-faults-test:
 	$(call expect_failure,$(CHECKS_MAKE) check-open-faults \
 	    OPEN_RTL_FILES="$(addprefix $(OPEN_DIR)/fixed/,$(RTL_FILES))" OPEN_LOG=$(OPEN_DIR)/fixed.log, \
 	    $(OPEN_DIR)/fixed.log,BENCH PASS)
+
+# ---------------------------------------------------------------------------
+# Builds of fewer lanes
+# ---------------------------------------------------------------------------
+
+# The testbench and the block built with LANES at 2 and at 3, outside the
+# sign-off runs, which take the block as designed. Sign-off refuses a bench
+# that overrides a parameter of the block, so the run takes a copy of the
+# RTL with the top's default changed, and the simulator sets the bench's.
+# A run passes only on a clean exit that reaches its end line with BENCH
+# PASS and all its figures.
+LANES_DIR       := $(BUILD)/lanes
+LANES_RTL_FILES ?= $(RTL_FILES)
+LANES_TB_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LANES_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANES_LOG_2     ?= $(LANES_DIR)/lanes2.log
+LANES_LOG_3     ?= $(LANES_DIR)/lanes3.log
+LANES_FIGURES_2 := identity16_groups identity16_line_ends keystone_v80_cycles keystone_v80_miss_count \
+                   keystone_h80_cycles keystone_h80_miss_count keystone_v90b_cycles \
+                   keystone_v90b_miss_count lanes_high_groups
+LANES_FIGURES_3 := identity24_groups identity24_line_ends lanes_high_groups
+
+# Lane count, log, then the figures that the run must print
+define lanes_run
+	@rm -rf $(basename $(2))_rtl
+	@mkdir -p $(basename $(2))_rtl
+	@cp $(LANES_RTL_FILES) $(basename $(2))_rtl/
+	@sed -i -E 's/^( +parameter +LANES += *)4$$/\1$(1)/' $(basename $(2))_rtl/$(TOP).v
+	@grep -qE '^ +parameter +LANES += *$(1)$$' $(basename $(2))_rtl/$(TOP).v \
+	    || { echo "FAIL bench-lanes-$(1): no default LANES = 4 in $(TOP).v"; exit 1; }
+	@echo "$(SIM_CHECK) tb_olearia_warp ... -GLANES=$(1) +test=lanes > $(2)"
+	@status=0; \
+	$(SIM_CHECK) tb_olearia_warp $(addprefix $(basename $(2))_rtl/,$(notdir $(LANES_RTL_FILES))) \
+	    $(LANES_TB_FILES) $(KIT_MODELS) -GLANES=$(1) +test=lanes +period_ns=$(LANES_PERIOD) \
+	    > $(2) 2>&1 || status=1; \
+	grep -E '^(FIGURE|CHECK FAIL|BENCH|bench: test|lanes: )' $(2); \
+	grep -q '^bench: test lanes,' $(2) || { echo "the run did not reach its end"; status=1; }; \
+	for figure in $(3); do \
+	    grep -q "^FIGURE $$figure " $(2) || { echo "no figure $$figure"; status=1; }; done; \
+	{ grep -q '^BENCH PASS' $(2) && ! grep -q 'BENCH FAIL\|CHECK FAIL' $(2); } || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS bench-lanes-$(1)"; else echo "FAIL bench-lanes-$(1)"; exit 1; fi
+endef
+
+.PHONY: bench-lanes bench-lanes-2 bench-lanes-3 bench-lanes-test
+
+bench-lanes:
+	@status=0; \
+	$(CHECKS_MAKE) bench-lanes-2 || status=1; \
+	$(CHECKS_MAKE) bench-lanes-3 || status=1; \
+	exit $$status
+
+bench-lanes-2:
+	$(call lanes_run,2,$(LANES_LOG_2),$(LANES_FIGURES_2))
+
+bench-lanes-3:
+	$(call lanes_run,3,$(LANES_LOG_3),$(LANES_FIGURES_3))
+
+# The two-lane run must fail on the RTL of two earlier commits: that of
+# 7a990d4, whose lines end after a quarter of the panel width in groups
+# whatever LANES is, at its first early line end, and that of f548e63, whose
+# tag unit drops the prefetches of a row while the lanes still read the row
+# in the same slots, on the rate of its keystone frames
+LANES_BEFORE_LINE_END := 7a990d4
+LANES_BEFORE_PREFETCH := f548e63
+
+bench-lanes-test:
+	rm -rf $(LANES_DIR)/line_end $(LANES_DIR)/prefetch
+	mkdir -p $(LANES_DIR)/line_end $(LANES_DIR)/prefetch
+	git archive $(LANES_BEFORE_LINE_END) rtl | tar -x -C $(LANES_DIR)/line_end
+	git archive $(LANES_BEFORE_PREFETCH) rtl | tar -x -C $(LANES_DIR)/prefetch
+	$(call expect_failure,$(CHECKS_MAKE) bench-lanes-2 \
+	    LANES_RTL_FILES="$(addprefix $(LANES_DIR)/line_end/,$(RTL_FILES))" \
+	    LANES_LOG_2=$(LANES_DIR)/line_end.log, \
+	    $(LANES_DIR)/line_end.log,pix_eol 1 at frame 0 pixel 6)
+	$(call expect_failure,$(CHECKS_MAKE) bench-lanes-2 \
+	    LANES_RTL_FILES="$(addprefix $(LANES_DIR)/prefetch/,$(RTL_FILES))" \
+	    LANES_LOG_2=$(LANES_DIR)/prefetch.log, \
+	    $(LANES_DIR)/prefetch.log,of peak$(comma) at most 42667 allowed)
+
+clean::
+	rm -rf $(LANES_DIR)
