@@ -199,6 +199,8 @@ ci-function: $(MACRO_LEF) check-model
 	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants,coverage --out $(FUNCTION_DIR)
 	$(MAKE) check-open-faults
 	$(MAKE) check-open-faults-test
+	$(MAKE) bench-lanes
+	$(MAKE) bench-lanes-test
 
 # The placed checks run beside the rest of the layout, and the routed
 # checks beside the equivalence check
@@ -244,6 +246,8 @@ signoff: $(MACRO_LEF)
 	$(MAKE) patch-changes || status=1; \
 	$(MAKE) check-open-faults || status=1; \
 	$(MAKE) check-open-faults-test || status=1; \
+	$(MAKE) bench-lanes || status=1; \
+	$(MAKE) bench-lanes-test || status=1; \
 	signoff run signoff/$(TOP).toml -j 8 --record --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) clock-report-routed clock-power $(PATCH_CLOCKS) \
 	    CLOCK_POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl || status=1; \
