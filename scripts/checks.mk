@@ -281,19 +281,17 @@ bench-lanes-2:
 bench-lanes-3:
 	$(call lanes_run,3,$(LANES_LOG_3),$(LANES_FIGURES_3))
 
-# The two-lane run must fail on the RTL of two earlier commits: that of
-# 7a990d4, whose lines end after a quarter of the panel width in groups
-# whatever LANES is, at its first early line end, and that of f548e63, whose
-# tag unit drops the prefetches of a row while the lanes still read the row
-# in the same slots, on the rate of its keystone frames
-LANES_BEFORE_LINE_END := 7a990d4
-LANES_BEFORE_PREFETCH := f548e63
+# The two-lane run must fail on two faults put back into a copy of the RTL:
+# lines that end after a quarter of the panel width in groups whatever LANES
+# is, at the first early line end, and a tag unit that drops the prefetches
+# of a row while the lanes still read the row in the same slots, on the rate
+# of the keystone frames
+LANES_FAULTS := line_end prefetch
 
 bench-lanes-test:
-	rm -rf $(LANES_DIR)/line_end $(LANES_DIR)/prefetch
-	mkdir -p $(LANES_DIR)/line_end $(LANES_DIR)/prefetch
-	git archive $(LANES_BEFORE_LINE_END) rtl | tar -x -C $(LANES_DIR)/line_end
-	git archive $(LANES_BEFORE_PREFETCH) rtl | tar -x -C $(LANES_DIR)/prefetch
+	for fault in $(LANES_FAULTS); do \
+	    rm -rf $(LANES_DIR)/$$fault && mkdir -p $(LANES_DIR)/$$fault && cp -r rtl $(LANES_DIR)/$$fault/ && \
+	    patch -s -d $(LANES_DIR)/$$fault -p1 < tests/cases/lanes_$$fault.patch || exit 1; done
 	$(call expect_failure,$(CHECKS_MAKE) bench-lanes-2 \
 	    LANES_RTL_FILES="$(addprefix $(LANES_DIR)/line_end/,$(RTL_FILES))" \
 	    LANES_LOG_2=$(LANES_DIR)/line_end.log, \
