@@ -2,6 +2,9 @@
 # functional.mk  Functional patch of the routed frozen layout
 # ---------------------------------------------------------------------------
 
+# Release 1.2's patch of release 1.1's layout. The Makefile no longer
+# includes this file; it runs at commit 7a990d4.
+
 .PHONY: base-rtl base-synth patch check-base check-base-test patch-changes
 
 # ---------------------------------------------------------------------------
