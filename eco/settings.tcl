@@ -56,12 +56,12 @@ set swap_delay_master          sky130_fd_sc_hd__buf_1
 # No delay cell of any family is added, the clock delay buffers included
 set eco_dont_use               {*dlygate* *dlymetal* *clkdlybuf*}
 
-# The flow reads the crossbar and projection paths 0.05 to 0.18 ns slower
-# than sign-off once its constraints follow the extracted tree (closure
-# record, R7), so setup is repaired only where the flow reads it below
-# -0.12 ns. Hold keeps no margin, since the release only slows the wires,
-# and each padded end sends its nets back to the router.
-set eco_setup_margin           -0.12
+# On R15 the flow read the worst routed path within 0.004 ns of sign-off,
+# and its estimate before routing 0.03 ns above the routed figure, so
+# setup is repaired up to +0.05 ns before routing and again on routed
+# wires. Hold keeps no margin, since the release only slows the wires, and
+# each padded end sends its nets back to the router.
+set eco_setup_margin           0.05
 set eco_hold_margin            0.0
 set eco_max_transition         $route_max_transition
 
@@ -101,7 +101,7 @@ set eco_max_displacement       10
 # Routing
 # ---------------------------------------------------------------------------
 
-set eco_routed_rounds          1
+set eco_routed_rounds          2
 set eco_macro_met4_um          10.0
 set eco_antenna_rounds         3
 
