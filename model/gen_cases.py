@@ -146,6 +146,17 @@ def case_list():
         "Vertical keystone 90%, picture scaled by 0.9 to leave 10 border lines top and bottom",
         [(29.9, 9.5), (289.1, 9.5), (303.5, 189.5), (15.5, 189.5)]))
 
+    # keystone on both axes, beyond the test frames' step
+    panel_corners = [(31.5, 19.5), (287.5, -0.5), (319.5, 199.5), (-0.5, 179.5)]
+    cases.append({
+        "name": "keystone_hv80",
+        "description": "Keystone on both axes, left and top edges each 80% of the opposite edge",
+        "kind": 0,
+        "frames": [(registers(0x00100000, 1280, (320, 200), (320, 200), 0x00000000,
+                              keystone(panel_corners)), 1)],
+        "notes": corner_text(panel_corners, rectangle(SOURCE_WIDTH, SOURCE_HEIGHT)),
+    })
+
     # R1: bursts across 4 KB
     coef = quantize(affine(0.25, 1, 0, 0.5, 0, 1))
     cases.append({

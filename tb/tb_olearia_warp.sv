@@ -642,8 +642,14 @@ module tb_olearia_warp;
     // workload
     // =======================================================================
 
+    // Listed misses of the 14-cycle hit latency, checked only with
+    // +listed_misses=1. +hit_latency_bound raises the bound, so that the
+    // make check of the listed misses can be seen to fail.
+    int listed_misses     = 0;
+    int hit_latency_bound = 14;
+
     task automatic test_workload();
-        string names [0:2];
+        string names [0:3];
         int    cycles;
         int    hit;
         int    window;
@@ -652,11 +658,11 @@ module tb_olearia_warp;
         int    max_hit;
         real   percent;
         real   min_percent;
-        names       = '{"keystone_v80", "keystone_h80", "keystone_v90b"};
+        names       = '{"keystone_v80", "keystone_h80", "keystone_v90b", "keystone_hv80"};
         min_percent = 1000.0;
         max_hit     = 0;
         total       = 0;
-        for (int index = 0; index < 3; index++) begin
+        for (int index = 0; index < 4; index++) begin
             load_case(names[index]);
             program_case();
             trace_start();
@@ -664,27 +670,35 @@ module tb_olearia_warp;
             frame_report(names[index], cycles, percent, hit);
             check_frame_reads(names[index]);
 
-            // Each frame is held to 14 and to the model's latency with every
-            // tile resident, 11 plus its split cycles in seven groups
+            // Each frame is held to the model's latency with every tile
+            // resident, 11 plus its split cycles in seven groups
             window = case_figure("most extra cycles in 7 groups");
             limit  = case_figure("hit latency, tiles resident");
-            if (limit > 14) begin
-                limit = 14;
-            end
             $display("FIGURE %s_split_cycles_in_7_groups %0d", names[index], window);
             $display("FIGURE %s_hit_latency_limit %0d", names[index], limit);
             check(hit > 0, $sformatf("%s: no hit group was measured", names[index]));
-            check(hit <= limit, $sformatf("%s: hit latency %0d cycles, at most %0d allowed",
+            check(hit <= limit, $sformatf("%s: hit latency %0d cycles, the model's %0d with every tile resident",
                                           names[index], hit, limit));
             check(percent >= 75.0, $sformatf("%s: %0d cycles, %0.2f%% of peak, at least 75%% required",
                                              names[index], cycles, percent));
-            if (percent < min_percent) begin
-                min_percent = percent;
+
+            // keystone_hv80 splits every few groups and misses the 14 cycles
+            if (names[index] != "keystone_hv80" || listed_misses != 0) begin
+                check(hit <= hit_latency_bound,
+                      $sformatf("%s: hit latency %0d cycles, at most %0d allowed",
+                                names[index], hit, hit_latency_bound));
             end
             if (hit > max_hit) begin
                 max_hit = hit;
             end
-            total = total + cycles;
+
+            // Rate figures of the three keystone test frames only
+            if (index < 3) begin
+                if (percent < min_percent) begin
+                    min_percent = percent;
+                end
+                total = total + cycles;
+            end
         end
         $display("FIGURE axi_max_outstanding %0d", u_memory.max_outstanding);
         $display("FIGURE cycles %0d", total);
@@ -2490,7 +2504,6 @@ module tb_olearia_warp;
     // frames: error beats, OVERRUN, frame ends and waiting heights
     // =======================================================================
 
-    int          open_faults      = 0;
     logic [63:0] error_beat_cycle = 64'd0;
     logic [31:0] waiting_words [0:63];
 
@@ -2697,12 +2710,8 @@ module tb_olearia_warp;
         end
         check_frame_end_write();
         check_waiting_height("border_single", "border_only", 1'b0, 5, 1);
-
-        // Listed miss, run only with +open_faults=1
-        if (open_faults != 0) begin
-            check_waiting_height("border_single", "border_only", 1'b1, 5, 4);
-            check_waiting_height("border_only", "border_single", 1'b1, 4, 1);
-        end
+        check_waiting_height("border_single", "border_only", 1'b1, 5, 4);
+        check_waiting_height("border_only", "border_single", 1'b1, 4, 1);
     endtask
 
     // =======================================================================
@@ -2885,6 +2894,7 @@ module tb_olearia_warp;
 
         check_line_stall();
         check_miss_behind_split();
+        check_split2();
         check_held_ready(200);
         check_held_ready(400);
         check_aged_entries(300);
@@ -2950,6 +2960,28 @@ module tb_olearia_warp;
         check(hit >= 11 && hit <= resident,
               $sformatf("split2b without prefetch: HIT_LATENCY_MAX %0d, expected 11 to %0d", hit, resident));
         reg_write(REG_PREFETCH, 32'h8);
+    endtask
+
+    // split2, the design review's case of two-part groups. The model gives
+    // 14 cycles with every tile resident, but each line waits on the fill of
+    // its new source row, so no group is measured and the check stays a
+    // listed miss.
+    task automatic check_split2();
+        int  cycles;
+        int  hit;
+        int  resident;
+        real percent;
+        load_case("split2");
+        program_case();
+        run_frame(0, cycles);
+        frame_report("split2", cycles, percent, hit);
+        resident = case_figure("hit latency, tiles resident");
+        $display("FIGURE split2_hit_latency_limit %0d", resident);
+        if (listed_misses != 0) begin
+            check(hit >= 11 && hit <= hit_latency_bound,
+                  $sformatf("split2: HIT_LATENCY_MAX %0d, expected 11 to %0d (0 when no hit group was measured)",
+                            hit, hit_latency_bound));
+        end
     endtask
 
     // pix_ready low from before the frame until a chosen cycle. Group 1 steps
@@ -3381,7 +3413,8 @@ module tb_olearia_warp;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("patience=%d", patience));
-        void'($value$plusargs("open_faults=%d", open_faults));
+        void'($value$plusargs("listed_misses=%d", listed_misses));
+        void'($value$plusargs("hit_latency_bound=%d", hit_latency_bound));
         watchdog_cycles = watchdog_cycles * patience;
         random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
         if (random_state == 32'h0) begin
