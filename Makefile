@@ -192,8 +192,8 @@ ci:
 
 ci-function: $(MACRO_LEF) check-model
 	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,mutants,coverage --out $(FUNCTION_DIR)
-	$(MAKE) check-open-faults
-	$(MAKE) check-open-faults-test
+	$(MAKE) check-listed-misses
+	$(MAKE) check-listed-misses-test
 	$(MAKE) bench-lanes
 	$(MAKE) bench-lanes-test
 
@@ -229,8 +229,8 @@ signoff: $(MACRO_LEF)
 	$(MAKE) synth
 	$(MAKE) final
 	status=0; \
-	$(MAKE) check-open-faults || status=1; \
-	$(MAKE) check-open-faults-test || status=1; \
+	$(MAKE) check-listed-misses || status=1; \
+	$(MAKE) check-listed-misses-test || status=1; \
 	$(MAKE) bench-lanes || status=1; \
 	$(MAKE) bench-lanes-test || status=1; \
 	signoff run signoff/$(TOP).toml -j 8 --record --out $(SIGNOFF_DIR) || status=1; \

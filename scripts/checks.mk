@@ -187,43 +187,44 @@ clean::
 # Listed misses
 # ---------------------------------------------------------------------------
 
-# The cases of a known fault run beside the frames run and must fail on the
-# RTL with exactly their own checks, until the fault is fixed and its row
-# leaves signoff/pending
-OPEN_DIR       := $(BUILD)/open_faults
-OPEN_RTL_FILES ?= $(RTL_FILES)
-OPEN_LOG       ?= $(OPEN_DIR)/frames.log
-OPEN_TB_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-OPEN_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-OPEN_MISSES    := 'waiting_height, border_single then border_only: UNDERFLOW_COUNT up by 1, expected 4' \
-                  'waiting_height, border_only then border_single: UNDERFLOW_COUNT up by 4, expected 1'
+# The 14-cycle hit latency of requirement 5 is missed on maps whose groups
+# split often. Its checks run only with +listed_misses=1, in the workload
+# and latency runs, and must fail with exactly these messages until the
+# miss is mended and its row leaves signoff/pending.
+LISTED_DIR     := $(BUILD)/listed_misses
+LISTED_RTL_FILES ?= $(RTL_FILES)
+LISTED_ARGS    ?=
+LISTED_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LISTED_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LISTED_RUNS    := workload latency
+LISTED_VERDICT  = $(LISTED_DIR)/verdict.txt
+LISTED_MISSES  := 'keystone_hv80: hit latency 18 cycles, at most 14 allowed' \
+                  'split2: HIT_LATENCY_MAX 0, expected 11 to 14'
 
-check-open-faults:
-	@mkdir -p $(dir $(OPEN_LOG))
-	@echo "$(SIM_CHECK) tb_olearia_warp ... +test=frames +open_faults=1 > $(OPEN_LOG)"
-	@$(SIM_CHECK) tb_olearia_warp $(OPEN_RTL_FILES) $(OPEN_TB_FILES) $(KIT_MODELS) \
-	    +test=frames +open_faults=1 +period_ns=$(OPEN_PERIOD) > $(OPEN_LOG) 2>&1; \
-	    grep -q '^bench: test frames,' $(OPEN_LOG) \
-	    || { echo "FAIL check-open-faults: the frames run did not reach its end"; exit 1; }
-	@if grep -q '^BENCH PASS' $(OPEN_LOG) && ! grep -q 'BENCH FAIL' $(OPEN_LOG); then \
-	    echo "FAIL check-open-faults: the listed misses passed, so the fault is gone"; exit 1; fi
-	@for miss in $(OPEN_MISSES); do \
-	    grep -qF "CHECK FAIL" $(OPEN_LOG) && grep -F "CHECK FAIL" $(OPEN_LOG) | grep -qF "$$miss" \
-	        || { echo "FAIL check-open-faults: no failed check '$$miss'"; exit 1; }; done
-	@failed=$$(grep -c "^CHECK FAIL" $(OPEN_LOG)); test "$$failed" -eq 2 \
-	    || { echo "FAIL check-open-faults: $$failed failed checks, the listed misses are 2"; exit 1; }
-	@echo "PASS check-open-faults: the listed misses of finding U3 fail as listed"
+check-listed-misses:
+	@rm -rf $(LISTED_DIR) && mkdir -p $(LISTED_DIR)
+	@for run in $(LISTED_RUNS); do \
+	    echo "$(SIM_CHECK) tb_olearia_warp ... +test=$$run +listed_misses=1 $(LISTED_ARGS) > $(LISTED_DIR)/$$run.log"; \
+	    $(SIM_CHECK) tb_olearia_warp $(LISTED_RTL_FILES) $(LISTED_TB_FILES) $(KIT_MODELS) \
+	        +test=$$run +listed_misses=1 $(LISTED_ARGS) +period_ns=$(LISTED_PERIOD) > $(LISTED_DIR)/$$run.log 2>&1; \
+	    grep -q "^bench: test $$run," $(LISTED_DIR)/$$run.log \
+	        || { echo "FAIL check-listed-misses: the $$run run did not reach its end" | tee $(LISTED_VERDICT); exit 1; }; \
+	done
+	@cat $(addprefix $(LISTED_DIR)/,$(addsuffix .log,$(LISTED_RUNS))) | grep "^CHECK FAIL" > $(LISTED_DIR)/failed.txt || true
+	@for miss in $(LISTED_MISSES); do \
+	    grep -qF "$$miss" $(LISTED_DIR)/failed.txt \
+	        || { echo "FAIL check-listed-misses: no failed check '$$miss'" | tee $(LISTED_VERDICT); exit 1; }; done
+	@failed=$$(wc -l < $(LISTED_DIR)/failed.txt); test "$$failed" -eq 2 \
+	    || { echo "FAIL check-listed-misses: $$failed failed checks, the listed misses are 2" | tee $(LISTED_VERDICT); \
+	         cat $(LISTED_DIR)/failed.txt; exit 1; }
+	@echo "PASS check-listed-misses: the two listed misses of the hit latency fail as listed" | tee $(LISTED_VERDICT)
 
-# With the fix applied to a copy of the RTL the listed misses pass, which
-# the check must report
-check-open-faults-test:
-	rm -rf $(OPEN_DIR)/fixed
-	mkdir -p $(OPEN_DIR)/fixed
-	cp -r rtl $(OPEN_DIR)/fixed/
-	patch -s -d $(OPEN_DIR)/fixed -p1 < tests/cases/waiting_height_fix.patch
-	$(call expect_failure,$(CHECKS_MAKE) check-open-faults \
-	    OPEN_RTL_FILES="$(addprefix $(OPEN_DIR)/fixed/,$(RTL_FILES))" OPEN_LOG=$(OPEN_DIR)/fixed.log, \
-	    $(OPEN_DIR)/fixed.log,BENCH PASS)
+# With the bound raised to 18 cycles the keystone's check passes, which the
+# check must report
+check-listed-misses-test:
+	$(call expect_failure,$(CHECKS_MAKE) check-listed-misses LISTED_ARGS=+hit_latency_bound=18 \
+	    LISTED_DIR=$(LISTED_DIR)_raised, \
+	    $(LISTED_DIR)_raised/verdict.txt,no failed check .keystone_hv80: hit latency 18 cycles)
 
 # ---------------------------------------------------------------------------
 # Builds of fewer lanes
