@@ -184,14 +184,14 @@ another, as the testbench notes give them.
    ====  ==============================================  ========  =================================================  ==========================
    Row   Failing case                                    Severity  Fix or reason for none                             Cover
    ====  ==============================================  ========  =================================================  ==========================
-   U3    ``border_single`` (panel height 1) held on its  moderate  Open. The waiting frame's check must take the      ``waiting_height``, run
-         group, a committed set of ``border_only``                 pending set's ``PANEL_SIZE`` height while          only with
-         (height 4) and its ``sync_frame`` pending,                ``CTRL.COMMIT`` is set: a 12-bit select between    ``+open_faults=1`` and
-         then five sync_lines: ``UNDERFLOW_COUNT``                 the pending and active heights, driven by COMMIT   failing on release 1.2;
-         rises by 1, where section 9 gives 4. With the             and the pending request, before the comparison in  ``waiting_active_height``
-         heights swapped it rises by 4 of 4 sync_lines,            ``warp_seq``. The select needs new cells, so it    passes
-         where 1 is right. The check takes the active              cannot be brought into the released layout by
-         set's height, which is the previous frame's               rewiring alone
+   U3    ``border_single`` (panel height 1) held on its  moderate  Fixed in release 1.3. The waiting frame's check    ``waiting_height`` of run
+         group, a committed set of ``border_only``                 takes the pending set's ``PANEL_SIZE`` height      ``frames``, failing on
+         (height 4) and its ``sync_frame`` pending,                while ``CTRL.COMMIT`` is set: a 12-bit select      release 1.2;
+         then five sync_lines: ``UNDERFLOW_COUNT``                 between the pending and active heights, driven by  ``waiting_active_height``
+         rises by 1, where section 9 gives 4. With the             COMMIT and the pending request, before the         passes on both
+         heights swapped it rises by 4 of 4 sync_lines,            comparison in ``warp_seq``. The select needs new
+         where 1 is right. The check takes the active              cells, so release 1.3 is laid out anew
+         set's height, which is the previous frame's
    U4    The interface document gives no outcome for an  low       None in the RTL. The interface specification       ``error_status_write``,
          error beat against a write that clears                    states these outcomes as the RTL has them          ``overrun_enable``,
          AXI_ERROR, OVERRUN against a write that clears            (sections 4.5 and 4.7)                             ``frame_end_read``,
@@ -211,3 +211,35 @@ another, as the testbench notes give them.
          renewed or how many split cycles a group                  follow fills, so a bound needs the reference
          takes, and the frames stay correct                        model to count them
    ====  ==============================================  ========  =================================================  ==========================
+
+7 Findings on release 1.2 at fewer lanes and at its limits
+==========================================================
+
+Builds of the block with fewer lanes, and cases beyond the keystone test
+frames, led to the findings below. The lane runs are those of ``make
+bench-lanes`` and the listed misses those of ``make check-listed-misses``
+(testbench notes, sections 6 and 7).
+
+.. table:: Findings on fewer lanes and on the limits
+
+   ====  ==============================================  ========  =================================================  ==========================
+   Row   Failing case                                    Severity  Fix or reason for none                             Cover
+   ====  ==============================================  ========  =================================================  ==========================
+   U7    ``identity16`` at two lanes: every line ends    high      Fixed in release 1.3. ``warp_seq`` ends a line     ``identity16`` of ``make
+         after 4 groups (pixels 0 to 7) and the frame              when the next group count times ``LANES`` meets    bench-lanes``, failing
+         after 8, because the line end took four                   the width, with an 11-bit group counter, and the   with
+         pixels a group whatever ``LANES`` was                     bits of ``pix_data`` above the last lane are low   ``lanes_line_end.patch``
+   U8    The keystone frames at two lanes take 44,961    high      Fixed in release 1.3. A prefetch for another tile  the keystone frames of
+         to 60,970 cycles (52% to 71% of peak) at                  row of the same column waits until the lanes       ``make bench-lanes``,
+         ``PREFETCH.LINES`` 8: the prefetcher runs                 leave the old tile, and only one for a slot held   failing with
+         lines ahead into tile rows that share their               by another column is dropped (block                ``lanes_prefetch.patch``
+         slots with the rows that the lanes read, the              specification, section 5.5). Two lanes then take
+         tag unit drops those prefetches, and the lanes            32,014 to 32,926 cycles
+         wait for each tile of the row
+   U9    ``keystone_hv80``, a keystone corrected by 80%  moderate  None in the RTL. Groups split whenever four lanes  ``make
+         on both axes, reads ``HIT_LATENCY_MAX`` 18                span more than six source columns, and each split  check-listed-misses``;
+         with every tile resident, against the 14 of               cycle among the seven groups ahead adds one.       sign-off goal, listed in
+         requirement 5. ``split2`` measures no                     Listed as a miss of the target                     ``signoff/pending``
+         resident group at all
+   ====  ==============================================  ========  =================================================  ==========================
+

@@ -340,7 +340,7 @@ are a limit of the design. Groups split on every map with a source step
 above about 1.33 pixel, since a group splits whenever its four lanes span
 more than six source columns (section 5.3). With every tile resident, a
 keystone corrected by 80% on both axes (case ``keystone_hv80``, source step
-1.55) reads 18 cycles, and ``split2`` (source step 1.43) reads 15. A second
+1.55) reads 18 cycles. A second
 read of a bank in one cycle through the macro's read-write port would remove
 most of those splits, but it would double the read data at the corner of the
 L and would need the fill unit to hold AXI beats while a read takes the
