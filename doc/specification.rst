@@ -21,8 +21,9 @@ through a 128-bit AXI4 read master. Coefficients and control arrive over a
 The block is one flat level, ``olearia_warp``, in sky130hd with twelve
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The lane count is the Verilog
 parameter ``LANES``. The plan accepts 2 to 4 lanes; the block is built and
-verified at 4, which is the only value that this specification times and
-sizes. With ``LANES`` below 4 a group holds ``LANES`` adjacent pixels, a line
+laid out at 4, which is the only value that this specification times and
+sizes, and builds of 2 and 3 lanes are simulated by the testbench's lane
+runs. With ``LANES`` below 4 a group holds ``LANES`` adjacent pixels, a line
 is PW / ``LANES`` groups, and the panel width PW must be a multiple of
 ``LANES``.
 
@@ -832,10 +833,10 @@ which sizes the outline from that area, drew the box 10.12 um narrower and
 now takes R9's outline as fixed figures (a notch of 1,624.72 x
 1,623.84 um), so that a later change to the RTL no longer moves it.
 
-Release 1.2 changes one line of ``warp_seq``, the underflow check of a
-``sync_line`` that meets a ``sync_frame`` (section 9), which a failing
-directed case called for. The change is made by a functional ECO in the
-routed frozen layout of release 1.1, not by a new layout. The frozen
-layout is built from the RTL with the change taken back
-(``eco/underflow.patch``), and the change is then wired into it, so that
-outline, pins, macros, placement and clock tree stay as they are.
+Release 1.3 changes ``warp_seq``, ``warp_regs``, ``warp_tags`` and the top
+level, called for by failing cases of the review (findings U3, U7 and U8):
+the line end of a build with fewer than four lanes, the panel height that
+a waiting frame is checked against, and the prefetch of the next tile row
+of a column. The height select needs new cells, so the block is laid out
+anew by the unchanged layout scripts (run R15), with R9's outline, pins and
+macro places.

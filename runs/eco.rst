@@ -397,11 +397,55 @@ of release 1.2, which is R14l with the underflow fix patched in by one
 rewired gate input (underflow record, sections 5 and 7). It made as many
 changes as E17 and read the same sign-off figures to 0.1 ps of setup.
 
-9 Not run
-=========
+9 ECO of R15
+============
+
+R15 is the layout of release 1.3, built by the unchanged layout scripts
+from the RTL with the waiting-frame height and the lane fixes (layout runs
+record). Its kit-release ECO with E17's settings, E19a, left three paths
+from bank 4 of the west leg into the interpolators, judged by sign-off's
+slack and electrical checks run alone at four threads:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.12728 ns (at least 0),
+     u_bank[4].u_port.pixel[9]$_DFFE_PP_/Q to u_blend[2].u_interp.sums[12]$_DFF_P_/D;
+     3 of 28551 endpoints miss, by 0.2152 ns in all
+
+The endpoints were ``u_blend[2].u_interp.sums[12]`` and
+``u_blend[0].u_interp.sums[13]`` and ``[14]``. The path spends 2.8 ns in
+the buffered wire from the capture register to the corner and 5.5 ns in
+the interpolator. The flow read -0.099 ns on it at the repair before
+routing, above the margin of -0.12 ns, so it was not sized, and the
+late-capture step refused the endpoint, whose own paths kept only 0.147 ns.
+After routing the flow read -0.131 ns, within 0.004 ns of sign-off. The
+margin of -0.12 ns dated from R7, when the flow read such paths 0.05 to
+0.18 ns below sign-off, which no longer holds.
+
+E19 repairs setup up to +0.05 ns before routing and in two rounds on
+routed wires. Unlike E13a on R14g, the routed rounds kept their size-ups.
+
+.. table:: ECOs of R15
+
+   =====  ========  ===============  ==========================================
+   ECO    Margin    Setup, flow /    Changes of 192,760 frozen instances
+          (ns)      sign-off (ns)
+   =====  ========  ===============  ==========================================
+   E19a   -0.12     -0.131 / -0.127  115 added, 30 resized, 4 moved
+   E19    +0.05     +0.042 / +0.002  8 added, 883 resized, 244 moved (0.13%)
+   E19c   +0.10     +0.011 / \-      13 added, 1,325 resized, 360 moved
+   =====  ========  ===============  ==========================================
+
+E19c sized more cells and read less in the flow, so it was stopped before
+sign-off. E19 is the ECO that the scripts build, and its whole sign-off is
+in the sign-off runs record, section 1.
+
+10 Not run
+==========
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The
-ECOs of R9, R10, R14l (E17) and F1 (E18) had their whole sign-off in
-``make signoff`` (sign-off runs record, sections 7, 6, 3 and 2). E6 was judged by the sign-off subset of
+ECOs of R9, R10, R14l (E17), F1 (E18) and R15 (E19) had their whole
+sign-off in ``make signoff`` (sign-off runs record, sections 7, 6, 3, 2 and
+1). E6 was judged by the sign-off subset of
 section 7 only. Paths that touch the SRAMs rest on their
 typical-only views and are estimates.

@@ -148,8 +148,8 @@ timing stand in the notes.
    R14k  GDS             +0.133       0          +0.104    6         0     1,172,259      R14j, trunks kept to 0.40 ns;
                                                                                           write strobes 0.566 ns early
    R14l  GDS             +0.105       0          +0.098    11        0     1,164,601      R14k, port branch of seven trunk
-                                                                                          cells; the layout that the
-                                                                                          scripts build
+                                                                                          cells; the layout of releases
+                                                                                          1.1 and 1.2
    E1    GDS             -0.303       -20.94     +0.109    \-        0     1,200,972      kit-release ECO of R5 under the
                                                                                           released kit; sign-off setup
                                                                                           -0.143 ns; ECO record
@@ -177,7 +177,20 @@ timing stand in the notes.
                                                                                           underflow record
    E18   GDS             -0.149       -1.20      +0.098    \-        0     \-             kit-release ECO of F1; sign-off
                                                                                           setup +0.009 ns, SIGNOFF PASS;
-                                                                                          sign-off record, section 2
+                                                                                          sign-off record, section 3
+   R15   GDS             +0.111       0          +0.103    11        0     1,143,314      RTL of release 1.3, scripts of
+                                                                                          R14l; sign-off setup +0.106 ns;
+                                                                                          the layout that the scripts build
+   E19a  GDS             -0.131       -2.65      +0.090    \-        0     \-             kit-release ECO of R15 with E17's
+                                                                                          settings; sign-off setup
+                                                                                          -0.127 ns on 3 endpoints; ECO
+                                                                                          record, section 9
+   E19   GDS             +0.042       0          +0.102    \-        0     \-             setup repaired to +0.05 ns, two
+                                                                                          routed rounds; sign-off setup
+                                                                                          +0.002 ns; sign-off record,
+                                                                                          section 1
+   E19c  GDS             +0.011       0          +0.102    \-        0     \-             setup repaired to +0.10 ns; not
+                                                                                          judged by sign-off
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -221,7 +234,7 @@ R14a to R14l start from R13n's placement and change the clock tree stage
 only; their record is ``clock.rst``, section 3, and their ECOs (E10 to
 E16) are in ``eco.rst``, section 8. They ran at eight threads, up to two
 at a time beside sign-off subsets of four threads. R14c stopped after the
-tree's repair. R14l is the layout that the scripts now build, and E17
+tree's repair. R14l was the layout of releases 1.1 and 1.2, and E17
 its ECO with E9's scripts; E10 to E16 are the ECOs of R14b to R14j.
 
 F1a and F1 start from R14l's routed database, rebuilt from the RTL of
@@ -229,5 +242,14 @@ release 1.1, and patch the underflow fix of release 1.2 into it
 (underflow record, sections 3 and 4). F1 ran at eight threads and F1a at
 four, and both routed globally only the nets that they changed, so they
 have no overflow figure of their own. F1a took the fix as gates of the new synthesis and
-was run once to see that path work. F1 is the patch that the scripts
-build, and E18 its kit-release ECO with E17's scripts.
+was run once to see that path work. F1 was the patch of release 1.2, and
+E18 its kit-release ECO with E17's scripts; the patch's scripts run at
+commit 7a990d4.
+
+R15 is the layout of release 1.3: the layout scripts of R14l, unchanged,
+on the synthesis of the RTL with the waiting-frame height and the lane
+fixes (94,730 cells), at eight threads. Its first global route ends 11
+tracks over the adjusted capacity, and 15 remain in memory when detailed
+routing starts, as on R14l. Its area is the flow's own cell figure. E19a,
+E19 and E19c are its kit-release ECOs at four threads (ECO record, section
+9), and E19 the one that the scripts build.
