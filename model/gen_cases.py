@@ -412,6 +412,20 @@ def case_list():
         "slow384": True,
     })
 
+    # tile rows k and k + 2 in one slot, two source rows a line in tile column 28
+    coef = quantize(affine(Fraction(673, 2), Fraction(1, 64), 0, Fraction(1, 4), 0, 2))
+    cases.append({
+        "name": "steep384",
+        "description": "Source 384 pixels wide, tile column 28 alone read two rows a line",
+        "kind": 0,
+        "frames": [(registers(0x01400000, 1536, (384, 64), (512, 28), 0x00000000, coef), 1)],
+        "notes": ["map u = 336.5 + x / 64, v = 0.25 + 2y",
+                  "line y reads source rows 2y and 2y + 1, so tile row k is read on lines",
+                  "4k to 4k + 3, and the walk of line y + 8 asks for tile row k + 2, which",
+                  "takes the same slot, while the lanes still read tile row k"],
+        "steep384": True,
+    })
+
     # the same at tile columns 15 to 20
     coef = quantize(affine(Fraction(2881, 16), Fraction(1, 8), 0, Fraction(1, 4), 0, 1))
     cases.append({
@@ -784,6 +798,13 @@ def check_case(case, frames):
             w = (regs.coef["I"] << 8) + line * regs.coef["H"]
             if u != 12 * w:
                 faults.append(f"line {line} does not start exactly on column 12")
+    if case.get("steep384"):
+        columns = {px // model.TILE_WIDTH for trace in traces if not trace.border
+                   for px, py in trace.pixels()}
+        if columns != {28}:
+            faults.append(f"the panel reads tile columns {sorted(columns)}, not 28 alone")
+        if report["groups_split"] != 0:
+            faults.append(f"{report['groups_split']} groups split")
     if case.get("slow384_middle"):
         columns = {px // model.TILE_WIDTH for trace in traces if not trace.border
                    for px, py in trace.pixels()}

@@ -1047,6 +1047,16 @@ module tb_olearia_warp;
 
         check_wide_stalled();
         check_slow_middle();
+        check_steep();
+    endtask
+
+    // Tile column 28 alone at two source rows a line, so that the walk asks
+    // for tile row k + 2 while the lanes still read tile row k in its slot
+    task automatic check_steep();
+        int misses;
+        int repeats;
+        wide_frame("steep384", misses, repeats);
+        check(repeats == 0, $sformatf("steep384: %0d tile rows read twice", repeats));
     endtask
 
     // Groups wait in the skid register at tile columns up to 159
