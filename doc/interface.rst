@@ -262,9 +262,7 @@ run ``frames`` unless another run is given.
    ==================================  ============================================  ========================
 
 An error beat is taken in the cycle in which it is on the port and acts in
-the next one, like a sync input. The RTL of release 1.2 meets every row but
-the committed case of ``waiting_height``: it checks a waiting frame against
-the active set's height (design review, finding U3).
+the next one, like a sync input. The RTL meets every row.
 
 The per-frame counters, ``FRAME_COUNT`` and ``FRAME_CYCLES`` never meet a
 frame start. A frame starts only in a cycle after the previous frame's last

@@ -4,7 +4,7 @@
 
 .PHONY: checks checks-test check-scan check-scan-test check-reset check-reset-rtl \
         check-reset-netlist check-reset-test check-hold check-hold-test check-skew \
-        check-skew-test check-open-faults check-open-faults-test
+        check-skew-test check-listed-misses check-listed-misses-test
 
 CHECKS_DIR   ?= $(BUILD)/checks
 CHECKS_TESTS := $(CHECKS_DIR)/tests
