@@ -1056,6 +1056,9 @@ module tb_olearia_warp;
         int misses;
         int repeats;
         wide_frame("steep384", misses, repeats);
+        check(misses == 0,
+              $sformatf("steep384: %0d demand requests after line 16, where the walk asks for every tile row in time",
+                        misses));
         check(repeats == 0, $sformatf("steep384: %0d tile rows read twice", repeats));
     endtask
 
