@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. mutants.rst  Mutant draws of the testbench, release 1.2
+.. mutants.rst  Mutant draws of the testbench, releases 1.2 and 1.3
 .. ---------------------------------------------------------------------------
 
 ==============================
@@ -277,7 +277,41 @@ fails on exactly its two checks, and ``make check-open-faults-test``
 applies the fix (``tests/cases/waiting_height_fix.patch``) to a copy of the
 RTL and sees the case pass, which the check reports as a failure.
 
-6 Not checked
+6 Draws on release 1.3's RTL
+============================
+
+Release 1.3 changes the RTL (design review, findings U3, U7 and U8), and
+the draws were run again on it with the testbench of commit 0c673fd. The
+sign-off draw is that of the ``make signoff`` run of that commit (sign-off
+runs record, section 1); the draws of seeds 1 to 5 ran beside it with the
+commands of section 1.
+
+.. table:: Caught mutants on release 1.3's RTL
+
+   ========  ========  ========  =========
+   Draw      All       Control   Bar of 26
+   ========  ========  ========  =========
+   sign-off  29 of 30  19 of 20  met
+   seed 1    30 of 30  18 of 20  met
+   seed 2    27 of 30  18 of 20  met
+   seed 3    28 of 30  17 of 20  met
+   seed 4    28 of 30  15 of 20  met
+   seed 5    29 of 30  19 of 20  met
+   ========  ========  ========  =========
+
+The sign-off draw keeps the survivors 13 and 90 of kind 3 (testbench
+notes, section 5). Its mutant 97, a slot whose reads never renew its age,
+survived a first run on the new RTL with the testbench of commit b364b22,
+because the prefetch of the next tile row now waits behind those of the
+columns before it, and ``slow384`` no longer saw the eviction. The case
+``steep384`` (commit 0c673fd) catches it. The draw of seed 4 left mutant
+105, which drops the prefetch of the next tile row as release 1.2 did;
+``steep384`` catches it too once it also holds the demand requests after
+line 16 to none (commit f893ff5, after these draws). The draw of seed 6
+ran across that commit and is left out, and the draws of seeds 6 to 10 were
+not run again on the new RTL.
+
+7 Not checked
 =============
 
 - Fourteen survivors of kind 2 stay open (section 3). Catching them needs
