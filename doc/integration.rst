@@ -17,33 +17,32 @@ and sends four pixels a cycle on a valid/ready stream. Its function, ports and
 registers are given in the block specification (Olearia-WARP perspective-warp
 engine) and the interface specification (Olearia-WARP interface).
 
-The frozen layout is run R14l, the 11-cycle hit path with its review
-fixes, placed as R10 and built with a ``clk_core`` tree that the layout
-scripts design from the floorplan (specification, section 11.5; clk_core
-tree record, sections 2 and 6). Release 1.2 changes one rule of the
-function (section 1.1) and patches it into R14l's routed database by a
-functional ECO (F1), which rewires one gate input. The block goes to the
-chip as the patched layout after the kit-release ECO (E18), closed on the
-released kit (section 10). This is release 1.2, built by commit 2a0aec3.
-``make signoff`` at that commit builds all of it from a clean checkout:
-R14l from release 1.1's RTL, held to release 1.1's DEF, the new RTL's
-synthesis and the patch, the patched block's whole sign-off, the block's
-own checks, the kit-release ECO, the ECO's whole sign-off and own checks,
-and last the hand-off views of the ECO'd layout. Release 1.1, the same
-block without the patch, was built by commit 833f769, and release 1.0 by
-commit 987eec0.
+This is release 1.3, built by commit 0c673fd. Its RTL is synthesized and
+laid out anew as run R15 by the layout scripts of R14l, the layout of
+releases 1.1 and 1.2, unchanged. R15 therefore has R10's outline, macro
+places, pins and pin order, and a ``clk_core`` tree that the layout
+scripts design from the floorplan (specification, sections 11.5 and 12;
+clk_core tree record, sections 2 and 6). The block goes to the chip as
+R15 after the kit-release ECO (E19), closed on the released kit (section
+10). ``make signoff`` at that commit builds all of it from a clean
+checkout: the synthesis and layout R15, the whole sign-off of R15 and the
+block's own checks on it, the kit release, the ECO, the ECO's whole
+sign-off and own checks, and last the hand-off views of the ECO'd layout.
+The functional patch of release 1.2 (F1) is no longer part of the build.
+Release 1.2 was built by commit 2a0aec3, release 1.1 by commit 833f769 and
+release 1.0 by commit 987eec0.
 
-Every figure below comes from the ``make signoff`` run of commit 2a0aec3
-(Sign-off runs of olearia_warp, section 2). Figures of the frozen block
-under the installed kit come from its whole sign-off of the patched R14l,
-and figures of the block as delivered from the whole sign-off of the ECO
-under the released kit and the block's own checks on it. Both gave
-SIGNOFF PASS. The patch keeps R14l's outline, pins and their order,
-placement and clock tree, and the ECO keeps the outline, pins and their
-order and macros of the patched block, which are R10's; both frozen
-checks passed on every item, so the layout figures of R14l hold for the
-block as delivered. Where a figure of release 1.1 differs, it is given
-beside the new one.
+Every figure below comes from the ``make signoff`` run of commit 0c673fd.
+Figures of R15 under the installed kit come from its whole sign-off, and
+figures of the block as delivered from the whole sign-off of the ECO under
+the released kit and the block's own checks on it. The whole sign-off of
+R15 gave SIGNOFF OPEN: every check passed but one goal, the hit latency of
+18 cycles against 14, which stands in ``signoff/pending``. The whole
+sign-off of the ECO failed besides its clocks check, on the clock-pin slew
+at tt, which ``signoff/pending`` does not list (section 11). The ECO keeps
+the outline, pins and their order and macros of R15, which are R10's, and
+its frozen check passed on every item, so the layout figures of R15 hold
+for the block as delivered.
 
 The table lists the hand-off views, which ``make views`` writes from the
 ECO's routed database with the released kit (section 10).
@@ -76,50 +75,78 @@ own drivers are counted once. ``make check-views`` reads every view back
 and ``make check-pin-order`` holds the abstract and the routed DEF to the
 pin order. Fill and tap cells are left out of both netlists.
 
-1.1 Changes in release 1.2
+1.1 Changes in release 1.3
 --------------------------
 
-The k-th ``sync_line`` after a frame's ``sync_frame`` checks that line
-k - 1 has left, and one in the cycle of a ``sync_frame`` belongs to the old
-frame (specification, section 9). Release 1.1 left such a ``sync_line`` out
-of the new frame's count, as it must, but did not check it for the old
-frame either. Release 1.2 checks it, so that ``STATUS.UNDERFLOW`` is set
-and ``UNDERFLOW_COUNT`` counts one where line k - 1 of the old frame is
-still in the block. The interface specification, section 4.5, now gives
-the outcome of every pair of requests that meet in one core cycle. Chip
-software that reads the underflow flag or count sees more underflows than
-under release 1.1 only where the panel's syncs meet in one cycle.
+Release 1.3 changes one rule of the function. A frame that waits to start
+while ``CTRL.COMMIT`` is set is checked for underflow against the panel
+height of the pending register set, which it will start with (interface
+specification, section 4.4). Release 1.2 checked it against the active
+set's height, which is the previous frame's (design review, finding U3).
+Chip software sees the change in ``STATUS.UNDERFLOW`` and
+``UNDERFLOW_COUNT`` only where sync_lines arrive for a frame that waits
+to start with a committed set of another panel height. Every such
+sync_line up to the panel height underflows, so where the pending height
+is the larger more of them count as underflows than under release 1.2,
+and where it is the smaller fewer.
 
-The netlist change is one connection. The table lists it, and every other
-difference of the routed layouts, by name.
+A prefetch for another tile row of the same tile column is now held until
+the lanes leave the old tile, where release 1.2 dropped it (specification,
+section 5.5; finding U8). This changes when tiles are read, not the
+pixels, and raises the lowest rate of the four-lane keystone test frames
+(``keystone_h80``). Builds with fewer than four lanes now end each line
+after PW / ``LANES`` groups and drive the unused bits of ``pix_data`` low
+(finding U7), which leaves the four-lane block as it was. The kit-release
+ECO now repairs setup up to +0.05 ns, before routing and in two rounds on
+routed wires (Kit-release ECO of the olearia_warp layout, section 9).
 
-.. table:: Netlist and layout changes against release 1.1
+The pending height's select needs new cells, so the block is laid out
+anew. Outline, macros and their places, pins, pin shapes and pin order are
+R10's, as in release 1.2, and the chip's floorplan stays as it is.
+Placement, clock tree, scan chains and routing are new, so every view must
+be taken again from release 1.3 and the chip's timing run again with the
+new models and constraints, whose reference registers have changed
+(section 5). The table compares the figures of the two releases that the
+chip depends on.
 
-   ==============================  ==========================================================
-   Object                          Change
-   ==============================  ==========================================================
-   ``u_regs._0896_`` (o2111ai_1)   input D1 moved from ``_06812_`` (inverted sampled
-                                   ``sync_frame``) to ``net33054`` (``CTRL.ENABLE``)
-   ``_06812_``, ``net33054``       routed again for the moved pin
-   ``net5846``                     routed again beside the moved pin, same pins
-   ECO (E18 against E17)           the same 88 added, 25 resized and 5 moved cells in
-                                   count, of which two late-capture buffers stand
-                                   elsewhere and two cells take other sizes, and 218
-                                   nets routed otherwise
-   ==============================  ==========================================================
+.. table:: Release 1.3 against release 1.2
 
-No port, pin, pin shape, macro, clock-tree cell or placed cell of R14l
-changed, and no view changed in kind. The timing models' port arcs are
-those of release 1.1 within the figures of section 9, because the moved
-pin lies on a path from registers to registers. All views must be taken
-again from release 1.2, since the netlists, GDS and parasitics carry the
-patch.
+   =======================================  ==========================  ==========================
+   Figure                                   Release 1.2                 Release 1.3
+   =======================================  ==========================  ==========================
+   Layout, kit-release ECO                  R14l patched by F1, E18     R15, E19
+   Cells at the floorplan, utilization      94,530, 55.03%              94,730, 55.10%
+   Instances of the frozen layout           192,509                     192,760
+   ``clk_core`` tree cells                  1,026                       1,019
+   Scan chain 7 (``clk_core``,              831, 99, 427                787, 99, 471
+   ``clk_fabric``, ``clk_core`` flops)
+   Setup at ss, frozen layout, ECO          +0.114, +0.009 ns           +0.106, +0.002 ns
+   Hold at ff, frozen layout, ECO           +0.106, +0.090 ns           +0.092, +0.093 ns
+   Mean ``clk_core`` arrival at ss after    3.643 ns                    3.607 ns
+   the ECO
+   Power, frozen layout, ECO                280.4, 286.1 mW             283.4, 289.0 mW
+   Instances added, resized and moved by    88, 25, 5                   8, 883, 244
+   the ECO
+   Hold buffers after the ECO               1.01% of cell area          not measured
+   Lowest sustained rate of the keystone    88.35% (``keystone_h80``)   89.52% (``keystone_h80``)
+   test frames
+   Hit latency of the workload run          13 cycles                   18 cycles
+   Sign-off verdict, frozen layout          SIGNOFF PASS                SIGNOFF OPEN
+   Sign-off verdict, ECO                    SIGNOFF PASS                clocks check failed
+   =======================================  ==========================  ==========================
+
+The power of both releases is taken at the activity of the testbench's
+workload run, which in release 1.3 also runs ``keystone_hv80``. That case
+joined the workload run in release 1.3 and sets its hit latency, while
+the three keystone test frames read 11 to 13 cycles in both releases
+(section 11).
 
 2 Outline
 =========
 
 The block is an L, its bounding box without the northeast quarter, which
-holds the panel timing controller. The figures of R10 are given below.
+holds the panel timing controller. The figures of R10, which R15 keeps,
+are given below.
 
 .. table:: Outline of R10
 
@@ -135,9 +162,9 @@ holds the panel timing controller. The figures of R10 are given below.
    Origin                       southwest corner of the box at (0, 0)
    ===========================  ==========================================
 
-The floorplan takes this outline as fixed figures, at 55.03% utilization
-with the netlist of the 11-cycle hit path (94,530 cells, 866,596 um2 of
-cells). The box is 10.12 um narrower and 10.88 um lower than the
+The floorplan takes this outline as fixed figures, at 55.10% utilization
+with the synthesized netlist of release 1.3 (94,730 cells, 871,682 um2
+of cells). The box is 10.12 um narrower and 10.88 um lower than the
 3,259.56 um x 3,258.56 um at RTL freeze (specification, section 11.1). The
 chip must plan for the figures of this table.
 
@@ -160,7 +187,7 @@ The 414 signal pins lie on four edges of the L. Pins on west-facing edges
 are met3 rectangles of 1.0 um x 0.3 um, pins on south-facing edges met2
 rectangles of 0.14 um x 1.0 um, each on the block's edge. The table gives
 each group with the centre of its first and last pin along the edge, counted
-from the southwest corner of the box, in R10.
+from the southwest corner of the box, in R10, which R15 keeps.
 
 .. table:: Pin groups
 
@@ -200,7 +227,8 @@ the control bus on the west edge.
 
 The block has one supply, ``vccd1`` at 1.8 V with ground ``vssd1``, and both
 are pins on met5 alone. Each is a set of horizontal met5 straps of the core
-grid (specification, section 11.4), listed below for R10.
+grid (specification, section 11.4), listed below for R10, which R15
+keeps.
 
 .. table:: Supply pins
 
@@ -234,10 +262,9 @@ The block has two clocks, asynchronous to each other (specification,
 section 2.1). The table gives the mean clock arrival over the registers
 of the block as delivered, as the ECO's whole sign-off read it in
 functional mode with the released kit and the block's constraints, where
-each clock port is driven by a ``sky130_fd_sc_hd__buf_4``; port budgets
-count from these means (section 5). The chip's tree must allow for these
-arrivals. Release 1.0 read 5.160, 2.771 and 1.799 ns for ``clk_core`` at
-its port registers.
+each clock port is driven by a ``sky130_fd_sc_hd__buf_4``. Port budgets
+count from these means (section 5), and the chip's tree must allow for
+these arrivals.
 
 .. table:: Mean clock arrival over the registers after the ECO (ns)
 
@@ -245,25 +272,26 @@ its port registers.
    Port              Period  Uncertainty    At ss       At tt       At ff
                              (setup, hold)
    ================  ======  =============  ==========  ==========  ==========
-   ``clk_core``      9.52    0.286, 0.05    3.643       1.978       1.306
+   ``clk_core``      9.52    0.286, 0.05    3.607       1.968       1.301
                      ns      ns
-   ``clk_fabric``    20 ns   0.6, 0.05 ns   3.553       1.924       1.266
+   ``clk_fabric``    20 ns   0.6, 0.05 ns   3.362       1.817       1.196
    ================  ======  =============  ==========  ==========  ==========
 
 The ``clk_fabric`` tree is delayed at its root to the mean arrival of
 ``clk_core`` (specification, section 11.5), so that one tester clock can
 drive both ports in scan shift. Under the installed kit the whole sign-off
-of the patched R14l read the mean ``clk_core`` arrival at ss at 3.448 ns. Around the
-mean, the ``clk_core`` registers of the west leg, which capture its SRAMs'
-read data, are clocked about 0.6 ns early by design (clk_core tree record,
-section 6), and the ECO put a ``clkbuf_4`` in front of the clock pins of
-176 registers on crossbar, projection, tag and interpolator paths (81
-buffers), which delays their clock by about 0.2 ns at ss; none of these
-is a port register in functional mode. The hand-off timing models carry
-the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, from 2.59 ns at ss, 1.42 ns at tt and
-0.92 ns at ff at their smallest input slew (``clk_core``, rising, the
-smaller arc; release 1.0: 4.38, 2.36 and 1.54 ns).
+of R15 read the mean ``clk_core`` arrival at ss at 3.423 ns. The
+``clk_core`` tree of R15 holds 1,019 cells on 196,969 um of wire, with at
+most ten levels to a register and eleven to an SRAM clock pin. Around the
+mean, the registers of the west leg, which capture its SRAMs' read data,
+are clocked early by design (clk_core tree record, section 6). The clock
+report of R15, which gives late arrivals at ss with the 5% derate, has
+the leg's 283 sinks from 2.830 ns at a mean of 3.093 ns, against 3.490 ns
+for the corner. The ECO put a ``clkbuf_4`` in front of the clock pins of
+two registers that no port reaches, ``u_lane[2].u_project.coord_u[1]``
+and ``u_blend[3].u_interp.sums[63]``, to give their captures more time.
+The hand-off timing models carry the insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 4.2 Resets
 ----------
@@ -287,22 +315,24 @@ the ECO's whole sign-off chose at the slow and the fast corner.
 
 .. table:: Reference registers in the ECO's sign-off
 
-   ==============  =============================================  ===============================================
-   Clock           ss_100C_1v60                                   ff_n40C_1v95
-   ==============  =============================================  ===============================================
-   ``clk_core``    ``u_tags.tag_age[9]$_DFFE_PP1P_``              ``u_tags.tag_age[32]$_DFFE_PP0P_``
-   ``clk_fabric``  ``u_ahb.read_data[6]$_DFFE_PN0P_``             ``u_cdc.held_addr[9]$_DFFE_PP_``
-   ``clk_shift``   ``u_tags.tag_valid[369]$_DFF_PP0_``            ``u_lane[1].u_step.u_axis[1].line_acc[23]$_DFFE_PP_``
-   ==============  =============================================  ===============================================
+   ==============  ====================================================  ====================================================
+   Clock           ss_100C_1v60                                          ff_n40C_1v95
+   ==============  ====================================================  ====================================================
+   ``clk_core``    ``u_seq.stage_stamp[8]$_DFFE_PP0P_``                  ``u_lane[0].u_step.u_axis[1].frame_acc[12]$_DFF_P_``
+   ``clk_fabric``  ``u_cdc.held_wdata[0]$_DFFE_PP_``                     ``u_ahb.read_data[26]$_DFFE_PN0P_``
+   ``clk_shift``   ``u_lane[0].u_step.u_axis[0].frame_acc[11]$_DFF_P_``  ``u_lane[3].u_project.y0[2]$_DFFE_PP_``
+   ==============  ====================================================  ====================================================
 
 The chip's side of each path therefore has the given delay after the clock
 edge as it arrives inside the block, which is the port clock plus the
-arrival at the reference register, close to the mean of section 4.1. The
-block's own port-skew check found every port register of the ECO'd block
-within the limit of its interface in both modes at both corners under the
-released kit, the closest to its limit at 0.570 ns of 0.800 ns (the reset interface in
-shift, ss) and the AXI registers in functional mode at 0.114 ns of 0.300 ns. The table gives the functional-mode
-budgets.
+arrival at the reference register, close to the mean of section 4.1.
+The sign-off's clocks check of the ECO passed on the port-register skew of
+both modes at every corner under the released kit. The block's own
+port-skew check found every port register of R15 within the limit of its
+interface in both modes at both corners, the closest to its limit at
+0.536 ns of 0.800 ns (the reset interface in shift, ss) and the AXI
+registers in functional mode at 0.179 ns of 0.300 ns. The table gives the
+functional-mode budgets.
 
 .. table:: Budgets in functional mode
 
@@ -350,9 +380,9 @@ hold check, since the clocks have no fixed phase.
    =======================================  ==============  ===============================
 
 Scan chain 7 enters and leaves the ``clk_fabric`` flops after flops that
-are not the first stage of a synchronizer, so every first stage drives its
-second stage alone. The whole sign-off of the patched R14l passed its
-crossing check on all five items.
+are not the first stage of a synchronizer, and no chain ends on a first
+stage. The whole sign-offs of R15 and of the ECO passed
+their crossing checks on all five items.
 
 7 Test
 ======
@@ -375,19 +405,18 @@ In ``scan_mode`` the reset ports replace the synchronized resets, so the
 tester holds both resets released while it shifts. The scan pins stand
 together near the southwest corner, and each chain runs as a loop from its
 pins through one wedge of the L and back (specification, section 2.2). The
-chains of R14l, as the layout stitched them, are those of R10 and are
-listed below.
+chains of R15, as the layout stitched them, are listed below.
 
-.. table:: Scan chains of R14l
+.. table:: Scan chains of R15
 
    =========  =====================================================  =======
    Chain      Cells in shift order                                   Length
    =========  =====================================================  =======
-   0 to 3     1,358 ``clk_core`` flops each                          1,358
-   4 to 6     1,357 ``clk_core`` flops each                          1,357
-   7          831 ``clk_core`` flops, the lockup latch               1,357
+   0 to 4     1,358 ``clk_core`` flops each                          1,358
+   5 and 6    1,357 ``clk_core`` flops each                          1,357
+   7          787 ``clk_core`` flops, the lockup latch               1,357
               ``scan_lockup_7_0``, 99 ``clk_fabric`` flops, the
-              lockup latch ``scan_lockup_7_1``, then 427
+              lockup latch ``scan_lockup_7_1``, then 471
               ``clk_core`` flops
    =========  =====================================================  =======
 
@@ -395,26 +424,26 @@ Every chain starts and ends on a ``clk_core`` flop, the clock that times
 ``scan_in`` and ``scan_out``. A lockup latch passes data while its clock is
 low and adds no shift cycle. The scan chain list gives each chain cell by
 cell in shift order, and ``make check-views`` finds every one of its cells
-in the hand-off netlist. The block's own shift simulation on the ECO'd
-netlist passed: every ``scan_out`` gave back a 128-bit pattern after
-exactly its chain's length, and so did the same simulation on the
-patched R14l.
+in the hand-off netlist. The block's own shift simulation passed on R15:
+every ``scan_out`` gave back a 128-bit pattern after exactly its chain's
+length.
 
 8 Power and IR drop
 ===================
 
-The whole sign-off of the ECO puts the block as delivered at 286.1 mW in
-its IR analysis under the released kit (280.4 mW for the patched R14l
-under the installed kit, as for release 1.1; release 1.0: 295.0 and
-289.4 mW), about 159 mA on each rail
-at 1.8 V. Of that, 168 mW are the standard cells at the activity of the
-testbench's workload run, and 118 mW the twelve SRAMs, each taken at the
-5.8 mW of its typical-only view plus the 4 mW a macro that the block's
-sign-off limits set. Its static IR drop was 0.88 mV, 0.049% of the supply,
-on each rail. That analysis feeds
-the block over the whole of every met5 pin shape from an ideal supply, so
-it shows the block's own grid below met5 and no resistance along the
-straps.
+The whole sign-off of the ECO puts the block as delivered at 289.0 mW in
+its IR analysis under the released kit (283.4 mW for R15 under the
+installed kit), about 161 mA on each rail at 1.8 V. Of that, 171 mW are
+the standard cells at the activity of the testbench's workload run, and
+118 mW the twelve SRAMs, each taken at the 5.8 mW of its typical-only view
+plus the 4 mW a macro that the block's sign-off limits set. The
+``clk_core`` network of R15 draws 25.96 mW at tt at that activity (clock
+power report): 9.11 mW in the tree's cells, 10.03 mW in its wires and
+6.84 mW at the clock pins of the registers, SRAMs and clock gates. The
+static IR drop was 0.88 mV, 0.049% of the supply, on each rail. That
+analysis feeds the block over the whole of every met5 pin shape from an
+ideal supply, so it shows the block's own grid below met5 and no
+resistance along the straps.
 
 The chip's grid reaches the straps only at their ends (section 3.2), so the
 drop along the straps comes on top. It is estimated here for a current that
@@ -422,9 +451,9 @@ is spread evenly over the L (20.3 mA per mm2) and collected by each strap
 from its 27.2 um band. A long strap of one rail then carries 1.78 mA over
 3,229 um of met5 at 0.0285 ohm per square (57.5 ohm), and fed at both ends
 it drops I R / 8, 12.8 mV or 0.71% of 1.8 V. A short strap of the west leg
-drops a quarter of that. Fed at one end only, a long strap would drop 2.9%.
-This estimate was not checked by an analysis, and it rests on release
-1.0's 289 mW; the power of release 1.1 is within 3% of it.
+drops a quarter of that. Fed at one end only, a long strap would drop
+2.8%. This estimate rests on the ECO's power above and was not checked by
+an analysis.
 
 The block's sign-off limits hold static IR drop to 3% of the supply on each
 rail, and in the chip that budget is shared, since the drops of the levels
@@ -435,46 +464,29 @@ grid must therefore hold every strap end to within 2% of the supply.
 9 Timing views and estimates
 ============================
 
-The whole sign-off of the patched R14l passed setup and hold in both
-modes at every corner with the installed kit, and the whole sign-off of
-the ECO did so with the released kit. The table gives the worst slack of
-both runs in functional mode. Each figure is release 1.1's to the digits
-given (the largest change is 0.1 ps).
+The whole sign-off of R15 passed setup and hold in both modes at every
+corner with the installed kit, and the whole sign-off of the ECO did so
+with the released kit. The table gives the worst slack of both runs in
+functional mode.
 
 .. table:: Worst slack in functional mode (ns)
 
    ==============  ==============  ==============  ==============  ==============
-   Corner          Setup, F1       Setup, ECO      Hold, F1        Hold, ECO
+   Corner          Setup, R15      Setup, ECO      Hold, R15       Hold, ECO
                    installed kit   released kit    installed kit   released kit
    ==============  ==============  ==============  ==============  ==============
-   ss_100C_1v60    +0.114          +0.009          +0.442          +0.433
-   tt_025C_1v80    +2.301          +2.238          +0.214          +0.190
-   ff_n40C_1v95    +3.083          +3.026          +0.106          +0.090
+   ss_100C_1v60    +0.106          +0.002          +0.410          +0.387
+   tt_025C_1v80    +2.172          +2.087          +0.192          +0.199
+   ff_n40C_1v95    +3.098          +3.042          +0.092          +0.093
    ==============  ==============  ==============  ==============  ==============
 
-In scan shift the setup slack is +16.271 ns or more on the patched R14l
-and +16.231 ns or more after the ECO.
+In scan shift the setup slack is +15.983 ns or more on R15 and
++15.969 ns or more after the ECO.
 
 The views of the block as delivered are written last in ``make signoff``,
 from the ECO'd layout with the released kit, each timing model in a session
-that holds its corner alone. Each session reads the worst slack of its own
-corner with its own parasitics and the hand-off constraints, as the table
-shows. Setup at ss reads 8 ps less than in release 1.1's session
-(+0.089 ns), and the models' values differ from release 1.1's by at most
-8.4 ps at ss, 3.7 ps at tt and 2.6 ps at ff, with the same pins, arcs and
-tables. The ECO of the patched block routed 218 nets otherwise than
-release 1.1's ECO (section 1.1), and the port paths read these few
-picoseconds more or less.
-
-.. table:: Worst slack in the timing-model sessions (ns)
-
-   ==============  ========  ========
-   Corner          Setup     Hold
-   ==============  ========  ========
-   ss_100C_1v60    +0.081    +0.455
-   tt_025C_1v80    +2.338    +0.206
-   ff_n40C_1v95    +3.115    +0.094
-   ==============  ========  ========
+that holds its corner alone, with its own parasitics and the hand-off
+constraints.
 
 The SRAMs have typical Liberty views only, which the block uses at every
 corner with a 10% derate on their arcs. Every figure that rests on them is
@@ -492,8 +504,7 @@ that the chip uses depends on them.
 10 Kit release
 ==============
 
-R14l and its patch are closed on the installed sky130A kit, as the table
-shows.
+R15 is closed on the installed sky130A kit, as the table shows.
 
 .. table:: Installed kit
 
@@ -513,21 +524,19 @@ makes it at build time from the installed kit above. It bans every
 (18 cells), and raises met1 to met3 capacitance by 15%, area and coupling
 alike, in the technology LEF, the layer RC and the three sets of extraction
 rules (Kit-release ECO of the olearia_warp layout, section 1). The ECO
-repairs the patched R14l under that kit, and its views are written with ``VIEWS_KIT`` at
-the released kit, which then supplies the cells, the layer RC and the
+repairs R15 under that kit, and its views are written with ``VIEWS_KIT``
+at the released kit, which then supplies the cells, the layer RC and the
 extraction rules. The chip must time and extract the block with the
 released kit, or with views written again from a layout closed on another
-release. Outline, pins and pin order stay as they are in R10 and R14l, and ``make
-check-pin-order`` holds the ECO's DEF to the same list.
+release. Outline, pins and pin order stay as they are in R10 and R15, and
+``make check-pin-order`` holds the ECO's DEF to the same list.
 
-The ECO of the patched R14l added 88 cells (81 of them the clock buffers
-of the late captures, in front of 176 registers), resized 25 and moved 5
-of the 192,509 frozen instances, and removed none, as release 1.1's ECO
-did (release 1.0: 131, 9 and 3 of 187,745). Its sign-off read 0.0037% of the instances moved or removed,
-against the 10% that the ECO may move. The block's own checks on the
-ECO'd layout found no banned cell in its netlist, GDS or DEF, proved its
-netlist equal to the RTL of release 1.2 with ``scan_en`` held low, and
-read its hold buffers at 1.01% of the cell area.
+The ECO of R15 added 8 cells, two of them the clock buffers of late
+captures (section 4.1), resized 883 and moved 244 of the 192,760 frozen
+instances, and removed none. Its log reads 0.13% of the instances moved
+or removed, against the 10% that the ECO may move, and the sign-off's
+frozen check passed on all five items. The block's own checks on R15
+read its hold buffers at 0.95% of the cell area.
 
 11 Known limits
 ===============
@@ -535,24 +544,45 @@ read its hold buffers at 1.01% of the cell area.
 A source wider than 384 pixels does not keep two tile rows in the cache, so
 a 1920-wide source runs at most 2 pixels a cycle, about 210 Mpixel/s or
 91 Hz at 1920 x 1200 (specification, section 10). The testbench run
-``r4_wide`` in the whole sign-off of the patched R14l measured
-200.9 Mpixel/s. That
+``r4_wide`` in the whole sign-off of R15 measured 200.9 Mpixel/s. That
 covers a 60 Hz panel but not 120 Hz.
 
-The sign-off command passed the frozen block and the block as delivered
-(SIGNOFF PASS for both), and the block's own checks passed. Two targets of
-the function are missed by the design: the 120 Hz rate of a 1920-wide
-source, given above, and the hit latency of 14 cycles on maps whose groups
-split (specification, section 4.3). The table gives the one open item of
-the layout, a target that the command does not judge.
+A group whose tiles are resident leaves 11 cycles after it is stepped,
+plus one cycle for each split cycle of its own and of the six groups
+ahead of it, and plus any cycles that it waits for ``pix_ready``
+(specification, section 4.3). Groups split on every map with a source
+step above about 1.33 pixel, and on such maps the bound of 14 cycles is
+missed. The workload run in the whole sign-off of R15 measured 18 cycles
+on a keystone corrected by 80% on both axes (``keystone_hv80``, source
+step 1.55) with every tile resident, and 11 to 13 cycles on the three
+keystone test frames.
+
+Two targets of the function are missed by the design: the 120 Hz rate of
+a 1920-wide source and the hit latency of 14 cycles on maps whose groups
+split, both given above. The whole sign-off of R15 gave SIGNOFF OPEN,
+with one item failing, the goal ``bench_hit_latency_cycles`` (18 against
+at most 14), which ``signoff/pending`` lists. The block's own checks on
+R15 passed, and ``make check-listed-misses`` found the 14-cycle checks of
+``keystone_hv80`` and ``split2`` failing as listed.
+
+The whole sign-off of the ECO failed besides its clocks check. The
+clock-pin slew at tt reads 155.71 ps against at most 150 ps at
+``u_fill.wr_csb_n[3]``, with 3 of 10,863 clock pins over, in both modes,
+where R15 read 143.29 ps at the same pin under the installed kit.
+``signoff/pending`` does not list this miss, so the block as delivered is
+not signed off. The table gives the open items of the layout.
 
 .. table:: Open items
 
    ==========================  ==============================================  ======================
    Item                        Figure                                          Run
    ==========================  ==============================================  ======================
-   Global-routing overflow     11 tracks at the first global route and 15      R14l
-                               in memory when detailed routing starts (R10:
-                               5 and 8); no detailed-routing violation and a
+   Clock-pin slew at tt        155.71 ps against at most 150 ps at             E19, whole sign-off
+                               ``u_fill.wr_csb_n[3]``, 3 of 10,863 pins
+                               over; not listed in ``signoff/pending``
+   Global-routing overflow     11 tracks at the first global route and 15      R15
+                               in memory when detailed routing starts, a
+                               target that the sign-off command does not
+                               judge; no detailed-routing violation and a
                                clean DRC
    ==========================  ==============================================  ======================
