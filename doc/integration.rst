@@ -38,8 +38,9 @@ figures of the block as delivered from the whole sign-off of the ECO under
 the released kit and the block's own checks on it. The whole sign-off of
 R15 gave SIGNOFF OPEN: every check passed but one goal, the hit latency of
 18 cycles against 14, which stands in ``signoff/pending``. The whole
-sign-off of the ECO failed besides its clocks check, on the clock-pin slew
-at tt, which ``signoff/pending`` does not list (section 11). The ECO keeps
+sign-off of the ECO gave SIGNOFF FAIL: it missed the same goal and failed
+its clocks check on the clock-pin slew at tt, which ``signoff/pending``
+does not list (section 11). The ECO keeps
 the outline, pins and their order and macros of R15, which are R10's, and
 its frozen check passed on every item, so the layout figures of R15 hold
 for the block as delivered.
@@ -132,7 +133,7 @@ chip depends on.
    test frames
    Hit latency of the workload run          13 cycles                   18 cycles
    Sign-off verdict, frozen layout          SIGNOFF PASS                SIGNOFF OPEN
-   Sign-off verdict, ECO                    SIGNOFF PASS                clocks check failed
+   Sign-off verdict, ECO                    SIGNOFF PASS                SIGNOFF FAIL
    =======================================  ==========================  ==========================
 
 The power of both releases is taken at the activity of the testbench's
@@ -288,8 +289,9 @@ are clocked early by design (clk_core tree record, section 6). The clock
 report of R15, which gives late arrivals at ss with the 5% derate, has
 the leg's 283 sinks from 2.830 ns at a mean of 3.093 ns, against 3.490 ns
 for the corner. The ECO put a ``clkbuf_4`` in front of the clock pins of
-two registers that no port reaches, ``u_lane[2].u_project.coord_u[1]``
-and ``u_blend[3].u_interp.sums[63]``, to give their captures more time.
+two registers that no port reaches in functional mode,
+``u_lane[2].u_project.coord_u[1]`` and ``u_blend[3].u_interp.sums[63]``,
+to give their captures more time.
 The hand-off timing models carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -533,9 +535,9 @@ release. Outline, pins and pin order stay as they are in R10 and R15, and
 
 The ECO of R15 added 8 cells, two of them the clock buffers of late
 captures (section 4.1), resized 883 and moved 244 of the 192,760 frozen
-instances, and removed none. Its log reads 0.13% of the instances moved
-or removed, against the 10% that the ECO may move, and the sign-off's
-frozen check passed on all five items. The block's own checks on R15
+instances, and removed none. Its sign-off read 0.18% of the instances
+moved or removed, against the 10% that the ECO may move, and its frozen
+check passed on all five items. The block's own checks on R15
 read its hold buffers at 0.95% of the cell area.
 
 11 Known limits
@@ -565,8 +567,8 @@ at most 14), which ``signoff/pending`` lists. The block's own checks on
 R15 passed, and ``make check-listed-misses`` found the 14-cycle checks of
 ``keystone_hv80`` and ``split2`` failing as listed.
 
-The whole sign-off of the ECO failed besides its clocks check. The
-clock-pin slew at tt reads 155.71 ps against at most 150 ps at
+The whole sign-off of the ECO gave SIGNOFF FAIL, with the same goal open
+and its clocks check failed. The clock-pin slew at tt reads 155.71 ps against at most 150 ps at
 ``u_fill.wr_csb_n[3]``, with 3 of 10,863 clock pins over, in both modes,
 where R15 read 143.29 ps at the same pin under the installed kit.
 ``signoff/pending`` does not list this miss, so the block as delivered is
