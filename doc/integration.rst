@@ -128,7 +128,7 @@ chip depends on.
    Power, frozen layout, ECO                280.4, 286.1 mW             283.4, 289.0 mW
    Instances added, resized and moved by    88, 25, 5                   8, 883, 244
    the ECO
-   Hold buffers after the ECO               1.01% of cell area          not measured
+   Hold buffers after the ECO               1.01% of cell area          0.95% of cell area
    Lowest sustained rate of the keystone    88.35% (``keystone_h80``)   89.52% (``keystone_h80``)
    test frames
    Hit latency of the workload run          13 cycles                   18 cycles
@@ -328,12 +328,11 @@ the ECO's whole sign-off chose at the slow and the fast corner.
 The chip's side of each path therefore has the given delay after the clock
 edge as it arrives inside the block, which is the port clock plus the
 arrival at the reference register, close to the mean of section 4.1.
-The sign-off's clocks check of the ECO passed on the port-register skew of
-both modes at every corner under the released kit. The block's own
-port-skew check found every port register of R15 within the limit of its
-interface in both modes at both corners, the closest to its limit at
-0.536 ns of 0.800 ns (the reset interface in shift, ss) and the AXI
-registers in functional mode at 0.179 ns of 0.300 ns. The table gives the
+The block's own port-skew check found every port register of the ECO'd
+block within the limit of its interface in both modes at both corners
+under the released kit, the closest to its limit at 0.554 ns of 0.800 ns
+(the reset interface in shift, ss) and the AXI registers in functional
+mode at 0.141 ns of 0.300 ns. The table gives the
 functional-mode budgets.
 
 .. table:: Budgets in functional mode
@@ -426,9 +425,9 @@ Every chain starts and ends on a ``clk_core`` flop, the clock that times
 ``scan_in`` and ``scan_out``. A lockup latch passes data while its clock is
 low and adds no shift cycle. The scan chain list gives each chain cell by
 cell in shift order, and ``make check-views`` finds every one of its cells
-in the hand-off netlist. The block's own shift simulation passed on R15:
-every ``scan_out`` gave back a 128-bit pattern after exactly its chain's
-length.
+in the hand-off netlist. The block's own shift simulation passed on the
+ECO'd netlist and on R15: every ``scan_out`` gave back a 128-bit pattern
+after exactly its chain's length.
 
 8 Power and IR drop
 ===================
@@ -537,8 +536,9 @@ The ECO of R15 added 8 cells, two of them the clock buffers of late
 captures (section 4.1), resized 883 and moved 244 of the 192,760 frozen
 instances, and removed none. Its sign-off read 0.18% of the instances
 moved or removed, against the 10% that the ECO may move, and its frozen
-check passed on all five items. The block's own checks on R15
-read its hold buffers at 0.95% of the cell area.
+check passed on all five items. The block's own checks on the ECO'd
+layout read its hold buffers at 0.95% of the cell area (2,287 buffers,
+10,867 um2).
 
 11 Known limits
 ===============
