@@ -557,7 +557,7 @@ from routes 15 tracks over in memory (R13n: 13; the clean run of R10
 logged 12 to 13).
 
 The sign-off command passed R14l and its ECO (E17) on every check
-(Sign-off runs of olearia_warp, section 3): setup +0.114 and +0.009 ns,
+(Sign-off runs of olearia_warp, section 4): setup +0.114 and +0.009 ns,
 hold +0.106 and +0.090 ns, clock-pin slew at tt 131 and 139 ps,
 port-register skew in func mode 0.209 and 0.161 ns. The ECO put 81 clock
 buffers in front of 176 registers, added 88 cells in all, resized 25 and
@@ -617,7 +617,7 @@ interface 0.530 ns from the mean against 0.800.
 ======
 
 R14l and its ECO (E17) pass the whole sign-off, and every own check passes
-on both (Sign-off runs of olearia_warp, section 3). Of the section 4
+on both (Sign-off runs of olearia_warp, section 4). Of the section 4
 targets, R14l meets the cells from the pin (11), setup on the frozen
 block (+0.114 ns against +0.10) and the clock network's power (26.06 mW, 24% below R10's) and the block's
 power (280.4 mW against 289.4 mW). It misses these, each
@@ -659,3 +659,63 @@ after the registers that capture its read data (section 6). Sign-off
 passes its paths; the SRAM pins' step should take only their own bank's
 leaves. Each miss stands in ``signoff/pending`` or in the README with its
 figure.
+
+9 Layout R15
+============
+
+R15 is the layout of release 1.3, built by the scripts of R14l, unchanged,
+from the RTL with the waiting-frame height and the lane fixes (layout runs
+record). ``make clock-report-routed`` on the finished R15 of the
+``make signoff`` run of commit 0c673fd gives the arrivals below.
+
+.. table:: clk_core arrivals of R15 by region (ns)
+
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Region          Sinks   Mean   Min    P10    P90    Max    Levels  Most
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+   Corner          10,237  3.490  3.007  3.386  3.599  4.173  10.0    10
+   Ungated corner  9,425   3.505  3.295  3.398  3.598  4.173  10.0    10
+   Gated           812     3.317  3.007  3.046  3.627  3.839  10.0    10
+   West leg        283     3.093  2.830  2.857  3.563  3.658  8.6     10
+   South leg       243     3.448  3.309  3.313  3.634  4.033  10.0    10
+   SRAM pins       24      3.619  3.034  3.078  3.901  4.206  10.6    11
+   All             10,787  3.479  2.830  3.358  3.600  4.206  10.0    11
+   ==============  ======  =====  =====  =====  =====  =====  ======  ======
+
+The tree holds 1,019 cells (822 ``clkinv_8``, 109 ``clkinv_4``, 31
+``clkinv_2``, 3 ``clkinv_1``, 8 ``clkbuf_4`` and 5 ``clkbuf_8``, 15 clock
+gates, and on nets that the tree does not hold 24 ``buf_4`` and 2
+``inv_1``) on 196,969 um of wire. The median register
+(``u_out.entry_pixel[2][4]``, 3.490 ns) sees ten cells, as on R14l. The
+placement moved with the netlist, so the legs hold more registers (283
+and 243 against 191 and 218) and the skew over the registers grows from
+1.062 to 1.343 ns, from the west leg's earliest register at 2.830 ns to a
+corner register at 4.173 ns.
+
+The latest sink is bank 6's SRAM clock pin at 4.206 ns, 11 cells deep.
+The SRAM-pin step joins each pin to the nearest leaf driver, and on R15
+that is a corner leaf (``clock_corner_1_0_1_1_0_2_cut16``), not the south
+leg, so the macro is clocked 0.76 ns after the leg's mean, as bank 5's
+hung on the west port branch of R14l. Its paths pass sign-off.
+
+.. table:: clk_core network power of R15 at tt, workload activity
+
+   ====================  ======  =======
+   Part                  Count   mW
+   ====================  ======  =======
+   Tree cells            1,004   9.11
+   Clock wires           1,017   10.03
+   Register clock pins   10,763  6.71
+   SRAM clock pins       24      0.06
+   Clock gates           15      0.07
+   Total                         25.96
+   ====================  ======  =======
+
+By sign-off, R15 reads setup +0.106 ns and hold +0.092 ns, clock-pin slew
+at tt 143 ps, and port-register skew in func mode 0.326 ns at
+``u_fill.wr_csb_n[3]``, a write strobe, against 0.209 ns on R14l; the own
+check reads 0.179 ns on the AXI interface and 0.536 ns on the reset
+interface in scan shift. Global routing of R15 ends 11 tracks over the
+adjusted capacity on its first route and 15 when detailed routing starts,
+as R14l's. The ECO of R15 and its whole sign-off are in the ECO record,
+section 9, and the sign-off runs record, section 1.

@@ -233,7 +233,7 @@ by ``make signoff``. Its ECO runs with E5's settings. The figures below are
 the flow's and sign-off's on the ECO made from the same commit in the
 working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
 ``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
-sign-off of the ECO is in the sign-off runs record, section 6.
+sign-off of the ECO is in the sign-off runs record, section 7.
 
 .. table:: ECO of R9 under the released kit
 
@@ -445,7 +445,7 @@ in the sign-off runs record, section 1.
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The
 ECOs of R9, R10, R14l (E17), F1 (E18) and R15 (E19) had their whole
-sign-off in ``make signoff`` (sign-off runs record, sections 7, 6, 3, 2 and
+sign-off in ``make signoff`` (sign-off runs record, sections 8, 7, 4, 3 and
 1). E6 was judged by the sign-off subset of
 section 7 only. Paths that touch the SRAMs rest on their
 typical-only views and are estimates.

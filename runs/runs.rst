@@ -159,11 +159,11 @@ timing stand in the notes.
                                                                                           record, section 7
    E8    GDS             -0.113       -1.18      +0.082    \-        0     \-             kit-release ECO of R11; sign-off
                                                                                           setup -0.171 ns, SIGNOFF FAIL;
-                                                                                          sign-off record, section 5
+                                                                                          sign-off record, section 6
    E9    GDS             -0.116       -2.52      +0.097    \-        0     \-             kit-release ECO of R13n;
                                                                                           sign-off setup -0.031 ns,
                                                                                           SIGNOFF OPEN; sign-off record,
-                                                                                          section 2
+                                                                                          section 5
    E17   GDS             -0.142       -1.19      +0.098    \-        0     \-             kit-release ECO of R14l; sign-off
                                                                                           setup +0.009 ns, SIGNOFF PASS;
                                                                                           sign-off record, section 4
@@ -212,7 +212,7 @@ and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
 E7 is the ECO of R10 with late captures, at four threads, with the same
 readings; its record is ``eco.rst``, section 7, and its whole sign-off
-``signoff.rst``, section 6.
+``signoff.rst``, section 7.
 
 R11a to R11i start from R10's placement and change the clock tree and the
 stages after it; their record is ``clock.rst``. R11a to R11c stopped at

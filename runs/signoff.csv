@@ -16,8 +16,8 @@ olearia_warp,bench_bottom_rise_hit_latency_cycles,11
 olearia_warp,bench_bottom_rise_miss_count,6
 olearia_warp,bench_bottom_rise_split_count,3
 olearia_warp,bench_bottom_rise_sustained_pct,14.81
-olearia_warp,bench_core_release_okay_ns,167.78
-olearia_warp,bench_cycles,53120
+olearia_warp,bench_core_release_okay_ns,168.66
+olearia_warp,bench_cycles,52883
 olearia_warp,bench_edges_cycles,761
 olearia_warp,bench_edges_frame_cycles_register,759
 olearia_warp,bench_edges_hit_latency_cycles,12
@@ -36,7 +36,7 @@ olearia_warp,bench_far_corner_hit_latency_cycles,0
 olearia_warp,bench_far_corner_miss_count,2
 olearia_warp,bench_far_corner_split_count,16
 olearia_warp,bench_far_corner_sustained_pct,16.37
-olearia_warp,bench_frames2_frame1_cycles,20159
+olearia_warp,bench_frames2_frame1_cycles,17698
 olearia_warp,bench_held_ready_200_cycles,265
 olearia_warp,bench_held_ready_200_frame_cycles_register,263
 olearia_warp,bench_held_ready_200_hit_latency_cycles,198
@@ -49,17 +49,27 @@ olearia_warp,bench_held_ready_400_hit_latency_cycles,255
 olearia_warp,bench_held_ready_400_miss_count,0
 olearia_warp,bench_held_ready_400_split_count,0
 olearia_warp,bench_held_ready_400_sustained_pct,13.76
-olearia_warp,bench_hit_latency_cycles,13
+olearia_warp,bench_hit_latency_cycles,18
 olearia_warp,bench_keystone_h80_beats,16000
-olearia_warp,bench_keystone_h80_cycles,18110
-olearia_warp,bench_keystone_h80_frame_cycles_register,18108
+olearia_warp,bench_keystone_h80_cycles,17873
+olearia_warp,bench_keystone_h80_frame_cycles_register,17871
 olearia_warp,bench_keystone_h80_hit_latency_cycles,13
 olearia_warp,bench_keystone_h80_hit_latency_limit,13
-olearia_warp,bench_keystone_h80_miss_count,5
+olearia_warp,bench_keystone_h80_miss_count,0
 olearia_warp,bench_keystone_h80_repeated_reads,0
-olearia_warp,bench_keystone_h80_split_count,1442
+olearia_warp,bench_keystone_h80_split_count,1466
 olearia_warp,bench_keystone_h80_split_cycles_in_7_groups,2
-olearia_warp,bench_keystone_h80_sustained_pct,88.35
+olearia_warp,bench_keystone_h80_sustained_pct,89.52
+olearia_warp,bench_keystone_hv80_beats,16000
+olearia_warp,bench_keystone_hv80_cycles,19113
+olearia_warp,bench_keystone_hv80_frame_cycles_register,19111
+olearia_warp,bench_keystone_hv80_hit_latency_cycles,18
+olearia_warp,bench_keystone_hv80_hit_latency_limit,18
+olearia_warp,bench_keystone_hv80_miss_count,15
+olearia_warp,bench_keystone_hv80_repeated_reads,0
+olearia_warp,bench_keystone_hv80_split_count,1570
+olearia_warp,bench_keystone_hv80_split_cycles_in_7_groups,7
+olearia_warp,bench_keystone_hv80_sustained_pct,83.71
 olearia_warp,bench_keystone_v80_beats,16000
 olearia_warp,bench_keystone_v80_cycles,17229
 olearia_warp,bench_keystone_v80_frame_cycles_register,17227
@@ -111,28 +121,28 @@ olearia_warp,bench_r1_boundary_bursts,15
 olearia_warp,bench_r1_split_bursts,10
 olearia_warp,bench_r2_model_extra_cycles,96
 olearia_warp,bench_r2_split_count,107
-olearia_warp,bench_row_straddle_cycles,650
-olearia_warp,bench_row_straddle_frame_cycles_register,648
+olearia_warp,bench_row_straddle_cycles,704
+olearia_warp,bench_row_straddle_frame_cycles_register,702
 olearia_warp,bench_row_straddle_hit_latency_cycles,0
 olearia_warp,bench_row_straddle_miss_count,20
 olearia_warp,bench_row_straddle_split_count,10
-olearia_warp,bench_row_straddle_sustained_pct,0.62
-olearia_warp,bench_slow384_cycles,7955
-olearia_warp,bench_slow384_frame_cycles_register,7953
+olearia_warp,bench_row_straddle_sustained_pct,0.57
+olearia_warp,bench_slow384_cycles,7306
+olearia_warp,bench_slow384_frame_cycles_register,7304
 olearia_warp,bench_slow384_hit_latency_cycles,11
-olearia_warp,bench_slow384_middle_cycles,7955
-olearia_warp,bench_slow384_middle_frame_cycles_register,7953
+olearia_warp,bench_slow384_middle_cycles,7306
+olearia_warp,bench_slow384_middle_frame_cycles_register,7304
 olearia_warp,bench_slow384_middle_hit_latency_cycles,11
-olearia_warp,bench_slow384_middle_miss_count,13
-olearia_warp,bench_slow384_middle_misses_after_line_16,10
+olearia_warp,bench_slow384_middle_miss_count,2
+olearia_warp,bench_slow384_middle_misses_after_line_16,0
 olearia_warp,bench_slow384_middle_repeated_reads,0
 olearia_warp,bench_slow384_middle_split_count,0
-olearia_warp,bench_slow384_middle_sustained_pct,90.11
-olearia_warp,bench_slow384_miss_count,13
-olearia_warp,bench_slow384_misses_after_line_16,10
+olearia_warp,bench_slow384_middle_sustained_pct,98.11
+olearia_warp,bench_slow384_miss_count,2
+olearia_warp,bench_slow384_misses_after_line_16,0
 olearia_warp,bench_slow384_repeated_reads,0
 olearia_warp,bench_slow384_split_count,0
-olearia_warp,bench_slow384_sustained_pct,90.11
+olearia_warp,bench_slow384_sustained_pct,98.11
 olearia_warp,bench_smooth_cycles,638
 olearia_warp,bench_smooth_first_group_cycles,76
 olearia_warp,bench_smooth_frame_cycles_register,636
@@ -146,12 +156,19 @@ olearia_warp,bench_smooth_stalled_miss_count,3
 olearia_warp,bench_smooth_stalled_split_count,19
 olearia_warp,bench_smooth_stalled_sustained_pct,8.66
 olearia_warp,bench_smooth_sustained_pct,10.03
+olearia_warp,bench_split2_cycles,631
+olearia_warp,bench_split2_frame_cycles_register,629
+olearia_warp,bench_split2_hit_latency_cycles,0
+olearia_warp,bench_split2_hit_latency_limit,14
+olearia_warp,bench_split2_miss_count,2
+olearia_warp,bench_split2_split_count,50
 olearia_warp,bench_split2_stalled_cycles,674
 olearia_warp,bench_split2_stalled_frame_cycles_register,672
 olearia_warp,bench_split2_stalled_hit_latency_cycles,0
 olearia_warp,bench_split2_stalled_miss_count,2
 olearia_warp,bench_split2_stalled_split_count,59
 olearia_warp,bench_split2_stalled_sustained_pct,18.99
+olearia_warp,bench_split2_sustained_pct,20.29
 olearia_warp,bench_split2b_cycles,1845
 olearia_warp,bench_split2b_demand_cycles,1845
 olearia_warp,bench_split2b_demand_frame_cycles_register,1843
@@ -165,13 +182,21 @@ olearia_warp,bench_split2b_miss_count,2
 olearia_warp,bench_split2b_split_count,107
 olearia_warp,bench_split2b_sustained_pct,83.25
 olearia_warp,bench_start_exact_reads,55
+olearia_warp,bench_steep384_cycles,3685
+olearia_warp,bench_steep384_frame_cycles_register,3683
+olearia_warp,bench_steep384_hit_latency_cycles,11
+olearia_warp,bench_steep384_miss_count,1
+olearia_warp,bench_steep384_misses_after_line_16,0
+olearia_warp,bench_steep384_repeated_reads,0
+olearia_warp,bench_steep384_split_count,0
+olearia_warp,bench_steep384_sustained_pct,97.26
 olearia_warp,bench_stride1280_cycles,2170
 olearia_warp,bench_stride1280_frame_cycles_register,2168
 olearia_warp,bench_stride1280_hit_latency_cycles,11
 olearia_warp,bench_stride1280_miss_count,2
 olearia_warp,bench_stride1280_split_count,35
 olearia_warp,bench_stride1280_sustained_pct,88.48
-olearia_warp,bench_sustained_pct,88.35
+olearia_warp,bench_sustained_pct,89.52
 olearia_warp,bench_tail_walk_first_read_cycles,99
 olearia_warp,bench_w_leads_cycles,332
 olearia_warp,bench_w_leads_frame_cycles_register,330
@@ -179,12 +204,12 @@ olearia_warp,bench_w_leads_hit_latency_cycles,11
 olearia_warp,bench_w_leads_miss_count,1
 olearia_warp,bench_w_leads_split_count,1
 olearia_warp,bench_w_leads_sustained_pct,77.11
-olearia_warp,bench_walk_end_cycles,4290
-olearia_warp,bench_walk_end_frame_cycles_register,4288
+olearia_warp,bench_walk_end_cycles,7980
+olearia_warp,bench_walk_end_frame_cycles_register,7978
 olearia_warp,bench_walk_end_hit_latency_cycles,25
-olearia_warp,bench_walk_end_miss_count,57
+olearia_warp,bench_walk_end_miss_count,129
 olearia_warp,bench_walk_end_split_count,512
-olearia_warp,bench_walk_end_sustained_pct,5.97
+olearia_warp,bench_walk_end_sustained_pct,3.21
 olearia_warp,bench_wide1920_cycles,4014
 olearia_warp,bench_wide1920_frame_cycles_register,4012
 olearia_warp,bench_wide1920_hit_latency_cycles,0
@@ -201,25 +226,25 @@ olearia_warp,bench_wide384_split_count,240
 olearia_warp,bench_wide384_sustained_pct,85.59
 olearia_warp,bench_wide_line_mpix_per_s,209.4
 olearia_warp,bench_wide_mpix_per_s,200.9
-olearia_warp,bench_wneg_cycles,9454
-olearia_warp,bench_wneg_frame_cycles_register,9452
+olearia_warp,bench_wneg_cycles,6400
+olearia_warp,bench_wneg_frame_cycles_register,6398
 olearia_warp,bench_wneg_hit_latency_cycles,13
-olearia_warp,bench_wneg_miss_count,167
-olearia_warp,bench_wneg_split_count,169
-olearia_warp,bench_wneg_sustained_pct,2.71
-olearia_warp,cell_area_um2,1.16479e+06
+olearia_warp,bench_wneg_miss_count,101
+olearia_warp,bench_wneg_split_count,171
+olearia_warp,bench_wneg_sustained_pct,4
+olearia_warp,cell_area_um2,1.14349e+06
 olearia_warp,core_area_um2,1.04171e+07
 olearia_warp,die_area_um2,1.05531e+07
 olearia_warp,excepted_endpoints,160
 olearia_warp,exceptions,8
-olearia_warp,hold_slack_ns,0.105844
+olearia_warp,hold_slack_ns,0.091675
 olearia_warp,max_delays_ns,9.52
 olearia_warp,period_ns,9.52
-olearia_warp,power_mw,280.389
-olearia_warp,setup_slack_ns,0.113654
-olearia_warp,synth_cells,94863
-olearia_warp,timed_endpoints,62978
-olearia_warp,wire_length_um,6.40713e+06
+olearia_warp,power_mw,283.421
+olearia_warp,setup_slack_ns,0.105808
+olearia_warp,synth_cells,94718
+olearia_warp,timed_endpoints,62984
+olearia_warp,wire_length_um,6.40217e+06
 olearia_warp_eco,bench_ahb_wait_cycles,5
 olearia_warp_eco,bench_ahb_wait_cycles_max,5
 olearia_warp_eco,bench_ahb_write_ns,139
@@ -237,8 +262,8 @@ olearia_warp_eco,bench_bottom_rise_hit_latency_cycles,11
 olearia_warp_eco,bench_bottom_rise_miss_count,6
 olearia_warp_eco,bench_bottom_rise_split_count,3
 olearia_warp_eco,bench_bottom_rise_sustained_pct,14.81
-olearia_warp_eco,bench_core_release_okay_ns,167.78
-olearia_warp_eco,bench_cycles,53120
+olearia_warp_eco,bench_core_release_okay_ns,168.66
+olearia_warp_eco,bench_cycles,52883
 olearia_warp_eco,bench_edges_cycles,761
 olearia_warp_eco,bench_edges_frame_cycles_register,759
 olearia_warp_eco,bench_edges_hit_latency_cycles,12
@@ -257,7 +282,7 @@ olearia_warp_eco,bench_far_corner_hit_latency_cycles,0
 olearia_warp_eco,bench_far_corner_miss_count,2
 olearia_warp_eco,bench_far_corner_split_count,16
 olearia_warp_eco,bench_far_corner_sustained_pct,16.37
-olearia_warp_eco,bench_frames2_frame1_cycles,20159
+olearia_warp_eco,bench_frames2_frame1_cycles,17698
 olearia_warp_eco,bench_held_ready_200_cycles,265
 olearia_warp_eco,bench_held_ready_200_frame_cycles_register,263
 olearia_warp_eco,bench_held_ready_200_hit_latency_cycles,198
@@ -270,17 +295,27 @@ olearia_warp_eco,bench_held_ready_400_hit_latency_cycles,255
 olearia_warp_eco,bench_held_ready_400_miss_count,0
 olearia_warp_eco,bench_held_ready_400_split_count,0
 olearia_warp_eco,bench_held_ready_400_sustained_pct,13.76
-olearia_warp_eco,bench_hit_latency_cycles,13
+olearia_warp_eco,bench_hit_latency_cycles,18
 olearia_warp_eco,bench_keystone_h80_beats,16000
-olearia_warp_eco,bench_keystone_h80_cycles,18110
-olearia_warp_eco,bench_keystone_h80_frame_cycles_register,18108
+olearia_warp_eco,bench_keystone_h80_cycles,17873
+olearia_warp_eco,bench_keystone_h80_frame_cycles_register,17871
 olearia_warp_eco,bench_keystone_h80_hit_latency_cycles,13
 olearia_warp_eco,bench_keystone_h80_hit_latency_limit,13
-olearia_warp_eco,bench_keystone_h80_miss_count,5
+olearia_warp_eco,bench_keystone_h80_miss_count,0
 olearia_warp_eco,bench_keystone_h80_repeated_reads,0
-olearia_warp_eco,bench_keystone_h80_split_count,1442
+olearia_warp_eco,bench_keystone_h80_split_count,1466
 olearia_warp_eco,bench_keystone_h80_split_cycles_in_7_groups,2
-olearia_warp_eco,bench_keystone_h80_sustained_pct,88.35
+olearia_warp_eco,bench_keystone_h80_sustained_pct,89.52
+olearia_warp_eco,bench_keystone_hv80_beats,16000
+olearia_warp_eco,bench_keystone_hv80_cycles,19113
+olearia_warp_eco,bench_keystone_hv80_frame_cycles_register,19111
+olearia_warp_eco,bench_keystone_hv80_hit_latency_cycles,18
+olearia_warp_eco,bench_keystone_hv80_hit_latency_limit,18
+olearia_warp_eco,bench_keystone_hv80_miss_count,15
+olearia_warp_eco,bench_keystone_hv80_repeated_reads,0
+olearia_warp_eco,bench_keystone_hv80_split_count,1570
+olearia_warp_eco,bench_keystone_hv80_split_cycles_in_7_groups,7
+olearia_warp_eco,bench_keystone_hv80_sustained_pct,83.71
 olearia_warp_eco,bench_keystone_v80_beats,16000
 olearia_warp_eco,bench_keystone_v80_cycles,17229
 olearia_warp_eco,bench_keystone_v80_frame_cycles_register,17227
@@ -332,28 +367,28 @@ olearia_warp_eco,bench_r1_boundary_bursts,15
 olearia_warp_eco,bench_r1_split_bursts,10
 olearia_warp_eco,bench_r2_model_extra_cycles,96
 olearia_warp_eco,bench_r2_split_count,107
-olearia_warp_eco,bench_row_straddle_cycles,650
-olearia_warp_eco,bench_row_straddle_frame_cycles_register,648
+olearia_warp_eco,bench_row_straddle_cycles,704
+olearia_warp_eco,bench_row_straddle_frame_cycles_register,702
 olearia_warp_eco,bench_row_straddle_hit_latency_cycles,0
 olearia_warp_eco,bench_row_straddle_miss_count,20
 olearia_warp_eco,bench_row_straddle_split_count,10
-olearia_warp_eco,bench_row_straddle_sustained_pct,0.62
-olearia_warp_eco,bench_slow384_cycles,7955
-olearia_warp_eco,bench_slow384_frame_cycles_register,7953
+olearia_warp_eco,bench_row_straddle_sustained_pct,0.57
+olearia_warp_eco,bench_slow384_cycles,7306
+olearia_warp_eco,bench_slow384_frame_cycles_register,7304
 olearia_warp_eco,bench_slow384_hit_latency_cycles,11
-olearia_warp_eco,bench_slow384_middle_cycles,7955
-olearia_warp_eco,bench_slow384_middle_frame_cycles_register,7953
+olearia_warp_eco,bench_slow384_middle_cycles,7306
+olearia_warp_eco,bench_slow384_middle_frame_cycles_register,7304
 olearia_warp_eco,bench_slow384_middle_hit_latency_cycles,11
-olearia_warp_eco,bench_slow384_middle_miss_count,13
-olearia_warp_eco,bench_slow384_middle_misses_after_line_16,10
+olearia_warp_eco,bench_slow384_middle_miss_count,2
+olearia_warp_eco,bench_slow384_middle_misses_after_line_16,0
 olearia_warp_eco,bench_slow384_middle_repeated_reads,0
 olearia_warp_eco,bench_slow384_middle_split_count,0
-olearia_warp_eco,bench_slow384_middle_sustained_pct,90.11
-olearia_warp_eco,bench_slow384_miss_count,13
-olearia_warp_eco,bench_slow384_misses_after_line_16,10
+olearia_warp_eco,bench_slow384_middle_sustained_pct,98.11
+olearia_warp_eco,bench_slow384_miss_count,2
+olearia_warp_eco,bench_slow384_misses_after_line_16,0
 olearia_warp_eco,bench_slow384_repeated_reads,0
 olearia_warp_eco,bench_slow384_split_count,0
-olearia_warp_eco,bench_slow384_sustained_pct,90.11
+olearia_warp_eco,bench_slow384_sustained_pct,98.11
 olearia_warp_eco,bench_smooth_cycles,638
 olearia_warp_eco,bench_smooth_first_group_cycles,76
 olearia_warp_eco,bench_smooth_frame_cycles_register,636
@@ -367,12 +402,19 @@ olearia_warp_eco,bench_smooth_stalled_miss_count,3
 olearia_warp_eco,bench_smooth_stalled_split_count,19
 olearia_warp_eco,bench_smooth_stalled_sustained_pct,8.66
 olearia_warp_eco,bench_smooth_sustained_pct,10.03
+olearia_warp_eco,bench_split2_cycles,631
+olearia_warp_eco,bench_split2_frame_cycles_register,629
+olearia_warp_eco,bench_split2_hit_latency_cycles,0
+olearia_warp_eco,bench_split2_hit_latency_limit,14
+olearia_warp_eco,bench_split2_miss_count,2
+olearia_warp_eco,bench_split2_split_count,50
 olearia_warp_eco,bench_split2_stalled_cycles,674
 olearia_warp_eco,bench_split2_stalled_frame_cycles_register,672
 olearia_warp_eco,bench_split2_stalled_hit_latency_cycles,0
 olearia_warp_eco,bench_split2_stalled_miss_count,2
 olearia_warp_eco,bench_split2_stalled_split_count,59
 olearia_warp_eco,bench_split2_stalled_sustained_pct,18.99
+olearia_warp_eco,bench_split2_sustained_pct,20.29
 olearia_warp_eco,bench_split2b_cycles,1845
 olearia_warp_eco,bench_split2b_demand_cycles,1845
 olearia_warp_eco,bench_split2b_demand_frame_cycles_register,1843
@@ -386,13 +428,21 @@ olearia_warp_eco,bench_split2b_miss_count,2
 olearia_warp_eco,bench_split2b_split_count,107
 olearia_warp_eco,bench_split2b_sustained_pct,83.25
 olearia_warp_eco,bench_start_exact_reads,55
+olearia_warp_eco,bench_steep384_cycles,3685
+olearia_warp_eco,bench_steep384_frame_cycles_register,3683
+olearia_warp_eco,bench_steep384_hit_latency_cycles,11
+olearia_warp_eco,bench_steep384_miss_count,1
+olearia_warp_eco,bench_steep384_misses_after_line_16,0
+olearia_warp_eco,bench_steep384_repeated_reads,0
+olearia_warp_eco,bench_steep384_split_count,0
+olearia_warp_eco,bench_steep384_sustained_pct,97.26
 olearia_warp_eco,bench_stride1280_cycles,2170
 olearia_warp_eco,bench_stride1280_frame_cycles_register,2168
 olearia_warp_eco,bench_stride1280_hit_latency_cycles,11
 olearia_warp_eco,bench_stride1280_miss_count,2
 olearia_warp_eco,bench_stride1280_split_count,35
 olearia_warp_eco,bench_stride1280_sustained_pct,88.48
-olearia_warp_eco,bench_sustained_pct,88.35
+olearia_warp_eco,bench_sustained_pct,89.52
 olearia_warp_eco,bench_tail_walk_first_read_cycles,99
 olearia_warp_eco,bench_w_leads_cycles,332
 olearia_warp_eco,bench_w_leads_frame_cycles_register,330
@@ -400,12 +450,12 @@ olearia_warp_eco,bench_w_leads_hit_latency_cycles,11
 olearia_warp_eco,bench_w_leads_miss_count,1
 olearia_warp_eco,bench_w_leads_split_count,1
 olearia_warp_eco,bench_w_leads_sustained_pct,77.11
-olearia_warp_eco,bench_walk_end_cycles,4290
-olearia_warp_eco,bench_walk_end_frame_cycles_register,4288
+olearia_warp_eco,bench_walk_end_cycles,7980
+olearia_warp_eco,bench_walk_end_frame_cycles_register,7978
 olearia_warp_eco,bench_walk_end_hit_latency_cycles,25
-olearia_warp_eco,bench_walk_end_miss_count,57
+olearia_warp_eco,bench_walk_end_miss_count,129
 olearia_warp_eco,bench_walk_end_split_count,512
-olearia_warp_eco,bench_walk_end_sustained_pct,5.97
+olearia_warp_eco,bench_walk_end_sustained_pct,3.21
 olearia_warp_eco,bench_wide1920_cycles,4014
 olearia_warp_eco,bench_wide1920_frame_cycles_register,4012
 olearia_warp_eco,bench_wide1920_hit_latency_cycles,0
@@ -422,23 +472,23 @@ olearia_warp_eco,bench_wide384_split_count,240
 olearia_warp_eco,bench_wide384_sustained_pct,85.59
 olearia_warp_eco,bench_wide_line_mpix_per_s,209.4
 olearia_warp_eco,bench_wide_mpix_per_s,200.9
-olearia_warp_eco,bench_wneg_cycles,9454
-olearia_warp_eco,bench_wneg_frame_cycles_register,9452
+olearia_warp_eco,bench_wneg_cycles,6400
+olearia_warp_eco,bench_wneg_frame_cycles_register,6398
 olearia_warp_eco,bench_wneg_hit_latency_cycles,13
-olearia_warp_eco,bench_wneg_miss_count,167
-olearia_warp_eco,bench_wneg_split_count,169
-olearia_warp_eco,bench_wneg_sustained_pct,2.71
-olearia_warp_eco,cell_area_um2,1.16548e+06
+olearia_warp_eco,bench_wneg_miss_count,101
+olearia_warp_eco,bench_wneg_split_count,171
+olearia_warp_eco,bench_wneg_sustained_pct,4
+olearia_warp_eco,cell_area_um2,1.14593e+06
 olearia_warp_eco,core_area_um2,1.04171e+07
 olearia_warp_eco,die_area_um2,1.05531e+07
-olearia_warp_eco,eco_moved_pct,0.00365297
+olearia_warp_eco,eco_moved_pct,0.177935
 olearia_warp_eco,excepted_endpoints,160
 olearia_warp_eco,exceptions,8
-olearia_warp_eco,hold_slack_ns,0.089824
+olearia_warp_eco,hold_slack_ns,0.092559
 olearia_warp_eco,max_delays_ns,9.52
 olearia_warp_eco,period_ns,9.52
-olearia_warp_eco,power_mw,286.121
-olearia_warp_eco,setup_slack_ns,0.009155
-olearia_warp_eco,synth_cells,94863
-olearia_warp_eco,timed_endpoints,62978
-olearia_warp_eco,wire_length_um,6.40906e+06
+olearia_warp_eco,power_mw,288.956
+olearia_warp_eco,setup_slack_ns,0.002186
+olearia_warp_eco,synth_cells,94718
+olearia_warp_eco,timed_endpoints,62984
+olearia_warp_eco,wire_length_um,6.4026e+06
