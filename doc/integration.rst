@@ -39,8 +39,8 @@ the released kit and the block's own checks on it. The whole sign-off of
 R15 gave SIGNOFF OPEN: every check passed but one goal, the hit latency of
 18 cycles against 14, which stands in ``signoff/pending``. The whole
 sign-off of the ECO gave SIGNOFF FAIL: it missed the same goal and failed
-its clocks check on the clock-pin slew at tt, which ``signoff/pending``
-does not list (section 11). The ECO keeps
+its clocks check on the clock-pin slew at tt, a miss that
+``signoff/pending`` lists since that run (section 11). The ECO keeps
 the outline, pins and their order and macros of R15, which are R10's, and
 its frozen check passed on every item, so the layout figures of R15 hold
 for the block as delivered.
@@ -570,9 +570,12 @@ R15 passed, and ``make check-listed-misses`` found the 14-cycle checks of
 The whole sign-off of the ECO gave SIGNOFF FAIL, with the same goal open
 and its clocks check failed. The clock-pin slew at tt reads 155.71 ps against at most 150 ps at
 ``u_fill.wr_csb_n[3]``, with 3 of 10,863 clock pins over, in both modes,
-where R15 read 143.29 ps at the same pin under the installed kit.
-``signoff/pending`` does not list this miss, so the block as delivered is
-not signed off. The table gives the open items of the layout.
+where R15 read 143.29 ps at the same pin under the installed kit. The
+three pins are the west leg's write strobes on their port branch, whose
+last inverter is already a ``clkinv_8``, the largest clock inverter that
+the kit release keeps, and the ECO repairs data slews only. The miss
+stands in ``signoff/pending`` since that run, and the block as delivered
+is not signed off. The table gives the open items of the layout.
 
 .. table:: Open items
 
@@ -581,7 +584,7 @@ not signed off. The table gives the open items of the layout.
    ==========================  ==============================================  ======================
    Clock-pin slew at tt        155.71 ps against at most 150 ps at             E19, whole sign-off
                                ``u_fill.wr_csb_n[3]``, 3 of 10,863 pins
-                               over; not listed in ``signoff/pending``
+                               over; listed in ``signoff/pending``
    Global-routing overflow     11 tracks at the first global route and 15      R15
                                in memory when detailed routing starts, a
                                target that the sign-off command does not
