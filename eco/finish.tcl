@@ -6,6 +6,7 @@ source eco/settings.tcl
 
 set input  $eco_results/03_route.odb
 set output 04_fill
+set with_clock_slew 1
 source eco/timing.tcl
 
 # ---------------------------------------------------------------------------
@@ -104,4 +105,5 @@ if {$moved_pct > $eco_moved_limit_pct} {
 
 extract_scenes $output
 report_eco_stage $output
+report_clock_pin_slews $output
 report_wire_length -summary -detailed_route

@@ -9,14 +9,6 @@ set output 03_route
 source eco/timing.tcl
 file mkdir $eco_results/reports
 
-set bottom_layer [lindex [split $route_signal_layers -] 0]
-set top_layer    [lindex [split $route_signal_layers -] 1]
-
-proc route_touched {} {
-    detailed_route -output_drc $::eco_results/reports/$::output.drc.rpt \
-        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
-}
-
 # ---------------------------------------------------------------------------
 # SRAM input antennas
 # ---------------------------------------------------------------------------

@@ -19,9 +19,11 @@ set tech_lef                   $eco_kit/lef/sky130_fd_sc_hd.tlef
 set cell_lef                   $eco_kit/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib                   $eco_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib                   $eco_kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typ_lib                    $eco_kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set rc_script                  $eco_kit/layer_rc.tcl
 set rc_rules_max               $eco_kit/rcx/rules.openrcx.sky130A.max.calibre
 set rc_rules_min               $eco_kit/rcx/rules.openrcx.sky130A.min.calibre
+set rc_rules_nom               $eco_kit/rcx/rules.openrcx.sky130A.nom.calibre
 set banned_list                $eco_kit/banned.txt
 
 #   scene       mode   cell library
@@ -37,6 +39,31 @@ set scene_rc_rules [list \
     func_fast   $rc_rules_min \
     shift_slow  $rc_rules_max \
     shift_fast  $rc_rules_min]
+
+# Clock pins are held to their slew limit at tt. The stages that judge them
+# add this scene, on the released kit's nominal wires.
+set clock_slew_scene           [list clock_typ func $typ_lib]
+set clock_slew_rules           [list clock_typ $rc_rules_nom]
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
+# A clock leaf whose register or SRAM clock pins the flow reads over
+# eco_leaf_slew_target at tt, under the released kit, is split where its
+# sinks lie furthest apart, when that gap is at least eco_leaf_gap_um: the
+# sinks beyond it, away from the leaf's cell, get a new cell of the same
+# master, driven from the same net and placed at their centre.
+# On R15 under the released kit, the west port leaf (three registers, two
+# at 2146 um and one at 2644 um up, 520 um of wire) read 0.1355 ns in the
+# flow and 0.1557 ns in sign-off (E19), over the limit of 0.150 ns; the
+# target keeps that ratio under the limit. Leaves over the target with no
+# such gap are reported: on R15 the widest gap of such a leaf was 64 um,
+# in sinks that sign-off read under the limit.
+set eco_leaf_slew_target       0.130
+set eco_leaf_gap_um            100.0
+set eco_clock_slew_limit       0.150
+set clock_gate_masters         [list $cts_gate_pattern]
 
 # ---------------------------------------------------------------------------
 # Cell swap

@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------------------
-# swap.tcl  Banned cells replaced by released cells
+# swap.tcl  Long clock leaves split, and banned cells replaced by released cells
 # ---------------------------------------------------------------------------
 
 source eco/settings.tcl
 
 set input  $eco_start
 set output 01_swap
+set with_clock_slew 1
 source eco/timing.tcl
 file mkdir $eco_results/reports
 
@@ -26,14 +27,22 @@ close $file
 extract_scenes 00_frozen
 report_eco_stage 00_frozen
 report_clocks $output "Frozen cells under the released kit"
-
-# ---------------------------------------------------------------------------
-# Swap
-# ---------------------------------------------------------------------------
+report_clock_pin_slews 00_frozen
+set frozen_leaves [clock_pin_slews [lindex $clock_slew_scene 0]]
 
 remove_fillers
 global_route -start_incremental
 take_snapshot
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
+set leaves_split [split_clock_leaves $frozen_leaves]
+
+# ---------------------------------------------------------------------------
+# Swap
+# ---------------------------------------------------------------------------
 
 proc allowed_master {name} {
     set family [regsub "^$::cell_prefix" $name ""]
@@ -72,6 +81,13 @@ legalize_changed
 destroy_touched_wires
 global_route -end_incremental
 count_changes
+
+# The next stage repairs on extracted wires, so the nets of split leaves
+# are routed here
+if {$leaves_split > 0} {
+    route_touched
+    utl::info FLW 167 "Router violations after the split leaves' route: [detailed_route_num_drvs]."
+}
 
 # ---------------------------------------------------------------------------
 # Reports

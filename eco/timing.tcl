@@ -8,6 +8,14 @@ read_lef $sram_lef
 read_liberty $slow_lib
 read_liberty $fast_lib
 read_liberty $sram_lib
+
+# A stage that judges clock-pin slews sets with_clock_slew before this
+# file, and gets the scene of the slew limit
+if {[info exists with_clock_slew] && $with_clock_slew} {
+    read_liberty $typ_lib
+    lappend scenes {*}$clock_slew_scene
+    lappend scene_rc_rules {*}$clock_slew_rules
+}
 read_db $input
 source $rc_script
 
@@ -170,6 +178,13 @@ proc destroy_touched_wires {} {
         }
     }
     utl::info FLW 101 "Nets touched by the edit: [dict size $touched], wires taken off: $destroyed."
+}
+
+# Detailed routing of the nets whose wires were taken off
+proc route_touched {} {
+    lassign [split $::route_signal_layers -] bottom top
+    detailed_route -output_drc $::eco_results/reports/$::output.drc.rpt \
+        -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 }
 
 # One round of repair on the wires at hand. Slews are mended again behind
@@ -339,6 +354,184 @@ proc count_changes {} {
     }
     set removed [expr {[dict size $::cells_before] - [llength $kept]}]
     utl::info FLW 102 "Instances added $added, removed $removed, resized $resized, moved $moved."
+}
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
+proc is_clock_gate {master} {
+    foreach pattern $::clock_gate_masters {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Register and SRAM clock pins of each clock net, with the larger of the
+# rising and falling slews of each at the scene: net name -> {iterm slew}
+# pairs
+proc clock_pin_slews {scene} {
+    set leaves [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] && ![$master isBlock]} { continue }
+            if {[is_clock_gate [$master getName]]} { continue }
+            with_output_to_variable text {
+                report_slews -digits 4 -scenes $scene [sta::db_to_sta_pin $iterm]
+            }
+            set slews [regexp -all -inline {\d+\.\d+} $text]
+            if {[llength $slews] != 4} {
+                utl::error FLW 160 "Slews of [[$iterm getInst] getName] not read: $text"
+            }
+            lappend sinks [list $iterm [tcl::mathfunc::max {*}$slews]]
+        }
+        if {[llength $sinks] > 0} {
+            dict set leaves [$net getName] $sinks
+        }
+    }
+    return $leaves
+}
+
+proc worst_slew {sinks} {
+    tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]
+}
+
+# Sinks sorted along the longer side of their box and cut at the widest
+# gap between neighbours: {gap near far} in dbu, where near is the part
+# whose centre lies nearer the cell
+proc leaf_cut {cell iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+        list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+    set gap 0
+    set at 1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set step [expr {[lindex $sorted $index 1] - [lindex $sorted $index-1 1]}]
+        if {$step > $gap} {
+            set gap $step
+            set at $index
+        }
+    }
+    set low  [lmap item [lrange $sorted 0 $at-1] {lindex $item 0}]
+    set high [lmap item [lrange $sorted $at end] {lindex $item 0}]
+    set own [lindex [$cell getLocation] $axis]
+    set low_centre  [lindex [centre_of $low] $axis]
+    set high_centre [lindex [centre_of $high] $axis]
+    if {abs($own - $low_centre) <= abs($own - $high_centre)} {
+        return [list $gap $low $high]
+    }
+    return [list $gap $high $low]
+}
+
+proc centre_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+# Leaves over the slew target split at their widest gap (settings)
+proc split_clock_leaves {leaves} {
+    set split 0
+    dict for {name sinks} $leaves {
+        set worst [worst_slew $sinks]
+        if {$worst <= $::eco_leaf_slew_target} { continue }
+        set net [$::block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} {
+            utl::warn FLW 162 [format "Clock leaf %s: %.4f ns at tt, not split (%d sinks)." \
+                $name $worst [llength $sinks]]
+            continue
+        }
+        set cell [$driver getInst]
+        lassign [leaf_cut $cell [lmap sink $sinks {lindex $sink 0}]] gap near far
+        if {[ord::dbu_to_microns $gap] < $::eco_leaf_gap_um} {
+            utl::warn FLW 163 [format "Clock leaf %s: %.4f ns at tt, widest gap %.1f um, not split." \
+                $name $worst [ord::dbu_to_microns $gap]]
+            continue
+        }
+        set inputs [lmap iterm [$cell getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} {
+            utl::error FLW 164 "Clock leaf $name: its cell [$cell getName] has [llength $inputs] inputs."
+        }
+        set master [$cell getMaster]
+        set new [odb::dbInst_create $::block $master [$cell getName]_split]
+        set new_net [odb::dbNet_create $::block [$cell getName]_split_net]
+        $new_net setSigType CLOCK
+        foreach iterm [$new getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect [[lindex $inputs 0] getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $new_net
+            }
+        }
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $new setLocation {*}[centre_of $far]
+        $new setPlacementStatus PLACED
+        $new setDoNotTouch [$cell isDoNotTouch]
+        utl::info FLW 161 [format "Clock leaf %s: %.4f ns at tt, %d of %d sinks beyond a gap of %.1f um moved to %s (%s)." \
+            $name $worst [llength $far] [llength $sinks] [ord::dbu_to_microns $gap] [$new getName] [$master getName]]
+        incr split
+    }
+    utl::info FLW 165 "Clock leaves split: $split."
+    return $split
+}
+
+# Worst clock-pin slew at tt, and the pins over the limit
+proc report_clock_pin_slews {output} {
+    set report [open $::eco_results/reports/$output.clock_slews.rpt w]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
+    dict for {name sinks} [clock_pin_slews [lindex $::clock_slew_scene 0]] {
+        foreach sink $sinks {
+            lassign $sink iterm slew
+            set pin [string map {\\ ""} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+            incr count
+            if {$slew > $::eco_clock_slew_limit} {
+                incr over
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+            if {$slew > $::eco_leaf_slew_target} {
+                puts $report [format "%.4f %s %s" $slew $pin $name]
+            }
+        }
+    }
+    close $report
+    utl::info FLW 166 [format "Clock pins at tt: %d, worst %.4f ns (%s), %d over %.3f ns." \
+        $count $worst $worst_pin $over $::eco_clock_slew_limit]
 }
 
 # ---------------------------------------------------------------------------
