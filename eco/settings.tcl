@@ -105,14 +105,18 @@ set eco_setup_moves            {sizeup}
 # when the paths that it launches keep the set slack and its own inputs
 # keep the set hold slack (the hold repair that follows mends less). Port
 # registers are left as they are, since their skew is bounded.
-# A threshold of +0.05 ns covers the flow's optimism on these paths (it
-# read u_blend[0] sums[61] 0.017 ns above sign-off, and with the threshold
-# at 0 sign-off then read +0.006 ns on u_blend[1] sums that the flow had
-# left). clkbuf_1 gave clock pins a slew of 366 ps at tt against sign-off's
+# The flow is optimistic on these paths: it read u_blend[0] sums[61] 0.017
+# ns above sign-off on R9's ECO, and on R15's ECO with the split clock leaf
+# (E20a) it read u_blend[3] sums[61] from bank 5 at +0.057 ns where
+# sign-off read -0.014 ns, since sign-off's west-leg launch arrives 0.186
+# ns later than the flow's and the capture only 0.119 ns later. With a
+# threshold of +0.05 ns that register was left, so the threshold is +0.10
+# ns; E20 then put 217 registers behind 114 buffers, and sign-off read
+# +0.059 ns of setup and 138.3 ps of clock-pin slew at tt. clkbuf_1 gave clock pins a slew of 366 ps at tt against sign-off's
 # 150 ps; a clkbuf_4 with eight registers behind it still gave 234 ps at
 # ss. The buffer is a clkbuf_4 with at most four registers behind it, and
 # the stage warns of any clock pin behind it over the slew limit at ss.
-set eco_skew_threshold         0.05
+set eco_skew_threshold         0.10
 set eco_skew_cell              sky130_fd_sc_hd__clkbuf_4
 set eco_skew_group             4
 set eco_skew_max_slew          0.150
