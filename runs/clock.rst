@@ -557,7 +557,7 @@ from routes 15 tracks over in memory (R13n: 13; the clean run of R10
 logged 12 to 13).
 
 The sign-off command passed R14l and its ECO (E17) on every check
-(Sign-off runs of olearia_warp, section 4): setup +0.114 and +0.009 ns,
+(Sign-off runs of olearia_warp, section 5): setup +0.114 and +0.009 ns,
 hold +0.106 and +0.090 ns, clock-pin slew at tt 131 and 139 ps,
 port-register skew in func mode 0.209 and 0.161 ns. The ECO put 81 clock
 buffers in front of 176 registers, added 88 cells in all, resized 25 and
@@ -617,7 +617,7 @@ interface 0.530 ns from the mean against 0.800.
 ======
 
 R14l and its ECO (E17) pass the whole sign-off, and every own check passes
-on both (Sign-off runs of olearia_warp, section 4). Of the section 4
+on both (Sign-off runs of olearia_warp, section 5). Of the section 4
 targets, R14l meets the cells from the pin (11), setup on the frozen
 block (+0.114 ns against +0.10) and the clock network's power (26.06 mW, 24% below R10's) and the block's
 power (280.4 mW against 289.4 mW). It misses these, each
@@ -717,5 +717,14 @@ at tt 143 ps, and port-register skew in func mode 0.326 ns at
 check reads 0.179 ns on the AXI interface and 0.536 ns on the reset
 interface in scan shift. Global routing of R15 ends 11 tracks over the
 adjusted capacity on its first route and 15 when detailed routing starts,
-as R14l's. The ECO of R15 and its whole sign-off are in the ECO record,
-section 9, and the sign-off runs record, section 1.
+as R14l's.
+
+The port branch's leaf stage cuts the west leg's six write strobes at
+their median, while they stand in two groups 500 um apart, so the leaf
+``clock_west_leg_ports_0`` drives ``u_fill.wr_csb_n[0]`` and ``[1]`` at
+2,146 um up and ``[3]`` at 2,644 um over 520 um of wire. Its pins read
+143 ps at tt on R15 and 155.7 ps after the kit release's ECO E19, over
+the limit of 150 ps. The ECO now splits such a leaf at the gap between
+its sinks (ECO record, section 10); the tree stage still cuts at the
+median. The ECOs of R15 and their sign-offs are in the ECO record,
+sections 9 and 10, and the sign-off runs record, sections 2 and 1.

@@ -233,7 +233,7 @@ by ``make signoff``. Its ECO runs with E5's settings. The figures below are
 the flow's and sign-off's on the ECO made from the same commit in the
 working tree (``--only slack,electrical,antenna,frozen,placement,goals`` at
 ``-j 4``) and the own checks of the ECO (``make checks-eco``); the whole
-sign-off of the ECO is in the sign-off runs record, section 7.
+sign-off of the ECO is in the sign-off runs record, section 8.
 
 .. table:: ECO of R9 under the released kit
 
@@ -437,15 +437,97 @@ routed wires. Unlike E13a on R14g, the routed rounds kept their size-ups.
    =====  ========  ===============  ==========================================
 
 E19c sized more cells and read less in the flow, so it was stopped before
-sign-off. E19 is the ECO that the scripts build, and its whole sign-off is
-in the sign-off runs record, section 1.
+sign-off. E19 was the ECO of release 1.3 as first built, and its whole sign-off is
+in the sign-off runs record, section 2.
 
-10 Not run
+10 Clock leaves of R15's ECO
+============================
+
+The whole sign-off of E19 failed its clocks check on the clock-pin slew at
+tt under the released kit (sign-off runs record, section 2):
+
+.. code-block:: text
+
+   fail slew/func/tt_025C_1v80: 155.71 ps (at most 150),
+     u_fill.wr_csb_n[3]$_DFF_PP1_/CLK; 3 of 10863 pins over
+
+The three pins are ``u_fill.wr_csb_n[0]``, ``[1]`` and ``[3]``, the whole
+load of the leaf ``clock_west_leg_ports_0`` of the west leg's port branch.
+The tree stage cuts the branch's six registers at their median, and four
+of them stand near 2,646 um up and two near 2,146 um, so one leaf drives
+two registers at 2,146 um and one at 2,644 um over 520 um of wire. Its
+cell is a ``clkinv_8``, the largest clock inverter that the kit release
+keeps. R15 read 143.29 ps there under the installed kit, and the
+released kit's wire capacitance brought it over the limit. The next pin
+read 135.72 ps.
+
+The swap stage now reads every register and SRAM clock pin at tt, with
+the released kit's tt cells and nominal extraction rules, before it
+changes anything. A leaf whose worst pin the flow reads over 0.130 ns is
+split where its sinks lie furthest apart along the longer side of their
+box, if that gap is at least 100 um: the sinks beyond it, away from the
+leaf's cell, get a new cell of the same master on the same input net,
+placed at their centre, and the changed nets are routed in that stage.
+The flow and sign-off disagree on these slews in both directions. On R15
+under the released kit the flow read the west port leaf at 0.1355 ns,
+where sign-off read 0.1557 ns on E19, and the west leg's bank leaves at
+up to 0.1386 ns, where sign-off read at most 0.1357 ns. The target of
+0.130 ns keeps the first ratio under the limit, and the gap keeps the
+step to leaves whose load is split in two places: on R15 it takes the
+west port leaf alone (gap 497.8 um), and reports seven leaves of 15 to 19
+sinks over the target whose widest gaps are 17 to 64 um.
+
+E20a is the ECO with that step and E19's settings. Sign-off's slack,
+electrical, clocks, antenna and frozen checks, run alone at four threads,
+passed the clock-pin slew, but setup failed on one path:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.013896 ns (at least 0),
+     u_bank[5].u_port.pixel[14]$_DFFE_PP_/Q to u_blend[3].u_interp.sums[61]$_DFF_P_/D;
+     1 of 28551 endpoints miss, by 0.0139 ns in all
+
+E19 had read +0.002 ns on the same path. The flow read it at +0.057 ns,
+above the late-capture threshold of +0.05 ns, so the register was left.
+The data path reads the same in both (9.146 and 9.153 ns); the clocks do
+not: sign-off's launch from the west leg arrives 0.186 ns later than the
+flow's, and the capture in the corner branch only 0.119 ns later.
+Sign-off reads more capacitance on the tree's nets than the flow does
+(285.5 against 249.3 fF on ``clock_west_leg_trunk_3``), and not on the
+data nets. E20 takes late captures below +0.10 ns. E20b kept +0.05 ns
+before routing and took +0.10 ns only in the rounds on routed wires.
+
+.. table:: ECOs of R15 with the clock-leaf step
+
+   =====  ==============  ===============  ======================  ===============================
+   ECO    Late-capture    Setup, flow /    Registers behind late-  Changes of 192,760 frozen
+          threshold (ns)  sign-off (ns)    capture buffers         instances
+   =====  ==============  ===============  ======================  ===============================
+   E20a   +0.05           +0.041 / -0.014  6 (6 buffers)           13 added, 915 resized, 243
+                                                                   moved
+   E20    +0.10           +0.042 / +0.059  217 (114 buffers)       121 added, 879 resized, 247
+                                                                   moved (0.13%)
+   E20b   +0.05, routed   +0.034 / \-      183 (106 buffers)       114 added, 911 resized, 244
+          +0.10                                                    moved
+   =====  ==============  ===============  ======================  ===============================
+
+In E20 the step before routing took 172 registers behind 84 buffers, and
+the two routed rounds 32 and 13 more. The clock pins behind those buffers
+reached 0.224 ns at ss in the flow. Sign-off's subset on E20 read setup
++0.059 ns, hold +0.085 ns and clock-pin slew 138.31 ps at tt, on a pin of
+an ordinary leaf (``u_lane[2].u_step.u_axis[0].pixel_acc[36]``). The
+latest port register is now ``u_fill.wr_csb_n[2]``, 0.280 ns after the
+mean at ss, against 0.291 ns for ``wr_csb_n[3]`` on E19. E20b changed as
+many clocks for a lower reading in the flow, so it was not judged by
+sign-off. E20 is the ECO that the scripts build, and its whole sign-off
+is in the sign-off runs record, section 1.
+
+11 Not run
 ==========
 
 The ECOs of R5 and R7 were judged by the sign-off subsets above only. The
-ECOs of R9, R10, R14l (E17), F1 (E18) and R15 (E19) had their whole
-sign-off in ``make signoff`` (sign-off runs record, sections 8, 7, 4, 3 and
-1). E6 was judged by the sign-off subset of
+ECOs of R9, R10, R14l (E17), F1 (E18) and R15 (E19 and E20) had their
+whole sign-off in ``make signoff`` (sign-off runs record, sections 9, 8,
+5, 4, 2 and 1). E6 was judged by the sign-off subset of
 section 7 only. Paths that touch the SRAMs rest on their
 typical-only views and are estimates.

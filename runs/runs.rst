@@ -159,14 +159,14 @@ timing stand in the notes.
                                                                                           record, section 7
    E8    GDS             -0.113       -1.18      +0.082    \-        0     \-             kit-release ECO of R11; sign-off
                                                                                           setup -0.171 ns, SIGNOFF FAIL;
-                                                                                          sign-off record, section 6
+                                                                                          sign-off record, section 7
    E9    GDS             -0.116       -2.52      +0.097    \-        0     \-             kit-release ECO of R13n;
                                                                                           sign-off setup -0.031 ns,
                                                                                           SIGNOFF OPEN; sign-off record,
-                                                                                          section 5
+                                                                                          section 6
    E17   GDS             -0.142       -1.19      +0.098    \-        0     \-             kit-release ECO of R14l; sign-off
                                                                                           setup +0.009 ns, SIGNOFF PASS;
-                                                                                          sign-off record, section 4
+                                                                                          sign-off record, section 5
    F1a   GDS             -1.077       -6.56      +0.098    \-        0     1,164,604      underflow fix on R14l built from
                                                                                           the new cone's gates (trial, 4
                                                                                           cells added, 2 rewired, 5
@@ -177,7 +177,7 @@ timing stand in the notes.
                                                                                           underflow record
    E18   GDS             -0.149       -1.20      +0.098    \-        0     \-             kit-release ECO of F1; sign-off
                                                                                           setup +0.009 ns, SIGNOFF PASS;
-                                                                                          sign-off record, section 3
+                                                                                          sign-off record, section 4
    R15   GDS             +0.111       0          +0.103    11        0     1,143,314      RTL of release 1.3, scripts of
                                                                                           R14l; sign-off setup +0.106 ns;
                                                                                           the layout that the scripts build
@@ -187,10 +187,19 @@ timing stand in the notes.
                                                                                           record, section 9
    E19   GDS             +0.042       0          +0.102    \-        0     \-             setup repaired to +0.05 ns, two
                                                                                           routed rounds; sign-off setup
-                                                                                          +0.002 ns; sign-off record,
-                                                                                          section 1
+                                                                                          +0.002 ns, clock slew 155.7 ps;
+                                                                                          sign-off record, section 2
    E19c  GDS             +0.011       0          +0.102    \-        0     \-             setup repaired to +0.10 ns; not
                                                                                           judged by sign-off
+   E20a  GDS             +0.041       0          +0.102    \-        0     \-             E19 with the west port leaf
+                                                                                          split; sign-off setup -0.014 ns;
+                                                                                          ECO record, section 10
+   E20   GDS             +0.042       0          +0.090    \-        0     \-             late captures below +0.10 ns;
+                                                                                          sign-off setup +0.059 ns, clock
+                                                                                          slew 138.3 ps; sign-off record,
+                                                                                          section 1
+   E20b  GDS             +0.034       0          +0.091    \-        0     \-             +0.10 ns in the routed rounds
+                                                                                          only; not judged by sign-off
    ====  ==============  ===========  =========  ========  ========  ====  =============  ===================================
 
 Runs R2 to R6 start from the same synthesized netlist (96,984 cells), R2 to
@@ -212,7 +221,7 @@ and it routed globally only the nets that it changed, so it has no overflow
 figure of its own. Its record is in ``eco.rst``.
 E7 is the ECO of R10 with late captures, at four threads, with the same
 readings; its record is ``eco.rst``, section 7, and its whole sign-off
-``signoff.rst``, section 7.
+``signoff.rst``, section 8.
 
 R11a to R11i start from R10's placement and change the clock tree and the
 stages after it; their record is ``clock.rst``. R11a to R11c stopped at
@@ -252,4 +261,6 @@ fixes (94,730 cells), at eight threads. Its first global route ends 11
 tracks over the adjusted capacity, and 15 remain in memory when detailed
 routing starts, as on R14l. Its area is the flow's own cell figure. E19a,
 E19 and E19c are its kit-release ECOs at four threads (ECO record, section
-9), and E19 the one that the scripts build.
+9), and E19 was the ECO of release 1.3 as first built. E20a, E20 and E20b
+add the step that splits long clock leaves (ECO record, section 10), and
+E20 is the one that the scripts build.
