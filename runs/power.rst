@@ -11,14 +11,14 @@ Power study of release 1.2
 
 Release 1.2 is layout R14l with the functional patch F1, signed off at
 280.4 mW at tt_025C_1v80 on the bench's workload case (sign-off record,
-section 2). This study splits that figure by unit and by kind of power,
+section 3). This study splits that figure by unit and by kind of power,
 measures how often each register group takes a new value, and sizes the
 changes that a power-recovery release could make without changing the
 function, the clock, the outline, the macros or the pins. Nothing of the
 study is built into the design.
 
 Every figure below comes from the release's clean-checkout build, whose
-sign-off run is the one of the sign-off record, section 3: the patched
+sign-off run is the one of the sign-off record, section 4: the patched
 layout (``build/patch``) and that run (``build/signoff/olearia_warp``).
 The study reads them and writes only under ``build/power``. Sign-off's
 power log names the corner that it read, and the study reads the same one:

@@ -478,17 +478,17 @@ olearia_warp_eco,bench_wneg_hit_latency_cycles,13
 olearia_warp_eco,bench_wneg_miss_count,101
 olearia_warp_eco,bench_wneg_split_count,171
 olearia_warp_eco,bench_wneg_sustained_pct,4
-olearia_warp_eco,cell_area_um2,1.14593e+06
+olearia_warp_eco,cell_area_um2,1.14687e+06
 olearia_warp_eco,core_area_um2,1.04171e+07
 olearia_warp_eco,die_area_um2,1.05531e+07
-olearia_warp_eco,eco_moved_pct,0.177935
+olearia_warp_eco,eco_moved_pct,0.180124
 olearia_warp_eco,excepted_endpoints,160
 olearia_warp_eco,exceptions,8
-olearia_warp_eco,hold_slack_ns,0.092559
+olearia_warp_eco,hold_slack_ns,0.084976
 olearia_warp_eco,max_delays_ns,9.52
 olearia_warp_eco,period_ns,9.52
-olearia_warp_eco,power_mw,288.956
-olearia_warp_eco,setup_slack_ns,0.002186
+olearia_warp_eco,power_mw,289.743
+olearia_warp_eco,setup_slack_ns,0.059393
 olearia_warp_eco,synth_cells,94718
 olearia_warp_eco,timed_endpoints,62984
-olearia_warp_eco,wire_length_um,6.4026e+06
+olearia_warp_eco,wire_length_um,6.40552e+06
