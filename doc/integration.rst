@@ -17,13 +17,13 @@ and sends four pixels a cycle on a valid/ready stream. Its function, ports and
 registers are given in the block specification (Olearia-WARP perspective-warp
 engine) and the interface specification (Olearia-WARP interface).
 
-This is release 1.3, built by commit 0c673fd. Its RTL is synthesized and
+This is release 1.3, built by commit 7fd400b. Its RTL is synthesized and
 laid out anew as run R15 by the layout scripts of R14l, the layout of
 releases 1.1 and 1.2, unchanged. R15 therefore has R10's outline, macro
 places, pins and pin order, and a ``clk_core`` tree that the layout
 scripts design from the floorplan (specification, sections 11.5 and 12;
 clk_core tree record, sections 2 and 6). The block goes to the chip as
-R15 after the kit-release ECO (E19), closed on the released kit (section
+R15 after the kit-release ECO (E20), closed on the released kit (section
 10). ``make signoff`` at that commit builds all of it from a clean
 checkout: the synthesis and layout R15, the whole sign-off of R15 and the
 block's own checks on it, the kit release, the ECO, the ECO's whole
@@ -32,16 +32,14 @@ The functional patch of release 1.2 (F1) is no longer part of the build.
 Release 1.2 was built by commit 2a0aec3, release 1.1 by commit 833f769 and
 release 1.0 by commit 987eec0.
 
-Every figure below comes from the ``make signoff`` run of commit 0c673fd.
+Every figure below comes from the ``make signoff`` run of commit 7fd400b.
 Figures of R15 under the installed kit come from its whole sign-off, and
 figures of the block as delivered from the whole sign-off of the ECO under
-the released kit and the block's own checks on it. The whole sign-off of
-R15 gave SIGNOFF OPEN: every check passed but one goal, the hit latency of
-18 cycles against 14, which stands in ``signoff/pending``. The whole
-sign-off of the ECO gave SIGNOFF FAIL: it missed the same goal and failed
-its clocks check on the clock-pin slew at tt, a miss that
-``signoff/pending`` lists since that run (section 11). The ECO keeps
-the outline, pins and their order and macros of R15, which are R10's, and
+the released kit and the block's own checks on it. Both whole sign-offs
+gave SIGNOFF OPEN: every check passed but one goal, the hit latency of 18
+cycles against 14, which stands in ``signoff/pending`` (section 11). The
+ECO keeps the outline, pins and their order and macros of R15, which are
+R10's, and
 its frozen check passed on every item, so the layout figures of R15 hold
 for the block as delivered.
 
@@ -99,7 +97,10 @@ pixels, and raises the lowest rate of the four-lane keystone test frames
 after PW / ``LANES`` groups and drive the unused bits of ``pix_data`` low
 (finding U7), which leaves the four-lane block as it was. The kit-release
 ECO now repairs setup up to +0.05 ns, before routing and in two rounds on
-routed wires (Kit-release ECO of the olearia_warp layout, section 9).
+routed wires, delays the capture of registers whose setup it reads within
++0.10 ns, and splits a clock leaf that it reads over its slew target at tt
+where the leaf's sinks lie far apart (Kit-release ECO of the olearia_warp
+layout, sections 9 and 10).
 
 The pending height's select needs new cells, so the block is laid out
 anew. Outline, macros and their places, pins, pin shapes and pin order are
@@ -115,25 +116,25 @@ chip depends on.
    =======================================  ==========================  ==========================
    Figure                                   Release 1.2                 Release 1.3
    =======================================  ==========================  ==========================
-   Layout, kit-release ECO                  R14l patched by F1, E18     R15, E19
+   Layout, kit-release ECO                  R14l patched by F1, E18     R15, E20
    Cells at the floorplan, utilization      94,530, 55.03%              94,730, 55.10%
    Instances of the frozen layout           192,509                     192,760
    ``clk_core`` tree cells                  1,026                       1,019
    Scan chain 7 (``clk_core``,              831, 99, 427                787, 99, 471
    ``clk_fabric``, ``clk_core`` flops)
-   Setup at ss, frozen layout, ECO          +0.114, +0.009 ns           +0.106, +0.002 ns
-   Hold at ff, frozen layout, ECO           +0.106, +0.090 ns           +0.092, +0.093 ns
-   Mean ``clk_core`` arrival at ss after    3.643 ns                    3.607 ns
+   Setup at ss, frozen layout, ECO          +0.114, +0.009 ns           +0.106, +0.059 ns
+   Hold at ff, frozen layout, ECO           +0.106, +0.090 ns           +0.092, +0.085 ns
+   Mean ``clk_core`` arrival at ss after    3.643 ns                    3.612 ns
    the ECO
-   Power, frozen layout, ECO                280.4, 286.1 mW             283.4, 289.0 mW
-   Instances added, resized and moved by    88, 25, 5                   8, 883, 244
+   Power, frozen layout, ECO                280.4, 286.1 mW             283.4, 289.7 mW
+   Instances added, resized and moved by    88, 25, 5                   121, 879, 247
    the ECO
    Hold buffers after the ECO               1.01% of cell area          0.95% of cell area
    Lowest sustained rate of the keystone    88.35% (``keystone_h80``)   89.52% (``keystone_h80``)
    test frames
    Hit latency of the workload run          13 cycles                   18 cycles
    Sign-off verdict, frozen layout          SIGNOFF PASS                SIGNOFF OPEN
-   Sign-off verdict, ECO                    SIGNOFF PASS                SIGNOFF FAIL
+   Sign-off verdict, ECO                    SIGNOFF PASS                SIGNOFF OPEN
    =======================================  ==========================  ==========================
 
 The power of both releases is taken at the activity of the testbench's
@@ -273,7 +274,7 @@ these arrivals.
    Port              Period  Uncertainty    At ss       At tt       At ff
                              (setup, hold)
    ================  ======  =============  ==========  ==========  ==========
-   ``clk_core``      9.52    0.286, 0.05    3.607       1.968       1.301
+   ``clk_core``      9.52    0.286, 0.05    3.612       1.970       1.303
                      ns      ns
    ``clk_fabric``    20 ns   0.6, 0.05 ns   3.362       1.817       1.196
    ================  ======  =============  ==========  ==========  ==========
@@ -288,10 +289,12 @@ mean, the registers of the west leg, which capture its SRAMs' read data,
 are clocked early by design (clk_core tree record, section 6). The clock
 report of R15, which gives late arrivals at ss with the 5% derate, has
 the leg's 283 sinks from 2.830 ns at a mean of 3.093 ns, against 3.490 ns
-for the corner. The ECO put a ``clkbuf_4`` in front of the clock pins of
-two registers that no port reaches in functional mode,
-``u_lane[2].u_project.coord_u[1]`` and ``u_blend[3].u_interp.sums[63]``,
-to give their captures more time.
+for the corner. The ECO puts 114 ``clkbuf_4`` in front of the clock pins
+of 217 registers, at most four behind each, to give their captures more
+time; none of them is a port register or launches or captures a port
+path. It also drives ``u_fill.wr_csb_n[3]`` from a leaf cell of its own,
+``clock_west_leg_ports_0_split``, beside ``wr_csb_n[2]``, ``[4]`` and
+``[5]`` (section 10).
 The hand-off timing models carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -320,9 +323,9 @@ the ECO's whole sign-off chose at the slow and the fast corner.
    ==============  ====================================================  ====================================================
    Clock           ss_100C_1v60                                          ff_n40C_1v95
    ==============  ====================================================  ====================================================
-   ``clk_core``    ``u_seq.stage_stamp[8]$_DFFE_PP0P_``                  ``u_lane[0].u_step.u_axis[1].frame_acc[12]$_DFF_P_``
+   ``clk_core``    ``u_tags.skid_fy[12]$_DFFE_PP_``                      ``u_bank[10].u_port.pixel[2]$_DFFE_PP_``
    ``clk_fabric``  ``u_cdc.held_wdata[0]$_DFFE_PP_``                     ``u_ahb.read_data[26]$_DFFE_PN0P_``
-   ``clk_shift``   ``u_lane[0].u_step.u_axis[0].frame_acc[11]$_DFF_P_``  ``u_lane[3].u_project.y0[2]$_DFFE_PP_``
+   ``clk_shift``   ``u_lane[3].u_recip.recip[5]$_DFFE_PP_``              ``u_fill.spare_line[8]$_DFFE_PP_``
    ==============  ====================================================  ====================================================
 
 The chip's side of each path therefore has the given delay after the clock
@@ -330,9 +333,9 @@ edge as it arrives inside the block, which is the port clock plus the
 arrival at the reference register, close to the mean of section 4.1.
 The block's own port-skew check found every port register of the ECO'd
 block within the limit of its interface in both modes at both corners
-under the released kit, the closest to its limit at 0.554 ns of 0.800 ns
+under the released kit, the closest to its limit at 0.548 ns of 0.800 ns
 (the reset interface in shift, ss) and the AXI registers in functional
-mode at 0.141 ns of 0.300 ns. The table gives the
+mode at 0.145 ns of 0.300 ns. The table gives the
 functional-mode budgets.
 
 .. table:: Budgets in functional mode
@@ -432,9 +435,9 @@ after exactly its chain's length.
 8 Power and IR drop
 ===================
 
-The whole sign-off of the ECO puts the block as delivered at 289.0 mW in
+The whole sign-off of the ECO puts the block as delivered at 289.7 mW in
 its IR analysis under the released kit (283.4 mW for R15 under the
-installed kit), about 161 mA on each rail at 1.8 V. Of that, 171 mW are
+installed kit), about 161 mA on each rail at 1.8 V. Of that, 172 mW are
 the standard cells at the activity of the testbench's workload run, and
 118 mW the twelve SRAMs, each taken at the 5.8 mW of its typical-only view
 plus the 4 mW a macro that the block's sign-off limits set. The
@@ -476,13 +479,13 @@ functional mode.
    Corner          Setup, R15      Setup, ECO      Hold, R15       Hold, ECO
                    installed kit   released kit    installed kit   released kit
    ==============  ==============  ==============  ==============  ==============
-   ss_100C_1v60    +0.106          +0.002          +0.410          +0.387
-   tt_025C_1v80    +2.172          +2.087          +0.192          +0.199
-   ff_n40C_1v95    +3.098          +3.042          +0.092          +0.093
+   ss_100C_1v60    +0.106          +0.059          +0.410          +0.388
+   tt_025C_1v80    +2.172          +2.080          +0.192          +0.189
+   ff_n40C_1v95    +3.098          +3.040          +0.092          +0.085
    ==============  ==============  ==============  ==============  ==============
 
 In scan shift the setup slack is +15.983 ns or more on R15 and
-+15.969 ns or more after the ECO.
++15.861 ns or more after the ECO.
 
 The views of the block as delivered are written last in ``make signoff``,
 from the ECO'd layout with the released kit, each timing model in a session
@@ -532,13 +535,17 @@ released kit, or with views written again from a layout closed on another
 release. Outline, pins and pin order stay as they are in R10 and R15, and
 ``make check-pin-order`` holds the ECO's DEF to the same list.
 
-The ECO of R15 added 8 cells, two of them the clock buffers of late
-captures (section 4.1), resized 883 and moved 244 of the 192,760 frozen
-instances, and removed none. Its sign-off read 0.18% of the instances
-moved or removed, against the 10% that the ECO may move, and its frozen
-check passed on all five items. The block's own checks on the ECO'd
-layout read its hold buffers at 0.95% of the cell area (2,287 buffers,
-10,867 um2).
+The ECO of R15 added 121 cells (114 clock buffers of late captures, one
+``clkinv_8`` of a split clock leaf, two diodes, one hold buffer and
+three slew buffers), resized 879 and moved 247 of the 192,760 frozen
+instances, and removed none. The split leaf is the west port branch's:
+its three write strobes stand 500 um apart, and under the released kit
+their clock pins read 155.71 ps at tt, against the limit of 150 ps,
+when the leaf is left whole (E19, in the ``make signoff`` run of commit
+0c673fd). After the ECO the worst clock pin reads 138.31 ps. Its sign-off read 0.18% of the instances moved or removed,
+against the 10% that the ECO may move, and its frozen check passed on
+all five items. The block's own checks on the ECO'd layout read its hold
+buffers at 0.95% of the cell area (2,288 buffers, 10,870 um2).
 
 11 Known limits
 ===============
@@ -561,30 +568,20 @@ keystone test frames.
 
 Two targets of the function are missed by the design: the 120 Hz rate of
 a 1920-wide source and the hit latency of 14 cycles on maps whose groups
-split, both given above. The whole sign-off of R15 gave SIGNOFF OPEN,
-with one item failing, the goal ``bench_hit_latency_cycles`` (18 against
-at most 14), which ``signoff/pending`` lists. The block's own checks on
-R15 passed, and ``make check-listed-misses`` found the 14-cycle checks of
-``keystone_hv80`` and ``split2`` failing as listed.
+split, both given above. The whole sign-offs of R15 and of the ECO gave
+SIGNOFF OPEN, each with one item failing, the goal
+``bench_hit_latency_cycles`` (18 against at most 14), which
+``signoff/pending`` lists, so the block as delivered is not signed off.
+The block's own checks on R15 and on the ECO passed, and ``make
+check-listed-misses`` found the 14-cycle checks of ``keystone_hv80`` and
+``split2`` failing as listed. The table gives the open item of the
+layout.
 
-The whole sign-off of the ECO gave SIGNOFF FAIL, with the same goal open
-and its clocks check failed. The clock-pin slew at tt reads 155.71 ps against at most 150 ps at
-``u_fill.wr_csb_n[3]``, with 3 of 10,863 clock pins over, in both modes,
-where R15 read 143.29 ps at the same pin under the installed kit. The
-three pins are the west leg's write strobes on their port branch, whose
-last inverter is already a ``clkinv_8``, the largest clock inverter that
-the kit release keeps, and the ECO repairs data slews only. The miss
-stands in ``signoff/pending`` since that run, and the block as delivered
-is not signed off. The table gives the open items of the layout.
-
-.. table:: Open items
+.. table:: Open items of the layout
 
    ==========================  ==============================================  ======================
    Item                        Figure                                          Run
    ==========================  ==============================================  ======================
-   Clock-pin slew at tt        155.71 ps against at most 150 ps at             E19, whole sign-off
-                               ``u_fill.wr_csb_n[3]``, 3 of 10,863 pins
-                               over; listed in ``signoff/pending``
    Global-routing overflow     11 tracks at the first global route and 15      R15
                                in memory when detailed routing starts, a
                                target that the sign-off command does not
